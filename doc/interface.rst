@@ -1,0 +1,380 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, fields, registers and ordering rules of Winch-CSA
+.. ===========================================================================
+
+=============================
+Winch-CSA interface datasheet
+=============================
+
+1 Overview
+==========
+
+Winch-CSA takes host commands from the FTL lookup block, splits their
+physical extents into page operations for eight flash channel sequencers,
+and posts one completion for each command once every page has returned.
+This document gives everything that can be observed at the ports and
+registers. A testbench can be written from it alone.
+
+All times are in cycles of ``clk`` (the core clock) unless another clock is
+named. A transfer on a valid/ready port takes place at a rising edge of its
+clock at which both ``valid`` and ``ready`` are high. A port holds
+``valid`` and its data until the transfer takes place.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The table lists every port of the top module ``winch_csa``.
+
+================  ===  =====  ============  ==============================================
+Port              Dir  Width  Clock         Function
+================  ===  =====  ============  ==============================================
+clk               in   1                    core clock, 900 MHz
+rst_n             in   1      async         core reset, active low
+cmd_valid         in   1      clk           descriptor valid
+cmd_ready         out  1      clk           descriptor ready
+cmd_data          in   64     clk           descriptor (section 3.1)
+ext_valid         in   1      clk           extent valid
+ext_ready         out  1      clk           extent ready
+ext_data          in   64     clk           extent (section 3.2)
+cpl_valid         out  1      clk           completion valid
+cpl_ready         in   1      clk           completion ready
+cpl_data          out  32     clk           completion (section 3.5)
+chan_valid        out  8      clk           page operation valid, one bit a channel
+chan_ready        in   8      clk           page operation ready, one bit a channel
+chan_data         out  512    clk           page operations, channel i on bits 64*i+63:64*i
+rtn_valid         in   8      clk           return valid, one bit a channel
+rtn_ready         out  8      clk           return ready, one bit a channel
+rtn_data          in   256    clk           returns, channel i on bits 32*i+31:32*i
+s_axil_aclk       in   1                    AXI4-Lite clock, 450 MHz, divided from clk
+s_axil_aresetn    in   1      async         AXI4-Lite reset, active low
+s_axil_awvalid    in   1      s_axil_aclk   write address valid
+s_axil_awready    out  1      s_axil_aclk   write address ready
+s_axil_awaddr     in   12     s_axil_aclk   write byte address
+s_axil_wvalid     in   1      s_axil_aclk   write data valid
+s_axil_wready     out  1      s_axil_aclk   write data ready
+s_axil_wdata      in   32     s_axil_aclk   write data
+s_axil_wstrb      in   4      s_axil_aclk   write byte strobes
+s_axil_bvalid     out  1      s_axil_aclk   write response valid
+s_axil_bready     in   1      s_axil_aclk   write response ready
+s_axil_bresp      out  2      s_axil_aclk   write response
+s_axil_arvalid    in   1      s_axil_aclk   read address valid
+s_axil_arready    out  1      s_axil_aclk   read address ready
+s_axil_araddr     in   12     s_axil_aclk   read byte address
+s_axil_rvalid     out  1      s_axil_aclk   read data valid
+s_axil_rready     in   1      s_axil_aclk   read data ready
+s_axil_rdata      out  32     s_axil_aclk   read data
+s_axil_rresp      out  2      s_axil_aclk   read response
+scan_en           in   1                    scan shift enable, 0 in functional mode
+scan_mode         in   1                    scan test mode, 0 in functional mode
+scan_in           in   16                   scan chain inputs
+scan_out          out  16                   scan chain outputs
+================  ===  =====  ============  ==============================================
+
+Every ``ready`` and ``valid`` output and every data output comes straight
+from a register. ``scan_out`` is driven low until the scan chains are
+stitched in the layout flow.
+
+2.2 Clocks
+----------
+
+``s_axil_aclk`` is ``clk`` divided by two outside the block. Its rising
+edges coincide with every second rising edge of ``clk``. The two clocks
+are timed as synchronous. The allowed skew between the two clock pins is
+given in the integration notes.
+
+3 Data formats
+==============
+
+3.1 Command descriptor
+----------------------
+
+The descriptor on ``cmd_data`` has the following fields.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+7:0      tag           command tag, 0 to 255
+15:8     extents_m1    number of extents minus one (1 to 256 extents)
+17:16    kind          operation kind, copied into every page operation
+28:18    flags         command flags, copied into every page operation
+63:29    reserved      ignored
+=======  ============  =====================================================
+
+3.2 Extent
+----------
+
+The extents of a command follow its descriptor on ``ext_data``, in order,
+``extents_m1 + 1`` of them.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+39:0     start_page    first physical page of the extent
+55:40    pages_m1      number of pages minus one (1 to 65,536 pages)
+63:56    tag_echo      tag of the command that the extent belongs to
+=======  ============  =====================================================
+
+An extent whose ``tag_echo`` differs from the tag of its command is used
+as if it matched, and sets ``ERROR.EXT_TAG``.
+
+3.3 Page address walk
+---------------------
+
+Page ``p`` of an extent has the physical page address ``start_page + p``
+(modulo 2^40). A physical page address ``a`` is mapped as follows.
+
+==========  ==============  ================================================
+Bits of a   Field           Mapping
+==========  ==============  ================================================
+2:0         slot            channel = 2 * slot[1:0] + slot[2]
+3           plane           plane
+5:4         die             die
+39:6        row             row address
+==========  ==============  ================================================
+
+Consecutive pages therefore go to channels 0, 2, 4, 6, 1, 3, 5, 7, then
+the other plane, then the next die. Sub-operation bank ``k`` serves
+channels ``2k`` and ``2k+1``, so consecutive pages go to banks 0, 1, 2, 3.
+
+The page offset of a page is its position in the command, counting all
+extents, from 0. A command holds at most 65,536 pages (offsets 0 to
+65,535). If its extents add up to more, the page at offset 65,535 is the
+last page issued and carries a length error, and the pages and extents
+that remain are accepted on ``ext_`` and dropped. Every command's last
+issued page is marked last inside the block.
+
+3.4 Page operation
+------------------
+
+Each page operation on ``chan_data`` of channel ``i`` has these fields.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+9:0      subop_id      sub-operation identifier, bank in bits 9:8
+13:10    generation    generation of the identifier
+14       plane         plane
+16:15    die           die
+50:17    row           row address
+52:51    kind          kind of the command
+63:53    flags         flags of the command
+=======  ============  =====================================================
+
+Page operations of one channel leave in the order in which the walker
+produced them. There is no order between channels.
+
+3.5 Return
+----------
+
+A sequencer returns every page operation once, on ``rtn_data`` of its own
+channel.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+9:0      subop_id      identifier of the page operation
+13:10    generation    generation of the page operation
+21:14    status        page status, zero for success
+24:22    channel       channel number of the returning sequencer
+31:25    reserved      ignored
+=======  ============  =====================================================
+
+A return is retired when its identifier is busy, its generation equals the
+stored generation, its ``channel`` field equals the port number, and the
+bank of its identifier (bits 9:8) equals the port number divided by two.
+Any other return is dropped as spurious. It changes no command and no
+sub-operation, increments ``SPURIOUS_COUNT`` and sets ``ERROR.SPURIOUS``.
+
+3.6 Completion
+--------------
+
+One completion is posted for each command, after the last of its pages has
+returned.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+7:0      tag           command tag
+15:8     code          merged error code
+31:16    fail_offset   lowest page offset with a non-zero status
+=======  ============  =====================================================
+
+``code`` is the maximum of the statuses of all pages of the command. A
+command with a length error reports ``code`` 0xFF. ``fail_offset`` is
+0xFFFF when no page failed. A command with a length error counts its page
+at offset 65,535 as failing, so its ``fail_offset`` is the lowest failing
+offset or 0xFFFF.
+
+4 Flow control and ordering
+===========================
+
+4.1 Normal operation
+--------------------
+
+The block accepts one descriptor and one extent per cycle and issues one
+page operation per cycle. A command starts when its descriptor and first
+extent have been accepted and its tag is free. Its first page may issue in
+the cycle after the last page of the previous command, with no bubble.
+Commands issue strictly in the order of their descriptors.
+
+A tag is busy from the acceptance of its descriptor until its completion
+is accepted on ``cpl_``. A descriptor whose tag is busy waits at the head
+of the command queue, and the descriptors behind it wait too.
+
+A page waits in the issue stage while its channel queue is full, while its
+sub-operation bank has no free identifier, while its bank's table port is
+taken by a lookup (section 4.3), or while ``CONTROL.PAUSE`` is set. Each
+channel holds up to 34 page operations (32 in its queue and two in its
+prefetch registers). Each sub-operation bank holds 256 outstanding page
+operations.
+
+Returns may come back in any order on any channel, one per channel and
+cycle. Up to three returns are retired per cycle beside one page issue.
+
+Completions of different commands are posted in an order that is not
+specified. The four counter banks (tag bits 1:0) queue their completions
+apart, and ``cpl_`` takes them round-robin.
+
+4.2 Identifier allocation
+-------------------------
+
+Each bank allocates its 256 identifiers round-robin. Its search for the
+next free identifier starts after the last one allocated. The generation
+of an identifier is the number of times, modulo 16, that the bank's
+search has passed identifier 255 and started again from 0. An identifier
+is therefore reused with another generation. When every identifier of a
+bank is busy, the bank stops allocating, and it resumes in the cycle after
+the first identifier is freed.
+
+4.3 Requests that meet on one resource
+--------------------------------------
+
+The table gives the outcome wherever two requests can meet.
+
+==========================================  ===============================================
+Case                                        Outcome
+==========================================  ===============================================
+Two returns for one identifier, granted     The first retires and frees the identifier.
+in consecutive cycles (a duplicate)         The second is dropped as spurious.
+Return after the identifier was freed and   The generation differs, so the return is
+reused                                      dropped as spurious.
+Issue write and lookup on one bank          The issue write takes the table port. A lookup
+                                            that has waited four cycles takes it instead,
+                                            and the issue waits one cycle.
+Returns for one tag in one cycle, on        They merge in any order with the same result
+several channels                            (sum of counts, maximum code, minimum failing
+                                            offset).
+Update for a tag in the cycle after an      The second update sees the first one's result.
+update for the same tag
+Descriptor whose tag is busy                Waits until the tag's completion is accepted.
+Read and write of one register accepted     The write takes effect first.
+in the same core cycle
+Hardware setting an ``ERROR`` bit in the    The bit stays set.
+cycle that a write clears it
+==========================================  ===============================================
+
+4.4 Latency
+-----------
+
+A single return on an idle block raises ``cpl_valid`` five cycles after
+the edge that accepted it, when it completes its command. The latency
+without contention is at most nine cycles.
+
+5 Registers
+===========
+
+5.1 Access rules
+----------------
+
+The register file is reached over AXI4-Lite with 32-bit words. One read
+and one write may be in progress at once. Byte strobes apply to writable
+fields. A response is OKAY (0b00) or SLVERR (0b10). SLVERR is returned for
+an address that is not in the map, a write to a read-only register, and an
+access that a core reset catches (section 6.2). A read that returns SLVERR
+returns zero data. Reserved bits read as zero.
+
+5.2 Register map
+----------------
+
+The table lists the registers. Counters count in the core domain, wrap at
+2^32 and are cleared only by a core reset.
+
+=======  ===============  ======  ===========  ============================================
+Offset   Name             Access  Reset        Fields
+=======  ===============  ======  ===========  ============================================
+0x000    ID               RO      0x57435341   block identifier
+0x004    CONTROL          RW      0x00000000   bit 0 PAUSE: no page is issued while set
+0x008    STATUS           RO      0x00000001   bit 0 SWEEP: counter clear after reset runs;
+                                               bit 1 IDLE: no command held and no
+                                               sub-operation busy
+0x00C    ERROR            RW1C    0x00000000   bit 0 SPURIOUS, bit 1 EXT_TAG, bit 2 LENGTH
+0x010    SPURIOUS_INFO    RO      0x00000000   first return dropped since ERROR.SPURIOUS
+                                               was last clear: bits 9:0 subop_id,
+                                               13:10 generation, 16:14 channel,
+                                               bit 31 valid
+0x020    ISSUED           RO      0x00000000   page operations issued
+0x024    RETIRED          RO      0x00000000   returns retired
+0x028    SPURIOUS_COUNT   RO      0x00000000   returns dropped
+0x02C    COMPLETED        RO      0x00000000   completions accepted on ``cpl_``
+=======  ===============  ======  ===========  ============================================
+
+``ERROR.LENGTH`` is set when a command exceeds 65,536 pages. Clearing
+``ERROR.SPURIOUS`` also clears ``SPURIOUS_INFO``, which then captures the
+next dropped return.
+
+6 Resets
+========
+
+6.1 Core reset
+--------------
+
+``rst_n`` enters through a two-flop synchroniser with asynchronous
+assertion, followed by two more flops, so the block sees its assertion and
+release at core clock edges. The core reset is staged. The port handshake
+registers (every ``ready`` and ``valid`` output, the AXI readies too)
+enter reset first and leave it last. The rest of the core enters reset two
+cycles after them and leaves it two cycles before them.
+
+Counting core edges after the edge at which ``rst_n`` is first seen low,
+``cmd_ready``, ``ext_ready`` and ``rtn_ready`` may still be high at the
+first three edges. A transfer taken at one of those edges is discarded by
+the reset. From the fourth edge no core port shows ``ready`` or ``valid``.
+
+A core reset empties every queue, frees every sub-operation and tag,
+drops every command in progress, restarts allocation at identifier 0 with
+generation 0, and clears the control register and the counters. After its
+release the block clears the counter banks in a 64-cycle sweep. No core
+port accepts a transfer until the sweep ends, and ``STATUS.SWEEP`` is set
+meanwhile. ``cmd_ready``, ``ext_ready`` and ``rtn_ready`` rise at most 72
+cycles after ``rst_n`` rises.
+
+The sequencers and the FTL lookup block share the core reset. They must
+drop every page operation, return and extent from before the reset. A
+return from before the reset could otherwise match a new sub-operation
+with the same identifier and generation.
+
+6.2 AXI reset
+-------------
+
+``s_axil_aresetn`` enters through its own synchroniser and two flops in
+the ``s_axil_aclk`` domain. It resets only the AXI4-Lite handshake and
+response registers. An access in progress is abandoned and gets no
+response. A write whose data the core had taken before the reset has
+taken effect. The command path keeps running, and the registers keep
+their values.
+
+While the core is in reset, the AXI readies are low. An access that was
+accepted before a core reset and not yet answered is answered with
+SLVERR, and a read then returns zero.
+
+6.3 First access after a reset
+------------------------------
+
+A transfer offered in the first cycle after a reset is released waits for
+``ready`` and is then taken normally. After a core reset it is taken when
+the sweep ends. After an AXI reset alone the AXI readies rise within four
+``s_axil_aclk`` cycles.
