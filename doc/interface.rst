@@ -143,8 +143,8 @@ channels ``2k`` and ``2k+1``, so consecutive pages go to banks 0, 1, 2, 3.
 The page offset of a page is its position in the command, counting all
 extents, from 0. A command holds at most 65,536 pages (offsets 0 to
 65,535). If its extents add up to more, the page at offset 65,535 is the
-last page issued and carries a length error, and the pages and extents
-that remain are accepted on ``ext_`` and dropped. Every command's last
+last page issued and carries a length error. Its remaining pages are
+dropped, and its remaining extents are accepted on ``ext_`` and dropped. Every command's last
 issued page is marked last inside the block.
 
 3.4 Page operation

@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. design_review.rst
+.. Design review findings of Winch-CSA and their tests
+.. ===========================================================================
+
+=======================
+Winch-CSA design review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. R1 to R12 come from the first review and S1
+to S5 from a second review of the plan. A finding is high when it loses or
+corrupts a command, stops the block, misses a goal or cannot be laid out,
+medium when it needs a rare case or leaves a gap in a check, and low when
+it only reports a wrong value. The table gives each failing case, its
+severity, the fix and the test or run that covers it.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+R1    Two lanes hold different tags for one   high      A bank grants a lookup only while its   ``+test=one_bank``
+      counter bank. The second sees the                 lane has a free place, counting reads
+      conflict a cycle late, after its bank             in flight. The two lane entries first
+      has granted and freed the next lookup,            planned became six with R7.
+      which is lost. Its command never
+      completes.
+R2    One-page commands all in counter bank   high      No close request. The walker marks      ``+test=one_bank``,
+      0 at full rate. A close request and a             the last page, whose return adds the    ``+test=length``,
+      return update share the bank's one                page total and sets done. Counts are    ``+test=workload``
+      update a cycle, and issue falls to 0.5            coded minus one, and a command over
+      a cycle.                                          65,536 pages ends with a length error.
+R3    ``rst_n`` falls while ``cmd_valid``     medium    Staged core reset. Port handshake       ``+test=reset_core``,
+      and ``cmd_ready`` are high. The port              registers enter reset two cycles        ``+test=reset_axil``
+      takes a transfer into logic that is               before the rest and leave it two
+      being reset.                                      cycles after.
+R4    Inferred clock gates with the test      high      Every ICG has its test enable on        scan check, scan shift
+      enable tied low stop their registers              ``scan_en``. The scan check fails on    simulation of every chain
+      in shift when the functional enable is            any other.
+      low.
+R5    A duplicate return, or a return after   medium    A 4-bit generation goes out in the      ``+test=returns``,
+      its identifier was reused, counts down            page operation and must match the       ``+test=csr``
+      another command.                                  stored one. Mismatches are dropped and
+                                                        counted.
+R6    Removing only M8, M9, V7 and V8 leaves  medium    The stack script also removes V9, Pad   ``scripts/check_stack.py``
+      V9 and the Pad layer in the RC rules              and each via and rule that uses them.
+      and the KLayout technology.
+R7    One long command returning on all       high      Lanes of six entries, which cover       ``+test=workload``
+      eight ports. Two lane places let a                grant, read, lane register and          (``retire_rate``)
+      bank grant two lookups in three                   registered release.
+      cycles, and retirement falls to about
+      2.0 a cycle.
+R8    Two consecutive pages for one bank. A   high      The search runs every cycle from the    ``+test=workload``
+      search after the allocating edge costs            next free identifier plus one with it   (``issue_rate``), busy
+      a cycle, and a search a cycle early               masked. Channels stripe 0, 2, 4, 6, 1,  allocation assertion in
+      finds the same identifier twice.                  3, 5, 7.                                ``+test=random``
+R9    One-page commands on random tags with   high      A counter bank takes any lane entry     ``+test=workload``
+      more than three returns offered a                 of its chosen tag and merges all such   (``retire_rate``),
+      cycle. In-order lanes block behind a              entries, which the order-free merge     ``+test=split_tags``
+      busy bank, and retirement falls to                allows.
+      about 2.4 a cycle.
+R10   A successful command on a cleared       low       The clear and the sweep write 0xFFFF    scoreboard of every run,
+      entry reports failing offset 0, which             into the failing offset.                ``+test=reset_core``
+      the minimum merge keeps.
+R11   Counter bank pairs at 0.46 and 0.54     high      Macro positions derived from the pin    ``scripts/check_floorplan.py``,
+      leave 3.7 um between facing pin edges             channel each needs, at least 10 um.     congestion map in the
+      for 416 pins, with no room for rows or            The pair layout is replaced by S5.      floorplan run record
+      hold buffers.
+R12   Macro clock pins joined after the       medium    Macro clock pins are tree sinks         clock tree and FF hold
+      tree. A leaf clocks its flops about               balanced with the registers. Hold       reports in ``runs/``
+      80 ps late and the macro clock slew               buffer room comes from the FF hold
+      leaves its table.                                 report.
+S1    A return from before a core reset       high      The sequencers and the FTL lookup       ``+test=reset_core``,
+      matches a new sub-operation, because              block share the core reset and drop     with operations
+      identifiers and generations restart               all pre-reset work before any core      outstanding
+      at 0.                                             ``ready`` rises.
+S2    All 256 identifiers of one bank busy.   high      The register also loads while it is     ``+test=full``
+      A next free register that loads only              empty, and the current identifier is
+      at an allocating edge stays empty, and            masked only while valid. Allocation
+      the bank never allocates again.                   resumes the cycle after the first
+                                                        identifier is freed.
+S3    Synchroniser outputs on the D inputs    medium    Two plain flops after each              ``+test=reset_core``,
+      of synchronous-reset registers make               synchroniser. The staged resets come    ``+test=reset_axil``,
+      reset assertion asynchronous to them.             from their output.                      sign-off timing of the
+                                                                                                reset paths
+S4    One-page commands cannot retire 2.9     medium    The second ``retire_rate`` window uses  ``+test=workload``
+      returns a cycle. Each needs its own               interleaved commands of at least four
+      completion, ``cpl_`` posts one a                  pages on random tags. The limit is
+      cycle, and 256 tags cap the backlog.              specified, and the 2.9 goal stays.
+S5    Abutted counter bank pairs have their   high      CB0 faces CB1 and CB2 faces CB3 across  ``scripts/check_floorplan.py``,
+      pins on one edge each, and both                   18 um channels that hold each pair's    floorplan run record in
+      macros of a pair cannot face the                  update logic. Lane lengths rechecked    ``runs/``
+      centre channel.                                   at about 109 um.
+====  ======================================  ========  ======================================  ===============================
+
+2 Checked and found sound
+=========================
+
+The review also worked through the following and found them sound: the
+counter range, full tables stalling without deadlock, a hot channel pair
+limiting itself, the tag-busy wait and the reset sweep, the two clocks as
+synchronous (with a related-clocks entry in the sign-off configuration),
+the macro sizes with their 10% derate, the port budgets with edge
+registers, the pin counts of each edge, the completion path across the
+strip, the counter update loop, the five-cycle return latency, the table
+and counter entry widths, and the static drop under the macros.

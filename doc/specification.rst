@@ -1,0 +1,571 @@
+.. ===========================================================================
+.. specification.rst
+.. Design, floorplan and clocking of Winch-CSA
+.. ===========================================================================
+
+=======================
+Winch-CSA specification
+=======================
+
+1 Design
+========
+
+Winch-CSA sits between the FTL lookup block and the eight flash channel
+sequencers of an SSD controller. It accepts a host command as a 64-bit
+descriptor followed by its physical extents, splits each extent into page
+operations and issues one page operation per cycle into eight per-channel
+queues. Each page operation holds an entry of a 1,024-entry sub-operation
+table until its sequencer returns a status. Returns are looked up in that
+table, merged per command and counted in four counter banks. When the last
+page of a command has returned, one 32-bit completion is posted.
+
+The ports, fields, registers, ordering rules and reset behaviour seen from
+outside are given in the Winch-CSA interface datasheet. This specification
+gives the design behind them.
+
+The block is implemented flat as one level, ``winch_csa``, on ASAP7 with
+the metal stack cut to M7, at 900 MHz. It holds about 48,000 standard cells
+and ten SRAM macros. A partition boundary would cut the return crossbar,
+whose latency is fixed at nine cycles at most, and a flat block of this
+size fits one synthesis, one layout and one sign-off run.
+
+1.1 Data flow
+-------------
+
+On the issue path, ``cmd_intake`` buffers descriptors and extents and holds
+back a descriptor whose tag is still busy. ``range_walker`` expands each
+extent into pages, one per cycle, with no bubble between extents or
+commands. ``issue_stage`` allocates a sub-operation identifier in the bank
+that serves the page's channel, and at one edge writes the table entry and
+the page operation into ``channel_queues``. Each channel's queue drains to
+its sequencer over ``chan_``.
+
+On the return path, each ``return_port`` takes returns into a skid.
+``subop_bank`` reads the table entry of the return's identifier and frees
+the identifier. ``return_xbar`` carries the entry through four lookup lanes
+to the counter banks, where ``counter_bank`` merges the returns of one tag
+and updates its count. ``completion_queue`` posts a completion when a count
+reaches zero and frees the tag when ``cpl_`` accepts it. ``csr_axil``
+gives access to the registers over AXI4-Lite.
+
+The issue path sustains one page operation per cycle. The return path
+retires up to three returns per cycle beside the issue write, because each
+of the four single-port table banks gives one access per cycle and the
+issue write takes one of them.
+
+2 Units
+=======
+
+The RTL holds one module per file. The table lists the units with their
+memories and a first estimate of their size in cells.
+
+====================  ===================================================  ============  ======
+Unit                  Function                                             Memories      Cells
+====================  ===================================================  ============  ======
+``cmd_intake``        descriptor and extent skids, tag-busy bitmap                       2,500
+                      (256 bits)
+``range_walker``      page address walk, last-page mark, length limit                    4,500
+``issue_stage``       identifier allocation request, table and queue                     4,000
+                      write
+``channel_queues``    queue pointers, two read arbiters, two-entry         QM0, QM1      6,000
+                      prefetch per channel, ``chan_`` ports
+``return_port`` x8    return skid of ``RTN_SKID_DEPTH`` entries,                         6,500
+                      registered ``rtn_ready``
+``subop_bank`` x4     busy bitmap (256 bits), next free identifier, slot   SB0 to SB3    4,500
+                      arbiter, lookup, generation check, free
+``return_xbar``       four lookup lanes of six entries, out-of-order                     7,000
+                      selection, merge per tag
+``counter_bank`` x4   read-modify-write with one-cycle forward, zero       CB0 to CB3    7,000
+                      test, reset sweep
+``completion_queue``  four bank queues, round-robin to ``cpl_``                          1,500
+``csr_axil``          AXI4-Lite slave, control, status, error capture,                   4,000
+                      event counters
+wrappers              reset staging, clock gates, scan                                   2,500
+Total                                                                                    50,000
+====================  ===================================================  ============  ======
+
+The estimate is taken at ``RTN_SKID_DEPTH`` of 4 and counts no hold
+buffers.
+
+3 Page walk and issue
+=====================
+
+Pages of an extent stripe across channels first, then planes, then dies,
+with the channel order 0, 2, 4, 6, 1, 3, 5, 7. Consecutive pages therefore
+go to the four sub-operation banks in turn. The descriptor's extent count
+and the extent's page count are coded as the count minus one. Neither can
+be zero, and no command is empty. The walker marks the last page of
+each command. A command longer than 65,536 pages ends at offset 65,535,
+which is marked last with a length error, and the extents that remain are
+accepted and dropped.
+
+A page waits in the issue stage for space in its channel queue, a free
+identifier in its bank and its bank's table port, and while
+``CONTROL.PAUSE`` is set.
+
+Each queue macro (1R1W, 128 x 64) holds the 32-entry queues of four
+channels at address ``{channel[1:0], pointer[4:0]}``. A round-robin arbiter
+gives each macro one read per cycle, and a two-entry prefetch per channel
+drives ``chan_data`` straight from registers.
+
+4 Sub-operation identifiers
+===========================
+
+4.1 Allocation
+--------------
+
+Sub-operation bank ``k`` serves channels ``2k`` and ``2k+1``, and the two
+top bits of the 10-bit identifier give the bank. Each bank keeps a 256-bit
+busy bitmap and a registered next free identifier with a valid bit. The
+issue stage does not have to search 1,024 bits in one cycle.
+
+The search runs every cycle, starting from the next free identifier plus
+one. The current identifier is masked while the register is valid. The
+register loads the result at an edge that allocates, and also at any edge
+while it is empty. Issues to one bank in consecutive cycles therefore take
+different identifiers at full rate. When all 256 identifiers are busy, the
+register empties and the bank stops allocating. The next search finds the
+first identifier freed, and allocation resumes in the cycle after it is
+freed.
+
+4.2 Generation
+--------------
+
+The generation is a 4-bit count of the times the bank's search has passed
+identifier 255 and started again from 0. Because the search is round-robin,
+an identifier is reused only after a wrap, and two uses of one identifier
+within 16 wraps carry different generations. The generation goes out in
+the page operation, is stored in the table entry and must come back in the
+return. A return whose identifier is not busy, or whose generation differs,
+is dropped as spurious and counted. The bank frees an identifier only when
+the table read shows a matching generation.
+
+A table entry holds the parent tag (8 bits), the page offset (16), the
+generation (4), the last flag and the length error flag. The two spare bits
+are written 0. A return never writes the table.
+
+4.3 Table port
+--------------
+
+A single-port bank gives one access per cycle. The issue write takes the
+slot first. A lookup that has waited four cycles takes the slot instead,
+and the issue to that bank stalls for that cycle. Each bank grants at most
+one lookup per cycle, chosen between its two return ports, and only while
+its lookup lane has a free place, counting the reads in flight.
+
+5 Return pipeline
+=================
+
+The return path has a fixed depth. The table gives the cycle in which each
+stage registers its result, counted from the edge that accepts the return.
+
+=====  ====================================================================
+Cycle  Stage
+=====  ====================================================================
+0      return written into its port skid
+1      table slot granted, table address taken by the sub-operation bank
+2      parent tag, page offset and status registered in the lookup lane
+3      entries of one tag merged at the counter bank, merged request and
+       bank read address registered
+4      count, error code and offset updated and written back, forward
+       register loaded, completion queued
+5      completion registered at the ``cpl_`` port, ``cpl_valid`` high
+=====  ====================================================================
+
+The latency without contention is five cycles against the limit of nine.
+The four spare cycles are kept for one more lane register in each
+direction, or one more stage of lane selection, if placement calls for it.
+
+6 Counter banks
+===============
+
+6.1 Counter entry and merge
+---------------------------
+
+Counter bank ``b`` holds the 64 tags whose bits 1:0 equal ``b``, at index
+``tag[7:2]``. Counter updates come from returns only, and the issue does
+not compete with them. The table gives the fields of a counter entry, the
+value that one return contributes, the merge of several returns and the
+value written by a clear.
+
+===========  ====  ================================================  =======  ======
+Field        Bits  From one return                                   Merge    Clear
+===========  ====  ================================================  =======  ======
+count        17    -1, plus the page total (offset + 1) for the      sum      0
+                   last page
+done         1     1 for the last page                               OR       0
+code         8     status, or 0xFF with a length error               maximum  0
+fail_offset  16    page offset when the status is non-zero or the    minimum  0xFFFF
+                   page has a length error, else 0xFFFF
+===========  ====  ================================================  =======  ======
+
+The count reaches zero with ``done`` set when all pages have returned, in
+whatever order. It lies between -65,535 and 65,535, within a signed 17-bit
+field. Because the merge is order-free, the returns of one tag in one
+cycle combine in any order. An update that completes a command writes the clear
+value in the same write, and the core reset starts a 64-cycle sweep that
+writes the clear value to all entries. The clear value of ``fail_offset``
+is 0xFFFF, which a command without a failing page keeps through the
+minimum merge.
+
+6.2 Lane selection
+------------------
+
+Each counter bank updates one tag per cycle. In-order lanes would block
+behind a head whose bank is busy, and one-page commands on random tags
+would then retire only about 2.4 returns per cycle. Each lane therefore
+holds six entries and may send any entry whose counter bank takes it. Each
+counter bank chooses one tag among the entries offered in all four lanes
+and merges all offered entries of that tag.
+
+Six entries also cover the credit loop of grant, table read, lane register
+and registered release. An unblocked lane takes one lookup a cycle. A
+counter bank takes an update only while its completion queue has a free
+place, counting the updates in flight.
+
+6.3 Update loop
+---------------
+
+Each counter bank is a 1R1W 64 x 64 macro. The bank reads the entry in
+cycle 3, adds the merged request in cycle 4, tests for zero and writes the
+result back. An update for the same tag in the next cycle takes its old
+value from the forward register, because its read was taken at the edge
+that wrote the entry. The loop from the forward register through the adder
+and the zero test back to the forward register must close in one cycle.
+It cannot be pipelined, because the next update of the same tag depends
+on it.
+
+The tag-busy bit is cleared in the cycle after ``cpl_`` accepts the
+completion, and a descriptor whose tag is busy waits.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+The SDC clock ``core_clk`` is created on ``clk`` at 1.111 ns. The SDC clock
+``axil_clk`` is created on ``s_axil_aclk`` at 2.222 ns, in phase with
+``core_clk``, because the controller divides it from the core clock. Paths
+between the two clocks are timed as synchronous. Setup uncertainty is
+33 ps and hold uncertainty 8 ps on both clocks. Paths between the two
+clocks also carry the allowed skew between the two clock pins, which the
+integration notes give, on top of that uncertainty.
+
+All registers are in the core domain, except the AXI4-Lite handshake and
+response registers, which are in the AXI domain. The two domains exchange
+requests and acknowledgements as levels that both sides sample, and the
+crossing needs no synchroniser. The sign-off configuration declares the two
+clocks as related.
+
+7.2 Reset staging
+-----------------
+
+Each reset pin enters through a two-flop synchroniser with asynchronous
+assertion and synchronous release, followed by two plain flops. The staged
+resets are taken from the second plain flop. A synchroniser output asserts
+at any point in the cycle, which would make the assertion asynchronous to
+the synchronous-reset registers that it drove. The plain flops move it to
+a clock edge that timing covers. Registers other than the synchronisers
+use synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset.
+
+The core reset has two stages. The port reset clears the ``ready`` and
+``valid`` output registers, the AXI readies included. The core reset
+clears the rest of the core two cycles later. On release, the core reset
+ends first and the port reset two cycles after it. The counter banks then
+run their 64-cycle sweep, and no core port accepts a transfer until the
+sweep ends. A transfer taken between the assertion of ``rst_n`` and the
+core reset is discarded by that reset. The edges at which each port stops
+and resumes are given in section 6.1 of the interface datasheet.
+
+The AXI reset has the same structure in the ``s_axil_aclk`` domain and
+resets only the AXI handshake and response registers. What each reset does
+alone is given in section 6 of the interface datasheet.
+
+A core reset restarts identifiers and generations at 0, so a return from
+before it could match a new sub-operation. The sequencers and the FTL
+lookup block share the core reset and must drop all pre-reset work before
+any core ``ready`` rises, as the integration notes require. The testbench
+asserts the core reset with operations outstanding.
+
+8 Modes and scan
+================
+
+The block has two modes. The table gives the mode pins and the clock
+frequencies of each.
+
+=========  ===========  =============  =========  ===============
+Mode       ``scan_en``  ``scan_mode``  ``clk``    ``s_axil_aclk``
+=========  ===========  =============  =========  ===============
+``func``   0            0              900 MHz    450 MHz
+``shift``  1            1              100 MHz    100 MHz
+=========  ===========  =============  =========  ===============
+
+All registers are scan flops. Sixteen chains are stitched by location
+after the first global placement. The AXI domain's registers form one
+chain by themselves. No chain mixes clocks, and no lockup latch is
+needed. The length of each chain is to be measured after stitching. While
+``scan_mode`` is high, each synchroniser passes its reset pin through, so
+the tester controls the resets.
+
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_R``) behind the
+``clock_gate`` wrapper, which each return skid entry instantiates.
+Synthesis infers more for each register group of eight or more bits that
+shares an enable. Each clock gate, inferred ones included, has its test
+enable on ``scan_en``. A gate whose test enable is tied low would stop its
+registers' clock in shift whenever its functional enable is low. The scan
+check fails on any ICG whose test enable is not ``scan_en``.
+
+9 Memories
+==========
+
+Each macro sits behind a wrapper, and simulation uses a behavioural model
+with the macro's module and pin names. The table lists the ten macros.
+
+==========  ======================  ==================  ============  ==========  ===========
+Name        Wrapper                 Macro               Size (um)     Clock pins  Use
+==========  ======================  ==================  ============  ==========  ===========
+QM0, QM1    ``sram_1r1w_128x64``    fakeregfile_128x64  8.36 x 33.60  2 each      channel
+                                                                                  queues
+SB0 to SB3  ``sram_1rw_256x32``     fakeram7_256x32     8.36 x 42.00  1 each      sub-op
+                                                                                  table
+CB0 to CB3  ``sram_1r1w_64x64``     fakeregfile_64x64   8.36 x 28.00  2 each      counters
+==========  ======================  ==================  ============  ==========  ===========
+
+The macros cover 2,903 um2 and have 16 clock pins in all. Their signal
+pins lie on M4 along one long edge, which faces west at R0 and east at MY.
+A 1R1W macro has 208 signal pins and a single-port macro 75.
+
+The macros have typical Liberty views only. Each macro arc carries a 10%
+derate, which takes the clock-to-output from 218 ps to 240 ps. Any figure that
+rests on these views (timing through a macro, macro power and the static
+drop that it causes) is an estimate.
+
+10 Size
+=======
+
+The unit estimates of section 2 sum to 50,000 cells at a skid depth of 4,
+before hold buffers. The skid depth is the parameter that moves the size
+most. One more entry adds 8 x 32 registers with their input multiplexers
+and one clock gate for each port, about 650 cells.
+
+The first synthesis counts the cells ``N4`` with ``RTN_SKID_DEPTH`` at 4.
+The depth is then set to the value that comes nearest 48,000 cells, within
+the legal range of 2 to 8::
+
+    RTN_SKID_DEPTH = min(8, max(2, 4 + round((48000 - N4) / 650)))
+
+Hold buffers are not counted. With the estimate of 50,000 the rule gives a
+depth of 2 and about 48,700 cells. The synthesized count ``N4`` and the
+depth chosen from it are to be measured by the first synthesis.
+
+11 Floorplan
+============
+
+11.1 Core size
+--------------
+
+The core is sized from the first synthesis at 50% starting utilization,
+with a width of four times the height::
+
+    area   = (standard-cell area + 2,903 um2) / 0.50
+    height = sqrt(area / 4)
+    width  = 4 x height
+
+At 48,000 cells and a mean cell area of about 0.106 um2 with scan, the
+standard cells cover about 5,090 um2 and the core about 16,000 um2. This
+gives 63.2 x 253 um, which rounds to the placement grid as about
+255 x 64 um (237 rows of 0.27 um). The block lies between the flash
+channel sequencer row on the north and the DRAM buffer manager on the
+south. The standard-cell area and the final outline are to be measured by
+the first synthesis. The outline joins the limits as a goal on the die
+area at RTL freeze.
+
+11.2 Pins
+---------
+
+The pins are placed by edge as the table gives, 1,109 signal pins in all.
+
+=====  =====  ===============================================================
+Edge   Pins   Ports and order
+=====  =====  ===============================================================
+north  800    ``chan_`` and ``rtn_``, channel 0 first from the west, each
+              channel's queue and return pins within one eighth of the edge
+west   166    ``cmd_``, ``ext_`` and ``cpl_``
+south  109    ``s_axil_`` in the gap west of SB0, ``clk`` and ``rst_n``
+              within 10% of the centre
+east   34     ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+=====  =====  ===============================================================
+
+11.3 Macro row
+--------------
+
+All ten macros stand in one row against the south edge. Each pin edge has
+a pin channel in front of it. A channel faced by one macro is at least
+10 um wide. Where two counter banks face each other, the channel takes 416
+pins. M3 and M5 give 48.6 vertical tracks per um of width. With half of
+them left for the cells' own wiring, the clock and hold buffers, 416 nets
+need 416 / 24.3 = 17.1 um, and these channels are made 18 um wide. A 1R1W queue
+macro alone needs 8.6 um and takes the 10 um minimum.
+
+The macros of each counter bank pair are therefore separated. CB0 faces
+CB1 across channel A, and CB2 faces CB3 across channel B. Each channel
+holds the update logic and merge of its two banks (about 5,000 cells), and
+at 18 x 64 um it is near 46% full. The backs of CB1 and CB2 meet across a
+10 um gap at the centre, which holds the completion queue and the ``clk``
+and ``rst_n`` pins. The other macros face the logic they serve.
+
+The table gives the first estimate of the row from west to east, for a
+255 um core. The floorplan script derives the positions from the channel
+that each macro needs and finds the macros by query.
+
+=====  ===========  ======  ==========================================
+Macro  Orientation  Centre  Channel in front of the pin edge
+=====  ===========  ======  ==========================================
+SB0    MY           0.145   10 um, facing the back of QM0
+QM0    MY           0.217   10 um, facing the back of SB1
+SB1    MY           0.289   10 um, facing the back of CB0
+CB0    MY           0.361   channel A, 18 um, facing CB1
+CB1    R0           0.464   channel A
+CB2    MY           0.536   channel B, 18 um, facing CB3
+CB3    R0           0.639   channel B
+SB2    R0           0.711   10 um, facing the back of CB3
+QM1    R0           0.783   10 um, facing the back of SB2
+SB3    R0           0.855   10 um, facing the back of QM1
+=====  ===========  ======  ==========================================
+
+The centres are fractions of the core width. The longest lookup lane runs
+from the pin edge of SB0 to the update logic in channel B, or from SB3 to
+channel A, about 109 um (0.43 of the width). At about 0.9 ps/um for a
+buffered wire at SS, it costs about 98 ps and fits one cycle. The lane
+lengths of the placed design are to be measured in the floorplan run.
+
+11.4 Logic placement
+--------------------
+
+The return skids and the channel prefetch registers are placed along the
+north edge under their ports. The intake, walker and issue stage are
+placed west of the centre, so that the issue register reaches its six
+targets (four table banks and two queue macros) within half the width. The
+``cpl_`` output register sits at the west edge. The AXI logic sits on the
+south edge west of SB0.
+
+Each macro keeps a halo and a soft placement blockage in its pin channel.
+Their size comes from the hold report at FF after the clock tree and is to
+be measured there.
+
+12 Power grid
+=============
+
+M1 and M2 carry the cell rails. M5 straps run north and south, M6 straps
+east and west, and M7 straps north and south. The M7 straps are the
+block's supply pins. The macros' M4 supply pins join M5 straps placed over
+each macro. Vias between M6 and M7 use a cut pitch that keeps the V6
+spacing rule of the DRC deck.
+
+The straps share M6 and M7 with the signal routing, since the stack has no
+layer above M7. The table gives the share of tracks that the straps may
+take on each layer and the share aimed at.
+
+=====  ===========  =====  ====
+Layer  Direction    Limit  Aim
+=====  ===========  =====  ====
+M6     east-west    20%    15%
+M7     north-south  30%    20%
+=====  ===========  =====  ====
+
+The static drop limit is 3% of 0.63 V per rail (18.9 mV) at the slow
+corner, and the grid aims at 2.5% (15.8 mV). The macros draw 1.5 mW for
+each 1R1W macro and 1.0 mW for each single-port macro, 13.0 mW in all.
+The logic's power comes from the activity of the testbench's workload run.
+The block's total power, the track shares and the static drop are to be
+measured in the power grid run.
+
+13 Clock trees
+==============
+
+The core tree is rooted at ``clk``, with its wires estimated on M5 and M6.
+The 16 macro clock pins (about 25 fF each, 400 fF in all) are sinks of the
+tree with their own insertion delay, balanced with the registers. Joined
+after the tree, they would clock a whole leaf about 80 ps late and push the
+macro clock slew to the end of its Liberty table, which costs hold margin
+at the macro inputs.
+
+Port registers on the north and west edges sit within 30 ps of the mean
+clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
+insertion delay of each tree is to be measured after clock tree synthesis.
+
+14 Metal stack
+==============
+
+A Python script builds the M7 stack from the installed ASAP7 platform at
+build time, into the build folder. It removes M8, M9, the vias V7, V8 and
+V9, the Pad layer, and each via and via rule that uses them from the
+technology LEF. It removes their entries from the RC set-up and the
+extraction rules, their layers from the KLayout technology and layer map,
+and their references from the flow's platform files. It adds nothing, so
+the kit's DRC and LVS decks apply unchanged.
+
+The flow sets the top routing layer and the top supply layer to M7.
+``scripts/check_stack.py`` lists the layers of each derived view, and of
+the final GDS, and fails on any layer or shape above M7.
+
+15 Timing
+=========
+
+Timing is judged at SS, 0.63 V, 100 C, with 5% OCV early and late. Hold is
+also judged at FF. Each input and output of the core domain is registered
+within its edge region, and each ``ready`` output comes straight from a
+register. Port budgets count from the mean clock arrival at the port
+registers. The table gives the budgets and the time left inside the block
+after the budget and the setup uncertainty.
+
+================================  =========  ==========  ===========
+Ports                             Clock      Budget      Inside
+================================  =========  ==========  ===========
+``cmd_``, ``ext_``                core_clk   445 ps      633 ps
+``cpl_``                          core_clk   500 ps      578 ps
+``chan_``, ``rtn_``               core_clk   555 ps      523 ps
+``s_axil_``                       axil_clk   1,110 ps    1,079 ps
+scan ports in ``func``            core_clk   555 ps      523 ps
+all ports in ``shift``            100 MHz    5 ns        4.97 ns
+================================  =========  ==========  ===========
+
+Each budget applies to input and output delay alike. At global placement,
+with scan flops, clock gates, OCV and uncertainty in, the worst setup slack
+must be no worse than -56 ps (5% of 1.111 ns) before the flow goes on. The
+longest paths are expected in the counter update loop after a macro read
+(240 ps before the logic starts), the free identifier search and the
+return merge. SLVT cells are kept to at most 32% of the cells, and LVT is
+free.
+
+16 Throughput and latency
+=========================
+
+The workload run of the testbench prints three figures. The table gives
+their goals and definitions.
+
+=========================  =======  =========================================================
+Figure                     Goal     Definition
+=========================  =======  =========================================================
+``issue_rate``             >= 0.99  page operations issued per cycle over a steady window of
+                                    at least 2,000 cycles with all sequencers ready, the
+                                    lower of two windows: long multi-extent commands, and
+                                    random one-page commands
+``retire_rate``            >= 2.9   returns retired per cycle over a window in which more
+                                    than three returns per cycle are offered on each
+                                    channel pair while issue goes on, the lower of two
+                                    windows: long commands, and interleaved commands of at
+                                    least four pages on random tags
+``return_latency_cycles``  <= 9     longest latency of a single return on an idle block,
+                                    from the edge that accepts it to the edge at which
+                                    ``cpl_valid`` rises
+=========================  =======  =========================================================
+
+Each figure is printed as a line ``FIGURE name value``. A command of one
+page needs its own completion, and ``cpl_`` posts one completion per
+cycle. A stream of one-page commands therefore retires at most one return
+per cycle, and the 256 tags cap the backlog that could build up behind the
+completion port. This is why the second retire window uses commands of at
+least four pages.
