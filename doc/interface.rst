@@ -293,8 +293,9 @@ without contention is at most nine cycles.
 The register file is reached over AXI4-Lite with 32-bit words. One read
 and one write may be in progress at once. Byte strobes apply to writable
 fields. A response is OKAY (0b00) or SLVERR (0b10). SLVERR is returned for
-an address that is not in the map, a write to a read-only register, and an
-access that a core reset catches (section 6.2). A read that returns SLVERR
+an address that is not in the map, an address that is not a multiple of
+four, a write to a read-only register, and an access that a core reset
+catches (section 6.2). A read that returns SLVERR
 returns zero data. Reserved bits read as zero.
 
 5.2 Register map
@@ -308,7 +309,7 @@ Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ============================================
 0x000    ID               RO      0x57435341   block identifier
 0x004    CONTROL          RW      0x00000000   bit 0 PAUSE: no page is issued while set
-0x008    STATUS           RO      0x00000001   bit 0 SWEEP: counter clear after reset runs;
+0x008    STATUS           RO      0x00000003   bit 0 SWEEP: counter clear after reset runs;
                                                bit 1 IDLE: no command held and no
                                                sub-operation busy
 0x00C    ERROR            RW1C    0x00000000   bit 0 SPURIOUS, bit 1 EXT_TAG, bit 2 LENGTH
@@ -349,8 +350,9 @@ drops every command in progress, restarts allocation at identifier 0 with
 generation 0, and clears the control register and the counters. After its
 release the block clears the counter banks in a 64-cycle sweep. No core
 port accepts a transfer until the sweep ends, and ``STATUS.SWEEP`` is set
-meanwhile. ``cmd_ready``, ``ext_ready`` and ``rtn_ready`` rise at most 72
-cycles after ``rst_n`` rises.
+meanwhile. ``cmd_ready``, ``ext_ready`` and ``rtn_ready`` are high after
+the 72nd core edge after ``rst_n`` rises, or the 73rd where the rise falls
+in the synchroniser's sampling window.
 
 The sequencers and the FTL lookup block share the core reset. They must
 drop every page operation, return and extent from before the reset. A
@@ -367,14 +369,21 @@ response. A write whose data the core had taken before the reset has
 taken effect. The command path keeps running, and the registers keep
 their values.
 
-While the core is in reset, the AXI readies are low. An access that was
-accepted before a core reset and not yet answered is answered with
+While the core is in reset, the AXI readies are low. They fall at the
+first ``s_axil_aclk`` edge after the core port registers enter reset (core
+edge 3 or 4 after ``rst_n`` falls), still before the rest of the core
+enters reset. They rise again at the first ``s_axil_aclk`` edge after the
+core port registers leave reset (core edge 9 or 10 after ``rst_n``
+rises), so the register file can be read during the sweep. An access that
+was accepted before a core reset and not yet answered is answered with
 SLVERR, and a read then returns zero.
 
 6.3 First access after a reset
 ------------------------------
 
 A transfer offered in the first cycle after a reset is released waits for
-``ready`` and is then taken normally. After a core reset it is taken when
-the sweep ends. After an AXI reset alone the AXI readies rise within four
-``s_axil_aclk`` cycles.
+``ready`` and is then taken normally. After a core reset, a transfer on a
+core port is taken when the sweep ends, and an AXI access when the AXI
+readies rise (section 6.2). After an AXI reset alone the AXI readies are
+high after the fifth ``s_axil_aclk`` edge after ``s_axil_aresetn`` rises,
+so the first access is taken at the sixth.
