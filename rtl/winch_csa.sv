@@ -276,7 +276,7 @@ module winch_csa #(
   logic [3:0][7:0]  lane_status;
   logic [3:0]       lane_last;
   logic [3:0]       lane_lenerr;
-  logic [3:0][2:0]  lane_release_count;
+  logic [3:0][3:0]  lane_release;
   logic [3:0]       bank_retired;
   logic [3:0]       bank_spurious;
   logic [3:0][9:0]  bank_spurious_id;
@@ -311,7 +311,7 @@ module winch_csa #(
       .lane_status        (lane_status[b]),
       .lane_last          (lane_last[b]),
       .lane_lenerr        (lane_lenerr[b]),
-      .lane_release_count (lane_release_count[b]),
+      .lane_release       (lane_release[b]),
       .retired            (bank_retired[b]),
       .spurious           (bank_spurious[b]),
       .spurious_id        (bank_spurious_id[b]),
@@ -344,7 +344,7 @@ module winch_csa #(
     .lane_status        (lane_status),
     .lane_last          (lane_last),
     .lane_lenerr        (lane_lenerr),
-    .lane_release_count (lane_release_count),
+    .lane_release       (lane_release),
     .bank_take          (bank_take),
     .upd_valid          (upd_valid),
     .upd_index          (upd_index),
