@@ -1,0 +1,1 @@
+tests/xprop/xprop_tb.sv
