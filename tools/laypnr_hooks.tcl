@@ -1,0 +1,15 @@
+# ==============================================================================
+# laypnr_hooks.tcl
+# Layout tool commands at the flow's hook points
+# ==============================================================================
+
+# The flow calls hook_NAME where a proc of that name exists, and passes this
+# file as FLOW_HOOKS.
+
+# Worst late path of each register group with its cause, and the congestion
+# that a global route of the placed design would meet
+proc hook_after_reports {} {
+  set reports $::place_dir/reports
+  report_failing_paths -format tsv -slack_max 50 -max_count 60 -file $reports/failing_paths.tsv
+  check_routability -allow_congestion -report_file $reports/congestion.rpt
+}
