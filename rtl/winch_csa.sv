@@ -4,7 +4,7 @@
 // ============================================================================
 
 module winch_csa #(
-  parameter int RTN_SKID_DEPTH = 4
+  parameter int RTN_SKID_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

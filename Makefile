@@ -1,0 +1,193 @@
+# ==============================================================================
+# Makefile
+# Build stages of the Winch-CSA block
+# ==============================================================================
+
+SHELL          = /bin/bash
+
+TOP            = winch_csa
+RTN_SKID_DEPTH ?= 8
+FLOW_HOME      ?= /opt/orfs/flow
+PYTHON         ?= python3
+LAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+
+BUILD          = build
+BUILD_REAL     = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+PLATFORM_DIR   = $(BUILD)/platform/asap7_m7
+SYNTH_DIR      = $(BUILD)/synth
+EQUIV_DIR      = $(BUILD_REAL)/equiv
+
+RTL_LIST       = rtl/files.f
+RTL_FILES      = $(wildcard rtl/*.sv)
+FUNC_SDC       = constraints/winch_csa_func.sdc
+SHIFT_SDC      = constraints/winch_csa_shift.sdc
+
+TB_LIST        ?= tb/files.f
+TB_TOP         ?= winch_csa_tb
+TEST           ?= workload
+SIM_MODELS     = $(wildcard models/*.v) \
+                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+include tools/tools.mk
+
+.PHONY: all stack check_stack synth floorplan place layout_picture sim bench equiv signoff
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Metal stack
+# ------------------------------------------------------------------------------
+
+STACK_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+stack: $(STACK_LEF)
+
+$(STACK_LEF): scripts/derive_stack.py scripts/check_stack.py
+	$(PYTHON) scripts/derive_stack.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
+	$(PYTHON) scripts/check_stack.py --platform $(PLATFORM_DIR)
+
+# Layers of the final layout
+GDS ?= $(BUILD)/final/$(TOP).gds
+
+check_stack:
+	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $(GDS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DIR = $(BUILD)/floorplan
+PLACE_DIR     = $(BUILD)/place
+FLOORPLAN_DEF = $(FLOORPLAN_DIR)/$(TOP)_floorplan.def
+PLACED_DEF    = $(PLACE_DIR)/$(TOP)_placed.def
+LAYOUT_PNG    = $(PLACE_DIR)/$(TOP)_placed.png
+
+# PLACE_FROM restarts placement at a stage from the saved database before it
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
+             FLOORPLAN_DIR=$(FLOORPLAN_DIR) PLACE_DIR=$(PLACE_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
+             PLACE_FROM=$(PLACE_FROM)
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
+                  --pin-order flow/pin_order.cfg --floorplan-def $(FLOORPLAN_DEF)
+
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl \
+                  flow/scan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg
+	mkdir -p $(FLOORPLAN_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	$(CHECK_FLOORPLAN) --def $@ --stage floorplan || { rm -f $@; exit 1; }
+
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl $(PNR_HOOKS)
+	mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
+	$(CHECK_FLOORPLAN) --def $@ --chains 16 || { rm -f $@; exit 1; }
+
+layout_picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) \
+	  LAYOUT_PNG=$(LAYOUT_PNG) openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+sim:
+	test -f $(TB_LIST)
+	$(SIM) +test=$(TEST)
+
+# Every run of the bench that the sign-off design file lists
+bench:
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  { failed=""; \
+	    while read -r plusargs; do echo "== $$plusargs"; $(SIM) $$plusargs || failed="$$failed [$$plusargs]"; done; \
+	    test -z "$$failed" || { echo "bench runs failed:$$failed" >&2; exit 1; }; }
+
+# ------------------------------------------------------------------------------
+# Four-state and scan checks
+# ------------------------------------------------------------------------------
+
+# These targets set the file lists per target, and make hands such values on
+# to prerequisites, so they depend on nothing that builds a netlist.
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+VT_MODELS      = $(BUILD)/sim/asap7_vt_models.v
+NETLIST_MODELS = $(wildcard models/*.v) $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) \
+                 $(CELL_MODEL_DIR)/empty.v $(VT_MODELS)
+XPROP_NETLIST ?= $(SYNTH_NETLIST)
+SCAN_DIR       = $(BUILD)/scan
+SCAN_DEF      ?= $(BUILD)/place/$(TOP)_placed.def
+SCAN_NETLIST  ?= $(SCAN_DIR)/$(TOP)_placed.v
+SCAN_CHAINS   ?= $(BUILD)/place/$(TOP)_scan_chains.txt
+
+.PHONY: xprop xprop-netlist scan-netlist scan-check scan-sim
+
+$(VT_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --out $@
+
+xprop: TB_LIST = tests/xprop/files.f
+xprop: TB_TOP  = xprop_tb
+xprop:
+	$(SIM)
+
+xprop-netlist: RTL_LIST    = $(BUILD)/sim/xprop_netlist.f
+xprop-netlist: SIM_MODELS  = $(NETLIST_MODELS)
+xprop-netlist: SIM_OPTIONS = $(SIM_NETLIST_OPTIONS)
+xprop-netlist: TB_LIST     = tests/xprop/files.f
+xprop-netlist: TB_TOP      = xprop_tb
+xprop-netlist: $(VT_MODELS)
+	test -f $(XPROP_NETLIST)
+	echo $(XPROP_NETLIST) > $(RTL_LIST)
+	$(SIM)
+
+scan-netlist:
+	test -f $(SCAN_DEF)
+	mkdir -p $(SCAN_DIR)
+	DEF=$(SCAN_DEF) NETLIST=$(SCAN_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) tests/scan/def_netlist.tcl
+
+scan-check: scan-netlist
+	$(PYTHON) scripts/check_scan.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+scan-sim: RTL_LIST    = $(SCAN_DIR)/netlist.f
+scan-sim: SIM_MODELS  = $(NETLIST_MODELS)
+scan-sim: SIM_OPTIONS = $(SIM_NETLIST_OPTIONS)
+scan-sim: TB_LIST     = $(SCAN_DIR)/bench.f
+scan-sim: TB_TOP      = scan_shift_tb
+scan-sim: scan-netlist $(VT_MODELS)
+	$(PYTHON) tests/scan/chain_setup.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/scan_chains.sv
+	echo $(SCAN_NETLIST) > $(RTL_LIST)
+	printf '%s\n' $(SCAN_DIR)/scan_chains.sv tests/scan/scan_shift_tb.sv > $(TB_LIST)
+	$(SIM)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(REFERENCE)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	$(EQUIV)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff:
+	signoff run signoff/$(TOP).toml

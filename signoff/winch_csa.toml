@@ -1,0 +1,151 @@
+# ==============================================================================
+# winch_csa.toml
+# Sign-off configuration of the Winch-CSA block
+# ==============================================================================
+
+include = "signoff/winch_csa.limits.toml"
+design  = "design.json"
+
+# The AXI4-Lite clock is the core clock divided by two outside the block
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/synth/winch_csa.v"
+def   = "build/final/winch_csa.def"
+gds   = "build/final/winch_csa.gds"
+
+# ------------------------------------------------------------------------------
+# Derived M7 stack
+# ------------------------------------------------------------------------------
+
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+rcx  = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx  = "build/platform/asap7_m7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx  = "build/platform/asap7_m7/rcx_patterns.rules"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Modes and clocks
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/winch_csa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/winch_csa_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axil_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axil_aresetn"]
+modes  = ["shift"]
+reason = "in scan mode the synchronisers pass the reset pins through, so the tester holds them"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched by placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]",
+          "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]",
+          "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]",
+          "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]",
+          "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]",
+          "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]",
+          "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]",
+          "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]",
+          "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "reserved descriptor bits, ignored by the interface definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rtn_data[25]", "rtn_data[26]", "rtn_data[27]", "rtn_data[28]",
+          "rtn_data[29]", "rtn_data[30]", "rtn_data[31]", "rtn_data[57]",
+          "rtn_data[58]", "rtn_data[59]", "rtn_data[60]", "rtn_data[61]",
+          "rtn_data[62]", "rtn_data[63]", "rtn_data[89]", "rtn_data[90]",
+          "rtn_data[91]", "rtn_data[92]", "rtn_data[93]", "rtn_data[94]",
+          "rtn_data[95]", "rtn_data[121]", "rtn_data[122]", "rtn_data[123]",
+          "rtn_data[124]", "rtn_data[125]", "rtn_data[126]", "rtn_data[127]",
+          "rtn_data[153]", "rtn_data[154]", "rtn_data[155]", "rtn_data[156]",
+          "rtn_data[157]", "rtn_data[158]", "rtn_data[159]", "rtn_data[185]",
+          "rtn_data[186]", "rtn_data[187]", "rtn_data[188]", "rtn_data[189]",
+          "rtn_data[190]", "rtn_data[191]", "rtn_data[217]", "rtn_data[218]",
+          "rtn_data[219]", "rtn_data[220]", "rtn_data[221]", "rtn_data[222]",
+          "rtn_data[223]", "rtn_data[249]", "rtn_data[250]", "rtn_data[251]",
+          "rtn_data[252]", "rtn_data[253]", "rtn_data[254]", "rtn_data[255]"]
+reason = "reserved return bits of each channel, ignored by the interface definition"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
+          "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]",
+          "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+          "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+          "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+          "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+          "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+          "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "write data and strobes above the widest writable field, which is three bits in byte 0"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
