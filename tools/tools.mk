@@ -41,7 +41,16 @@ SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VT), \
 # The reference is the RTL as read, with the parameter that synthesis used
 REFERENCE = gatesyn ref --top $(TOP) -G RTN_SKID_DEPTH=$(RTN_SKID_DEPTH) \
             --threads $(TOOL_THREADS) $(addprefix --lib ,$(SYNTH_LIBERTY)) -f $(RTL_LIST) \
+            $(addprefix --remove-port ,$(EQUIV_REMOVE_PORTS)) \
             --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v
+
+# Layout repair may also use the SLVT cells
+EQUIV_LIBERTY = $(SYNTH_LIBERTY) \
+                $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+                $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
 
 EQUIV_CLOCKS ?= clk s_axil_aclk
 EQUIV_WALL_S ?= 3600
@@ -49,7 +58,7 @@ EQUIV_WALL_S ?= 3600
 # The checker refuses links and inputs in its own folder, so it runs in the
 # resolved build folder with its inputs in in/.
 EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' \
-                -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBERTY)))|' \
+                -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBERTY)))|' \
                 -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))|' \
                 -e 's|@WALL@|$(EQUIV_WALL_S)|' \
                 -e 's|@THREADS@|$(TOOL_THREADS)|' \
