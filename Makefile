@@ -30,7 +30,7 @@ SIM_MODELS     = $(wildcard models/*.v) \
 
 include tools/tools.mk
 
-.PHONY: all stack check_stack synth floorplan place layout_picture sim bench equiv signoff
+.PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views sim bench equiv signoff
 
 all: synth
 
@@ -75,10 +75,23 @@ FLOORPLAN_DEF = $(FLOORPLAN_DIR)/$(TOP)_floorplan.def
 PLACED_DEF    = $(PLACE_DIR)/$(TOP)_placed.def
 LAYOUT_PNG    = $(PLACE_DIR)/$(TOP)_placed.png
 
-# PLACE_FROM restarts placement at a stage from the saved database before it
+CTS_DIR       = $(BUILD)/cts
+ROUTE_DIR     = $(BUILD)/route
+FINAL_DIR     = $(BUILD)/final
+CTS_DB        = $(CTS_DIR)/$(TOP)_cts.odb
+ROUTED_DB     = $(ROUTE_DIR)/$(TOP)_routed.odb
+FINAL_DEF     = $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     = $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
+ROUTED_PNG    = $(FINAL_DIR)/$(TOP)_routed.png
+
+# PLACE_FROM, CTS_FROM and ROUTE_FROM restart a script at a stage from the
+# saved database before it
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) \
              FLOORPLAN_DIR=$(FLOORPLAN_DIR) PLACE_DIR=$(PLACE_DIR) FLOW_HOOKS=$(PNR_HOOKS) \
-             PLACE_FROM=$(PLACE_FROM)
+             CTS_DIR=$(CTS_DIR) ROUTE_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) \
+             FLOW_THREADS=$(TOOL_THREADS) PLACE_FROM=$(PLACE_FROM) CTS_FROM=$(CTS_FROM) \
+             ROUTE_FROM=$(ROUTE_FROM)
 
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR) \
                   --pin-order flow/pin_order.cfg --floorplan-def $(FLOORPLAN_DEF)
@@ -93,7 +106,7 @@ $(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl $(PNR_HOOKS)
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(PNR_HOOKS)
 	mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK_FLOORPLAN) --def $@ --chains 16 || { rm -f $@; exit 1; }
@@ -101,6 +114,18 @@ $(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl $(PN
 layout_picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PLACED_DEF) \
 	  LAYOUT_PNG=$(LAYOUT_PNG) openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl $(PNR_HOOKS)
+	mkdir -p $(CTS_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(CTS_DB) flow/setup.tcl flow/checks.tcl flow/route.tcl $(PNR_HOOKS)
+	mkdir -p $(ROUTE_DIR)
+	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -176,14 +201,24 @@ scan-sim: scan-netlist $(VT_MODELS)
 # Equivalence
 # ------------------------------------------------------------------------------
 
-equiv: $(SYNTH_NETLIST)
+# The placed netlist carries the stitched scan outputs, which the RTL ties
+# low, so they are taken off both designs and scan_en is held at 0.
+EQUIV_NETLIST      ?= $(SYNTH_NETLIST)
+EQUIV_REMOVE_PORTS ?=
+
+equiv:
+	test -f $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(REFERENCE)
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/$(TOP).v
+	$(if $(EQUIV_REMOVE_PORTS),$(PYTHON) scripts/strip_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/$(TOP).v \
+	  --top $(TOP) $(addprefix --port ,$(EQUIV_REMOVE_PORTS)),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/$(TOP).v)
 	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	$(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	$(EQUIV)
+
+equiv-placed:
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_DIR)/$(TOP)_placed.v EQUIV_REMOVE_PORTS=scan_out
 
 # ------------------------------------------------------------------------------
 # Sign-off
