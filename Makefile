@@ -127,6 +127,57 @@ $(ROUTED_DB): $(CTS_DB) flow/setup.tcl flow/checks.tcl flow/route.tcl $(PNR_HOOK
 	mkdir -p $(ROUTE_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+# The final layout is the routed one, or the ECO's where FINAL_FROM names it
+FINAL_FROM ?= $(ROUTED_DB)
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: $(FINAL_GDS) $(ROUTED_PNG)
+
+$(FINAL_DEF): $(FINAL_FROM) flow/setup.tcl flow/checks.tcl flow/finish.tcl
+	mkdir -p $(FINAL_DIR)
+	$(LAYOUT_ENV) FINAL_FROM=$(FINAL_FROM) $(PNR) flow/finish.tcl 2>&1 | tee $(FINAL_DIR)/finish.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# The fake SRAMs have no layout and stay empty cells in the GDS
+$(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
+	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --cells ,$(STREAM_GDS)) --allow-empty '^fake' --out $@
+	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $@ || { rm -f $@; exit 1; }
+
+$(ROUTED_PNG): $(FINAL_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) \
+	  LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+# A round of repair on the routed block, only where sign-off found misses.
+# It reads sign-off's parasitics, and FINAL_FROM=$(ECO_DB) then finishes from it.
+ECO_DIR = $(BUILD)/eco
+ECO_DB  = $(ECO_DIR)/$(TOP)_eco.odb
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+
+eco: $(ECO_DB)
+
+$(ECO_DB): $(ROUTED_DB) flow/setup.tcl flow/checks.tcl flow/eco.tcl
+	mkdir -p $(ECO_DIR)
+	$(LAYOUT_ENV) ECO_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR) flow/eco.tcl 2>&1 | \
+	  tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views, one session a corner
+VIEWS_DIR = $(BUILD)/views
+VIEWS_SDC = $(VIEWS_DIR)/$(TOP)_views.sdc
+
+views: $(FINAL_GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_SDC)
+	for corner in slow typical fast; do \
+	  $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_SDC) FLOW_CORNERS=$$corner \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_NETLIST) $(FINAL_GDS) $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -141,6 +192,13 @@ bench:
 	  { failed=""; \
 	    while read -r plusargs; do echo "== $$plusargs"; $(SIM) $$plusargs || failed="$$failed [$$plusargs]"; done; \
 	    test -z "$$failed" || { echo "bench runs failed:$$failed" >&2; exit 1; }; }
+
+# Case files of the bench, written by the reference model
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
 
 # ------------------------------------------------------------------------------
 # Four-state and scan checks
@@ -221,8 +279,15 @@ equiv-placed:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_DIR)/$(TOP)_placed.v EQUIV_REMOVE_PORTS=scan_out
 
 # ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	scripts/ci_steps.sh
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff:
+signoff: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml
