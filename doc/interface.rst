@@ -75,8 +75,10 @@ scan_out          out  16                   scan chain outputs
 ================  ===  =====  ============  ==============================================
 
 Every ``ready`` and ``valid`` output and every data output comes straight
-from a register. ``scan_out`` is driven low until the scan chains are
-stitched in the layout flow.
+from a register. ``scan_out`` is low whenever ``scan_en`` is low. The RTL
+ties it low, and the layout flow gates each stitched chain's last flop with
+``scan_en``, so functional mode sees the same value before and after
+stitching.
 
 2.2 Clocks
 ----------
