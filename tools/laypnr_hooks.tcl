@@ -13,3 +13,9 @@ proc hook_after_reports {} {
   report_failing_paths -format tsv -slack_max 50 -max_count 60 -file $reports/failing_paths.tsv
   check_routability -allow_congestion -report_file $reports/congestion.rpt
 }
+
+# Markers that repeated detailed routes leave are mended on the routed wires
+proc hook_route_markers {} {
+  set left [finish_route]
+  puts "route: finish_route leaves $left markers"
+}
