@@ -53,11 +53,17 @@ set_timing_derate -cell_check -early 1.10 $macro_cells
 set_timing_derate -cell_check -late  1.10 $macro_cells
 
 # ------------------------------------------------------------------------------
-# Lookup ports (core_clk)
+# Port reference
 # ------------------------------------------------------------------------------
 
+# Port delays count from the mean clock arrival at the registers once the
+# clock tree is built, and from the clock edge before it.
 set core_outside [at_mean_arrival core_clk]
 set axil_outside [at_mean_arrival axil_clk]
+
+# ------------------------------------------------------------------------------
+# Lookup ports (core_clk)
+# ------------------------------------------------------------------------------
 
 set lookup_inputs  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
 set lookup_outputs [get_ports {cmd_ready ext_ready}]

@@ -55,18 +55,25 @@ set_timing_derate -cell_check -early 1.10 $macro_cells
 set_timing_derate -cell_check -late  1.10 $macro_cells
 
 # ------------------------------------------------------------------------------
-# Core ports (core_clk)
+# Port reference
 # ------------------------------------------------------------------------------
 
-# The tester samples and drives every port at half the shift period.
+# Port delays count from the mean clock arrival at the registers once the
+# clock tree is built, and from the clock edge before it.
 set core_outside [at_mean_arrival core_clk]
 set axil_outside [at_mean_arrival axil_clk]
+
+# ------------------------------------------------------------------------------
+# Core ports (core_clk)
+# ------------------------------------------------------------------------------
 
 set core_inputs  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready
                              chan_ready[*] rtn_valid[*] rtn_data[*]
                              scan_en scan_mode scan_in[*]}]
 set core_outputs [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*]
                              chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+
+# The tester drives and samples every port at half the shift period.
 set_input_delay  {*}$core_outside -max 5000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
