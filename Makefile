@@ -123,7 +123,7 @@ $(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl $(PNR_HOOKS
 
 route: $(ROUTED_DB)
 
-$(ROUTED_DB): $(CTS_DB) flow/setup.tcl flow/checks.tcl flow/route.tcl $(PNR_HOOKS)
+$(ROUTED_DB): $(CTS_DB) flow/setup.tcl flow/checks.tcl flow/fences.tcl flow/route.tcl $(PNR_HOOKS)
 	mkdir -p $(ROUTE_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -147,19 +147,19 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --cells ,$(STREAM_GDS)) --allow-empty '^fake' --out $@
 	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $@ || { rm -f $@; exit 1; }
 
-$(ROUTED_PNG): $(FINAL_DEF) scripts/layout_picture.tcl
+$(ROUTED_PNG): $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) \
-	  LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	  LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/routed_picture.tcl
 
 # A round of repair on the routed block, only where sign-off found misses.
 # It reads sign-off's parasitics, and FINAL_FROM=$(ECO_DB) then finishes from it.
-ECO_DIR = $(BUILD)/eco
+ECO_DIR = $(ROUTE_DIR)/eco
 ECO_DB  = $(ECO_DIR)/$(TOP)_eco.odb
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTED_DB) flow/setup.tcl flow/checks.tcl flow/eco.tcl
+$(ECO_DB): $(ROUTED_DB) flow/setup.tcl flow/checks.tcl flow/fences.tcl flow/eco.tcl
 	mkdir -p $(ECO_DIR)
 	$(LAYOUT_ENV) ECO_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR) flow/eco.tcl 2>&1 | \
 	  tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0

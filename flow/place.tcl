@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
 
 # Procs of the layout tool's own, which the flow calls where they exist
 set hooks [setting FLOW_HOOKS ""]
@@ -28,7 +29,8 @@ set loaded 0
 # Scan enable and scan mode are left free in the layout flow, so that repair
 # builds the scan_en tree and the shift paths into SI are timed. Their own
 # paths are cut, because the tester drives them at 100 MHz in shift. Sign-off
-# holds both by case analysis in each mode.
+# holds both by case analysis in each mode. The constraints are checked as
+# read, before that change.
 proc begins {stage} {
   global stage_order start_stage loaded
   set here [lsearch $stage_order $stage]
@@ -37,10 +39,11 @@ proc begins {stage} {
   }
   if {!$loaded} {
     if {$here == 0} {
-      load_design $::floorplan_dir floorplan
+      load_checked_design $::floorplan_dir floorplan
     } else {
-      load_design $::place_dir [lindex $stage_order $here-1]
+      load_checked_design $::place_dir [lindex $stage_order $here-1]
     }
+    check_constraints
     set test_ports [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_ports
     set_false_path -from $test_ports
@@ -84,6 +87,8 @@ if {[begins global_place]} {
   }
 
   global_placement -timing_driven -density $density
+  check_macros
+  check_supplies 0
   report_stage global_place
   save_stage $place_dir global_place
 }
@@ -110,7 +115,10 @@ if {[begins incremental_place]} {
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# Every port gets a buffer of its own, so that the outside drive and load
+# meet one small cell and no port net runs into the logic.
 if {[begins repair]} {
+  buffer_ports
   estimate_parasitics -placement
   repair_design
   report_stage repair
@@ -125,10 +133,13 @@ if {[begins detail]} {
   detailed_placement
   improve_placement
   check_placement -verbose
+  check_macros
+  check_supplies
   report_stage detail
   save_stage $place_dir detail
   file copy -force $place_dir/${design}_detail.def $place_dir/${design}_placed.def
   file copy -force $place_dir/${design}_detail.odb $place_dir/${design}_placed.odb
+  write_verilog $place_dir/${design}_placed.v
 }
 
 # ------------------------------------------------------------------------------

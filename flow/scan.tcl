@@ -117,6 +117,124 @@ proc scan_clock_port {iterm} {
 }
 
 # ------------------------------------------------------------------------------
+# Flops known after reset
+# ------------------------------------------------------------------------------
+
+# A chain's last flop drives scan_out in functional mode too, so it must hold
+# a known value once the resets have run. The flops of the reset stages are
+# held at their reset value (1, so QN low) and the test ports at 0, and a flop
+# counts as known when its D input is then constant and every clock gate on
+# its way to the clock port is held open.
+proc scan_reset_known_flops {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_reset_stage\.(core_stage|axil_stage|port_rst|axil_port_rst)} $name]
+        && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend held [get_pins -of_objects [get_cells [list $name]] -filter "name == QN"]
+    }
+  }
+  if {![llength $held]} {
+    error "scan: no reset stage flops found"
+  }
+  set test_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 0 $held
+  set_case_analysis 0 $test_ports
+  sta::find_logic_constants
+
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set data [get_pins -of_objects [get_cells [list [$inst getName]]] -filter "name == D"]
+    if {[sta::pin_sim_logic_value $data] ni {0 1}} {
+      continue
+    }
+    if {[scan_clock_open [$inst findITerm CLK]] && ![scan_drives_gate $inst]} {
+      dict set known $inst 1
+    }
+  }
+
+  unset_case_analysis $held
+  unset_case_analysis $test_ports
+  return $known
+}
+
+# The shift testbench forces the enable of every clock gate low, which also
+# forces a scan_out that shares that net behind buffers. Flops that drive a
+# clock gate enable therefore never end a chain.
+proc scan_drives_gate {inst} {
+  set frontier [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set cell [[[$term getInst] getMaster] getName]
+        if {[string match ICG* $cell]} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV|HB)} $cell]} {
+          foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+# Walks from a clock pin back to the port and fails on a clock gate whose
+# enable is not held at 1.
+proc scan_clock_open {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set enable [get_pins -of_objects [get_cells [list [$inst getName]]] -filter "name == ENA"]
+      if {[sta::pin_sim_logic_value $enable] ne "1"} {
+        return 0
+      }
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
 
@@ -128,6 +246,7 @@ proc scan_stitch_chains {chain_count chain_file} {
   set block [ord::get_db_block]
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set band  [expr {4 * $dbu}]
+  set known [scan_reset_known_flops]
 
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -157,9 +276,9 @@ proc scan_stitch_chains {chain_count chain_file} {
   lappend slices [dict get $domains s_axil_aclk]
 
   set handle [open $chain_file w]
-  puts $handle "# chain index, scan_in, scan_out, clock port and length, then the flops"
-  puts $handle "# from scan_in to scan_out, named as in the netlist without escapes. Every"
-  puts $handle "# flop shifts out the inverse of its SI."
+  puts $handle "# chain index, scan_in, scan_out, clock port, length and inversion from"
+  puts $handle "# scan_in to scan_out, then the flops from scan_in to scan_out, named as in"
+  puts $handle "# the netlist without escapes. Every flop shifts out the inverse of its SI."
   set chain 0
   foreach slice $slices {
     set ordered {}
@@ -170,10 +289,22 @@ proc scan_stitch_chains {chain_count chain_file} {
     }
     set ordered [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $flop 2}]
 
-    # A chain must not end on a synchroniser stage, whose capture the tester cannot trust
-    if {[string match -nocase *sync* [[lindex $ordered end] getName]]} {
-      set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+    # The chain ends on the known flop that comes last in the walk, which
+    # moves it at most a few places. A synchroniser stage never ends a chain,
+    # because the tester cannot trust its capture.
+    set last ""
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $ordered $index]
+      if {[dict exists $known $inst] && ![string match -nocase *sync* [$inst getName]]} {
+        set last $index
+        break
+      }
     }
+    if {$last eq ""} {
+      error "scan: chain $chain has no flop that is known after reset"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    set moved [expr {[llength $ordered] - 1 - $last}]
 
     set scan_in  [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -212,11 +343,13 @@ proc scan_stitch_chains {chain_count chain_file} {
     $scan_out connect $previous
 
     set clock [expr {$chain < $core_chains ? "clk" : "s_axil_aclk"}]
-    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] $clock [llength $ordered]"
+    set inversion [expr {[llength $ordered] % 2 ? "inverting" : "not_inverting"}]
+    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] $clock [llength $ordered] $inversion"
     foreach inst $ordered {
       puts $handle "  [string map {\\ {}} [$inst getName]]"
     }
-    puts "scan: chain $chain on $clock, [llength $ordered] flops"
+    puts "scan: chain $chain on $clock, [llength $ordered] flops, $inversion,\
+      ends on [[lindex $ordered end] getName] ($moved places from the walk's end)"
     incr chain
   }
   close $handle

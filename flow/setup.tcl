@@ -41,9 +41,9 @@ foreach macro_cell $sram_cells {
 # Timing views
 # ------------------------------------------------------------------------------
 
-# Slow is the setup corner and fast the hold corner. The macros have one
-# typical view, which serves both.
-set corner_tags {slow SS fast FF}
+# Slow is the setup corner and fast the hold corner, and typical serves the
+# hand-off views. The macros have one typical view, which serves all three.
+set corner_tags {slow SS typical TT fast FF}
 set lib_dir $platform_dir/lib/NLDM
 
 proc corner_libraries {tag} {

@@ -1,0 +1,181 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair, detailed route and filler
+# ==============================================================================
+
+# Repair after the global route works at SS and FF, as after the tree.
+if {![info exists ::env(FLOW_CORNERS)] || $::env(FLOW_CORNERS) eq ""} {
+  set ::env(FLOW_CORNERS) {slow fast}
+}
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/checks.tcl
+source $flow_dir/fences.tcl
+
+set cts_dir   [setting CTS_DIR   $project_dir/build/cts]
+set route_dir [setting ROUTE_DIR $project_dir/build/route]
+set hooks [setting FLOW_HOOKS ""]
+if {$hooks ne ""} {
+  source $hooks
+}
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# ROUTE_FROM restarts the run at a stage from the database of the one before
+set stage_order {global_route detail_route fill}
+set start_stage [setting ROUTE_FROM global_route]
+if {$start_stage ni $stage_order} {
+  error "route: ROUTE_FROM must be one of $stage_order"
+}
+
+set here [lsearch $stage_order $start_stage]
+if {$here == 0} {
+  read_db $cts_dir/${design}_cts.odb
+} else {
+  read_db $route_dir/${design}_[lindex $stage_order $here-1].odb
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_checked_sdc $func_sdc
+set_propagated_clock [all_clocks]
+check_constraints
+
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+set_false_path -from $test_ports
+
+# The tree runs on M4 and above, M1 carries the rails and pin access, and
+# nothing goes above M7.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc begins {stage} {
+  expr {[lsearch $::stage_order $stage] >= [lsearch $::stage_order $::start_stage]}
+}
+
+proc report_stage {stage parasitics} {
+  set folder $::route_dir/reports
+  file mkdir $folder
+  if {$parasitics eq "extracted"} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $folder/$stage.spef
+    read_spef $folder/$stage.spef
+  } else {
+    estimate_parasitics -global_routing
+  }
+  puts [format "route: %-12s WNS %7.1f ps  TNS %9.1f ps  hold %6.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 1 > $folder/$stage.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 1 > $folder/$stage.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/$stage.electrical.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a route without overflow and with setup
+# within 1% of the period, since later repair on routed wires is slow.
+set setup_margin 5
+set hold_margin  10
+set setup_floor  -11
+
+if {[begins global_route]} {
+  file mkdir $route_dir/reports
+  global_route -congestion_report_file $route_dir/reports/congestion.rpt
+  report_stage global_route_initial routed
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $route_dir/reports/congestion_repair.rpt
+
+  save_stage $route_dir global_route
+  report_stage global_route routed
+  set worst [sta::worst_slack -max]
+  if {$worst < $setup_floor} {
+    error [format "route: setup misses by %.1f ps at global route, so detailed routing is not started" $worst]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+proc route_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# ASAP7 states no antenna rules, so the repair finds nothing, but it stays
+# for a stack whose LEF does. A route that ends with markers goes on from its
+# own wires, which closes the last knots at the macro pin edges.
+set route_attempts 3
+
+if {[begins detail_route]} {
+  set fences [fence_cell_cuts FAx1_ASAP7_75t_* 0.012]
+  repair_antennas
+  set drc_report $route_dir/reports/detail_route.drc.rpt
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    file delete $drc_report
+    detailed_route \
+      -bottom_routing_layer M2 \
+      -top_routing_layer    M7 \
+      -output_drc           $drc_report \
+      -verbose              1
+    set markers [route_markers $drc_report]
+    puts "route: detailed route $attempt leaves $markers markers"
+    if {$markers == 0} {
+      break
+    }
+  }
+  if {$markers && [info procs hook_route_markers] ne ""} {
+    hook_route_markers
+  }
+  foreach fence $fences {
+    odb::dbObstruction_destroy $fence
+  }
+  save_stage $route_dir detail_route
+  check_antennas -report_file $route_dir/reports/antenna.rpt
+  report_stage detail_route extracted
+}
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+
+# Plain fillers carry only the rails, so they go in after routing without
+# touching a wire. Decap cells would need the route to see them. Each gap
+# takes the threshold voltage of its neighbours, so every flavour is offered.
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+if {[begins fill]} {
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  save_stage $route_dir fill
+  file copy -force $route_dir/${design}_fill.odb $route_dir/${design}_routed.odb
+  file copy -force $route_dir/${design}_fill.def $route_dir/${design}_routed.def
+  report_stage fill extracted
+}
+
+if {[info procs hook_after_route] ne ""} {
+  hook_after_route
+}
