@@ -53,7 +53,7 @@ module reset_stage (
   // ==========================================================================
 
   logic       axil_sync;
-  logic [1:0] axil_stage;
+  logic [2:0] axil_stage;
 
   reset_sync u_axil_sync (
     .clk       (s_axil_aclk),
@@ -62,15 +62,16 @@ module reset_stage (
     .rst       (axil_sync)
   );
 
+  // Two plain flops, then one more for axil_rst
   always_ff @(posedge s_axil_aclk) begin
-    axil_stage <= {axil_stage[0], axil_sync};
+    axil_stage <= {axil_stage[1:0], axil_sync};
   end
 
-  assign axil_rst = axil_stage[1];
+  assign axil_rst = axil_stage[2];
 
-  // AXI readies enter reset one cycle before the rest and leave with it
+  // AXI readies enter reset one cycle before the rest and leave one cycle after it
   always_ff @(posedge s_axil_aclk) begin
-    axil_port_rst <= axil_sync || axil_stage[0];
+    axil_port_rst <= |axil_stage;
   end
 
 endmodule

@@ -143,6 +143,11 @@ names  = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "write data and strobes above the widest writable field, which is three bits in byte 0"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
