@@ -247,6 +247,11 @@ proc scan_stitch_chains {chain_count chain_file} {
   set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
   set band  [expr {4 * $dbu}]
   set known [scan_reset_known_flops]
+  set enable [[$block findBTerm scan_en] getNet]
+  set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  if {$gate_master eq "NULL"} {
+    error "scan: no AND2x2_ASAP7_75t_R master for the scan output gates"
+  }
 
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -340,7 +345,16 @@ proc scan_stitch_chains {chain_count chain_file} {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $previous
+    # Functional mode keeps scan_out low, as the RTL ties it, so each chain
+    # ends in an AND gate with scan_en beside its last flop.
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $gated
+    $scan_out connect $gated
+    $gate setLocation {*}[[lindex $ordered end] getLocation]
+    $gate setPlacementStatus PLACED
 
     set clock [expr {$chain < $core_chains ? "clk" : "s_axil_aclk"}]
     set inversion [expr {[llength $ordered] % 2 ? "inverting" : "not_inverting"}]
@@ -353,4 +367,5 @@ proc scan_stitch_chains {chain_count chain_file} {
     incr chain
   }
   close $handle
+  global_connect
 }

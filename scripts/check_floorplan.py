@@ -19,6 +19,8 @@ FACING_GAP_UM = 10.0
 HALO_UM = 2.0
 ROW_MIN_UM = 14.0
 STRAP_SHARE_LIMITS = {"M6": 0.20, "M7": 0.30}
+SLVT_SHARE_LIMIT = 0.32
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 TOP_LAYER = 7
 SRAM_CELLS = ("fakeregfile_128x64", "fakeram7_256x32", "fakeregfile_64x64")
 COUNTER_CELL = "fakeregfile_64x64"
@@ -448,11 +450,28 @@ def scan_targets(layout, net):
                     found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((inst, pin))
+            elif pin in ("A", "B") and inst.startswith("scan_out_gate"):
+                output = layout.pin_net.get((inst, "Y"))
+                if output:
+                    pending.append(output)
             elif pin == "A" and layout.components[inst]["cell"].startswith(REPEATERS):
                 output = layout.pin_net.get((inst, "Y"))
                 if output:
                     pending.append(output)
     return found
+
+
+def check_threshold_voltages(layout, report):
+    counts = defaultdict(int)
+    for component in layout.components.values():
+        flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", component["cell"])
+        if flavour and not component["cell"].startswith(PHYSICAL_CELLS):
+            counts[flavour.group(1)] += 1
+    total = sum(counts.values())
+    share = counts["SL"] / total if total else 1.0
+    report.item("SLVT share", total > 0 and share <= SLVT_SHARE_LIMIT,
+                "%.1f%% of %d cells (limit %.0f%%), LVT %d, RVT %d, SLVT %d" % (
+                    100 * share, total, 100 * SLVT_SHARE_LIMIT, counts["L"], counts["R"], counts["SL"]))
 
 
 def check_chains(layout, expected, report):
@@ -539,6 +558,8 @@ def main():
     check_pins(layout, args.pin_order, report)
     check_layers(layout, lef, args.flow, report)
     check_straps(layout, lef, report)
+    if args.stage == "placed":
+        check_threshold_voltages(layout, report)
     if args.chains:
         check_chains(layout, args.chains, report)
 

@@ -23,6 +23,7 @@ UNSCANNED = [
 
 BUFFER   = re.compile(r"^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_(R|L|SL)$")
 GATE     = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 SCAN     = re.compile(r"^SDF[HL]x\d_ASAP7_75t_(R|L|SL)$")
 STORAGE  = re.compile(r"^(DFF\w+|SDF\w+|DHL\w+|DLL\w+|ASYNC\w+)_ASAP7_75t_(R|L|SL)$")
@@ -518,6 +519,17 @@ def main():
         members = []
         inverters = 0
         kind, source, pin, inverted, path = design.trace(design.find(port))
+
+        # The chain ends in an AND gate with scan_en, which holds scan_out low in
+        # functional mode
+        gate = source if kind == "cell" and AND_GATE.match(design.cells[source][0]) else None
+        inputs = [design.trace(design.pin_net(gate, name)) for name in ("A", "B")] if gate else []
+        enables = [entry for entry in inputs if entry[0] == "port" and entry[1] == "scan_en" and not entry[3]]
+        if len(enables) != 1:
+            problems.append(f"chain {index}: {port} is not gated by scan_en")
+            continue
+        inverters += inverted
+        kind, source, pin, inverted, path = inputs[1 - inputs.index(enables[0])]
         while True:
             inverters += inverted
             if kind == "port":
