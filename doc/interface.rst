@@ -245,12 +245,15 @@ apart, and ``cpl_`` takes them round-robin.
 -------------------------
 
 Each bank allocates its 256 identifiers round-robin. Its search for the
-next free identifier starts after the last one allocated. The generation
-of an identifier is the number of times, modulo 16, that the bank's
-search has passed identifier 255 and started again from 0. An identifier
-is therefore reused with another generation. When every identifier of a
-bank is busy, the bank stops allocating, and it resumes in the cycle after
-the first identifier is freed.
+next free identifier starts after the last one allocated. Each identifier
+has its own generation, which counts the allocations of that identifier
+modulo 16 and restarts at 0 after a core reset. A page operation carries
+the count of the earlier uses of its identifier, so the first use after a
+reset carries generation 0. An identifier is therefore reused with another
+generation, and a return for any of the 15 uses before the current one is
+dropped as spurious. When every identifier of a bank is busy, the bank
+stops allocating, and it resumes in the cycle after the first identifier
+is freed.
 
 4.3 Requests that meet on one resource
 --------------------------------------
@@ -262,8 +265,9 @@ Case                                        Outcome
 ==========================================  ===============================================
 Two returns for one identifier, granted     The first retires and frees the identifier.
 in consecutive cycles (a duplicate)         The second is dropped as spurious.
-Return after the identifier was freed and   The generation differs, so the return is
-reused                                      dropped as spurious.
+Return after the identifier was freed and   For any of the 15 uses before the current
+reused                                      one, the generation differs, so the return
+                                            is dropped as spurious.
 Issue write and lookup on one bank          The issue write takes the table port. A lookup
                                             that has waited four cycles takes it instead,
                                             and the issue waits one cycle.
@@ -387,5 +391,6 @@ A transfer offered in the first cycle after a reset is released waits for
 ``ready`` and is then taken normally. After a core reset, a transfer on a
 core port is taken when the sweep ends, and an AXI access when the AXI
 readies rise (section 6.2). After an AXI reset alone the AXI readies are
-high after the fifth ``s_axil_aclk`` edge after ``s_axil_aresetn`` rises,
-so the first access is taken at the sixth.
+high after the seventh ``s_axil_aclk`` edge after ``s_axil_aresetn`` rises,
+counting the first edge that sees it high as one, so the first access is
+taken at the eighth.

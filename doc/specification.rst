@@ -131,14 +131,19 @@ freed.
 4.2 Generation
 --------------
 
-The generation is a 4-bit count of the times the bank's search has passed
-identifier 255 and started again from 0. Because the search is round-robin,
-an identifier is reused only after a wrap, and two uses of one identifier
-within 16 wraps carry different generations. The generation goes out in
-the page operation, is stored in the table entry and must come back in the
-return. A return whose identifier is not busy, or whose generation differs,
-is dropped as spurious and counted. The bank frees an identifier only when
-the table read shows a matching generation.
+Each bank keeps a 4-bit generation register for each of its 256
+identifiers. It gives the generation of the identifier's next use and
+increments, modulo 16, at each allocation of that identifier. A core reset
+clears it. Any 16 consecutive uses of one identifier therefore carry
+different generations, and a late return from any of the 15 uses before
+the current one is dropped. A single count for the whole bank would not
+do, because the search wraps on almost every allocation once a full bank
+is freed in random order, and the count then repeats within a few uses of
+one identifier. The generation goes out in the page operation, is stored
+in the table entry and must come back in the return. A return whose
+identifier is not busy, or whose generation differs, is dropped as
+spurious and counted. The bank frees an identifier only when the table
+read shows a matching generation.
 
 A table entry holds the parent tag (8 bits), the page offset (16), the
 generation (4), the last flag and the length error flag. The two spare bits

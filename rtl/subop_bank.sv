@@ -87,8 +87,8 @@ module subop_bank #(
   // ---------------------------------------------------------------------------
   // alloc_id holds a free identifier while alloc_valid is high, and the last
   // allocated one otherwise. The search starts after it in two levels (groups
-  // of 16) and passes identifier 255 into the next generation. The held free
-  // identifier is masked, because its busy bit is set only when it is taken.
+  // of 16) and wraps from identifier 255 to 0. The held free identifier is
+  // masked, because its busy bit is set only when it is taken.
   logic [255:0]      free;
   logic [15:0][15:0] group_free;
   logic [15:0]       group_any;
@@ -105,7 +105,6 @@ module subop_bank #(
   logic              wrap_hit;
   logic [3:0]        wrap_group;
   logic              found;
-  logic              wrapped;
   logic [7:0]        found_id;
   logic              reload;
 
@@ -161,8 +160,7 @@ module subop_bank #(
     wrap_hit   = first[4];
     wrap_group = first[3:0];
 
-    found   = base_hit | upper_hit | wrap_hit;
-    wrapped = ~base_hit & ~upper_hit;
+    found = base_hit | upper_hit | wrap_hit;
     if (base_hit) begin
       found_id = {base_group, base_first};
     end else if (upper_hit) begin
@@ -178,13 +176,50 @@ module subop_bank #(
     if (core_rst) begin
       alloc_valid <= 1'b1;
       alloc_id    <= '0;
-      alloc_gen   <= '0;
     end else if (reload) begin
       alloc_valid <= found;
       if (found) begin
-        alloc_id  <= found_id;
-        alloc_gen <= alloc_gen + 4'(wrapped);
+        alloc_id <= found_id;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Generation per identifier
+  // ---------------------------------------------------------------------------
+  // Each identifier counts its own allocations. One count for the bank can
+  // repeat on an identifier within a few reuses when identifiers are freed
+  // out of order, and a late return of the old use would then retire the new.
+  logic [255:0][3:0] generation_q;
+  logic              count_q;
+  logic [7:0]        count_id_q;
+  logic [3:0]        count_generation_q;
+
+  assign alloc_gen = generation_q[alloc_id];
+
+  // The count is written one cycle after the allocation to keep the late
+  // issue_we off 1,024 enables. The identifier stays busy far longer than
+  // that cycle, so no allocation reads the count before it is written.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      count_q <= 1'b0;
+    end else begin
+      count_q <= issue_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_we) begin
+      count_id_q         <= alloc_id;
+      count_generation_q <= alloc_gen + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      generation_q <= '0;
+    end else if (count_q) begin
+      generation_q[count_id_q] <= count_generation_q;
     end
   end
 
