@@ -377,6 +377,14 @@ def full():
             commands.append(make_command(rng, reuse, [1], 0.02))
     case.commands(commands)
     case.counters()
+
+    # every sub-operation bank full, then one identifier of each bank freed
+    # at a time: the first 1,024 pages fill the four banks, and each later
+    # four take the identifiers that the testbench frees
+    case.begin_phase()
+    start = rng.getrandbits(37) << 3
+    case.commands([make_command(rng, 11, [2048], 0.01, starts=[start])])
+    case.counters()
     return case
 
 
@@ -396,6 +404,17 @@ def one_bank():
     for tags in ((0, 4, 8, 12), (64, 68, 200, 252)):
         case.begin_phase()
         case.commands([make_command(rng, tag, [64] * 4, 0.03) for tag in tags])
+        case.counters()
+
+    # every page of one tag failing, in each counter bank in turn; each lookup
+    # lane has its own status, any two of which OR to more than the largest,
+    # so two failing entries merged in one update change the code
+    for bank in range(4):
+        case.begin_phase()
+        command = make_command(rng, 16 + bank, [256])
+        start = command.extents[0].start
+        command.statuses = {offset: 0xFF ^ (1 << ((start + offset) & 3)) for offset in range(256)}
+        case.commands([command])
         case.counters()
     return case
 
