@@ -98,7 +98,7 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --platform $(PLATFORM_DIR
 
 floorplan: $(FLOORPLAN_DEF)
 
-$(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl \
+$(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/checks.tcl flow/floorplan.tcl \
                   flow/scan.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.cfg
 	mkdir -p $(FLOORPLAN_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0

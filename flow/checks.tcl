@@ -77,7 +77,7 @@ proc check_constraints {} {
 # ------------------------------------------------------------------------------
 
 # Every macro is fixed in place, inside the core, on the manufacturing grid,
-# at R0 or MY, and clear of every other macro.
+# at R0 or MY, clear of every other macro, and with no via track over its pins.
 proc check_macros {} {
   set block [ord::get_db_block]
   set grid  [[ord::get_db_tech] getManufacturingGrid]
@@ -123,10 +123,78 @@ proc check_macros {} {
     }
   }
 
+  foreach inst $macros {
+    set clearance [pin_track_clearance [$inst getMaster] [$inst getOrient] [[$inst getBBox] xMin]]
+    if {$clearance <= 0} {
+      lappend faults "a via track crosses a signal pin of [$inst getName]"
+    }
+  }
+
   if {[llength $faults]} {
     error "macros: [llength $faults] faults: [lrange $faults 0 4]"
   }
   puts "checks: [llength $macros] macros legal"
+}
+
+# Least distance, in database units, between a signal pin of a macro whose
+# west edge stands at x and a vertical track of the layers just above and
+# below the pin's layer. Zero or less means that a track touches or crosses
+# the pin, so that the router may drop a via on it.
+proc pin_track_clearance {master orient x} {
+  set tech  [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set width [$master getWidth]
+  set least ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$orient eq "MY"} {
+          set low  [expr {$x + $width - [$box xMax]}]
+          set high [expr {$x + $width - [$box xMin]}]
+        } else {
+          set low  [expr {$x + [$box xMin]}]
+          set high [expr {$x + [$box xMax]}]
+        }
+        set span "[$layer getName] $low $high"
+        if {[info exists seen($span)]} {
+          continue
+        }
+        set seen($span) 1
+
+        set level [$layer getRoutingLevel]
+        foreach neighbour [list [expr {$level - 1}] [expr {$level + 1}]] {
+          set track_layer [$tech findRoutingLayer $neighbour]
+          if {$track_layer eq "NULL" || [$track_layer getDirection] ne "VERTICAL"} {
+            continue
+          }
+          set grid [$block findTrackGrid $track_layer]
+          if {$grid eq "NULL"} {
+            error "macros: no tracks on [$track_layer getName] to check the pins of [$master getName] against"
+          }
+          lassign [$grid getGridX] origin next
+          set step [expr {$next - $origin}]
+          set below [expr {$origin + (($low - $origin) / $step) * $step}]
+          set above [expr {$below + $step}]
+          if {$below == $low || $above <= $high} {
+            set distance 0
+          } else {
+            set distance [expr {min($low - $below, $above - $high)}]
+          }
+          if {$least eq "" || $distance < $least} {
+            set least $distance
+          }
+        }
+      }
+    }
+  }
+  if {$least eq ""} {
+    error "macros: [$master getName] has no signal pin beside a vertical routing layer"
+  }
+  return $least
 }
 
 # ------------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/checks.tcl
 
 read_verilog $netlist
 link_design $design
@@ -130,16 +131,70 @@ proc channel {west east} {
   expr {max($need($west) + $need($east), $::face_min, $::row_min + 2 * $::halo)}
 }
 
+# Where an M3 or M5 track crosses a macro pin, the router drops its via on
+# the pin, and the via's pad comes within the wide-metal spacing of the M4
+# supply rails that start 48 nm inside the SRAMs' pin edge. Repeated routing
+# never clears such markers. Each back-to-back pair therefore moves by less
+# than one common period of those tracks, to where its pins stand farthest
+# from both, and only away from the centre, so that no channel narrows.
+set period 1
+foreach layer_name {M3 M5} {
+  set pitch  [[$tech findLayer $layer_name] getPitch]
+  set common $period
+  set other  $pitch
+  while {$other} {
+    lassign [list $other [expr {$common % $other}]] common other
+  }
+  set period [expr {$period / $common * $pitch}]
+}
+
+proc align_pair {west east direction} {
+  global x width macro dbu period
+  set base  [expr {round($x($west) * $dbu)}]
+  set span  [expr {round($width($west) * $dbu)}]
+  set shifts {}
+  for {set step 0} {$step < $period} {incr step} {
+    switch $direction {
+      west    { lappend shifts [expr {-$step}] }
+      east    { lappend shifts $step }
+      default { lappend shifts [expr {$step - $period / 2}] }
+    }
+  }
+
+  set best ""
+  foreach shift $shifts {
+    set clearance [expr {min(
+      [pin_track_clearance [$macro($west) getMaster] R0 [expr {$base + $shift}]],
+      [pin_track_clearance [$macro($east) getMaster] MY [expr {$base + $shift + $span}]])}]
+    if {$best eq "" || $clearance > $most ||
+        ($clearance == $most && abs($shift) < abs($best))} {
+      set best $shift
+      set most $clearance
+    }
+  }
+  if {$most <= 0} {
+    error "floorplan: no place for $west and $east keeps their pins off the M3 and M5 tracks"
+  }
+
+  set x($west) [expr {($base + $best) / double($dbu)}]
+  set x($east) [expr {($base + $best + $span) / double($dbu)}]
+  puts [format "floorplan: %s and %s moved %+.3f um, pins %.3f um clear of the via tracks" \
+    $west $east [expr {$best / double($dbu)}] [expr {$most / double($dbu)}]]
+}
+
 # The two middle counter banks stand back to back on the centre line, and
 # the other two face them across their channels. SB1 and SB2 stand back to
 # back with the outer counter banks.
 set centre [expr {$core_width / 2}]
 set x(CB1) [expr {$centre - $width(CB1)}]
 set x(CB2) $centre
+align_pair CB1 CB2 both
 set x(CB0) [expr {$x(CB1) - [channel CB0 CB1] - $width(CB0)}]
-set x(CB3) [expr {$x(CB2) + $width(CB2) + [channel CB2 CB3]}]
 set x(SB1) [expr {$x(CB0) - $width(SB1)}]
+align_pair SB1 CB0 west
+set x(CB3) [expr {$x(CB2) + $width(CB2) + [channel CB2 CB3]}]
 set x(SB2) [expr {$x(CB3) + $width(CB3)}]
+align_pair CB3 SB2 east
 
 # The outer pairs stand back to back, centred between their planned centres
 # of 0.125 and 0.23 of the width (0.77 and 0.875 in the east), but no nearer
@@ -148,11 +203,13 @@ set west_pair [expr {(0.125 + 0.23) / 2 * $core_width - ($width(SB0) + $width(QM
 set west_pair [expr {min($west_pair, $x(SB1) - [channel QM0 SB1] - $width(QM0) - $width(SB0))}]
 set x(SB0) $west_pair
 set x(QM0) [expr {$x(SB0) + $width(SB0)}]
+align_pair SB0 QM0 west
 
 set east_pair [expr {(0.77 + 0.875) / 2 * $core_width - ($width(QM1) + $width(SB3)) / 2}]
 set east_pair [expr {max($east_pair, $x(SB2) + $width(SB2) + [channel SB2 QM1])}]
 set x(QM1) $east_pair
 set x(SB3) [expr {$x(QM1) + $width(QM1)}]
+align_pair QM1 SB3 east
 
 # The end regions hold rows and the outer macros' pin channels
 set west_room [expr {$x(SB0)}]
