@@ -37,13 +37,15 @@ step() {
   fi
 }
 
+# The sign-off corners read the derived stack's extraction rules
+step stack        make stack
+
 # Function
-step function     signoff_step build/ci/function.log --only lock,design,bench,mutants --out build/ci/function
+step function     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
 step cases        make cases-check
 step xprop_rtl    make xprop
 
 # Flow through placement
-step stack        make stack
 step synth        make synth
 step place        make place
 step equiv        make equiv-placed
