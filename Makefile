@@ -30,7 +30,8 @@ SIM_MODELS     = $(wildcard models/*.v) \
 
 include tools/tools.mk
 
-.PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views sim bench equiv signoff
+.PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
+        sim bench cases cases-check equiv equiv-placed ci signoff
 
 all: synth
 
@@ -150,6 +151,13 @@ $(FINAL_GDS): $(FINAL_DEF) scripts/stream_gds.py
 $(ROUTED_PNG): $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) \
 	  LAYOUT_PNG=$@ openroad -no_init -no_splash -exit scripts/routed_picture.tcl
+
+# The README's picture, committed and made again by this target
+DOC_PNG = doc/$(TOP)_routed.png
+
+doc-picture: $(FINAL_DEF) scripts/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 \
+	  LAYOUT_PNG=$(DOC_PNG) openroad -no_init -no_splash -exit scripts/routed_picture.tcl
 
 # A round of repair on the routed block, only where sign-off found misses.
 # It reads sign-off's parasitics, and FINAL_FROM=$(ECO_DB) then finishes from it.

@@ -16,7 +16,8 @@ to S5 from a second review of the plan. A finding is high when it loses or
 corrupts a command, stops the block, misses a goal or cannot be laid out,
 medium when it needs a rare case or leaves a gap in a check, and low when
 it only reports a wrong value. The table gives each failing case, its
-severity, the fix and the test or run that covers it.
+severity, the fix and the test or run that covers it. The results of those
+tests are given in section 2.
 
 ====  ======================================  ========  ======================================  ===============================
 Case  Failing case                            Severity  Fix                                     Covered by
@@ -33,15 +34,15 @@ R2    One-page commands all in counter bank   high      No close request. The wa
       update a cycle, and issue falls to 0.5            coded minus one, and a command over
       a cycle.                                          65,536 pages ends with a length error.
 R3    ``rst_n`` falls while ``cmd_valid``     medium    Staged core reset. Port handshake       ``+test=reset_core``,
-      and ``cmd_ready`` are high. The port              registers enter reset two cycles        ``+test=reset_axil``
+      and ``cmd_ready`` are high. The port              registers enter reset two cycles        ``+test=reset_axi``
       takes a transfer into logic that is               before the rest and leave it two
       being reset.                                      cycles after.
 R4    Inferred clock gates with the test      high      Every ICG has its test enable on        scan check, scan shift
       enable tied low stop their registers              ``scan_en``. The scan check fails on    simulation of every chain
       in shift when the functional enable is            any other.
       low.
-R5    A duplicate return, or a return after   medium    A 4-bit generation goes out in the      ``+test=returns``,
-      its identifier was reused, counts down            page operation and must match the       ``+test=csr``
+R5    A duplicate return, or a return after   medium    A 4-bit generation goes out in the      ``+test=spurious``,
+      its identifier was reused, counts down            page operation and must match the       ``+test=axi_regs``
       another command.                                  stored one. Mismatches are dropped and
                                                         counted.
 R6    Removing only M8, M9, V7 and V8 leaves  medium    The stack script also removes V9, Pad   ``scripts/check_stack.py``
@@ -82,7 +83,7 @@ S2    All 256 identifiers of one bank busy.   high      The register also loads 
       the bank never allocates again.                   resumes the cycle after the first
                                                         identifier is freed.
 S3    Synchroniser outputs on the D inputs    medium    Two plain flops after each              ``+test=reset_core``,
-      of synchronous-reset registers make               synchroniser. The staged resets come    ``+test=reset_axil``,
+      of synchronous-reset registers make               synchroniser. The staged resets come    ``+test=reset_axi``,
       reset assertion asynchronous to them.             from their output.                      sign-off timing of the
                                                                                                 reset paths
 S4    One-page commands cannot retire 2.9     medium    The second ``retire_rate`` window uses  ``+test=workload``
@@ -95,7 +96,79 @@ S5    Abutted counter bank pairs have their   high      CB0 faces CB1 and CB2 fa
       centre channel.                                   at about 109 um.
 ====  ======================================  ========  ======================================  ===============================
 
-2 Checked and found sound
+2 Results
+=========
+
+The table gives the result of each covering test or run. Bench runs are
+the eleven runs of the testbench on the RTL, in both simulators. Layout
+results name the run in ``runs/`` that made them.
+
+====  ==========================================================================
+Case  Result
+====  ==========================================================================
+R1    ``one_bank`` passes: every command of the one-bank window completes
+R2    ``one_bank`` issue rate 1.000, ``length`` passes (one completion, code
+      0xFF), ``workload`` issue rate 1.000
+R3    ``reset_core`` and ``reset_axi`` pass
+R4    the scan check and the shift simulation of all 16 chains pass on the
+      placed and the routed netlist of run C-F1; the scan check fails on a
+      copy with one gate's test enable tied low
+R5    ``spurious`` and ``axi_regs`` pass
+R6    ``check_stack.py`` fails on the kit's views (V7 to Pad in the
+      technology LEF, M8, M9 and Pad in the RC rules, V7 to V9 and Pad in the
+      KLayout technology) and passes on all 48 derived views; the final GDS of run C-F1 has no shape above M7
+R7    ``workload`` retire rate 2.997, against at least 2.9
+R8    ``workload`` issue rate 1.000, against at least 0.99; ``random`` and
+      every other run check that no identifier is allocated while busy
+R9    ``workload`` retire rate 2.997; ``split_tags`` passes
+R10   every completion's offset is checked in every run; ``reset_core``
+      passes
+R11   the floorplan check passes on run C-F1 (facing pin edges 18.1 um apart
+      in both counter bank channels); global routing has no overflow
+R12   after the tree of run C-F1 the macro clock pins lie -2.0 to +10.6 ps
+      from the register mean at SS; 55 macro inputs missed hold at FF by at
+      most 16.2 ps before repair and none after; sign-off hold +9.7 ps at FF
+      (run C-S3)
+S1    ``reset_core`` passes with operations outstanding at the reset
+S2    ``full`` passes: allocation resumes after 256 operations in one bank
+S3    ``reset_core`` and ``reset_axi`` pass; sign-off ``crossings`` passes on the final netlist (run C-S3)
+S4    ``workload`` retire rate 2.997 on the four-page window
+S5    the floorplan check passes on run C-F1: CB0 faces CB1 and CB2 faces
+      CB3 across 18.1 um channels, the longest lanes are 120.0 um, and
+      detailed routing leaves no marker at any macro edge
+====  ==========================================================================
+
+3 Faults found later
+====================
+
+The faults below were found by the testbench or by sign-off after design
+work began. The table gives each with its fix and the test that covers it.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+L1    A full bank released in random order    high      Each identifier keeps its own           ``+test=full``, the
+      wraps its search on almost every                  generation, counted per allocation      generation check of every
+      allocation, so the bank's wrap count              and written one cycle after it.         run
+      repeats on an identifier within a few
+      reuses. A late duplicate then retires
+      against the new use.
+L2    The AXI reset synchroniser output       medium    The AXI reset passes two plain flops    sign-off ``crossings``,
+      drove a flop that fed three ready                 before any register uses it, as the     ``+test=reset_axi``
+      registers, so reset assertion was                 core reset does.
+      asynchronous to them.
+L3    Stitched scan chains drive the scan     low       Each chain ends in an AND gate with     scan check, four-state run
+      outputs from data registers in                    ``scan_en``, so ``scan_out`` is low in  on the placed netlist,
+      functional mode, where the RTL ties               functional mode.                        sign-off ``gatesim``
+      them low.
+L4    88 ports met logic with no buffer, and  medium    Every port gets its own buffer before   sign-off ``electrical``
+      ``scan_out[6]`` had a 413 ps slew.                electrical repair.
+L5    Router vias 18 nm from the V1 cuts of   medium    The full adders' pin cuts are fenced    sign-off ``drc``, a V1 rule
+      full adder pins, where the DRC deck               on V1 during detailed routing.          run over the whole die
+      asks 23 nm.
+====  ======================================  ========  ======================================  ===============================
+
+4 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the

@@ -11,10 +11,10 @@ Winch-CSA integration notes
 =======
 
 Winch-CSA is delivered as one hard block, ``winch_csa``, routed on M1 to M7
-with no shape above M7. It is long and narrow (4:1, about 255 x 64 um) and
-is placed between the flash channel sequencer row on the north and the DRAM
-buffer manager on the south. The final outline is to be measured by the
-first synthesis and is fixed at RTL freeze. Ports, fields, registers and
+with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
+21,258 um2), and is placed between the flash channel sequencer row on the
+north and the DRAM buffer manager on the south. The outline is fixed at
+RTL freeze. Ports, fields, registers and
 reset behaviour are given in the Winch-CSA interface datasheet.
 
 2 Clocks
@@ -78,9 +78,10 @@ all ports                           100 MHz          ``shift``  5 ns
 
 Each budget applies to input and output delay alike. The block is timed
 with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
-4 fF. The clock insertion delay from each clock pin to the port registers
-is to be measured after clock tree synthesis, and the chip's clock tree
-must balance it.
+4 fF. The mean clock insertion delay to the registers is 302 ps from
+``clk`` and 186 ps from ``s_axil_aclk`` at SS, as extracted at sign-off,
+and the chip's clock tree must balance it. The Liberty view of the block
+carries these delays in its arcs.
 
 5 Pins
 ======
@@ -113,9 +114,10 @@ slow corner (SS, 0.63 V, 100 C), measured from its M7 supply pins to the
 cells, and the block's grid aims at 2.5%. The drops of the chip and the
 block add, so the chip must budget its own drop to the block's pins on top
 of this share. The macros draw 1.5 mW for each 1R1W macro and 1.0 mW for
-each single-port macro, 13.0 mW in all. The block's total power is to be
-measured with the activity of the testbench's workload run. The macro
-figures rest on typical-only models and are estimates.
+each single-port macro, 13.0 mW in all. With the activity of the
+testbench's workload run the block draws 64.1 mW at SS, and its static
+drop is 1.25% on VDD and 1.21% on VSS. These figures rest on the macros'
+typical-only models and are estimates.
 
 7 Scan
 ======
@@ -136,8 +138,10 @@ In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In shift
 both are 1, and both clock pins are driven at 100 MHz. The tester
 controls both resets through their pins while ``scan_mode`` is high. The
 AXI domain's registers form one chain by themselves, so no chain mixes
-clocks. The length of each chain, and which chain holds the AXI domain,
-are to be measured after stitching.
+clocks. Chains 0 to 14 hold 735 or 736 core registers each, and chain 15
+holds the 77 AXI registers. Each chain inverts or not by the parity of its
+length, which the chain list of the layout flow gives. ``scan_out`` is low
+whenever ``scan_en`` is low.
 
 8 Hand-off views
 ================

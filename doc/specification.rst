@@ -72,7 +72,8 @@ Unit                  Function                                             Memor
 ``return_port`` x8    return skid of ``RTN_SKID_DEPTH`` entries,                         6,500
                       registered ``rtn_ready``
 ``subop_bank`` x4     busy bitmap (256 bits), next free identifier, slot   SB0 to SB3    4,500
-                      arbiter, lookup, generation check, free
+                      arbiter, lookup, generation per identifier and
+                      its check, free
 ``return_xbar``       four lookup lanes of six entries, out-of-order                     7,000
                       selection, merge per tag
 ``counter_bank`` x4   read-modify-write with one-cycle forward, zero       CB0 to CB3    7,000
@@ -85,7 +86,9 @@ Total                                                                           
 ====================  ===================================================  ============  ======
 
 The estimate is taken at ``RTN_SKID_DEPTH`` of 4 and counts no hold
-buffers.
+buffers. It predates the generation per identifier, which adds about
+4,000 cells to each sub-operation bank. Section 10 gives the synthesized
+count.
 
 3 Page walk and issue
 =====================
@@ -310,7 +313,10 @@ Mode       ``scan_en``  ``scan_mode``  ``clk``    ``s_axil_aclk``
 All registers are scan flops. Sixteen chains are stitched by location
 after the first global placement. The AXI domain's registers form one
 chain by themselves. No chain mixes clocks, and no lockup latch is
-needed. The length of each chain is to be measured after stitching. While
+needed. In the signed-off layout (run C-S3 in ``runs/``) chains 0
+to 14 hold the core registers, 735 or 736 flops each, and chain 15 holds
+the 77 AXI registers. Each chain ends in an AND gate with ``scan_en``, so
+``scan_out`` stays low in functional mode as the RTL ties it. While
 ``scan_mode`` is high, each synchroniser passes its reset pin through, so
 the tester controls the resets.
 
@@ -361,9 +367,15 @@ the legal range of 2 to 8::
 
     RTN_SKID_DEPTH = min(8, max(2, 4 + round((48000 - N4) / 650)))
 
-Hold buffers are not counted. With the estimate of 50,000 the rule gives a
-depth of 2 and about 48,700 cells. The synthesized count ``N4`` and the
-depth chosen from it are to be measured by the first synthesis.
+Hold buffers are not counted. The first synthesis counted ``N4`` = 30,596
+cells, and depths 2 and 8 gave 29,769 and 31,668, so one entry costs about
+268 cells. Depth 8 comes nearest 48,000 and is the design's value. The
+unit estimates were high for the walker, the issue stage and the counter
+banks and low for the sub-operation banks.
+
+Each identifier later got its own generation (256 x 4 registers a bank,
+section 4.2), which brought the design to 48,089 cells by synthesis at
+depth 8. No logic was added to reach the estimate.
 
 11 Floorplan
 ============
@@ -378,14 +390,15 @@ with a width of four times the height::
     height = sqrt(area / 4)
     width  = 4 x height
 
-At 48,000 cells and a mean cell area of about 0.106 um2 with scan, the
-standard cells cover about 5,090 um2 and the core about 16,000 um2. This
-gives 63.2 x 253 um, which rounds to the placement grid as about
-255 x 64 um (237 rows of 0.27 um). The block lies between the flash
-channel sequencer row on the north and the DRAM buffer manager on the
-south. The standard-cell area and the final outline are to be measured by
-the first synthesis. The outline joins the limits as a goal on the die
-area at RTL freeze.
+The plan's estimate of 48,000 cells at about 0.106 um2 each gave a core
+near 255 x 64 um. The block lies between the flash channel sequencer row on
+the north and the DRAM buffer manager on the south.
+
+The synthesized netlist at 48,089 cells has 7,733 um2 of standard cells with
+their scan twins. The core is therefore (7,733 + 2,903) / 0.50 = 21,272 um2,
+and on the placement grid 291.60 x 72.90 um (21,258 um2, 270 rows). This
+outline is frozen with the RTL and stands as a goal on the die area in the
+sign-off configuration.
 
 11.2 Pins
 ---------
@@ -416,35 +429,38 @@ macro alone needs 8.6 um and takes the 10 um minimum.
 
 The macros of each counter bank pair are therefore separated. CB0 faces
 CB1 across channel A, and CB2 faces CB3 across channel B. Each channel
-holds the update logic and merge of its two banks (about 5,000 cells), and
-at 18 x 64 um it is near 46% full. The backs of CB1 and CB2 meet across a
-10 um gap at the centre, which holds the completion queue and the ``clk``
-and ``rst_n`` pins. The other macros face the logic they serve.
+holds the update logic and merge of its two banks. CB1 and CB2 stand back
+to back at the centre, under the ``clk`` and ``rst_n`` pins. Every other
+macro stands back to back with a neighbour, so the row has four pin
+channels and two end regions. Each back-to-back pair is moved by less than
+one common period of the M3 and M5 tracks (144 nm), to where no via track
+crosses a macro signal pin, because an M5 track over a pin edge puts the
+router's access vias inside the pins, too near the macros' M4 rails.
 
-The table gives the first estimate of the row from west to east, for a
-255 um core. The floorplan script derives the positions from the channel
-that each macro needs and finds the macros by query.
+The table gives the row of the signed-off floorplan from west to east. The
+floorplan script derives the positions from the channel that each macro
+needs and finds the macros by query.
 
-=====  ===========  ======  ==========================================
-Macro  Orientation  Centre  Channel in front of the pin edge
-=====  ===========  ======  ==========================================
-SB0    MY           0.145   10 um, facing the back of QM0
-QM0    MY           0.217   10 um, facing the back of SB1
-SB1    MY           0.289   10 um, facing the back of CB0
-CB0    MY           0.361   channel A, 18 um, facing CB1
-CB1    R0           0.464   channel A
-CB2    MY           0.536   channel B, 18 um, facing CB3
-CB3    R0           0.639   channel B
-SB2    R0           0.711   10 um, facing the back of CB3
-QM1    R0           0.783   10 um, facing the back of SB2
-SB3    R0           0.855   10 um, facing the back of QM1
-=====  ===========  ======  ==========================================
+=====  ===========  =========  ======  ==========================================
+Macro  Orientation  x (um)     Centre  Pin edge faces
+=====  ===========  =========  ======  ==========================================
+SB0    R0           43.33      0.163   the west end region, 43 um
+QM0    MY           51.69      0.192   SB1 across a 42.6 um channel
+SB1    R0           102.66     0.366   QM0
+CB0    MY           111.02     0.395   CB1 across channel A, 18.1 um
+CB1    R0           137.50     0.486   CB0
+CB2    MY           145.86     0.515   CB3 across channel B, 18.1 um
+CB3    R0           172.35     0.605   CB2
+SB2    MY           180.71     0.634   QM1 across a 42.5 um channel
+QM1    R0           231.53     0.808   SB2
+SB3    MY           239.90     0.837   the east end region, 43 um
+=====  ===========  =========  ======  ==========================================
 
 The centres are fractions of the core width. The longest lookup lane runs
 from the pin edge of SB0 to the update logic in channel B, or from SB3 to
-channel A, about 109 um (0.43 of the width). At about 0.9 ps/um for a
-buffered wire at SS, it costs about 98 ps and fits one cycle. The lane
-lengths of the placed design are to be measured in the floorplan run.
+channel A. In the signed-off floorplan these lanes are 120.0 and 119.8 um
+(0.41 of the width). At about 0.9 ps/um for a buffered wire at SS, they
+cost about 108 ps and fit one cycle.
 
 11.4 Logic placement
 --------------------
@@ -456,9 +472,10 @@ targets (four table banks and two queue macros) within half the width. The
 ``cpl_`` output register sits at the west edge. The AXI logic sits on the
 south edge west of SB0.
 
-Each macro keeps a halo and a soft placement blockage in its pin channel.
-Their size comes from the hold report at FF after the clock tree and is to
-be measured there.
+Each macro keeps a 2 um halo, and a soft placement blockage one track per
+pin wide runs along each pin edge. After the clock tree, 55 of the 1,024
+macro inputs missed hold at FF, by 16.2 ps at worst. Hold repair fixed all
+of them with buffers that fit the pin channels, so these sizes stand.
 
 12 Power grid
 =============
@@ -484,8 +501,10 @@ The static drop limit is 3% of 0.63 V per rail (18.9 mV) at the slow
 corner, and the grid aims at 2.5% (15.8 mV). The macros draw 1.5 mW for
 each 1R1W macro and 1.0 mW for each single-port macro, 13.0 mW in all.
 The logic's power comes from the activity of the testbench's workload run.
-The block's total power, the track shares and the static drop are to be
-measured in the power grid run.
+In the signed-off layout the straps take 14.5% of the M6 tracks and 20.1%
+of the M7 tracks. Sign-off measured 64.1 mW at SS on the workload, and a
+static drop of 1.25% on VDD and 1.21% on VSS. These figures rest on the
+macros' typical-only Liberty and are estimates.
 
 13 Clock trees
 ==============
@@ -499,7 +518,20 @@ at the macro inputs.
 
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
-insertion delay of each tree is to be measured after clock tree synthesis.
+table gives the trees of the signed-off layout, from the flow's estimate
+after the tree at SS and from sign-off's extraction.
+
+======================================  ==================  ==================
+Figure                                  ``clk``             ``s_axil_aclk``
+======================================  ==================  ==================
+Registers                               11,042              79
+Mean insertion delay (flow, SS)         320.9 ps            189.8 ps
+Mean insertion delay (sign-off, SS)     301.8 ps            186.4 ps
+Macro clock pins from the mean (SS)     -2.0 to +10.6 ps    none
+Port registers from the mean (flow)     within 6.0 ps       within 1.7 ps
+Skew at the registers (sign-off)        15.6 ps             included
+Clock slew at the registers (TT)        23.5 ps             included
+======================================  ==================  ==================
 
 14 Metal stack
 ==============
@@ -574,3 +606,20 @@ cycle. A stream of one-page commands therefore retires at most one return
 per cycle, and the 256 tags cap the backlog that could build up behind the
 completion port. This is why the second retire window uses commands of at
 least four pages.
+
+The workload run of the signed-off RTL measures an issue rate of 1.000, a
+retire rate of 2.997 and a return latency of 5 cycles (sign-off run C-S3).
+A single channel drains at most two page operations in three cycles,
+because a queue read starts only when both prefetch registers of the
+channel are free, counting the read in flight. Traffic striped over the
+channels is not limited by this.
+
+17 RTL freeze
+=============
+
+The RTL is frozen at the signed-off layout. The die outline that 50%
+starting utilization and the 4:1 ratio give for the frozen netlist is
+291.60 x 72.90 um, 21,258 um2 (section 11.1). It stands as a goal on the
+die area, width and height in the sign-off configuration. A later change
+of the RTL needs a reason from a report, a review or a failing test, and
+goes through the same review as the plan.

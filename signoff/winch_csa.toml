@@ -149,6 +149,22 @@ names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
 # ------------------------------------------------------------------------------
+# Outline frozen with the RTL
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21258
+
+[[goal]]
+figure = "die_width_um"
+max    = 291.6
+
+[[goal]]
+figure = "die_height_um"
+max    = 72.9
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

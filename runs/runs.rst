@@ -1,0 +1,67 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the implementation runs
+.. ===========================================================================
+
+=========
+Run table
+=========
+
+1 Runs
+======
+
+The table lists every run that decided something, in order. Runs A were
+made on the first netlists, runs B on the netlist at return skid depth 8,
+and runs C on the netlist with a generation per identifier. Setup is at
+SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
+figures come from the layout tool's own estimate or extraction, and runs
+named S from sign-off. Area is the standard-cell and macro area of the
+layout tool, or the standard-cell area of sign-off where marked with an
+asterisk. Sign-off figures are recorded by the sign-off command in
+``runs/signoff.csv``.
+
+======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
+Run     Stage reached             WNS (ps)  TNS (ps)  Hold      Overflow  DRC     Area um2   Change and outcome
+======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
+A-t1    detailed placement        +29.1     0                                                bank registers held by regions; centre
+                                                                                             of the strip left empty
+A-t2    detailed placement        -250.0    -5,762                                           inclusive regions act as fences; dropped
+A-t3    detailed placement        +68.7     0                                                no regions, soft blockages in the pin
+                                                                                             channels (``place_regions.rst``)
+A-p6    detailed placement        +47.2     0                                                depth-4 netlist, 30,596 cells; floorplan
+                                                                                             check passes
+B-P2    detailed placement        +55.3     0                                     8,201      depth 8, 31,668 cells
+B-C1    clock tree and repair     +34.7     0         +10.0                       8,474      828 hold buffers
+B-R1    detailed route                                          0         2                  2 markers at QM1's pin edge
+B-R2    detailed route and fill   +37.3     0         +9.2      0         0       8,551
+B-S1    sign-off                  +42.9     0         +8.5                20      5,569 *    88 unbuffered ports, V1.S.2 at full adder
+                                                                                             pins (``route_first_signoff.rst``)
+B-S2    sign-off                  +29.1     0         +10.1               0       5,591 *    port buffers, V1 fences; every layout
+                                                                                             and timing check passes
+B-S3    sign-off                  +29.1     0         +10.1               0       5,591 *    open on function and structure
+                                                                                             (``signoff_open_items.rst``)
+C-F0    detailed route            +22.8     0         +10.0     0         449     11,331     48,089 cells; markers at QM0's pin edge
+                                                                                             (``route_macro_tracks.rst``)
+C-F1    detailed route and fill   +28.5     0         +10.3     0         0       11,342     macro pairs clear of the via tracks
+C-S1    sign-off                  +32.6     0         +9.7                0       8,350 *    every check passes; fails on pending
+                                                                                             rows that no longer apply
+C-S2    sign-off, recording       +32.6     0         +9.7                0       8,350 *    SIGNOFF PASS, figures recorded
+C-S3    sign-off                  +32.6     0         +9.7                0       8,350 *    SIGNOFF PASS, 29 checks, record compared
+======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
+
+2 Records
+=========
+
+The records below give the cause and the fix of each run that changed the
+design or the flow.
+
+=============================  ==============================================================
+Record                         Subject
+=============================  ==============================================================
+``synth_skid_depth.rst``       first synthesis, cell counts by skid depth, depth 8 chosen
+``place_regions.rst``          placement regions for the counter bank logic, dropped
+``route_first_signoff.rst``    port buffers and V1 spacing at the first sign-off
+``signoff_open_items.rst``     generation reuse, AXI reset staging, scan outputs
+``route_macro_tracks.rst``     router markers at a macro pin edge after the core grew
+``mutant_survivors.rst``       mutants that survive the testbench, and why
+=============================  ==============================================================
