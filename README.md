@@ -18,7 +18,10 @@ ten SRAM macros.
 
 The block is signed off: `make signoff` ends with `SIGNOFF PASS winch_csa:
 29 passed` (run C-S3 in [`runs/runs.rst`](runs/runs.rst)), and the project's
-own checks below pass. No item is open, so `signoff/pending` is absent. The
+own checks below pass. `signoff/pending` holds one row of the project's
+own: the locked limits plan 96,000 cells, twice the estimate of about
+48,000 in the statement of work, so the sign-off size check is looser than
+the statement of work. The design has 48,089 cells. The
 RTL is frozen at this layout, with the die outline of 291.60 x 72.90 um as a
 goal in the sign-off configuration. The block is flat, so the flat timing
 across a hierarchy is its own sign-off timing.
