@@ -97,6 +97,7 @@ whole sign-off. The stages can be run one at a time:
 | `make final` | fill, final DEF, netlist and GDS, routed picture |
 | `make eco` | scripted ECO on the routed database |
 | `make views` | hand-off LEF, Liberty, netlist, SPEF and SDC |
+| `make doc-picture` | the routed picture above, `doc/winch_csa_routed.png` |
 | `make bench` | every testbench run in the simulator |
 | `make xprop`, `make scan-check`, `make scan-sim` | four-state and scan checks |
 | `make equiv`, `make equiv-placed` | equivalence proofs against the RTL |
@@ -115,4 +116,4 @@ whole sign-off. The stages can be run one at a time:
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface datasheet, integration notes, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table and run records; `runs/signoff.csv` is written by the sign-off command's record mode |
