@@ -287,8 +287,9 @@ sweep ends. A transfer taken between the assertion of ``rst_n`` and the
 core reset is discarded by that reset. The edges at which each port stops
 and resumes are given in section 6.1 of the interface datasheet.
 
-The AXI reset has the same structure in the ``s_axil_aclk`` domain and
-resets only the AXI handshake and response registers. What each reset does
+The AXI reset has the same structure in the ``s_axil_aclk`` domain, with
+one cycle instead of two between its port reset and the rest, and resets
+only the AXI handshake and response registers. What each reset does
 alone is given in section 6 of the interface datasheet.
 
 A core reset restarts identifiers and generations at 0, so a return from

@@ -47,6 +47,8 @@ C-S1    sign-off                  +32.6     0         +9.7                0     
                                                                                              rows that no longer apply
 C-S2    sign-off, recording       +32.6     0         +9.7                0       8,350 *    SIGNOFF PASS, figures recorded
 C-S3    sign-off                  +32.6     0         +9.7                0       8,350 *    SIGNOFF PASS, 29 checks, record compared
+C-S4    clean checkout to GDS     +32.6     0         +9.7                0       8,350 *    ``make signoff`` from a fresh clone:
+        and sign-off                                                                         SIGNOFF PASS, 29 checks, same figures
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
