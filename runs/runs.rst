@@ -66,4 +66,5 @@ Record                         Subject
 ``signoff_open_items.rst``     generation reuse, AXI reset staging, scan outputs
 ``route_macro_tracks.rst``     router markers at a macro pin edge after the core grew
 ``mutant_survivors.rst``       mutants that survive the testbench, and why
+``signoff_excerpt.rst``        check lines and figures of the final sign-off
 =============================  ==============================================================

@@ -16,8 +16,10 @@ ten SRAM macros.
 
 ![Routed layout](doc/winch_csa_routed.png)
 
-The block is signed off: `make signoff` ends with `SIGNOFF PASS winch_csa:
-29 passed` (run C-S3 in [`runs/runs.rst`](runs/runs.rst)), and the project's
+The block is signed off: `make signoff` from a fresh clone rebuilds it to
+GDS and ends with `SIGNOFF PASS winch_csa: 29 passed` (run C-S4 in
+[`runs/runs.rst`](runs/runs.rst), excerpt in
+[`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)), and the project's
 own checks below pass. `signoff/pending` holds one row of the project's
 own: the locked limits plan 96,000 cells, twice the estimate of about
 48,000 in the statement of work, so the sign-off size check is looser than
@@ -30,8 +32,8 @@ across a hierarchy is its own sign-off timing.
 
 The table gives each target of the specification against the measured
 result and the run that measured it. Runs are listed in
-[`runs/runs.rst`](runs/runs.rst); C-S3 is the sign-off run and C-F1 the
-layout run it judged. Power and IR-drop figures rest on the SRAM macros'
+[`runs/runs.rst`](runs/runs.rst); C-S3 and C-S4 are sign-off runs of the
+same layout with the same figures, and C-F1 is the layout run they judged. Power and IR-drop figures rest on the SRAM macros'
 typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run |
