@@ -31,7 +31,7 @@ SIM_MODELS     = $(wildcard models/*.v) \
 include tools/tools.mk
 
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
-        sim bench cases cases-check equiv equiv-placed ci signoff
+        sim bench cases cases-check equiv equiv-placed ci signoff own-checks
 
 all: synth
 
@@ -297,5 +297,20 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The sign-off command, then the project's own checks of what it does not
+# measure, on the final layout. Each runs even when an earlier one fails.
+# The scan checks read the routed layout before fill, whose fill cells have
+# no simulation model.
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FINAL_GDS)
+	status=0; \
+	$(MAKE) check_stack GDS=$(FINAL_GDS) || status=1; \
+	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --chains 16 || status=1; \
+	$(MAKE) scan-check scan-sim SCAN_DEF=$(ROUTE_DIR)/$(TOP)_detail_route.def SCAN_NETLIST=$(BUILD)/scan/$(TOP)_routed.v || status=1; \
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
+	exit $$status

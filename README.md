@@ -85,8 +85,13 @@ of the placed layout, the floorplan, scan and SLVT checks, and the scan
 shift and four-state simulations on the placed netlist. It ends with a
 pass and fail count.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off. The stages can be run one at a time:
+`make signoff` rebuilds the block from a clean checkout to GDS, runs the
+whole sign-off, and then the project's own checks on the final layout
+(`make own-checks`): no shape above M7 in the GDS, the floorplan, pin,
+strap, SLVT and chain check, the scan check and the shift simulation of
+all 16 chains, and the four-state simulation of the final netlist. On the
+signed-off layout they pass (run C-F1). The stages can be run one at a
+time:
 
 | Target | Stage |
 |---|---|
