@@ -298,19 +298,18 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, on the final layout. Each runs even when an earlier one fails.
+# measure, on the final layout. The own checks run even when sign-off fails.
 # The scan checks read the routed layout before fill, whose fill cells have
 # no simulation model.
+SIGNOFF_STATUS = $(BUILD)/signoff.status
+
 signoff: $(FINAL_GDS)
-	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	signoff run signoff/$(TOP).toml; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) own-checks
+	test "$$(cat $(SIGNOFF_STATUS))" -eq 0
 
 own-checks: $(FINAL_GDS)
-	status=0; \
-	$(MAKE) check_stack GDS=$(FINAL_GDS) || status=1; \
-	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --chains 16 || status=1; \
-	$(MAKE) scan-check scan-sim SCAN_DEF=$(ROUTE_DIR)/$(TOP)_detail_route.def SCAN_NETLIST=$(BUILD)/scan/$(TOP)_routed.v || status=1; \
-	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL_DIR)/$(TOP).v || status=1; \
-	exit $$status
+	$(MAKE) check_stack GDS=$(FINAL_GDS)
+	$(CHECK_FLOORPLAN) --def $(FINAL_DEF) --chains 16
+	$(MAKE) scan-check scan-sim SCAN_DEF=$(ROUTE_DIR)/$(TOP)_detail_route.def SCAN_NETLIST=$(BUILD)/scan/$(TOP)_routed.v
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(FINAL_DIR)/$(TOP).v
