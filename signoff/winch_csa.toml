@@ -149,12 +149,8 @@ names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the register file answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
 # ------------------------------------------------------------------------------
-# Outline frozen with the RTL
+# Outline frozen with the RTL (the limits hold its area; these hold its sides)
 # ------------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max    = 21258
 
 [[goal]]
 figure = "die_width_um"
