@@ -398,8 +398,9 @@ the north and the DRAM buffer manager on the south.
 The synthesized netlist at 48,089 cells has 7,733 um2 of standard cells with
 their scan twins. The core is therefore (7,733 + 2,903) / 0.50 = 21,272 um2,
 and on the placement grid 291.60 x 72.90 um (21,258 um2, 270 rows). This
-outline is frozen with the RTL and stands as a goal on the die area in the
-sign-off configuration.
+outline is frozen with the RTL. The sign-off limits hold the die area
+between 21,250 and 21,260 um2, and the sign-off configuration holds the
+width and height.
 
 11.2 Pins
 ---------
@@ -620,7 +621,7 @@ channels is not limited by this.
 
 The RTL is frozen at the signed-off layout. The die outline that 50%
 starting utilization and the 4:1 ratio give for the frozen netlist is
-291.60 x 72.90 um, 21,258 um2 (section 11.1). It stands as a goal on the
-die area, width and height in the sign-off configuration. A later change
+291.60 x 72.90 um, 21,258 um2 (section 11.1). The sign-off limits hold
+its area, and the sign-off configuration its width and height. A later change
 of the RTL needs a reason from a report, a review or a failing test, and
 goes through the same review as the plan.

@@ -37,3 +37,22 @@ The ideal-clock worst paths were the free identifier search in the
 sub-operation banks, the 32-bit event counters of the register file and the
 40-bit page address adder of the walker. All met after placement (run
 A-t3, +68.7 ps).
+
+Count against the estimate
+==========================
+
+Each sub-operation identifier later got its own 4-bit generation
+(``signoff_open_items.rst``), which added about 16,000 cells. The frozen
+netlist has 48,089 cells at depth 8, within 0.2% of the specification's
+estimate of 48,000. The table gives the count against the estimate and
+against the ceiling of the sign-off size check, which is 1.5 times its
+``cells`` setting of 96,000 (twice the estimate, because synthesis
+settings alone move the count by about half).
+
+================================  ========  ==============================
+Figure                            Cells     Source
+================================  ========  ==============================
+specification's estimate          48,000    specification, section 2
+frozen netlist, depth 8           48,089    sign-off size check, run C-S4
+ceiling of the size check         144,000   sign-off limits
+================================  ========  ==============================
