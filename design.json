@@ -69,7 +69,8 @@
       "+test=split_tags",
       "+test=axi_regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,6 +42,7 @@ WRONG_BANK      = 5
 AFTER_RESET     = 6
 EVERY_PORT      = 7
 EACH_PORT       = 8
+CHOSEN          = 9
 
 ROW_FIELD = ((1 << 37) - 1) << 14
 
@@ -443,6 +444,19 @@ def split_tags():
     case.begin_phase()
     case.commands(single_pages(rng, 500, TagPicker(rng, 150), 0.03, channels=(0, 2, 4, 6)))
     case.counters()
+
+    # in each bank, three one-page commands whose returns meet 150 table
+    # writes in back-to-back cycles, alternating between the bank's two
+    # channels
+    for bank in range(4):
+        case.begin_phase()
+        singles = [make_command(rng, 40 + 4 * bank + index, [1], starts=[start_on_channel(rng, 2 * bank)])
+                   for index in range(3)]
+        singles[1].statuses = {0: 0x60 + bank}
+        starts = [start_on_channel(rng, 2 * bank + (index & 1)) for index in range(150)]
+        burst = make_command(rng, 56 + bank, [1] * 150, 0.02, starts=starts)
+        case.commands(singles + [burst])
+        case.counters()
     return case
 
 
@@ -465,6 +479,69 @@ def axi_regs():
     # traffic beside register accesses
     case.begin_phase()
     case.commands(mixed_commands(rng, 60, TagPicker(rng, 50), 0.05))
+    case.counters()
+    return case
+
+
+def bank_zero_command(rng, tag, pages, status_rate):
+    starts = [start_on_channel(rng, rng.choice((0, 1))) for _ in range(pages)]
+    return make_command(rng, tag, [1] * pages, status_rate, starts=starts)
+
+
+def reuse():
+    rng = random.Random(1010)
+    case = CaseFile("reuse")
+
+    # bank 0 full, one identifier then used 20 more times, with nine stale
+    # returns that the testbench sends and clears one at a time
+    case.begin_phase()
+    case.commands([bank_zero_command(rng, 12, 200, 0.02),
+                   bank_zero_command(rng, 13, 100, 0.02)])
+    case.inject(CHOSEN, 9)
+    case.clear_error(ERROR_SPURIOUS)
+    case.counters()
+
+    # bank 0 full and a page waiting for it when the core reset comes
+    case.begin_phase()
+    case.commands([make_command(rng, 22, [64], 0.02),
+                   bank_zero_command(rng, 20, 200, 0.02),
+                   bank_zero_command(rng, 21, 100, 0.02)])
+    case.core_reset()
+
+    # after the reset: a page for bank 0 first, the three tags that the reset
+    # freed, and enough pages on bank 0 to take all of its identifiers
+    case.begin_phase()
+    first = make_command(rng, 21, [1], starts=[start_on_channel(rng, 0)])
+    others = [tag for tag in range(256) if tag not in (20, 21, 22)]
+    case.commands([first,
+                   bank_zero_command(rng, 20, 200, 0.03),
+                   bank_zero_command(rng, 22, 100, 0.03)]
+                  + mixed_commands(rng, 40, TagPicker(rng, 40, others), 0.05))
+    case.counters()
+
+    # every bank full and a page waiting when the core reset comes, then a
+    # page on channel 0 first and pages on every bank
+    case.begin_phase()
+    start = slot_of_channel(0) | (rng.getrandbits(37) << 3)
+    case.commands([make_command(rng, 30, [1100], 0.02, starts=[start])])
+    case.core_reset()
+
+    case.begin_phase()
+    first = make_command(rng, 30, [1], starts=[start_on_channel(rng, 0)])
+    case.commands([first, make_command(rng, 31, [600], 0.03)]
+                  + mixed_commands(rng, 30, TagPicker(rng, 30, range(32, 256)), 0.05))
+    case.counters()
+
+    # the same with a core reset of one cycle, taken in scan_mode
+    case.begin_phase()
+    start = slot_of_channel(0) | (rng.getrandbits(37) << 3)
+    case.commands([make_command(rng, 32, [1100], 0.02, starts=[start])])
+    case.core_reset()
+
+    case.begin_phase()
+    first = make_command(rng, 32, [1], starts=[start_on_channel(rng, 0)])
+    case.commands([first, make_command(rng, 33, [600], 0.03)]
+                  + mixed_commands(rng, 30, TagPicker(rng, 30, range(34, 256)), 0.05))
     case.counters()
     return case
 
@@ -504,7 +581,7 @@ def random_run(seed):
 
 def all_cases():
     return [workload(), reset_core(), reset_axi(), spurious(), length(), full(),
-            one_bank(), split_tags(), axi_regs(), random_run(1), random_run(2)]
+            one_bank(), split_tags(), axi_regs(), random_run(1), random_run(2), reuse()]
 
 
 # ----------------------------------------------------------------------------
