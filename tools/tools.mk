@@ -72,6 +72,14 @@ EQUIV = cd $(EQUIV_DIR) && eqcheck --config job.yaml
 PNR       = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 PNR_HOOKS ?= tools/laypnr_hooks.tcl
 
+# laypnr heads its LEF and Liberty with a generated-by line, and names itself
+# in the SPEF header. The views carry the project's VIEW_STAMP there instead.
+VIEW_STAMP_FILTER = sed -i \
+  -e '1s|^\# generated-by: laypnr .*$$|\# $(VIEW_STAMP)|' \
+  -e '1s|^/\* generated-by: laypnr .*\*/$$|/* $(VIEW_STAMP) */|' \
+  -e '1,10s|^\*PROGRAM "laypnr"$$|*PROGRAM "make views (flow/views.tcl)"|' \
+  -e '1,10s|^\*VERSION "generated-by: laypnr .*"$$|*VERSION "final layout"|'
+
 # ------------------------------------------------------------------------------
 # Simulation (Poppy)
 # ------------------------------------------------------------------------------
