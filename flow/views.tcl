@@ -7,7 +7,8 @@
 # loaded the fast view takes the slow clock-to-output and hides hold at the
 # top. FLOW_CORNERS names the corner and VIEWS_SDC the constraints, which
 # leave out set_driving_cell, since the model would count the port driver
-# into every arc.
+# into every arc. They also leave out the case analysis of the mode, so that
+# the model holds the arcs of the scan ports as well.
 source [file join [file dirname [info script]] setup.tcl]
 
 set final_dir [setting FINAL_DIR $project_dir/build/final]
@@ -35,9 +36,20 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
-# Abstract
+# Abstract and netlist
 # ------------------------------------------------------------------------------
 
 if {$tag eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+  # Taps and fill have no timing view, so the hand-off netlist leaves them out
+  set physical_cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $views_dir/$design.v
 }

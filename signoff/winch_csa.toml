@@ -161,8 +161,130 @@ figure = "die_height_um"
 max    = 72.9
 
 # ------------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/winch_csa.lef"
+built     = "build/views/winch_csa.lef"
+
+[[rebuilt]]
+committed = "views/winch_csa_SS.lib"
+built     = "build/views/winch_csa_SS.lib"
+
+[[rebuilt]]
+committed = "views/winch_csa_TT.lib"
+built     = "build/views/winch_csa_TT.lib"
+
+[[rebuilt]]
+committed = "views/winch_csa_FF.lib"
+built     = "build/views/winch_csa_FF.lib"
+
+[[rebuilt]]
+committed = "views/winch_csa_func_SS.sdc"
+built     = "build/views/winch_csa_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_func_FF.sdc"
+built     = "build/views/winch_csa_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_shift_SS.sdc"
+built     = "build/views/winch_csa_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_shift_FF.sdc"
+built     = "build/views/winch_csa_shift_FF.sdc"
+
+# ------------------------------------------------------------------------------
+# Faults of the hand-off view checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "view_pin_on_wrong_edge"
+build   = "python3 tests/faults/view_lef_pin_edge.py"
+command = "make views-check-lef"
+says    = "cpl_valid on the north edge, pin order gives west"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+
+[[fault]]
+name    = "view_supply_shape_off_m7"
+build   = "python3 tests/faults/view_lef_supply_m6.py"
+command = "make views-check-lef"
+says    = "VDD has 1 shapes off M7, on M6 (1)"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+
+[[fault]]
+name    = "view_shape_outside_outline"
+build   = "python3 tests/faults/view_lef_outside.py"
+command = "make views-check-lef"
+says    = "1 shapes outside the outline 0 0 291.6 72.9, first OBS M7"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+
+[[fault]]
+name    = "view_arc_dropped"
+build   = "python3 tests/faults/view_liberty_arc.py"
+command = "make views-check-lib"
+says    = "winch_csa_SS.lib: no arc cpl_ready from clk (setup_rising)"
+needs   = ["build/views/winch_csa.v", "build/views/winch_csa_SS.lib", "build/views/winch_csa_TT.lib",
+           "build/views/winch_csa_FF.lib"]
+
+[[fault]]
+name    = "view_shape_on_m8"
+build   = "python3 tests/faults/view_gds_m8.py"
+command = "make views-check-gds"
+says    = "(M8): 1 shapes above M7"
+needs   = ["build/views/winch_csa.gds"]
+
+[[fault]]
+name    = "view_sdc_unknown_port"
+build   = "python3 tests/faults/view_sdc_port.py"
+command = "make views-readback MODES=func SDC_CORNERS=SS"
+says    = "port 'cpl_ack' not found"
+needs   = ["build/views/winch_csa.v", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_SS.spef"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "counter_bank_mirrored"
+build   = "python3 tests/faults/flip_macro.py"
+command = "make check-floorplan-final"
+says    = "FAIL  counter banks face in pairs"
+needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
+name    = "port_on_wrong_edge"
+build   = "python3 tests/faults/move_port.py"
+command = "make check-floorplan-final"
+says    = "1 misplaced, 0 not in the order file: chan_valid[0]"
+needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
+name    = "shape_on_m8"
+build   = "python3 tests/faults/m8_shape.py"
+command = "make check_stack"
+says    = "(M8): 1 shapes above M7"
+needs   = ["build/final/winch_csa.gds"]
+
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 tests/faults/break_chain.py"
+command = "make scan-sim-routed"
+says    = "FAIL chain 3: 735 flops listed"
+needs   = ["build/route/winch_csa_detail_route.def"]
+
+[[fault]]
+name    = "control_output_unreset"
+build   = "python3 tests/faults/unreset_output.py"
+command = "make xprop-final"
+says    = "FAIL cmd_ready unknown after reset"
+needs   = ["build/final/winch_csa.v"]

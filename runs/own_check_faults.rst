@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. own_check_faults.rst
+.. Own checks of the final layout on planted faults
+.. ===========================================================================
+
+===================================
+Own checks on planted layout faults
+===================================
+
+``make own-checks`` runs the project's own checks on the final layout
+after sign-off. They are the GDS layer check, the floorplan check of the
+final DEF with 16 chains, the scan check and shift simulation of the routed
+DEF before fill, and the four-state simulation of the final netlist. Each
+of them now has a make target that runs it alone and builds nothing, with
+the same recipe that ``own-checks`` runs.
+
+Each check was made to fail once on a bad input through the sign-off
+command's faults check. The ``[[fault]]`` entries at the end of the sign-off
+configuration plant a fault in a copy of the project and its build, run the
+check's make target on a clean copy and on the damaged one, and pass only
+when the clean copy passes and the damaged one fails with the given line.
+Each fault is a script in ``tests/faults/`` that rewrites one built file of
+the copy.
+
+The faults and the targets that must catch them are listed below.
+
+==========================  ======================  ===================================  =========================
+Fault                       Script                  Damage                               Target
+==========================  ======================  ===================================  =========================
+``counter_bank_mirrored``   ``flip_macro.py``       CB0 placed N in place of FN in the   ``check-floorplan-final``
+                                                    final DEF, its pins facing west
+``port_on_wrong_edge``      ``move_port.py``        ``chan_valid[0]`` moved from the     ``check-floorplan-final``
+                                                    north edge to the south edge of the
+                                                    final DEF
+``shape_on_m8``             ``m8_shape.py``         a 20 x 0.5 um box on M8 (80/0) in    ``check_stack``
+                                                    the final GDS
+``scan_flop_skipped``       ``break_chain.py``      SI of the 101st flop of chain 3      ``scan-sim-routed``
+                                                    moved to the net on the SI of the
+                                                    100th in the routed DEF
+``control_output_unreset``  ``unreset_output.py``   D of the register behind             ``xprop-final``
+                                                    ``cmd_ready`` left undriven in the
+                                                    final netlist
+==========================  ======================  ===================================  =========================
+
+1 Results
+=========
+
+The faults check of the sign-off command (``--only faults``) passed all
+five entries in 66 s with four cores (60 s on the run before a small
+change to one fault script).
+
+::
+
+    PASS  faults       5 of 5 items passed, 66 s
+      scan_flop_skipped       the command exited with 2 and printed 'FAIL chain 3: 735 flops listed'
+      control_output_unreset  the command exited with 2 and printed 'FAIL cmd_ready unknown after reset'
+      port_on_wrong_edge      the command exited with 2 and printed '1 misplaced, 0 not in the order file: chan_valid[0]'
+      counter_bank_mirrored   the command exited with 2 and printed 'FAIL  counter banks face in pairs'
+      shape_on_m8             the command exited with 2 and printed '(M8): 1 shapes above M7'
+
+The lines below are what each check printed on its damaged copy.
+
+::
+
+    counter_bank_mirrored
+    FAIL  macro spacing                      facing pin edges at least 18.13 um apart; pins of
+          g_counter_bank\[0\].u_counter_bank.u_counter.u_macro face g_subop_bank\[1\]... at 0.00 um
+    FAIL  counter banks face in pairs        CB0 to CB1 and CB2 to CB3 ['do not face', 'face']
+    FAIL  macro halos and pin channel blockages 1 of 10 macros without: g_counter_bank\[0\]...
+    check_floorplan: 3 failed
+
+    port_on_wrong_edge
+    FAIL  pin sides and spans                1 misplaced, 0 not in the order file: chan_valid[0]
+    check_floorplan: 1 failed
+
+    shape_on_m8
+    FAIL   80/0   M8         1 shapes
+    FAIL  80/0 (M8): 1 shapes above M7
+    check_stack: FAIL, layout winch_csa.gds, top cell winch_csa
+
+    scan_flop_skipped
+    FAIL chain 3: 735 flops listed, 1 bits known too early, 0 unknown and 251 wrong of 753,
+         first wrong at shift 735
+    15 passed, 1 failed
+
+    control_output_unreset
+    FAIL cmd_ready unknown after reset in 300 cycles, first at cycle 16, bits 0x0001
+    FAIL cmd_ready unknown during traffic in 600 cycles, first at cycle 316, bits 0x0001
+    FAIL ext_ready unknown during traffic in 597 cycles, first at cycle 319, bits 0x0001
+    FAIL chan_valid unknown during traffic in 593 cycles, first at cycle 323, bits 0x00ff
+    FAIL traffic: 0 of 4 commands completed, 0 pages issued, 0 returned
+    24 passed, 5 failed
+
+Each target was also run by hand on a copy with the clean build files and
+on a copy with the damaged one. The table gives the outcome and the wall
+time of each run.
+
+=========================  ==========================  =============  =============
+Target                     Fault                       Clean build    Damaged copy
+=========================  ==========================  =============  =============
+``check_stack``            ``shape_on_m8``             pass, 28.0 s   fail, 26.9 s
+``check-floorplan-final``  ``counter_bank_mirrored``   pass, 13.2 s   fail, 11.8 s
+``check-floorplan-final``  ``port_on_wrong_edge``      pass, 13.2 s   fail, 11.1 s
+``scan-sim-routed``        ``scan_flop_skipped``       pass, 3.7 s    fail, 3.8 s
+``xprop-final``            ``control_output_unreset``  pass, 1.2 s    fail, 1.1 s
+=========================  ==========================  =============  =============
+
+The GDS layer check is the slowest, because it reads the whole 96 MB GDS
+and counts every shape on every layer. The fault scripts take under a
+second each, except the GDS one, which rewrites the GDS in 4.4 s.
+
+2 Not covered
+=============
+
+The scan check (``check_scan.py``) has no entry here, because it was
+already seen to fail on a copy with one clock gate's test enable tied low.
+Run by hand on the copy with the skipped flop, it failed as well (1 scan
+flop off every chain, chain 3 listed at 735 flops and traced at 734), so
+``scan_flop_skipped`` runs the shift simulation alone. The floorplan faults exercise the macro and pin items of
+the floorplan check only. The GDS fault's build needs ``$PYTHON_EXE`` to
+name a Python with the klayout module. No whole sign-off was run with these
+entries.
