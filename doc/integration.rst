@@ -14,10 +14,52 @@ Winch-CSA is delivered as one hard block, ``winch_csa``, routed on M1 to M7
 with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
 21,258 um2), and is placed between the flash channel sequencer row on the
 north and the DRAM buffer manager on the south. The outline is fixed at
-RTL freeze. Ports, fields, registers and
-reset behaviour are given in the Winch-CSA interface datasheet.
+RTL freeze. Ports, fields, registers and reset behaviour are given in the
+Winch-CSA interface datasheet, and the figures quoted here come from the
+signed-off layout (run @RUN@ of the run table).
 
-2 Clocks
+2 Hand-off views
+================
+
+``make views`` builds the views from the final layout into
+``build/views``, and ``make signoff`` builds and checks them before the
+sign-off run. The small views are also committed in ``views/``, and the
+sign-off run fails if they differ from the ones just built. The table
+lists the views with their corners and modes.
+
+===================================  =========  ============  =========  =========
+View                                 File       Corners       Modes      Committed
+===================================  =========  ============  =========  =========
+layout, merged with the cell         ``.gds``   all           all        no
+layouts, macros as empty cells
+abstract with pins, M7 supply pins   ``.lef``   all           all        yes
+and obstructions on M1 to M7
+timing model                         ``.lib``   SS, TT, FF    ``func``   yes
+routed netlist with scan             ``.v``     all           all        no
+extracted parasitics                 ``.spef``  SS, TT, FF    all        no
+constraints, one file per mode and   ``.sdc``   SS, FF        ``func``,  yes
+corner                                                        ``shift``
+===================================  =========  ============  =========  =========
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C) of the ASAP7 libraries. Each timing model was written in a session
+with only its own corner loaded, so the FF model carries FF clock-to-output
+delays. The models were written from the functional constraints without a
+driving cell on the ports, so no port driver is counted into their arcs.
+The hand-off SDC files stand alone. They hold only plain commands and
+numbers, and need no script of this repository. Section 5 describes their
+port delays.
+
+``make views`` also checks the views. The LEF must carry every signal
+port of the netlist on the edge that the pin order file gives, supply pin
+shapes on M7 alone, no shape outside the outline and no layer above M7.
+Each Liberty file must carry every port with its arcs and both clock pins.
+The GDS must hold no shape above M7. Each hand-off SDC is read back in a
+fresh timer session with the routed netlist, the Liberty and the SPEF of
+its own corner, and must match every object and leave no endpoint
+unconstrained.
+
+3 Clocks
 ========
 
 The block has two clock pins. The table gives their frequencies in each
@@ -39,30 +81,54 @@ uncertainty of the paths between the two clocks. The AXI4-Lite ports are
 timed against ``s_axil_aclk`` at the block's pin, and the chip must time
 its side of that port against the same clock.
 
-3 Resets
+The table gives the mean insertion delay from each clock pin to the
+registers that it clocks, on the parasitics of the hand-off views (run
+C-V2 of the run table). The chip's clock tree must balance the block's
+registers against its own with these delays.
+
+=================  ==========  ==========
+Pin                SS          FF
+=================  ==========  ==========
+``clk``            299.6 ps    172.9 ps
+``s_axil_aclk``    184.2 ps    102.5 ps
+=================  ==========  ==========
+
+4 Resets
 ========
 
 ``rst_n`` resets the core and ``s_axil_aresetn`` the AXI4-Lite port. Both
 are active low, asserted asynchronously and released inside the block at a
-clock edge. Each may be asserted alone, at any time, and the interface
-datasheet (section 6) states what each does alone. While the logic behind a
-port is in reset, the port shows no ``ready``.
+clock edge, after a two-flop synchroniser and two more flops. Each may be
+asserted alone, at any time. While the logic behind a port is in reset,
+the port shows no ``ready``. Section 6 of the interface datasheet gives
+the edges at which each port stops and resumes.
+
+A core reset alone empties every queue, frees every sub-operation and tag,
+drops every command in progress, and clears the control register and the
+counters. No core port accepts a transfer until the 64-cycle sweep of the
+counter banks after the release has ended. The AXI readies are low while
+the core is in reset, and an AXI access accepted before the core reset and
+not yet answered gets SLVERR.
+
+An AXI reset alone resets only the AXI4-Lite handshake and response
+registers. An access in progress is abandoned and gets no response. The
+command path keeps running and the registers keep their values.
 
 The sequencers and the FTL lookup block must share the core reset. A core
-reset restarts sub-operation identifiers and generations at 0, and a
-return from before the reset could match a new sub-operation. The
-sequencers must therefore drop every page operation and return from before
-the reset, and the FTL lookup block every descriptor and extent, before any
-core ``ready`` of the block rises again. Commands outstanding at a core
-reset get no completion.
+reset restarts sub-operation identifiers and generations at 0, so a return
+from before the reset could match a new sub-operation. The sequencers must
+therefore drop every page operation and return from before the reset, and
+the FTL lookup block every descriptor and extent, before any core
+``ready`` of the block rises again. Commands outstanding at a core reset
+get no completion.
 
-4 Port timing
+5 Port timing
 =============
 
-Budgets count from the mean clock arrival at the block's port registers.
-Every core port is registered at its edge, and every ``ready`` output
-comes straight from a register. The table gives the input and output
-delay that the chip may use on each interface.
+Budgets count from the mean clock arrival at the block's registers. Every
+core port is registered at its edge, and every ``ready`` output comes
+straight from a register. The table gives the input and output delay that
+the chip may use on each interface.
 
 ==================================  ===============  =========  ==========
 Ports                               Clock            Mode       Budget
@@ -78,48 +144,73 @@ all ports                           100 MHz          ``shift``  5 ns
 
 Each budget applies to input and output delay alike. The block is timed
 with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
-4 fF. The mean clock insertion delay to the registers is 302 ps from
-``clk`` and 186 ps from ``s_axil_aclk`` at SS, as extracted at sign-off,
-and the chip's clock tree must balance it. The Liberty view of the block
-carries these delays in its arcs.
+4 fF. The hand-off SDC comes as one file per mode and corner
+(``winch_csa_func_SS.sdc``, ``winch_csa_func_FF.sdc``,
+``winch_csa_shift_SS.sdc`` and ``winch_csa_shift_FF.sdc``). Each file
+writes a budget as a delay from the clock edge at the pin, with the mean
+insertion delay of section 3 at its own corner added to input delays and
+subtracted from output delays, for maximum and minimum delays alike. A
+file is therefore exact at its own corner only, and the chip must time
+each corner with that corner's file.
 
-5 Pins
+The shift files leave ``scan_en`` free, because a timer that holds the
+test enable of the clock gates at 1 drops their clock arc and leaves the
+registers behind them untimed. In shift mode ``scan_en`` stays at 1, so
+its path to ``scan_out`` through the gates at the chain ends is a false
+path there, and the files take it out with the reason beside it.
+
+6 Pins
 ======
 
-The pins are placed on the edges as the table gives. The LEF view gives
-their layers and positions.
+The pin order file ``flow/pin_order.cfg`` gives the edge, the span and the
+order of every port, and the floorplan places the pins from it. The LEF
+view gives their layers and positions. The table gives the edge of each
+port group.
 
 =====  =========================================================================
 Edge   Ports
 =====  =========================================================================
 north  ``chan_`` and ``rtn_``, in the sequencers' order with channel 0 first
        from the west, each channel's pins within one eighth of the edge
-west   ``cmd_``, ``ext_``, ``cpl_``
+west   ``cpl_``, ``ext_`` and ``cmd_``, from the south end
 south  ``s_axil_`` towards the west end, ``clk`` and ``rst_n`` within 10% of
        the centre
 east   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 =====  =========================================================================
 
-6 Power
+7 Power
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run
-north and south over its full height. The chip's grid connects to them.
-The straps take at most 30% of the M7 tracks over the block and its M6
-straps at most 20% of the M6 tracks, and the rest is left to signal
-routing.
+north and south over its full height. The chip's grid connects to them
+from M7. The table gives the straps of the block's grid.
 
-The block's own static IR drop is at most 3% of the supply per rail at the
-slow corner (SS, 0.63 V, 100 C), measured from its M7 supply pins to the
-cells, and the block's grid aims at 2.5%. The drops of the chip and the
-block add, so the chip must budget its own drop to the block's pins on top
-of this share. The macros draw 1.5 mW for each 1R1W macro and 1.0 mW for
-each single-port macro, 13.0 mW in all. With the activity of the
-testbench's workload run the block draws 64.1 mW at SS, and its static
-drop is 1.25% on VDD and 1.21% on VSS. These figures rest on the macros'
-typical-only models and are estimates.
+=====  ===========  ===========  ==========  ========================
+Layer  Direction    Width        Pitch       Share of the layer's tracks
+=====  ===========  ===========  ==========  ========================
+M7     north-south  0.544 um     6.976 um    20.3%
+M6     east-west    0.288 um     5.696 um    14.8%
+=====  ===========  ===========  ==========  ========================
 
-7 Scan
+Each pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um apart, and the
+first pair starts half a pitch from the west edge. The rest of the M6 and
+M7 tracks is left to signal routing.
+
+The block takes 3% of the supply per rail of the chip's static drop
+budget, at the slow corner (SS, 0.63 V, 100 C), measured from its M7
+supply pins to the cells. The drops of the chip and the block add, so the
+chip must budget its own drop to the block's pins from the rest. The
+macros are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
+single-port macro, 13.0 mW in all. With the activity of the testbench's
+workload run the block draws 64.1 mW at SS. With its M7 supply pins held
+at the supply over their whole length, as sign-off feeds them, the block's
+static drop is 1.25% on VDD and 1.21% on VSS. With the straps fed only at
+their north and south ends, as a chip grid on M1 to M7 joins them, it is
+3.97% on VDD and 3.82% on VSS, over the block's share (run D-P1). The
+chip must therefore budget about one percentage point more of the
+supply for the drop along the block's straps.
+
+8 Scan
 ======
 
 The block has full scan with 16 chains. The table gives the scan ports.
@@ -134,33 +225,28 @@ Port           Dir  Width  Function
 ``scan_out``   out  16     chain outputs
 =============  ===  =====  ==================================================
 
-In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In shift
-both are 1, and both clock pins are driven at 100 MHz. The tester
-controls both resets through their pins while ``scan_mode`` is high. The
-AXI domain's registers form one chain by themselves, so no chain mixes
-clocks. Chains 0 to 14 hold 735 or 736 core registers each, and chain 15
-holds the 77 AXI registers. Each chain inverts or not by the parity of its
-length, which the chain list of the layout flow gives. ``scan_out`` is low
-whenever ``scan_en`` is low.
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The tester
+holds ``scan_mode`` at 1 for the whole test and controls both resets
+through their pins. To shift, it sets ``scan_en`` to 1 and clocks both
+clock pins in phase at 100 MHz for as many cycles as the longest chain has
+flops. It then sets ``scan_en`` to 0 for the capture cycles and to 1 again
+to unload. Only shift is a timed mode of the block, so capture cycles must
+be applied at a speed that the chip's own test timing covers.
+``scan_out`` is gated by ``scan_en``, so it is low during capture.
 
-8 Hand-off views
-================
+Chains 0 to 14 hold 735 or 736 core registers each, and chain 15 holds the
+77 AXI registers, so no chain mixes clocks. The scan flops have only an
+inverted output, so each chain inverts or not by the parity of its length.
+The layout flow writes the chain list with every flop in order
+(``build/place/winch_csa_scan_chains.txt``). ``scan_out`` is low whenever
+``scan_en`` is low.
 
-The block's Makefile builds the views from a clean checkout. The table
-lists them.
+9 Estimates
+===========
 
-=========  =====================================================================
-View       Content
-=========  =====================================================================
-GDS        the routed block merged with the cell and macro layouts, no shape
-           above M7
-LEF        abstract with the pins, the M7 supply pins and the routing
-           obstructions on M1 to M7
-Liberty    timing at SS (0.63 V, 100 C) and at FF, in the functional mode
-netlist    the routed Verilog netlist with scan
-SPEF       the extracted parasitics of the routed block
-SDC        the constraints of the modes ``func`` and ``shift``
-=========  =====================================================================
-
-The macros' Liberty views are typical only and carry a 10% derate, so any
-block timing through a macro is an estimate.
+The SRAM macros have typical-only Liberty views. The block's timing
+through a macro therefore carries a 10% derate on the macro's delays and
+checks at every corner, and the power and static drop figures of section 7
+rest on the macros' typical views. These figures are estimates, and the
+chip must check them against the memory compiler's own views once those
+exist.

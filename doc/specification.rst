@@ -405,7 +405,7 @@ width and height.
 11.2 Pins
 ---------
 
-The pins are placed by edge as the table gives, 1,109 signal pins in all.
+The pins are placed by edge as the table gives, 1,110 signal pins in all.
 
 =====  =====  ===============================================================
 Edge   Pins   Ports and order
@@ -413,7 +413,7 @@ Edge   Pins   Ports and order
 north  800    ``chan_`` and ``rtn_``, channel 0 first from the west, each
               channel's queue and return pins within one eighth of the edge
 west   166    ``cmd_``, ``ext_`` and ``cpl_``
-south  109    ``s_axil_`` in the gap west of SB0, ``clk`` and ``rst_n``
+south  110    ``s_axil_`` in the gap west of SB0, ``clk`` and ``rst_n``
               within 10% of the centre
 east   34     ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 =====  =====  ===============================================================
@@ -503,7 +503,7 @@ The static drop limit is 3% of 0.63 V per rail (18.9 mV) at the slow
 corner, and the grid aims at 2.5% (15.8 mV). The macros draw 1.5 mW for
 each 1R1W macro and 1.0 mW for each single-port macro, 13.0 mW in all.
 The logic's power comes from the activity of the testbench's workload run.
-In the signed-off layout the straps take 14.5% of the M6 tracks and 20.1%
+In the signed-off layout the straps take 14.8% of the M6 tracks and 20.3%
 of the M7 tracks. Sign-off measured 64.1 mW at SS on the workload, and a
 static drop of 1.25% on VDD and 1.21% on VSS. These figures rest on the
 macros' typical-only Liberty and are estimates.

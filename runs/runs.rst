@@ -12,7 +12,9 @@ Run table
 
 The table lists every run that decided something, in order. Runs A were
 made on the first netlists, runs B on the netlist at return skid depth 8,
-and runs C on the netlist with a generation per identifier. Setup is at
+and runs C and D on the netlist with a generation per identifier. Runs V
+build the hand-off views, W times the final layout again, and P probes
+the static drop. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -49,6 +51,14 @@ C-S2    sign-off, recording       +32.6     0         +9.7                0     
 C-S3    sign-off                  +32.6     0         +9.7                0       8,350 *    SIGNOFF PASS, 29 checks, record compared
 C-S4    clean checkout to GDS     +32.6     0         +9.7                0       8,350 *    ``make signoff`` from a fresh clone:
         and sign-off                                                                         SIGNOFF PASS, 29 checks, same figures
+C-V1    hand-off views            +30.3     0         +10.6                                  one SDC a mode; read-back at SS and FF
+                                                                                             (``handoff_views.rst``)
+C-V2    hand-off views            +30.3     0         +10.6                                  one SDC a mode and corner, LEF clipped;
+                                                                                             every read-back passes
+C-W1    worst paths               +32.6               +9.7                                   timer on sign-off's parasitics equals
+                                                                                             C-S3 (``worst_paths.rst``)
+D-P1    static drop, strap ends                                                              3.97% VDD, 3.82% VSS with the M7 straps
+                                                                                             fed at their ends (``ir_strap_ends.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -67,4 +77,8 @@ Record                         Subject
 ``route_macro_tracks.rst``     router markers at a macro pin edge after the core grew
 ``mutant_survivors.rst``       mutants that survive the testbench, and why
 ``signoff_excerpt.rst``        check lines and figures of the final sign-off
+``worst_paths.rst``            worst setup paths at SS and hold paths at FF of the sign-off
+``own_check_faults.rst``       own checks of the final layout failing on planted faults
+``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
+``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
 =============================  ==============================================================
