@@ -23,10 +23,10 @@ build, with one SDC per mode.
 ====================
 
 The project's SDC counts every port budget from the mean clock arrival at
-the registers, which the sign-off helper finds while the SDC is read. The
-hand-off SDC cannot call it, so the mean is measured on the final layout
-with the parasitics of the views (``flow/clock_arrival.tcl``) and written
-into each port delay. The table gives the means of run C-V2, which are
+the registers, which a procedure of the sign-off command finds while the
+SDC is read. The hand-off SDC cannot call it, so the mean is measured on
+the final layout with the parasitics of the views
+(``flow/clock_arrival.tcl``) and written into each port delay. The table gives the means of run C-V2, which are
 those of C-V1. Both modes give the same figures.
 
 ==========  =========  =========

@@ -22,7 +22,7 @@ SDC_COMMANDS = {
 }
 OBJECT_QUERIES = ("get_ports", "get_pins", "get_clocks", "get_lib_cells", "get_cells",
                   "all_inputs", "all_outputs")
-HELPER_SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl$")
+SIGNOFF_SOURCE = re.compile(r"^source\s+\S*/signoff/sdc\.tcl$")
 REFERENCE_SET = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 OBJECT_SET = re.compile(r"^set\s+(\w+)\s+(\[(%s)\b.*\])$" % "|".join(OBJECT_QUERIES), re.S)
 REFERENCE_USE = re.compile(r"\{\*\}\$(\w+)")
@@ -204,7 +204,7 @@ def generate(source, out_name, means, corner, gate_enable, generator):
             kept.append(text)
             continue
         stripped = text.strip()
-        if HELPER_SOURCE.match(stripped):
+        if SIGNOFF_SOURCE.match(stripped):
             continue
         match = REFERENCE_SET.match(stripped)
         if match:
