@@ -381,6 +381,16 @@ depth 8. No logic was added to reach the estimate.
 11 Floorplan
 ============
 
+The figures below show the signed-off layout, first with its cells,
+macros and pins, then with its routing on M1 to M7. They are made by
+``make doc-picture`` from the final layout.
+
+.. image:: winch_csa_floorplan.png
+   :alt: Floorplan of the routed block with the ten macros labelled
+
+.. image:: winch_csa_routed.png
+   :alt: Routed layout on M1 to M7
+
 11.1 Core size
 --------------
 
