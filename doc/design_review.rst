@@ -141,8 +141,9 @@ S5    the floorplan check passes on run C-F1: CB0 faces CB1 and CB2 faces
 3 Faults found later
 ====================
 
-The faults below were found by the testbench or by sign-off after design
-work began. The table gives each with its fix and the test that covers it.
+The faults below were found by the testbench, by sign-off or by probes of
+the layout and views after design work began. The table gives each with
+its fix and the test that covers it.
 
 ====  ======================================  ========  ======================================  ===============================
 Case  Failing case                            Severity  Fix                                     Covered by
@@ -166,6 +167,15 @@ L4    88 ports met logic with no buffer, and  medium    Every port gets its own 
 L5    Router vias 18 nm from the V1 cuts of   medium    The full adders' pin cuts are fenced    sign-off ``drc``, a V1 rule
       full adder pins, where the DRC deck               on V1 during detailed routing.          run over the whole die
       asks 23 nm.
+L6    The M7 straps are fed over their whole  medium    None in this layout. The integration    ``make ir-strap-ends``
+      length at sign-off, but a chip with no            notes give both figures, and the chip   (run D-P1)
+      layer above M7 joins them only at the             budgets the extra drop.
+      block's edges. Fed at their ends, the
+      drop is 3.97% on VDD.
+L7    A hand-off SDC with one set of port     medium    One hand-off SDC for each mode and      read-back of each hand-off
+      delays for both corners reads a false             corner, with that corner's mean clock   SDC (``make views``)
+      hold miss of -54 ps at SS, since the              arrival written in.
+      clock arrival differs by 127 ps.
 ====  ======================================  ========  ======================================  ===============================
 
 4 Checked and found sound

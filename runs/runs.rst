@@ -59,6 +59,10 @@ C-W1    worst paths               +32.6               +9.7                      
                                                                                              C-S3 (``worst_paths.rst``)
 D-P1    static drop, strap ends                                                              3.97% VDD, 3.82% VSS with the M7 straps
                                                                                              fed at their ends (``ir_strap_ends.rst``)
+D-S1    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``make signoff`` at b44e11f: SIGNOFF
+        views and sign-off                                                                   PASS, 30 checks, 11 faults caught
+D-R1    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``--release`` at b44e11f beside the lock:
+        views, release sign-off                                                              SIGNOFF PASS, 31 checks (``release.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -81,4 +85,5 @@ Record                         Subject
 ``own_check_faults.rst``       own checks of the final layout failing on planted faults
 ``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
+``release.rst``                check lines of the release 1.0 run
 =============================  ==============================================================

@@ -43,8 +43,8 @@ Count against the estimate
 
 Each sub-operation identifier later got its own 4-bit generation
 (``signoff_open_items.rst``), which added about 16,000 cells. The frozen
-netlist has 48,089 cells at depth 8, within 0.2% of the specification's
-estimate of 48,000. The table gives the count against the estimate and
+netlist has 48,079 standard cells and ten macros at depth 8, within 0.2%
+of the specification's estimate of 48,000. The table gives the count against the estimate and
 against the ceiling of the sign-off size check, which is 1.5 times its
 ``cells`` setting of 96,000 (twice the estimate, because synthesis
 settings alone move the count by about half).
@@ -53,6 +53,7 @@ settings alone move the count by about half).
 Figure                            Cells     Source
 ================================  ========  ==============================
 specification's estimate          48,000    specification, section 2
-frozen netlist, depth 8           48,089    sign-off size check, run C-S4
+frozen netlist, depth 8           48,079    sign-off size check, run D-S1
+same, with the ten macros         48,089    synthesis report
 ceiling of the size check         144,000   sign-off limits
 ================================  ========  ==============================
