@@ -83,7 +83,7 @@ its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
 registers that it clocks, on the parasitics of the hand-off views (run
-C-V2 of the run table). The chip's clock tree must balance the block's
+C-V3 of the run table). The chip's clock tree must balance the block's
 registers against its own with these delays.
 
 =================  ==========  ==========
@@ -149,7 +149,9 @@ with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
 ``winch_csa_shift_SS.sdc`` and ``winch_csa_shift_FF.sdc``). Each file
 writes a budget as a delay from the clock edge at the pin, with the mean
 insertion delay of section 3 at its own corner added to input delays and
-subtracted from output delays, for maximum and minimum delays alike. A
+subtracted from output delays. The insertion delay carries the block's
+derate of the side that each check reads, 1.05 for maximum input and
+minimum output delays and 0.95 for the others. A
 file is therefore exact at its own corner only, and the chip must time
 each corner with that corner's file.
 

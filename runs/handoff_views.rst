@@ -39,7 +39,10 @@ axil_clk    184.20     102.47
 An input delay adds the mean of its corner, and an output delay subtracts
 it, because the register that samples an output is clocked that much
 after the edge. Each mode has one file per corner, and both the ``-max``
-and the ``-min`` delays of a file take the mean of that corner.
+and the ``-min`` delays of a file take the mean of that corner. Since run
+C-V3 the mean carries the design's derate of the side that each check
+reads, late (1.05) for maximum input and minimum output delays and early
+(0.95) for the others, as sign-off's reference register does.
 
 2 Read-back
 ===========
@@ -49,7 +52,7 @@ timer with nothing but the netlist of the views, the SPEF of the file's
 own corner, the kit's cell Liberty of that corner and the macros'
 Liberty. A name that matches nothing, any warning of the read and any
 unconstrained endpoint fail it, in both modes. The lines below are its
-output in run C-V2.
+output in run C-V3.
 
 ::
 
@@ -64,20 +67,22 @@ the report of sign-off run C-S3, which extracts its own parasitics.
 =============  ==========  ==========  ==========  ==========
 Mode, corner   Setup (ps)  Hold (ps)   C-S3 setup  C-S3 hold
 =============  ==========  ==========  ==========  ==========
-func, SS       +30.3       +40.5       +32.6       +29.8
-func, FF       +280.3      +10.6       +270.4      +9.7
-shift, SS      +292.6      +40.5       +293.6      +29.8
+func, SS       +30.3       +33.1       +32.6       +29.8
+func, FF       +271.7      +10.6       +270.4      +9.7
+shift, SS      +292.6      +33.1       +293.6      +29.8
 shift, FF      +428.5      +10.6       +428.8      +9.7
 =============  ==========  ==========  ==========  ==========
 
-The hold slack at SS is 10.7 ps above sign-off's. Sign-off's worst hold
-path at SS is ``s_axil_araddr[5]`` into ``u_csr_axil.read_address[5]``,
-with +29.8 ps, and the read-back gives the same path +42.3 ps. Sign-off
-refers the input delay to the clock pin of a register near the mean,
-whose arrival takes the early derate of 0.95 (174.3 ps), while the
-hand-off SDC adds the mean as a number (184.2 ps). The rest is the
-difference between the two extractions. The read-back's worst hold at SS
-is a register path in a return skid, with +40.5 ps.
+In run C-V2, whose files added the plain mean, the hold slack at SS was
++40.5 ps, 10.7 ps above sign-off's. Sign-off's worst hold path at SS is
+``s_axil_araddr[5]`` into ``u_csr_axil.read_address[5]``, with +29.8 ps,
+and sign-off refers its input delay to the clock pin of a register near
+the mean, whose arrival takes the early derate (174.3 ps), while the
+C-V2 file added the mean as a number (184.2 ps). With the derated mean of
+run C-V3 the hold slack at SS is +33.1 ps, 3.3 ps above sign-off's, which
+is the difference between the reference register and the mean and
+between the two extractions. The setup slack at SS is 2.3 ps below
+sign-off's.
 
 3 Changes of run C-V2
 =====================

@@ -55,6 +55,8 @@ C-V1    hand-off views            +30.3     0         +10.6                     
                                                                                              (``handoff_views.rst``)
 C-V2    hand-off views            +30.3     0         +10.6                                  one SDC a mode and corner, LEF clipped;
                                                                                              every read-back passes
+C-V3    hand-off views            +30.3     0         +10.6                                  derated mean in the SDC; hold at SS
+                                                                                             +33.1 against sign-off's +29.8
 C-W1    worst paths               +32.6               +9.7                                   timer on sign-off's parasitics equals
                                                                                              C-S3 (``worst_paths.rst``)
 D-P1    static drop, strap ends                                                              3.97% VDD, 3.82% VSS with the M7 straps

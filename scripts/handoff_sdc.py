@@ -27,6 +27,7 @@ REFERENCE_SET = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 OBJECT_SET = re.compile(r"^set\s+(\w+)\s+(\[(%s)\b.*\])$" % "|".join(OBJECT_QUERIES), re.S)
 REFERENCE_USE = re.compile(r"\{\*\}\$(\w+)")
 VARIABLE_USE = re.compile(r"\$(\w+)")
+GLOBAL_DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+(\d+(?:\.\d+)?)$")
 BOUND = re.compile(r"(-max|-min)(\s+)(-?\d+(?:\.\d+)?)\b")
 HELD_HIGH = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+\{?(\w+)\}?\]$")
 CORNERS = ("SS", "FF")
@@ -93,7 +94,7 @@ def flatten(text):
     return re.sub(r"\s+", " ", text).strip()
 
 
-def rewrite(command, objects, references, means):
+def rewrite(command, objects, references, means, derates):
     name = command.split()[0]
     if name not in SDC_COMMANDS:
         fail("command %s is not plain SDC: %s" % (name, flatten(command)))
@@ -126,11 +127,17 @@ def rewrite(command, objects, references, means):
     if len(bounds) != 1:
         fail("a port delay needs exactly one of -max and -min: %s" % flatten(command))
 
-    # Inputs arrive the mean later than the clock edge, and outputs are
-    # sampled the mean later, which shortens their external delay
-    sign = 1 if name == "set_input_delay" else -1
+    # Inputs arrive the clock arrival later than the edge, and outputs are
+    # sampled that much later, which shortens their external delay. The
+    # arrival takes the derate of the side that each check reads, late for
+    # the launch of an input's setup and the capture of an output's hold.
+    if name == "set_input_delay":
+        sign, sides = 1, {"-max": "late", "-min": "early"}
+    else:
+        sign, sides = -1, {"-max": "early", "-min": "late"}
     def shifted(match):
-        return "%s%s%.1f" % (match.group(1), match.group(2), float(match.group(3)) + sign * means[clock])
+        arrival = means[clock] * derates[sides[match.group(1)]]
+        return "%s%s%.1f" % (match.group(1), match.group(2), float(match.group(3)) + sign * arrival)
     return BOUND.sub(shifted, command)
 
 
@@ -162,11 +169,16 @@ def reference_section(references, means, corner, other_file):
         "# Port budgets count from the mean clock arrival at the registers, which",
         "# is written into every port delay below. Input delays add it, and output",
         "# delays subtract it, since an output is sampled that much after the edge.",
-        "# This file is for %s only, and its maximum and minimum delays both take" % corner,
-        "# the %s mean, so setup and hold are exact at %s. The other corner has" % (corner, corner),
-        "# its own file (%s). Means at %s on the final layout:" % (other_file, corner),
+        "# The arrival carries the derate of the side that each check reads: late",
+        "# for maximum input and minimum output delays, early for the others.",
+        "# This file is for %s only, and the other corner has its own file" % corner,
+        "# (%s). Means at %s on the final layout, before derating:" % (other_file, corner),
         "#",
     ] + table + [""]
+
+
+def name_of(command):
+    return command.split()[0]
 
 
 def freed_gate_enable(port):
@@ -196,7 +208,7 @@ def generate(source, out_name, means, corner, gate_enable, generator):
     other = [tag for tag in CORNERS if tag != corner][0]
     other_file = out_name[:-len(suffix)] + "_%s.sdc" % other
 
-    objects, references = {}, {}
+    objects, references, derates = {}, {}, {}
     kept = []
     freed_at = None
     for number, text, is_command in statements(body):
@@ -226,7 +238,12 @@ def generate(source, out_name, means, corner, gate_enable, generator):
             continue
         if stripped.startswith(("set ", "source ", "proc ")):
             fail("line %d: %s" % (number + 4, flatten(stripped)))
-        kept.append(rewrite(text, objects, references, means))
+        match = GLOBAL_DERATE.match(stripped)
+        if match:
+            derates[match.group(1)] = float(match.group(2))
+        if name_of(stripped) in ("set_input_delay", "set_output_delay") and len(derates) != 2:
+            fail("line %d: a port delay before the early and late derates" % (number + 4))
+        kept.append(rewrite(text, objects, references, means, derates))
 
     # The freed enable gets its own group after the rest of its mode settings
     if freed_at is not None:

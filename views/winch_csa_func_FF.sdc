@@ -60,9 +60,10 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Port budgets count from the mean clock arrival at the registers, which
 # is written into every port delay below. Input delays add it, and output
 # delays subtract it, since an output is sampled that much after the edge.
-# This file is for FF only, and its maximum and minimum delays both take
-# the FF mean, so setup and hold are exact at FF. The other corner has
-# its own file (winch_csa_func_SS.sdc). Means at FF on the final layout:
+# The arrival carries the derate of the side that each check reads: late
+# for maximum input and minimum output delays, early for the others.
+# This file is for FF only, and the other corner has its own file
+# (winch_csa_func_SS.sdc). Means at FF on the final layout, before derating:
 #
 #   clock           FF mean
 #   axil_clk      102.47 ps
@@ -72,46 +73,46 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Lookup ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 617.9  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_input_delay  -clock core_clk -min 172.9  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_output_delay -clock core_clk -max 272.1  [get_ports {cmd_ready ext_ready}]
-set_output_delay -clock core_clk -min -172.9 [get_ports {cmd_ready ext_ready}]
+set_input_delay  -clock core_clk -max 626.5  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_input_delay  -clock core_clk -min 164.2  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_output_delay -clock core_clk -max 280.8  [get_ports {cmd_ready ext_ready}]
+set_output_delay -clock core_clk -min -181.5 [get_ports {cmd_ready ext_ready}]
 
 # ------------------------------------------------------------------------------
 # Completion port (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 672.9  [get_ports cpl_ready]
-set_input_delay  -clock core_clk -min 172.9  [get_ports cpl_ready]
-set_output_delay -clock core_clk -max 327.1  [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay -clock core_clk -min -172.9 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay  -clock core_clk -max 681.5  [get_ports cpl_ready]
+set_input_delay  -clock core_clk -min 164.2  [get_ports cpl_ready]
+set_output_delay -clock core_clk -max 335.8  [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay -clock core_clk -min -181.5 [get_ports {cpl_valid cpl_data[*]}]
 
 # ------------------------------------------------------------------------------
 # Channel and return ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 727.9  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_input_delay  -clock core_clk -min 172.9  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_output_delay -clock core_clk -max 382.1  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
-set_output_delay -clock core_clk -min -172.9 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_input_delay  -clock core_clk -max 736.5  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_input_delay  -clock core_clk -min 164.2  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_output_delay -clock core_clk -max 390.8  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_output_delay -clock core_clk -min -181.5 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 1212.5 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 102.5  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 1007.5 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -102.5 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 1217.6 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 97.3   [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 1012.7 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -107.6 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Scan ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 727.9  [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 172.9  [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 382.1  [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -172.9 [get_ports {scan_out[*]}]
+set_input_delay  -clock core_clk -max 736.5  [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 164.2  [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 390.8  [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -181.5 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets

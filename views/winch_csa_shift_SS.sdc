@@ -71,9 +71,10 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Port budgets count from the mean clock arrival at the registers, which
 # is written into every port delay below. Input delays add it, and output
 # delays subtract it, since an output is sampled that much after the edge.
-# This file is for SS only, and its maximum and minimum delays both take
-# the SS mean, so setup and hold are exact at SS. The other corner has
-# its own file (winch_csa_shift_FF.sdc). Means at SS on the final layout:
+# The arrival carries the derate of the side that each check reads: late
+# for maximum input and minimum output delays, early for the others.
+# This file is for SS only, and the other corner has its own file
+# (winch_csa_shift_FF.sdc). Means at SS on the final layout, before derating:
 #
 #   clock           SS mean
 #   axil_clk      184.20 ps
@@ -84,19 +85,19 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # ------------------------------------------------------------------------------
 
 # The tester drives and samples every port at half the shift period.
-set_input_delay  -clock core_clk -max 5299.6 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 299.6  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 4700.4 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
-set_output_delay -clock core_clk -min -299.6 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_input_delay  -clock core_clk -max 5314.6 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 284.6  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 4715.4 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_output_delay -clock core_clk -min -314.6 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 5184.2 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 184.2  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 4815.8 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -184.2 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 5193.4 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 175.0  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 4825.0 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -193.4 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets
