@@ -100,7 +100,7 @@ S5    Abutted counter bank pairs have their   high      CB0 faces CB1 and CB2 fa
 =========
 
 The table gives the result of each covering test or run. Bench runs are
-the eleven runs of the testbench on the RTL, in both simulators. Layout
+the twelve runs of the testbench on the RTL, in both simulators. Layout
 results name the run in ``runs/`` that made them.
 
 ====  ==========================================================================

@@ -198,10 +198,9 @@ the new script failed as it should::
 6 Not checked
 =============
 
-The first-line check was seen to fail only by hand, on the LEF as the
-router writes it and on a Liberty file with another first line, and has no
-fault of its own in sign-off. The SPEF header
-is not checked. The Liberty model was not read back at the top, and the
+The first-line check was seen to fail by hand on the LEF as the router
+writes it, and in sign-off by the fault ``view_stamp_replaced`` on the TT
+Liberty. The SPEF header is not checked. The Liberty model was not read back at the top, and the
 SPEF was not compared with sign-off's extraction beyond the slacks above.
 The false path from ``scan_en`` to ``scan_out`` rests on the shift mode's
 definition, which holds ``scan_en`` at 1, and was not checked against a

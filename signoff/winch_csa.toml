@@ -222,6 +222,14 @@ says    = "1 shapes outside the outline 0 0 291.6 72.9, first OBS M7"
 needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
 
 [[fault]]
+name    = "view_stamp_replaced"
+build   = "python3 tests/faults/view_stamp.py"
+command = "make views-check-lib"
+says    = "winch_csa_TT.lib: first line is not the project's stamp"
+needs   = ["build/views/winch_csa.v", "build/views/winch_csa_SS.lib", "build/views/winch_csa_TT.lib",
+           "build/views/winch_csa_FF.lib"]
+
+[[fault]]
 name    = "view_arc_dropped"
 build   = "python3 tests/faults/view_liberty_arc.py"
 command = "make views-check-lib"
