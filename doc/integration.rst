@@ -16,7 +16,7 @@ with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
 north and the DRAM buffer manager on the south. The outline is fixed at
 RTL freeze. Ports, fields, registers and reset behaviour are given in the
 Winch-CSA interface datasheet, and the figures quoted here come from the
-signed-off layout (run D-S1 of the run table).
+signed-off layout (run D-S2 of the run table).
 
 2 Hand-off views
 ================

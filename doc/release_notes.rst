@@ -11,11 +11,12 @@ Winch-CSA 1.0 release notes
 =========
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
-integration. It was built from commit b44e11f by ``make signoff`` on a
-clean checkout (run D-S1), which ended in ``SIGNOFF PASS``, and
-``signoff run signoff/winch_csa.toml --release`` passed on the same build
-with nothing open (run D-R1). The check lines of both runs are in
-``runs/release.rst``.
+integration. It was built from commit f957d09 by ``make signoff`` on a
+clean checkout (run D-S2), which ended in ``SIGNOFF PASS``, and
+``signoff run signoff/winch_csa.toml --release`` passed on another clean
+checkout of the same commit, beside the locked limits, with nothing open
+(run D-R2). The check lines of the two runs are in
+``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
 2 Contents
 ==========

@@ -7,14 +7,14 @@
 Release 1.0 run
 ===============
 
-Run D-R1 cloned the repository at commit b44e11f, the commit of run D-S1,
+Run D-R2 cloned the repository at commit f957d09, the commit of run D-S2,
 into a folder beside the locked limits, with an empty build folder. It ran
 ``make views``, which rebuilt the block to GDS and built and checked the
 hand-off views, then ``signoff run signoff/winch_csa.toml --release``, and
 then ``make own-checks``. The run compared the lock, its report marks it
 as a release run, and nothing was open, since ``signoff/pending`` is
-empty. The own checks passed. The lines below
-are the check lines and the verdict.
+empty. The own checks passed. The lines below are the check lines and the
+verdict.
 
 ::
 
@@ -22,35 +22,35 @@ are the check lines and the verdict.
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      8 of 8 items passed, 4 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 63 s
-    PASS  size         2 of 2 items passed, 64 s
-    PASS  structure    7 of 7 items passed, 72 s
-    PASS  design       14 of 14 items passed, 82 s
-    PASS  grid         7 of 7 items passed, 94 s
-    PASS  bench        16 of 16 items passed, 109 s
-    PASS  macros       15 of 15 items passed, 147 s
-    PASS  crossings    4 of 4 items passed, 153 s
-    PASS  coverage     3 of 3 items passed, 168 s
-    PASS  equiv        6 of 6 items passed, 178 s
-    PASS  parasitics   3 of 3 items passed, 266 s
-    PASS  electrical   13 of 13 items passed, 267 s
-    PASS  slack        42 of 42 items passed, 274 s
-    PASS  corners      14 of 14 items passed, 277 s
-    PASS  rtl          6 of 6 items passed, 278 s
-    PASS  lvs          7 of 7 items passed, 326 s
-    PASS  routing      6 of 6 items passed, 498 s
-    PASS  gatesim      24 of 24 items passed, 560 s
-    PASS  drc          3 of 3 items passed, 605 s
-    PASS  mutants      2 of 2 items passed, 651 s
-    PASS  power        4 of 4 items passed, 654 s
-    PASS  ir           2 of 2 items passed, 762 s
-    PASS  exceptions   3 of 3 items passed, 912 s
-    PASS  clocks       16 of 16 items passed, 912 s
-    PASS  constrained  19 of 19 items passed, 912 s
-    PASS  sdc          21 of 21 items passed, 913 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 84 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  bench        16 of 16 items passed, 103 s
+    PASS  crossings    4 of 4 items passed, 141 s
+    PASS  macros       15 of 15 items passed, 142 s
+    PASS  coverage     3 of 3 items passed, 157 s
+    PASS  equiv        6 of 6 items passed, 163 s
+    PASS  rtl          6 of 6 items passed, 225 s
+    PASS  parasitics   3 of 3 items passed, 236 s
+    PASS  electrical   13 of 13 items passed, 236 s
+    PASS  corners      14 of 14 items passed, 242 s
+    PASS  slack        42 of 42 items passed, 243 s
+    PASS  lvs          7 of 7 items passed, 289 s
+    PASS  routing      6 of 6 items passed, 365 s
+    PASS  gatesim      24 of 24 items passed, 507 s
+    PASS  drc          3 of 3 items passed, 551 s
+    PASS  mutants      2 of 2 items passed, 586 s
+    PASS  power        4 of 4 items passed, 622 s
+    PASS  ir           2 of 2 items passed, 724 s
+    PASS  exceptions   3 of 3 items passed, 840 s
+    PASS  clocks       16 of 16 items passed, 840 s
+    PASS  constrained  19 of 19 items passed, 840 s
+    PASS  sdc          21 of 21 items passed, 843 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 127 s
+    PASS  faults       12 of 12 items passed, 115 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS winch_csa: 31 passed; not applicable: frozen, antenna, levels
 
@@ -62,7 +62,7 @@ known limit.
     note: the deck ran on 48 of the die's 240 windows; --seed draws others
     note: 27521 markers lie in 12 rules that stock blocks break too, and are not judged
 
-The main figures of the run follow. They equal those of run D-S1 and of
+The main figures of the run follow. They equal those of run D-S2 and of
 ``runs/signoff.csv``.
 
 ::

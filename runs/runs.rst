@@ -64,6 +64,10 @@ D-P1    static drop, strap ends                                                 
 D-S1    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``make signoff`` at b44e11f: SIGNOFF
         views and sign-off                                                                   PASS, 30 checks, 11 faults caught
 D-R1    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``--release`` at b44e11f beside the lock:
+        views, release sign-off                                                              SIGNOFF PASS, 31 checks; superseded by D-R2
+D-S2    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``make signoff`` at f957d09, derated SDC
+        views and sign-off                                                                   arrival: SIGNOFF PASS, 30 checks, 12 faults
+D-R2    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``--release`` at f957d09 beside the lock:
         views, release sign-off                                                              SIGNOFF PASS, 31 checks (``release.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 

@@ -7,53 +7,55 @@
 Excerpt of the final sign-off
 =============================
 
-Run D-S1 cloned the repository at commit b44e11f into a new folder with
+Run D-S2 cloned the repository at commit f957d09 into a new folder with
 no build, and ran ``make signoff``. It rebuilt the stack, synthesis,
 floorplan, placement, clock trees, routing, GDS and hand-off views, ran
 the sign-off command and then the project's own checks, which all passed.
 The clone had no locked limits beside it, so the lock check had nothing to
-compare there; release run D-R1 compares them (``release.rst``). The lines
+compare there; release run D-R2 compares them (``release.rst``). The lines
 below are the check lines and the verdict of the sign-off report.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   lock         there is no ../shared/lock, so nothing was compared
-    PASS  rebuilt      8 of 8 items passed, 5 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      8 of 8 items passed, 4 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 54 s
-    PASS  size         2 of 2 items passed, 59 s
-    PASS  structure    7 of 7 items passed, 66 s
-    PASS  grid         7 of 7 items passed, 87 s
-    PASS  design       14 of 14 items passed, 89 s
-    PASS  bench        16 of 16 items passed, 110 s
-    PASS  crossings    4 of 4 items passed, 148 s
-    PASS  macros       15 of 15 items passed, 154 s
-    PASS  equiv        6 of 6 items passed, 154 s
-    PASS  coverage     3 of 3 items passed, 180 s
-    PASS  parasitics   3 of 3 items passed, 271 s
-    PASS  electrical   13 of 13 items passed, 272 s
-    PASS  slack        42 of 42 items passed, 276 s
-    PASS  corners      14 of 14 items passed, 278 s
-    PASS  rtl          6 of 6 items passed, 283 s
-    PASS  lvs          7 of 7 items passed, 316 s
-    PASS  routing      6 of 6 items passed, 469 s
-    PASS  gatesim      24 of 24 items passed, 536 s
-    PASS  drc          3 of 3 items passed, 622 s
-    PASS  mutants      2 of 2 items passed, 666 s
-    PASS  power        4 of 4 items passed, 764 s
-    PASS  ir           2 of 2 items passed, 888 s
-    PASS  exceptions   3 of 3 items passed, 986 s
-    PASS  clocks       16 of 16 items passed, 986 s
-    PASS  constrained  19 of 19 items passed, 987 s
-    PASS  sdc          21 of 21 items passed, 988 s
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 78 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  crossings    4 of 4 items passed, 144 s
+    PASS  coverage     3 of 3 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  macros       15 of 15 items passed, 176 s
+    PASS  rtl          6 of 6 items passed, 243 s
+    PASS  parasitics   3 of 3 items passed, 246 s
+    PASS  electrical   13 of 13 items passed, 248 s
+    PASS  slack        42 of 42 items passed, 253 s
+    PASS  corners      14 of 14 items passed, 253 s
+    PASS  lvs          7 of 7 items passed, 305 s
+    PASS  routing      6 of 6 items passed, 335 s
+    PASS  gatesim      24 of 24 items passed, 523 s
+    PASS  drc          3 of 3 items passed, 557 s
+    PASS  mutants      2 of 2 items passed, 600 s
+    PASS  power        4 of 4 items passed, 672 s
+    PASS  ir           2 of 2 items passed, 771 s
+    PASS  exceptions   3 of 3 items passed, 829 s
+    PASS  clocks       16 of 16 items passed, 830 s
+    PASS  constrained  19 of 19 items passed, 830 s
+    PASS  sdc          21 of 21 items passed, 831 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       11 of 11 items passed, 127 s
+    PASS  faults       12 of 12 items passed, 126 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS winch_csa: 30 passed; not applicable: lock, frozen, antenna, levels
 
-The main figures of the same report follow.
+The main figures of the same report follow. They equal those of run D-S1
+at commit b44e11f, whose hand-off SDC did not yet derate the clock
+arrival.
 
 ::
 

@@ -53,7 +53,7 @@ settings alone move the count by about half).
 Figure                            Cells     Source
 ================================  ========  ==============================
 specification's estimate          48,000    specification, section 2
-frozen netlist, depth 8           48,079    sign-off size check, run D-S1
+frozen netlist, depth 8           48,079    sign-off size check, run D-S2
 same, with the ten macros         48,089    synthesis report
 ceiling of the size check         144,000   sign-off limits
 ================================  ========  ==============================

@@ -19,13 +19,13 @@ ten SRAM macros.
 ## Status
 
 Release 1.0 is signed off. `make signoff` on a clean checkout of commit
-b44e11f rebuilt the block to GDS, built and checked the hand-off views,
+f957d09 rebuilt the block to GDS, built and checked the hand-off views,
 ran the sign-off and ended with `SIGNOFF PASS winch_csa: 30 passed`, and
-the project's own checks passed (run D-S1 in [`runs/runs.rst`](runs/runs.rst),
+the project's own checks passed (run D-S2 in [`runs/runs.rst`](runs/runs.rst),
 excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
 release run `signoff run signoff/winch_csa.toml --release`, on another
 clean checkout of the same commit beside the locked limits, passed with
-the lock compared and nothing open (run D-R1,
+the lock compared and nothing open (run D-R2,
 [`runs/release.rst`](runs/release.rst)). The figures below come from these
 runs. [`doc/release_notes.rst`](doc/release_notes.rst) lists what the
 release contains.
@@ -44,7 +44,7 @@ Every target of the specification is closed as sign-off measures it, and
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of runs D-S1 and D-R1. Power and static drop figures are estimates.
+result of runs D-S2 and D-R2. Power and static drop figures are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
