@@ -66,8 +66,12 @@ views and on the power that the specification assumes for them. These
 figures are estimates.
 
 The sign-off DRC runs the kit's deck on 48 of the 240 windows of the
-die, so a fifth of the die was checked by the deck. The router's own
-check covered the whole die with no marker.
+die, so a fifth of the die was checked by the deck. In those windows it
+also found 27,521 markers in 12 rules that stock blocks of the kit break
+too, which sign-off does not judge. The router's own check covered the
+whole die with no marker. The kit has no LVS deck, so sign-off's LVS
+traces the metal and vias of the GDS to the cells' pins and extracts no
+device.
 
 Sign-off feeds the supply over the whole length of the M7 straps. Fed
 only at their ends, the static drop is 3.97% on VDD and 3.82% on VSS,

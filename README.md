@@ -59,13 +59,13 @@ result of runs D-S2 and D-R2. Power and static drop figures are estimates.
 | Edges | channel and return ports north in order, command, extent and completion west, AXI4-Lite south | floorplan check passes |
 | Routing layers | M1 to M7, no shape above M7 | GDS layer check passes |
 | Power straps | at most 20% of M6 and 30% of M7 tracks | 14.8% and 20.3% |
-| Static IR drop | at most 3% per rail | 1.25% VDD, 1.21% VSS (estimate) |
+| Static IR drop | at most 3% per rail | 1.25% VDD, 1.21% VSS with sign-off's feed; 3.97% and 3.82% fed at the strap ends (estimates) |
 | SLVT share | at most 32% of cells | 1.9% |
 | Issue rate | at least 0.99 page operations per cycle | 1.000 |
 | Retire rate | at least 2.9 returns per cycle | 2.997 |
 | Return latency | at most 9 cycles | 5 cycles |
 | Size | estimated at 48,000 cells | 48,079 standard cells from synthesis; 54,746 in the layout with port, repair and hold buffers |
-| DRC and LVS | the kit's decks | 0 DRC markers, LVS passes |
+| DRC and LVS | the kit's decks | DRC passes on 48 of 240 windows, with 27,521 markers in 12 rules that stock blocks also break left unjudged by sign-off; LVS passes as a trace of metal and vias to the cells' pins |
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
 | Power | | 64.1 mW at SS on the workload (estimate) |
 
@@ -77,7 +77,7 @@ The worst setup and hold paths are analysed in
 `make views` builds the hand-off views from the final layout into
 `build/views`: the GDS, the abstract LEF, Liberty at SS, TT and FF, the
 routed netlist with scan, SPEF at each corner, and stand-alone SDC of the
-`func` and `shift` modes. It checks them and reads each SDC back in the
+`func` and `shift` modes at SS and FF. It checks them and reads each SDC back in the
 timer. The LEF, Liberty and SDC files are also committed in `views/`, and
 sign-off fails if they differ from the ones just built.
 [`doc/integration.rst`](doc/integration.rst) gives integration what it
