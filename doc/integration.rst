@@ -151,9 +151,9 @@ writes a budget as a delay from the clock edge at the pin, with the mean
 insertion delay of section 3 at its own corner added to input delays and
 subtracted from output delays. The insertion delay carries the block's
 derate of the side that each check reads, 1.05 for maximum input and
-minimum output delays and 0.95 for the others. A
-file is therefore exact at its own corner only, and the chip must time
-each corner with that corner's file.
+minimum output delays and 0.95 for the others. A file is therefore exact
+at its own corner only, and the chip must time each corner with that
+corner's file.
 
 The shift files leave ``scan_en`` free, because a timer that holds the
 test enable of the clock gates at 1 drops their clock arc and leaves the
