@@ -16,31 +16,6 @@ ten SRAM macros.
 
 ![Floorplan of the routed block](doc/winch_csa_floorplan.png)
 
-## Status
-
-Release 1.0 is signed off. `make signoff` on a clean checkout of commit
-f957d09 rebuilt the block to GDS, built and checked the hand-off views,
-ran the sign-off and ended with `SIGNOFF PASS winch_csa: 30 passed`, and
-the project's own checks passed (run D-S2 in [`runs/runs.rst`](runs/runs.rst),
-excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
-release run `signoff run signoff/winch_csa.toml --release`, on another
-clean checkout of the same commit beside the locked limits, passed with
-the lock compared and nothing open (run D-R2,
-[`runs/release.rst`](runs/release.rst)). The figures below come from these
-runs. [`doc/release_notes.rst`](doc/release_notes.rst) lists what the
-release contains.
-
-Every target of the specification is closed as sign-off measures it, and
-`signoff/pending` is empty. These limits stay open:
-
-- The power and static drop figures rest on the SRAM macros' typical-only
-  views and are estimates.
-- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows.
-- Sign-off feeds the supply over the whole length of the M7 straps. Fed
-  only at their ends, as a chip without layers above M7 would feed them,
-  the static drop is 3.97% on VDD, over the block's 3% share
-  ([`runs/ir_strap_ends.rst`](runs/ir_strap_ends.rst)).
-
 ## Targets and results
 
 The table gives each target of the specification against the measured
@@ -71,6 +46,31 @@ result of runs D-S2 and D-R2. Power and static drop figures are estimates.
 
 The worst setup and hold paths are analysed in
 [`runs/worst_paths.rst`](runs/worst_paths.rst).
+
+## Status
+
+Release 1.0 is signed off. `make signoff` on a clean checkout of commit
+f957d09 rebuilt the block to GDS, built and checked the hand-off views,
+ran the sign-off and ended with `SIGNOFF PASS winch_csa: 30 passed`, and
+the project's own checks passed (run D-S2 in [`runs/runs.rst`](runs/runs.rst),
+excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
+release run `signoff run signoff/winch_csa.toml --release`, on another
+clean checkout of the same commit beside the locked limits, passed with
+the lock compared and nothing open (run D-R2,
+[`runs/release.rst`](runs/release.rst)). The figures below come from these
+runs. [`doc/release_notes.rst`](doc/release_notes.rst) lists what the
+release contains.
+
+Every target of the specification is closed as sign-off measures it, and
+`signoff/pending` is empty. These limits stay open:
+
+- The power and static drop figures rest on the SRAM macros' typical-only
+  views and are estimates.
+- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows.
+- Sign-off feeds the supply over the whole length of the M7 straps. Fed
+  only at their ends, as a chip without layers above M7 would feed them,
+  the static drop is 3.97% on VDD, over the block's 3% share
+  ([`runs/ir_strap_ends.rst`](runs/ir_strap_ends.rst)).
 
 ## Hand-off views
 
