@@ -35,7 +35,8 @@ set m6_pitch   [strap_pitch M6 $m6_width $m6_spacing 0.15]
 
 set m7_width   0.544
 set m7_spacing 0.128
-set m7_pitch   [strap_pitch M7 $m7_width $m7_spacing 0.20]
+set m7_share   [setting M7_STRAP_SHARE 0.20]
+set m7_pitch   [strap_pitch M7 $m7_width $m7_spacing $m7_share]
 
 puts [format "pdn: M6 pitch %.3f um, M7 pitch %.3f um" $m6_pitch $m7_pitch]
 
