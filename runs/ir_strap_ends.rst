@@ -52,13 +52,34 @@ themselves. The worst points are the counter bank macros' supply pins on
 the south edge, as on the sign-off model. Why the macro pins drop 25 mV
 though the south feed is 14 um away was not analysed further.
 
-2 Outcome
+2 Denser M7 straps
+==================
+
+Run D-P2 rebuilt the layout with the M7 strap share raised from 0.20 to
+0.28 (``M7_STRAP_SHARE=0.28 make final``, then ``make ir-strap-ends``),
+which shortens the M7 pitch from 6.976 to 4.992 um and gives 58 straps a
+net. The floorplan check measured 26.7% of the M7 tracks (limit 30%), and
+the router's estimate kept +37.3 ps of setup and +11.6 ps of hold. The
+drop fed at the strap ends fell by about a sixth.
+
+::
+
+    fail drop/VDD: 3.3713 % (at most 3), 21.2 mV at g_counter_bank[2].u_counter_bank.u_counter.u_macro (150.043, 13.92)
+    fail drop/VSS: 3.2214 % (at most 3), 20.3 mV at g_counter_bank[2].u_counter_bank.u_counter.u_macro (150.043, 13.92)
+
+The M7 share that the specification allows is therefore not enough alone.
+The macro pins' local drop of about 8 mV, which the sign-off feed also
+shows, would have to fall too, through the macro grid on M5 and M6. Run
+D-P2 had no full sign-off and was not adopted.
+
+3 Outcome
 =========
 
 The block meets the specification's 3% on the sign-off model and misses
 it by about one percentage point when fed only at the strap ends. No
 change was made: the layout is signed off, and a wider or denser M7 grid
 (the straps take 20.3% of the M7 tracks against a limit of 30%) would
-need a new layout and sign-off. The integration notes state both figures,
-so that the chip can feed the straps or budget the difference. A grid that
-meets 3% with end feeds was not tried.
+need a new layout and sign-off, and run D-P2 shows that the M7 share
+alone does not reach 3%. The integration notes state both figures, so
+that the chip can budget the difference. A grid that meets 3% with end
+feeds was not found.

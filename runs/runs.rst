@@ -69,6 +69,8 @@ D-S2    clean checkout to GDS,    +32.6     0         +9.7                0     
         views and sign-off                                                                   arrival: SIGNOFF PASS, 30 checks, 12 faults
 D-R2    clean checkout to GDS,    +32.6     0         +9.7                0       8,350 *    ``--release`` at f957d09 beside the lock:
         views, release sign-off                                                              SIGNOFF PASS, 31 checks (``release.rst``)
+D-P2    static drop, strap ends                                                              M7 share 0.28 (26.7% of tracks): 3.37%
+                                                                                             VDD, 3.22% VSS; not adopted
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
