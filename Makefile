@@ -32,7 +32,8 @@ include tools/tools.mk
 
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
         sim bench cases cases-check equiv equiv-placed ci signoff own-checks \
-        check-floorplan-final scan-sim-routed xprop-final ir-strap-ends
+        check-floorplan-final scan-sim-routed xprop-final feeds feeds-update \
+        ir-breakdown ir-pins-fed ir-grid-trial
 
 all: synth
 
@@ -385,7 +386,7 @@ ci:
 # whose fill cells have no simulation model.
 SIGNOFF_STATUS = $(BUILD)/signoff.status
 
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(BUILT_FEEDS)
 	$(MAKE) views
 	signoff run signoff/$(TOP).toml; echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks
@@ -393,16 +394,51 @@ signoff: $(FINAL_GDS)
 
 ROUTED_SCAN = SCAN_DEF=$(ROUTE_DIR)/$(TOP)_detail_route.def SCAN_NETLIST=$(BUILD)/scan/$(TOP)_routed.v
 
-# Static drop with the M7 straps fed only at their north and south ends, as
-# a chip without layers above M7 feeds them. This is a probe beside the
-# sign-off, which feeds the supply pins over their whole length.
-STRAP_ENDS_DIR = $(BUILD)/ir_ends
+# ------------------------------------------------------------------------------
+# Supply feed and static drop
+# ------------------------------------------------------------------------------
 
-ir-strap-ends: $(FINAL_DEF)
-	mkdir -p $(STRAP_ENDS_DIR)
-	$(PYTHON) scripts/strap_end_sources.py --def $(FINAL_DEF) --config signoff/$(TOP).toml \
-	  --height 72.9 --out $(STRAP_ENDS_DIR)/$(TOP)_strap_ends.toml
-	signoff run $(STRAP_ENDS_DIR)/$(TOP)_strap_ends.toml --only power,ir -j 4 --out $(STRAP_ENDS_DIR)/signoff
+# Sign-off feeds the grid where a chip without layers above M7 joins it: at
+# the M7 strap ends on the north and south edges. The feed points follow the
+# final layout; the committed copy is checked against them by sign-off.
+IR_DIR      = $(BUILD)/ir
+FEEDS       = signoff/$(TOP).feeds.toml
+BUILT_FEEDS = $(IR_DIR)/$(TOP).feeds.toml
+
+feeds: $(BUILT_FEEDS)
+
+$(BUILT_FEEDS): $(FINAL_DEF) scripts/strap_end_sources.py
+	mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/strap_end_sources.py --def $(FINAL_DEF) --out $@
+
+feeds-update: $(BUILT_FEEDS)
+	cp $(BUILT_FEEDS) $(FEEDS)
+
+# The drop split by layer, the drop with the pins fed over their whole
+# length, and grid trials on the placed design. They take the instance
+# powers of a sign-off power run, and solve as sign-off does, one thread a
+# run. A trial builds the grid of flow/pdn.tcl, with any settings given on
+# the command line, on the floorplan and splices it into the final layout.
+IR_POWER  ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+IR_SOLVER  = openroad -no_init -no_splash -threads 1 -exit
+IR_JOBS   ?= 8
+TRIAL     ?= grid
+IR_RUN     = $(PYTHON) scripts/ir_breakdown.py --config signoff/$(TOP).toml --power $(IR_POWER) \
+             --platform $(PLATFORM_DIR) --jobs $(IR_JOBS) --solver "$(IR_SOLVER)"
+
+ir-breakdown: $(FINAL_DEF)
+	$(IR_RUN) --def $(FINAL_DEF) --out $(IR_DIR)/breakdown
+
+ir-pins-fed: $(FINAL_DEF)
+	$(IR_RUN) --def $(FINAL_DEF) --feed pins --no-split --out $(IR_DIR)/pins_fed
+
+ir-grid-trial: $(FLOORPLAN_DEF) $(FINAL_DEF)
+	mkdir -p $(IR_DIR)/trial_$(TRIAL)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FLOORPLAN_DEF) IR_NET=VDD IR_GRID=flow/pdn.tcl \
+	  IR_SAVE_DEF=$(IR_DIR)/trial_$(TRIAL)/grid.def $(PNR) scripts/ir_solve.tcl > $(IR_DIR)/trial_$(TRIAL)/grid.log
+	$(PYTHON) scripts/splice_grid.py --layout $(FINAL_DEF) --grid $(IR_DIR)/trial_$(TRIAL)/grid.def \
+	  --out $(IR_DIR)/trial_$(TRIAL)/layout.def
+	$(IR_RUN) --def $(IR_DIR)/trial_$(TRIAL)/layout.def --no-split --out $(IR_DIR)/trial_$(TRIAL)
 
 own-checks: $(FINAL_GDS)
 	$(MAKE) check_stack GDS=$(FINAL_GDS)
