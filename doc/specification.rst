@@ -492,31 +492,124 @@ of them with buffers that fit the pin channels, so these sizes stand.
 12 Power grid
 =============
 
-M1 and M2 carry the cell rails. M5 straps run north and south, M6 straps
-east and west, and M7 straps north and south. The M7 straps are the
-block's supply pins. The macros' M4 supply pins join M5 straps placed over
-each macro. Vias between M6 and M7 use a cut pitch that keeps the V6
-spacing rule of the DRC deck.
+12.1 Feed and load
+------------------
 
-The straps share M6 and M7 with the signal routing, since the stack has no
-layer above M7. The table gives the share of tracks that the straps may
-take on each layer and the share aimed at.
-
-=====  ===========  =====  ====
-Layer  Direction    Limit  Aim
-=====  ===========  =====  ====
-M6     east-west    20%    15%
-M7     north-south  30%    20%
-=====  ===========  =====  ====
+The stack ends at M7, so the chip has no layer above the block and joins
+the block's grid only where the block's M7 straps meet its north and south
+edges. Those strap ends are the block's feed points: one a strap end, a
+square of the strap's width whose outer side lies 28 nm inside the edge.
+No feed is taken on the east and west edges, where only M6 straps end;
+the integration notes state no joint there. Sign-off judges the drop with
+these feed points (``power.sources`` in the block's sign-off
+configuration).
 
 The static drop limit is 3% of 0.63 V per rail (18.9 mV) at the slow
-corner, and the grid aims at 2.5% (15.8 mV). The macros draw 1.5 mW for
-each 1R1W macro and 1.0 mW for each single-port macro, 13.0 mW in all.
-The logic's power comes from the activity of the testbench's workload run.
-In the signed-off layout the straps take 14.8% of the M6 tracks and 20.3%
-of the M7 tracks. Sign-off measured 64.1 mW at SS on the workload, and a
-static drop of 1.25% on VDD and 1.21% on VSS. These figures rest on the
-macros' typical-only Liberty and are estimates.
+corner, and the grid aims at 2.5% (15.8 mV). The load is that of sign-off's
+power check on the workload run: 64.1 mW at SS, of which the ten macros
+draw 53.2 mW (their Liberty's internal power plus the stated 1.5 mW for
+each 1R1W macro and 1.0 mW for each single-port macro). A counter bank or
+queue macro draws 6.5 mW (10.3 mA) on 8.36 x 28 or 33.6 um, about fifty
+times the current density of the logic. The macros stand on the south
+edge in five back-to-back pairs, each a column 16.72 um wide.
+
+12.2 Where the drop arises
+--------------------------
+
+Release 1.0's grid, fed at the strap ends, dropped 25.0 mV (3.97%) on VDD
+at the CB2 macro and 24.1 mV on VSS. The table splits that drop, and the
+mean drop of the pins in the middle fifth of the height, by layer (run
+D-B1, ``make ir-breakdown``; each layer's share is its resistance times the
+drop's derivative by it, and the shares add up to the drop).
+
+=====  ============  ===================
+Layer  CB2 (mV)      Middle, mean (mV)
+=====  ============  ===================
+M7     12.1          7.5
+M6     4.1           0.0
+M5     3.1           1.5
+V5     1.0           0.2
+V4     2.2           0.2
+M4     2.0           0.2
+V6     0.5           0.2
+Rest   0.1           0.1
+Total  25.0          9.8
+=====  ============  ===================
+
+Half of the drop is along the M7 straps: one pair stood over each macro
+and carried the macro's current from both edges. Most of the rest is the
+M6 straps carrying current sideways from the neighbouring M7 straps, and
+the two pairs of 0.12 um M5 straps and their V4 cuts into the macro's M4
+pins.
+
+12.3 Grid
+---------
+
+M1 and M2 carry the cell rails. M5 straps run north and south, M6 straps
+east and west, and M7 straps north and south; the M7 straps are the
+block's supply pins. ``flow/pdn.tcl`` builds the grid from these rules:
+
+* M7: pairs of 0.544 um straps (the widest width that the layer takes),
+  0.128 um apart. Over each macro column the pairs stand 2.752 um apart,
+  centred on the column (six pairs over 16.72 um); elsewhere 8.704 um
+  apart, keeping 2 um clear of the columns. Every pair spans the full
+  height, so it is fed at both edges. 49 pairs in all.
+* M6: pairs of 0.288 um straps, 0.096 um apart, 5.696 um apart, across
+  the whole width, as in release 1.0.
+* M5 in the core: pairs of 0.12 um straps 5.4 um apart, as in release 1.0.
+* M5 over each macro: pairs of 0.216 um straps 1.2 um apart, six over each
+  macro, the first 0.9 um inside its edge and the last 1.15 um inside the
+  other, so that the signal pins on either edge keep their access. Each
+  strap joins every M4 supply pin that it crosses (six V4 joins a pin and
+  net) and the M6 straps above.
+* Joins: V6 arrays on a 0.08 um cut pitch, which keeps the deck's V6
+  spacing; V4 and V5 arrays as the grid generator draws them.
+
+A pair of straps takes the tracks that it covers and those within the wide
+metal spacing of either edge, and a track counts as taken where any strap
+lies on it. The table gives the shares.
+
+=====  ===========  =====  ===========  ===========
+Layer  Direction    Limit  Release 1.0  Release 1.1
+=====  ===========  =====  ===========  ===========
+M6     east-west    20%    14.8%        14.8%
+M7     north-south  30%    20.3%        22.6%
+=====  ===========  =====  ===========  ===========
+
+Over the macro columns the M7 straps take about half of the tracks, and
+over the logic about 16%. Signals reach the macros' pins on M4 and M5 in
+the pin channels, which keep their clearance; the return and channel
+routes that cross the strip run east and west on M6, whose straps do not
+change.
+
+Grid trials (``make ir-grid-trial``) rebuilt the grid on release 1.0's
+floorplan, spliced it into its final layout with the same instance
+powers, and solved both rails with the edge feed. The table gives the worst
+drop on VDD.
+
+=====  ==============================================  ======  ====  ====
+Trial  Change from release 1.0                         mV      M6    M7
+=====  ==============================================  ======  ====  ====
+T0     none                                            25.0    14.8  20.3
+T1     M5 over macros 1.35 um apart                    21.1    14.8  20.3
+T2     three M7 pairs over each macro, cut at its top  19.5    14.8  32.9
+T3     T1 and T2                                       15.5    14.8  32.9
+T4     T3 and M6 over macros 2.848 um apart            12.3    29.6  33.5
+T8     M5 1.2 um, M7 2.752 um over columns, full       13.6    14.8  27.5
+       height
+T9     T8 with M7 3.328 um over columns                15.0    14.8  25.1
+T10    T8 with M7 8.704 um over the logic              14.3    14.8  22.6
+T12    T10 with 0.216 um M5 straps over macros         12.8    14.8  22.6
+=====  ==============================================  ======  ====  ====
+
+T12 is the grid above: 12.8 mV (2.04%) on VDD and 11.8 mV (1.88%) on VSS
+with the feed at the strap ends. Raising the M6 share to 18.3% took a
+further 1.3 mV (trial T5 against T6) and was left out, since M6 carries
+the routes across the strip.
+
+Sign-off measures the drop of the final layout with the feed points of
+section 12.1. The figures rest on the macros' typical-only Liberty and are
+estimates.
 
 13 Clock trees
 ==============

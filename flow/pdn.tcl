@@ -31,14 +31,91 @@ set m5_pitch   5.400
 
 set m6_width   0.288
 set m6_spacing 0.096
-set m6_pitch   [strap_pitch M6 $m6_width $m6_spacing 0.15]
+set m6_pitch   [strap_pitch M6 $m6_width $m6_spacing [setting M6_STRAP_SHARE 0.15]]
 
+# M7 and M6 are the only wide layers and carry the current from the edges,
+# M7 upright and M6 across. M7 straps stand at the widest width that the
+# layer takes.
 set m7_width   0.544
 set m7_spacing 0.128
-set m7_share   [setting M7_STRAP_SHARE 0.20]
-set m7_pitch   [strap_pitch M7 $m7_width $m7_spacing $m7_share]
+set m7_pitch   [strap_pitch M7 $m7_width $m7_spacing [setting M7_STRAP_SHARE 0.16]]
+set m7_macro_pitch [setting M7_MACRO_PITCH 2.752]
 
-puts [format "pdn: M6 pitch %.3f um, M7 pitch %.3f um" $m6_pitch $m7_pitch]
+puts [format "pdn: M6 pitch %.3f um, M7 pitch %.3f um, %.3f um over macros" \
+  $m6_pitch $m7_pitch $m7_macro_pitch]
+
+# ------------------------------------------------------------------------------
+# M7 straps
+# ------------------------------------------------------------------------------
+
+# The chip joins the M7 straps only at the north and south edges, and the
+# macros on the south edge draw most of the current. Over each macro column
+# the pairs therefore stand at the denser macro pitch, and elsewhere at the
+# core pitch; every pair spans the full height, so that each one has its
+# feed at both edges and the share of tracks is the share of track length.
+proc macro_columns {cells} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $cells} {
+      set box [$inst getBBox]
+      lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+  }
+  set columns {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $columns] && $x0 <= [lindex $columns end 1] + 0.01} {
+      lset columns end 1 [expr {max([lindex $columns end 1], $x1)}]
+    } else {
+      lappend columns [list $x0 $x1]
+    }
+  }
+  return $columns
+}
+
+proc m7_pairs {width spacing core_pitch macro_pitch} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set track [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+  set pair  [expr {2 * $width + $spacing}]
+  set clear 2.0
+
+  # Pairs over each macro column, centred on it
+  set centres {}
+  set columns [macro_columns $::sram_cells]
+  foreach column $columns {
+    lassign $column x0 x1
+    set count [expr {int(($x1 - $x0 - $pair) / $macro_pitch) + 1}]
+    set first [expr {($x0 + $x1 - ($count - 1) * $macro_pitch - $pair) / 2.0 + $width / 2.0}]
+    set first [expr {$core_pitch / 2.0 + round(($first - $core_pitch / 2.0) / $track) * $track}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend centres [expr {$first + $index * $macro_pitch}]
+    }
+  }
+
+  # Core pairs where they keep clear of the macro columns
+  for {set x [expr {$core_pitch / 2.0}]} {$x + $pair < $die} {set x [expr {$x + $core_pitch}]} {
+    set free 1
+    foreach column $columns {
+      lassign $column x0 x1
+      if {$x + $pair > $x0 - $clear && $x < $x1 + $clear} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend centres $x
+    }
+  }
+
+  foreach x [lsort -real $centres] {
+    add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing \
+      -pitch $die -offset [format %.3f $x] -number_of_straps 1
+  }
+  puts [format "pdn: %d M7 pairs, %d macro columns" [llength $centres] [llength $columns]]
+}
 
 # ------------------------------------------------------------------------------
 # Core grid
@@ -52,8 +129,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
   -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing \
-  -pitch $m7_pitch -offset [expr {$m7_pitch / 2}]
+m7_pairs $m7_width $m7_spacing $m7_pitch $m7_macro_pitch
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -67,14 +143,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # Macro grid
 # ------------------------------------------------------------------------------
 
-# The macros' supply pins run east and west on M4. Three pairs of M5 straps
-# cross each macro and join the M6 straps above it. The grid's halo is half
-# the rows' halo, so that the core straps still reach the first rail beside
-# each macro.
+# The macros' supply pins run east and west on M4, 1.536 um apart. Six pairs
+# of M5 straps cross each macro, at least 0.9 um inside either edge so that
+# the signal pins on one edge stay open, and join the M6 straps above it.
+# The grid's halo is half the rows' halo, so that the core straps still
+# reach the first rail beside each macro.
 define_pdn_grid -name macros -macro -cells $sram_cells -halo 1.0 -voltage_domains CORE
 
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch 2.700 -offset 0.900
+add_pdn_stripe -grid macros -layer M5 -width [setting MACRO_M5_WIDTH 0.216] -spacing $m5_spacing \
+  -pitch [setting MACRO_M5_PITCH 1.200] -offset 0.900
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

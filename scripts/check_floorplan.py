@@ -404,11 +404,8 @@ def check_straps(layout, lef, report):
         lines = track_lines(layout, layer, "Y" if horizontal else "X")
         min_width = lef.layers[layer]["width"] * layout.dbu
         taken = set()
+        # A track counts as taken where any strap, however short, lies on it
         for width, x1, y1, x2, y2 in layout.straps.get(layer, []):
-            full = (x2 - x1) if horizontal else (y2 - y1)
-            span = (layout.die[2] - layout.die[0]) if horizontal else (layout.die[3] - layout.die[1])
-            if full < 0.5 * span * layout.dbu:
-                continue
             centre = y1 if horizontal else x1
             reach = width / 2 + lef.spacing(layer, width / layout.dbu) * layout.dbu + min_width / 2
             taken.update(line for line in lines if abs(line - centre) < reach)
