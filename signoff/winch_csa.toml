@@ -3,7 +3,8 @@
 # Sign-off configuration of the Winch-CSA block
 # ==============================================================================
 
-include = "signoff/winch_csa.limits.toml"
+# The feed points of the drop check follow the final layout (make feeds)
+include = ["signoff/winch_csa.limits.toml", "signoff/winch_csa.feeds.toml"]
 design  = "design.json"
 
 # The AXI4-Lite clock is the core clock divided by two outside the block
@@ -255,6 +256,11 @@ needs   = ["build/views/winch_csa.v", "build/views/winch_csa_func_SS.sdc", "buil
 # Power
 # ------------------------------------------------------------------------------
 
+# The committed feed points must be those of the final layout
+[[rebuilt]]
+committed = "signoff/winch_csa.feeds.toml"
+built     = "build/ir/winch_csa.feeds.toml"
+
 [power]
 workload = "test=workload"
 
@@ -267,6 +273,13 @@ name    = "counter_bank_mirrored"
 build   = "python3 tests/faults/flip_macro.py"
 command = "make check-floorplan-final"
 says    = "FAIL  counter banks face in pairs"
+needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
+name    = "m7_strap_share_over"
+build   = "python3 tests/faults/strap_share.py"
+command = "make check-floorplan-final"
+says    = "FAIL  M7 strap track share"
 needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
