@@ -240,7 +240,7 @@ views: $(FINAL_GDS) flow/views.tcl flow/clock_arrival.tcl scripts/handoff_sdc.py
 	done
 
 	$(VIEW_STAMP_FILTER) $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
-	$(PYTHON) scripts/clip_abstract.py $(VIEWS_DIR)/$(TOP).lef
+	$(PYTHON) scripts/clip_abstract.py --tech-lef $(STACK_LEF) $(VIEWS_DIR)/$(TOP).lef
 	$(MAKE) views-readback views-check-lef views-check-lib views-check-gds
 
 # Each hand-off SDC alone in the timer, with the netlist, Liberty and SPEF
@@ -258,7 +258,7 @@ views-readback:
 
 views-check-lef:
 	$(PYTHON) scripts/check_views.py lef --netlist $(VIEWS_DIR)/$(TOP).v --pin-order flow/pin_order.cfg \
-	  --stamp "$(VIEW_STAMP)" $(VIEWS_DIR)/$(TOP).lef
+	  --stamp "$(VIEW_STAMP)" --tech-lef $(STACK_LEF) $(VIEWS_DIR)/$(TOP).lef
 
 views-check-lib:
 	$(PYTHON) scripts/check_views.py liberty --netlist $(VIEWS_DIR)/$(TOP).v --clock clk --clock s_axil_aclk \

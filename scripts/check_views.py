@@ -11,6 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 from check_stack import layer_rank
+from clip_abstract import layer_spacing
 
 TOP_LAYER = "M7"
 EDGE_TOLERANCE = 0.001
@@ -176,6 +177,74 @@ def pin_edge(shapes, width, height):
     return edges.pop() if len(edges) == 1 else None
 
 
+def overlap(first, second, margin=0.0):
+    """True when the rectangles, the second grown by margin, share an area."""
+    _, ax1, ay1, ax2, ay2 = first
+    _, bx1, by1, bx2, by2 = second
+    return (ax1 < bx2 + margin - OUTLINE_TOLERANCE and bx1 - margin < ax2 - OUTLINE_TOLERANCE
+            and ay1 < by2 + margin - OUTLINE_TOLERANCE and by1 - margin < ay2 - OUTLINE_TOLERANCE)
+
+
+def uncovered_area(boxes, width, height):
+    """Area of the outline that none of the boxes covers, in um2."""
+    boxes = [(max(x1, 0.0), max(y1, 0.0), min(x2, width), min(y2, height)) for x1, y1, x2, y2 in boxes]
+    xs = sorted({0.0, width} | {value for box in boxes for value in (box[0], box[2]) if 0.0 <= value <= width})
+    ys = sorted({0.0, height} | {value for box in boxes for value in (box[1], box[3]) if 0.0 <= value <= height})
+    area = 0.0
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            if not any(bx1 <= middle_x <= bx2 and by1 <= middle_y <= by2 for bx1, by1, bx2, by2 in boxes):
+                area += (x2 - x1) * (y2 - y1)
+    return area
+
+
+def shape_text(owner, shape):
+    return "%s %s %g %g %g %g" % ((owner,) + tuple(shape))
+
+
+def check_supply_clearance(report, tech_lef, pins, obstructions, width, height):
+    """Obstructions clear of the supply pins, and closed to signals elsewhere."""
+    supply = [(name, shape) for name, pin in sorted(pins.items()) if pin["use"] in ("POWER", "GROUND")
+              for shape in pin["shapes"]]
+    for layer in sorted({shape[0] for _, shape in supply}):
+        on_layer = [(name, shape) for name, shape in supply if shape[0] == layer]
+        blocked = [shape for shape in obstructions if shape[0] == layer]
+        spacing = {shape: layer_spacing(tech_lef, layer, min(shape[3] - shape[1], shape[4] - shape[2]))
+                   for _, shape in on_layer}
+
+        covering = [(shape, name, pin_shape) for shape in blocked for name, pin_shape in on_layer
+                    if overlap(shape, pin_shape)]
+        near = [(shape, name, pin_shape) for shape in blocked for name, pin_shape in on_layer
+                if not overlap(shape, pin_shape) and overlap(shape, pin_shape, spacing[pin_shape])]
+        if covering:
+            shape, name, pin_shape = covering[0]
+            report.fail("%d obstruction shapes overlap %d supply pin shapes on the same layer, first %s over %s" % (
+                len({item[0] for item in covering}), len({item[2] for item in covering}),
+                shape_text("OBS", shape), shape_text(name, pin_shape)))
+        if near:
+            shape, name, pin_shape = near[0]
+            report.fail("%d obstruction shapes closer to a supply pin than its spacing of %g um, first %s by %s" % (
+                len({item[0] for item in near}), spacing[pin_shape], shape_text("OBS", shape),
+                shape_text(name, pin_shape)))
+        if not covering and not near:
+            report.ok("%s: %d obstruction shapes clear of %d supply pin shapes by %s um or more" % (
+                layer, len(blocked), len(on_layer), " ".join("%g" % value for value in sorted(set(spacing.values())))))
+
+        # Anything open beyond the pins and their spacing would let the chip
+        # route signals over the block
+        grown = []
+        for _, shape in on_layer:
+            _, x1, y1, x2, y2 = shape
+            grown.append((x1 - spacing[shape], y1 - spacing[shape], x2 + spacing[shape], y2 + spacing[shape]))
+        open_area = uncovered_area([shape[1:] for shape in blocked] + grown, width, height)
+        if open_area > OUTLINE_TOLERANCE:
+            report.fail("%s: %.3f um2 of the outline is neither obstructed nor a supply pin with its spacing" % (
+                layer, open_area))
+        else:
+            report.ok("%s: obstructions and supply pins with their spacing cover the outline" % layer)
+
+
 def check_lef(args):
     report = Report("check_views lef")
     ports, _ = read_netlist(args.netlist)
@@ -250,6 +319,8 @@ def check_lef(args):
     else:
         report.ok("%d pin and %d obstruction shapes inside the outline 0 0 %g %g" % (
             len(owned) - len(obstructions), len(obstructions), width, height))
+
+    check_supply_clearance(report, args.tech_lef, pins, obstructions, width, height)
 
     # Layers anywhere in the file
     above = sorted(layer for layer in layers if (layer_rank(layer) or 0) > layer_rank(TOP_LAYER))
@@ -366,6 +437,7 @@ def main():
     lef.add_argument("--netlist", required=True)
     lef.add_argument("--pin-order", required=True)
     lef.add_argument("--stamp", required=True, help="text of the project's first line")
+    lef.add_argument("--tech-lef", required=True, help="technology LEF with the spacing rules")
     lef.add_argument("lef")
     liberty = views.add_parser("liberty")
     liberty.add_argument("--netlist", required=True)

@@ -205,21 +205,32 @@ name    = "view_pin_on_wrong_edge"
 build   = "python3 tests/faults/view_lef_pin_edge.py"
 command = "make views-check-lef"
 says    = "cpl_valid on the north edge, pin order gives west"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_supply_shape_off_m7"
 build   = "python3 tests/faults/view_lef_supply_m6.py"
 command = "make views-check-lef"
 says    = "VDD has 1 shapes off M7, on M6 (1)"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_shape_outside_outline"
 build   = "python3 tests/faults/view_lef_outside.py"
 command = "make views-check-lef"
 says    = "1 shapes outside the outline 0 0 291.6 72.9, first OBS M7"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
+
+[[fault]]
+name    = "view_obstruction_over_supply"
+build   = "python3 tests/faults/view_lef_obs_supply.py"
+command = "make views-check-lef"
+says    = "obstruction shapes overlap 84 supply pin shapes on the same layer"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_stamp_replaced"

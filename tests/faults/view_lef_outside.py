@@ -9,7 +9,7 @@ import re
 import sys
 
 LEF = "build/views/winch_csa.lef"
-OBSTRUCTION = re.compile(r"^  OBS\n.*?^    LAYER M7 ;\n     RECT  [^\n]*;$", re.S | re.M)
+OBSTRUCTION = re.compile(r"^  OBS\n.*?^    LAYER M7 ;\n     RECT  (\S+) \S+ (\S+) \S+ ;$", re.S | re.M)
 
 text = open(LEF).read()
 size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
@@ -18,9 +18,9 @@ if not size or not found:
     sys.exit("view_lef_outside.py: no M7 obstruction in %s" % LEF)
 
 # 23 nm past the north and south edges, as the router writes it
-width, height = size.groups()
+height = float(size.group(2))
 rect = found.group(0).rindex("RECT")
-wider = "RECT  0 -0.023 %s %.3f ;" % (width, float(height) + 0.023)
-open(LEF + ".fault", "w").write(text[:found.start() + rect] + wider + text[found.end():])
+longer = "RECT  %s -0.023 %s %.3f ;" % (found.group(1), found.group(2), height + 0.023)
+open(LEF + ".fault", "w").write(text[:found.start() + rect] + longer + text[found.end():])
 os.replace(LEF + ".fault", LEF)
-print("view_lef_outside.py: M7 obstruction of %s stretched past the outline" % LEF)
+print("view_lef_outside.py: first M7 obstruction of %s stretched past the outline" % LEF)
