@@ -302,6 +302,13 @@ says    = "FAIL chain 3: 735 flops listed"
 needs   = ["build/route/winch_csa_detail_route.def"]
 
 [[fault]]
+name    = "scan_en_dropped_in_shift"
+build   = "python3 tests/faults/scan_en_drop.py"
+command = "make scan-sim-routed"
+says    = "FAIL scan_en low at 1 of 1487 rising clock edges of the shift"
+needs   = ["build/route/winch_csa_detail_route.def"]
+
+[[fault]]
 name    = "control_output_unreset"
 build   = "python3 tests/faults/unreset_output.py"
 command = "make xprop-final"

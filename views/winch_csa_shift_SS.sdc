@@ -41,9 +41,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # behind them would go untimed. Left free, every shift path is timed, and
 # the functional paths as well at the shift period.
 #
-# In shift mode scan_en stays at 1, so its path through the gates that hold
-# scan_out low never switches there. It is taken out, since freeing the
-# port for the clock gates is the only reason the path is seen.
+# In shift mode scan_en stays at 1, which the shift testbench asserts at
+# every rising clock edge of the shift (tests/scan/scan_shift_tb.sv), so
+# its path through the gates that hold scan_out low never switches there.
+# It is taken out, since freeing the port for the clock gates is the only
+# reason the path is seen.
 set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------

@@ -117,6 +117,37 @@ module scan_shift_tb;
   endfunction
 
   // ==========================================================================
+  // Shift enable
+  // ==========================================================================
+
+  // The shift SDC takes out the path from scan_en to scan_out on the ground
+  // that scan_en stays high while the chains shift, so every rising clock
+  // edge of the shift must see it high.
+  bit shifting;
+  int shift_edges;
+  int scan_en_low;
+  int first_low;
+
+  initial begin
+    shifting    = 1'b0;
+    shift_edges = 0;
+    scan_en_low = 0;
+    first_low   = -1;
+  end
+
+  always @(posedge clk)
+    if (shifting) begin
+      assert (scan_en === 1'b1)
+      else begin
+        $error("scan_en low at rising edge %0d of the shift", shift_edges);
+        if (scan_en_low == 0)
+          first_low = shift_edges;
+        scan_en_low++;
+      end
+      shift_edges++;
+    end
+
+  // ==========================================================================
   // Shift
   // ==========================================================================
 
@@ -151,6 +182,7 @@ module scan_shift_tb;
     scan_in        = '0;
 
     // The first bit goes in before the first rising edge
+    shifting = 1'b1;
     for (int step = 0; step < 2 * longest + EXTRA; step++) begin
       if (step > 0)
         @(negedge clk);
@@ -173,6 +205,7 @@ module scan_shift_tb;
         scan_in[chain] = pattern(chain, step);
       end
     end
+    shifting = 1'b0;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       int checked;
@@ -187,6 +220,15 @@ module scan_shift_tb;
                  chain, LENGTH[chain], early_known[chain], late_unknown[chain], mismatches[chain],
                  checked, first_mismatch[chain]);
       end
+    end
+
+    if (scan_en_low == 0) begin
+      passed++;
+      $display("PASS scan_en high at all %0d rising clock edges of the shift", shift_edges);
+    end else begin
+      failed++;
+      $display("FAIL scan_en low at %0d of %0d rising clock edges of the shift, first at edge %0d",
+               scan_en_low, shift_edges, first_low);
     end
 
     $display("%0d clock gates held with their functional enable low", GATES);
