@@ -98,6 +98,41 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# ------------------------------------------------------------------------------
+# Port paths
+# ------------------------------------------------------------------------------
+
+# Worst setup and hold path of each port in READBACK_PORTS, by its edge at
+# the port, and the transition at each clock pin, for the read-back of the
+# views in a wrapper
+set ports [expr {[info exists ::env(READBACK_PORTS)] ? $::env(READBACK_PORTS) : ""}]
+if {[llength $ports]} {
+  set handle [open $::env(PORT_REPORT) w]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      puts $handle [format "#### clock %s rise %.3f %.3f" [get_full_name $source] \
+        [get_property $source slew_min_rise] [get_property $source slew_max_rise]]
+    }
+  }
+  foreach port $ports {
+    set object [get_ports -quiet $port]
+    if {[llength $object] != 1} {
+      lappend faults "READBACK_PORTS names $port, which is no single port"
+      continue
+    }
+    set side [expr {[get_property $object direction] eq "input" ? "from" : "to"}]
+    foreach {check delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        sta::redirect_string_begin
+        report_checks -${edge}_$side $object -path_delay $delay -format full_clock_expanded -digits 3
+        puts $handle "#### $port $check $edge\n[sta::redirect_string_end]"
+      }
+    }
+  }
+  close $handle
+  puts "port paths of [llength $ports] ports written to $::env(PORT_REPORT)"
+}
+
 if {[llength $faults]} {
   puts "$label: FAIL, [llength $faults] messages, first: [lindex $faults 0]"
   exit 1

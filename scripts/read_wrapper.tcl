@@ -1,0 +1,124 @@
+# ==============================================================================
+# read_wrapper.tcl
+# Hand-off LEF and Liberty read in a wrapper
+# ==============================================================================
+
+# Nothing of the block is read here but its abstract LEF, its Liberty of one
+# corner and the clocks of its hand-off SDC. The wrapper's registers come
+# from the kit.
+set views_dir    $::env(VIEWS_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set corner       $::env(CORNER)
+set design       winch_csa
+set block        block
+set faults       {}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $views_dir/$design.lef
+
+# The kit's cell Liberty puts timing groups on some output pins (1212)
+suppress_message STA 1212
+
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
+read_liberty $views_dir/${design}_$corner.lib
+
+read_verilog $::env(WRAPPER_NETLIST)
+link_design ${design}_wrapper
+
+# ------------------------------------------------------------------------------
+# Block pins in the LEF and the Liberty
+# ------------------------------------------------------------------------------
+
+set lef_pins {}
+foreach mterm [[[ord::get_db] findMaster $design] getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
+  }
+}
+# The timer lists each bus of the Liberty as a pin beside its bits
+set liberty_pins {}
+foreach pin [get_lib_pins ${design}_$corner/$design/*] {
+  dict set liberty_pins [get_name $pin] [get_property $pin direction]
+}
+foreach name [dict keys $liberty_pins] {
+  if {[llength [dict filter $liberty_pins key "$name\\\[*"]]} {
+    set liberty_pins [dict remove $liberty_pins $name]
+  }
+}
+foreach name [lsort [dict keys $lef_pins]] {
+  if {![dict exists $liberty_pins $name]} {
+    lappend faults "LEF pin $name has no Liberty pin"
+  } elseif {[dict get $lef_pins $name] ne [dict get $liberty_pins $name]} {
+    lappend faults "$name is [dict get $lef_pins $name] in the LEF, [dict get $liberty_pins $name] in the Liberty"
+  }
+}
+foreach name [lsort [dict keys $liberty_pins]] {
+  if {![dict exists $lef_pins $name]} {
+    lappend faults "Liberty pin $name has no LEF pin"
+  }
+}
+puts "block pins: [dict size $lef_pins] in the LEF, [dict size $liberty_pins] in the Liberty"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# The clocks, uncertainties and global derates of the hand-off SDC. The
+# clocks stay ideal, so that the timer places the block's registers at the
+# edge by the Liberty's clock tree delay, as a chip does before its own
+# clock tree is built.
+set handle [open $::env(HANDOFF_SDC)]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^(create_clock|set_clock_uncertainty) |^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+    eval $line
+  }
+}
+close $handle
+
+# The block was timed with a driver on every input, clock pins included,
+# and 4 fF on every port. Its Liberty arcs depend on the transition at the
+# clock pin, so the ideal clocks take the one that the read-back of the
+# hand-off SDC found there.
+set handle [open $::env(BLOCK_REPORT)]
+set transitions [regexp -all -inline -line {^#### clock \S+ rise \S+ \S+$} [read $handle]]
+close $handle
+foreach clock [all_clocks] {
+  set source [get_full_name [get_property $clock sources]]
+  set found [lsearch -inline $transitions "#### clock $source *"]
+  if {$found eq ""} {
+    lappend faults "no transition of clock pin $source in $::env(BLOCK_REPORT)"
+    continue
+  }
+  lassign [lrange $found 4 5] early late
+  set_clock_transition -rise -min $early $clock
+  set_clock_transition -rise -max $late $clock
+  puts "clock [get_name $clock] at $source: rise transition $early ps early, $late ps late"
+}
+foreach port $::env(READBACK_PORTS) {
+  set_load 4 [get_nets -of_objects [get_pins $block/$port]]
+}
+
+# ------------------------------------------------------------------------------
+# Port paths
+# ------------------------------------------------------------------------------
+
+set handle [open $::env(PORT_REPORT) w]
+foreach port $::env(READBACK_PORTS) {
+  foreach {check delay} {setup max hold min} {
+    foreach edge {rise fall} {
+      sta::redirect_string_begin
+      report_checks -${edge}_through [get_pins $block/$port] -path_delay $delay \
+        -format full_clock_expanded -digits 3
+      puts $handle "#### $port $check $edge\n[sta::redirect_string_end]"
+    }
+  }
+}
+close $handle
+
+if {[llength $faults]} {
+  puts "wrapper $corner: FAIL, [llength $faults] faults, first: [lindex $faults 0]"
+  exit 1
+}
+puts "wrapper $corner: port paths of [llength $::env(READBACK_PORTS)] ports written to $::env(PORT_REPORT)"
