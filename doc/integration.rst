@@ -33,7 +33,8 @@ View                                 File       Corners       Modes      Committ
 layout, merged with the cell         ``.gds``   all           all        no
 layouts, macros as empty cells
 abstract with pins, M7 supply pins   ``.lef``   all           all        yes
-and obstructions on M1 to M7
+and obstructions on M1 to M7, the
+supply pins left open
 timing model                         ``.lib``   SS, TT, FF    ``func``   yes
 routed netlist with scan             ``.v``     all           all        no
 extracted parasitics                 ``.spef``  SS, TT, FF    all        no
@@ -53,11 +54,15 @@ port delays.
 ``make views`` also checks the views. The LEF must carry every signal
 port of the netlist on the edge that the pin order file gives, supply pin
 shapes on M7 alone, no shape outside the outline and no layer above M7.
-Each Liberty file must carry every port with its arcs and both clock pins.
+No obstruction may overlap a supply pin or come closer to it than the
+spacing of the pin's width on that layer, and on M7 the obstructions and
+the supply pins with that spacing must cover the whole outline. Each
+Liberty file must carry every port with its arcs and both clock pins.
 The GDS must hold no shape above M7. Each hand-off SDC is read back in a
 fresh timer session with the routed netlist, the Liberty and the SPEF of
 its own corner, and must match every object and leave no endpoint
-unconstrained.
+unconstrained. The LEF and the Liberty are then read one level up, in a
+wrapper, as section 6 describes.
 
 3 Clocks
 ========
@@ -159,9 +164,92 @@ The shift files leave ``scan_en`` free, because a timer that holds the
 test enable of the clock gates at 1 drops their clock arc and leaves the
 registers behind them untimed. In shift mode ``scan_en`` stays at 1, so
 its path to ``scan_out`` through the gates at the chain ends is a false
-path there, and the files take it out with the reason beside it.
+path there, and the files take it out with the reason beside it. The
+shift simulation asserts that ``scan_en`` is high at every rising clock
+edge of the shift (section 9).
 
-6 Pins
+6 Timing model at the chip level
+================================
+
+The Liberty models are read with ideal clocks until the chip's clock tree
+is built. The timer then moves the block's clock pin ahead of the edge by
+the clock tree delay of the model (the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the pin), so that the block's registers
+are clocked at the edge together with the chip's own. The timer takes the
+minimum delay on the capture side of setup and the launch side of hold,
+and the maximum on the other two. It takes both at zero transition,
+whatever the transition of the clock. The table gives them.
+
+=================  ==========  ==========  ==========  ==========
+Pin                SS min      SS max      FF min      FF max
+=================  ==========  ==========  ==========  ==========
+``clk``            247.1 ps    277.6 ps    148.3 ps    166.1 ps
+``s_axil_aclk``    148.0 ps    159.2 ps    86.0 ps     93.0 ps
+=================  ==========  ==========  ==========  ==========
+
+``make views`` reads the LEF and Liberty of SS and FF in a wrapper that
+``scripts/readback_wrapper.py`` writes. The wrapper holds the block and a
+``DFFHQNx1_ASAP7_75t_R`` register of the kit on one input and one output
+of every budget group (``cmd_valid``, ``cmd_ready``, ``cpl_ready``,
+``cpl_valid``, ``rtn_valid[0]``, ``chan_valid[7]``, ``s_axil_arvalid`` and
+``s_axil_rvalid``). Each input register drives its port through
+``BUFx4_ASAP7_75t_R``, and each port net carries 4 fF, as in the
+hand-off SDC. A fresh timer session for each corner reads the kit's
+cells, the block's LEF and Liberty of that corner, and the clocks,
+uncertainties and global derates of the hand-off SDC. The clock pins take
+the transition that the SDC's driver gives them, 62.2 ps on ``clk`` at
+SS. The session fails if a pin of the LEF and of the Liberty differ in
+name or direction.
+
+Each wrapper slack, at each check and edge, is compared with the slack of
+the same port in the block's own read-back of the hand-off SDC. The two
+differ only in where the outside end of the path lies. Call that point
+the outside time: the arrival at an input pin, or the required time at an
+output pin, measured from the clock edge at the block's clock pin. In the
+block's read-back the edge reaches the clock pin through the SDC's
+driver, 28 to 32 ps after the clock edge on ``clk`` at SS, and the port
+delay of the budget lies inside the arrival or required time. In the
+wrapper the clock pin is ahead of the ideal edge by the clock tree delay.
+The expected wrapper slack is the block's slack plus the outside time in
+the SDC less that in the wrapper, for input setup and output hold, where
+a later outside time costs slack. For input hold and output setup it is
+the block's slack plus the outside time in the wrapper less that in the
+SDC.
+
+For an input with budget *B* the outside time in the SDC at setup is *B*,
+plus the derated mean arrival of section 5 and the driver delay, less
+the driver delay on the clock pin. In the wrapper it is the outside
+register's delay to the pin plus the clock tree delay. The wrapper's
+setup slack thus exceeds the block's by the part of the budget that the
+outside register leaves unused, plus the distance between the two
+references, the SDC's derated mean arrival and the Liberty's clock tree
+delay. For ``cmd_valid`` at SS the outside time is
+445 + 314.6 + 11.2 - 28.2 = 742.7 ps in the SDC and
+130.2 + 247.1 = 377.3 ps in the wrapper.
+
+The check fails on a wrapper slack more than 25 ps from the expected one,
+and on a path that either session does not find. Over the 64 paths of run
+C-H1 the wrapper slacks lay at most 21.6 ps from the expected ones at SS
+and 8.8 ps at FF. The table gives the wrapper slack less the expected
+one by kind of path, over both edges and all four budget groups.
+
+=============  ===============  ===============
+Paths          SS               FF
+=============  ===============  ===============
+input setup    +1.6 to +4.9     +1.5 to +4.5
+input hold     -1.9 to -10.8    -1.9 to -7.2
+output setup   +12.6 to +21.6   +5.5 to +8.8
+output hold    +2.8 to +6.5     +2.3 to +5.6
+=============  ===============  ===============
+
+A positive figure means that the wrapper, and so the chip, sees more
+slack than the block's own timing. Most of the difference lies in the
+clock-to-output arcs of the Liberty, which are shorter than the block's
+own paths. The Liberty is therefore optimistic by up to 22 ps on output
+setup at SS, and the chip must keep that much margin on paths from the
+block's outputs when it times with it.
+
+7 Pins
 ======
 
 The pin order file ``flow/pin_order.cfg`` gives the edge, the span and the
@@ -180,7 +268,7 @@ south  ``s_axil_`` towards the west end, ``clk`` and ``rst_n`` within 10% of
 east   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 =====  =========================================================================
 
-7 Power
+8 Power
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run
@@ -198,6 +286,13 @@ Each pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um apart, and the
 first pair starts half a pitch from the west edge. The rest of the M6 and
 M7 tracks is left to signal routing.
 
+The LEF obstructs M1 to M7 over the whole outline, except on M7 around
+the supply pins. There the obstruction is cut back from each strap by
+0.072 um, the spacing that a wire as wide as the strap needs on M7, so
+the chip's router sees the straps as open pins. No other metal of the
+block lies that close to a strap, and the gaps are too narrow for a wire,
+so the chip cannot route signals over the block on M7.
+
 The block takes 3% of the supply per rail of the chip's static drop
 budget, at the slow corner (SS, 0.63 V, 100 C), measured from its M7
 supply pins to the cells. The drops of the chip and the block add, so the
@@ -212,7 +307,7 @@ their north and south ends, as a chip grid on M1 to M7 joins them, it is
 chip must therefore budget about one percentage point more of the
 supply for the drop along the block's straps.
 
-8 Scan
+9 Scan
 ======
 
 The block has full scan with 16 chains. The table gives the scan ports.
@@ -243,12 +338,17 @@ The layout flow writes the chain list with every flop in order
 (``build/place/winch_csa_scan_chains.txt``). ``scan_out`` is low whenever
 ``scan_en`` is low.
 
-9 Estimates
-===========
+The shift simulation shifts a pattern through all 16 chains of the routed
+netlist and asserts that ``scan_en`` is high at every rising clock edge
+of the shift. The false path of the shift SDC from ``scan_en`` to
+``scan_out`` rests on this.
+
+10 Estimates
+============
 
 The SRAM macros have typical-only Liberty views. The block's timing
 through a macro therefore carries a 10% derate on the macro's delays and
-checks at every corner, and the power and static drop figures of section 7
+checks at every corner, and the power and static drop figures of section 8
 rest on the macros' typical views. These figures are estimates, and the
 chip must check them against the memory compiler's own views once those
 exist.

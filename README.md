@@ -77,9 +77,13 @@ Every target of the specification is closed as sign-off measures it, and
 `make views` builds the hand-off views from the final layout into
 `build/views`: the GDS, the abstract LEF, Liberty at SS, TT and FF, the
 routed netlist with scan, SPEF at each corner, and stand-alone SDC of the
-`func` and `shift` modes at SS and FF. It checks them and reads each SDC back in the
-timer. The LEF, Liberty and SDC files are also committed in `views/`, and
-sign-off fails if they differ from the ones just built.
+`func` and `shift` modes at SS and FF. It checks them, reads each SDC
+back in the timer with the netlist and SPEF, and reads the LEF and Liberty
+one level up in a wrapper whose slacks must agree within 25 ps with what
+the port budgets and the block's own timing give. The LEF leaves the M7
+supply pins open to the chip's router and blocks M7 elsewhere. The LEF,
+Liberty and SDC files are also committed in `views/`, and sign-off fails
+if they differ from the ones just built.
 [`doc/integration.rst`](doc/integration.rst) gives integration what it
 needs to place and time the block.
 
@@ -115,11 +119,11 @@ netlist. It ends with a pass and fail count.
 checks the hand-off views, runs the whole sign-off, and then the project's
 own checks on the final layout (`make own-checks`): no shape above M7 in
 the GDS, the floorplan, pin, strap, SLVT and chain check, the scan check
-and the shift simulation of all 16 chains, and the four-state simulation
-of the final netlist. Each own check is seen to fail on a planted fault by
-the sign-off run's faults check
-([`runs/own_check_faults.rst`](runs/own_check_faults.rst)). The stages can
-be run one at a time:
+and the shift simulation of all 16 chains, which asserts `scan_en` high at
+every shift edge, and the four-state simulation of the final netlist. Each
+own check is seen to fail on a planted fault by the sign-off run's faults
+check ([`runs/own_check_faults.rst`](runs/own_check_faults.rst)). The
+stages can be run one at a time:
 
 | Target | Stage |
 |---|---|
@@ -131,7 +135,7 @@ be run one at a time:
 | `make route` | global and detailed routing |
 | `make final` | fill, final DEF, netlist and GDS, routed picture |
 | `make eco` | scripted ECO on the routed database |
-| `make views` | hand-off views, their checks and the SDC read-back |
+| `make views` | hand-off views, their checks, the SDC read-back and the wrapper read-back |
 | `make doc-picture` | the pictures in `doc/` |
 | `make worst-paths` | worst setup and hold paths of the final layout |
 | `make ir-strap-ends` | static drop with the M7 straps fed at their ends |
