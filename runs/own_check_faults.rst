@@ -109,7 +109,58 @@ The GDS layer check is the slowest, because it reads the whole 96 MB GDS
 and counts every shape on every layer. The fault scripts take under a
 second each, except the GDS one, which rewrites the GDS in 4.4 s.
 
-2 Not covered
+2 Faults of release 1.1
+=======================
+
+Three entries were added with the checks of release 1.1
+(``handoff_1_1.rst``), two for hand-off view checks and one for the shift
+simulation. The table lists them.
+
+================================  ==========================  ===================================  =====================
+Fault                             Script                      Damage                               Target
+================================  ==========================  ===================================  =====================
+``view_obstruction_over_supply``  ``view_lef_obs_supply.py``  the 43 M7 obstruction rectangles of  ``views-check-lef``
+                                                              the LEF made one over the outline
+``view_setup_arc_optimistic``     ``view_liberty_setup.py``   every value of the setup arc of      ``views-wrapper``
+                                                              ``cmd_valid`` in the SS Liberty
+                                                              50 ps smaller
+``scan_en_dropped_in_shift``      ``scan_en_drop.py``         ``scan_en`` low for one cycle half   ``scan-sim-routed``
+                                                              way through the shift in a copy of
+                                                              the shift testbench
+================================  ==========================  ===================================  =====================
+
+Run C-H2, the faults check of the sign-off command on the build of run
+C-H1, passed all 15 entries in 124 s with four cores. Each clean copy
+passed, and the lines below are what each new check printed on its
+damaged copy.
+
+::
+
+    view_obstruction_over_supply
+    FAIL  1 obstruction shapes overlap 84 supply pin shapes on the same layer, first OBS M7
+          0 0 291.6 72.9 over VDD M7 289.904 0 290.448 72.9
+    check_views lef: FAIL, 1 failed
+
+    view_setup_arc_optimistic
+    FAIL  cmd_valid setup rise: wrapper slack 717.8 ps, 54.9 ps from the expected 662.9 ps
+    FAIL  cmd_valid setup fall: wrapper slack 722.2 ps, 54.9 ps from the expected 667.3 ps
+    readback_wrapper SS: FAIL, 2 failed
+    readback_wrapper FF: PASS, 32 paths within 25.0 ps of the expected slack, worst 8.8 ps
+
+    scan_en_dropped_in_shift
+    ERROR: tests/scan/scan_shift_tb.sv:142: scan_en low at rising edge 736 of the shift
+    FAIL scan_en low at 1 of 1487 rising clock edges of the shift, first at edge 736
+    0 passed, 17 failed
+
+The dropped ``scan_en`` also fails all 16 chains, because the cycle with
+``scan_en`` low is a capture cycle. The assertion is what names the
+cause. The LEF check of the first fault fails on that line alone. The
+fault ``view_shape_outside_outline`` now stretches only the first M7
+obstruction rectangle past the outline, so that it does not trip the new
+supply pin rule as well. The slack fault is caught by the wrapper only,
+since the Liberty check looks at which arcs exist, not at their values.
+
+3 Not covered
 =============
 
 The scan check (``check_scan.py``) has no entry here, because it was

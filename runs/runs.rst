@@ -13,8 +13,8 @@ Run table
 The table lists every run that decided something, in order. Runs A were
 made on the first netlists, runs B on the netlist at return skid depth 8,
 and runs C and D on the netlist with a generation per identifier. Runs V
-build the hand-off views, W times the final layout again, and P probes
-the static drop. Setup is at
+build the hand-off views, H build and check them for release 1.1, W times
+the final layout again, and P probes the static drop. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -71,6 +71,10 @@ D-R2    clean checkout to GDS,    +32.6     0         +9.7                0     
         views, release sign-off                                                              SIGNOFF PASS, 31 checks (``release.rst``)
 D-P2    static drop, strap ends                                                              M7 share 0.28 (26.7% of tracks): 3.37%
                                                                                              VDD, 3.22% VSS; not adopted
+C-H1    hand-off views            +30.3     0         +10.6                                  M7 obstruction cut at the supply pins;
+                                                                                             wrapper read-back within 21.6 ps of the
+                                                                                             expected slacks (``handoff_1_1.rst``)
+C-H2    faults check                                                                         all 15 faults caught, three of them new
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -94,4 +98,5 @@ Record                         Subject
 ``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
 ``release.rst``                check lines of the release 1.0 run
+``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, shift enable
 =============================  ==============================================================

@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. handoff_1_1.rst
+.. Hand-off view checks added for release 1.1
+.. ===========================================================================
+
+===================================
+Hand-off view checks of release 1.1
+===================================
+
+Run C-H1 is ``make views`` on the final layout of release 1.0, with three
+changes to the views and their checks. Run C-H2 is the faults check of the
+sign-off command (``--only faults``) on the same build. Neither run
+rebuilt the layout. Every committed view came out byte for byte equal to
+the one just built, the LEF included, which the first change alters.
+``make views`` took 5 min 21 s.
+
+1 Supply pins in the abstract
+=============================
+
+The router writes the abstract with one obstruction over the whole
+outline on every layer from M1 to M7. On M7 it covered the ``VDD`` and
+``VSS`` straps, which are the block's only supply pins, so a chip router
+could take them as blocked. ``scripts/clip_abstract.py`` now cuts the M7
+obstruction back from each supply pin by the spacing that a wire of the
+pin's width needs on M7, read from the technology LEF (0.072 um for the
+0.544 um straps). The gap between the two straps of a pair is 0.128 um,
+less than twice that spacing, so each pair gets one opening::
+
+    clip_abstract: M7 obstruction cut around 84 supply pin shapes, 0.072 um clear, 43 rectangles left
+
+The LEF check now also fails on an obstruction that overlaps a supply
+pin on the same layer or comes closer to it than that spacing, and on any
+area of M7 that neither an obstruction nor a supply pin with its spacing
+covers, which would let the chip route signals over the block. On the
+views of run C-H1 it printed::
+
+    ok    M7: 43 obstruction shapes clear of 84 supply pin shapes by 0.072 um or more
+    ok    M7: obstructions and supply pins with their spacing cover the outline
+
+The table compares the LEF of release 1.0 with that of run C-H1.
+
+=========================================  ============  ============
+Figure                                     Release 1.0   C-H1
+=========================================  ============  ============
+M7 obstruction rectangles                  1             43
+Supply pin shapes under an obstruction     84            0
+M7 area open to chip signal routing        0 um2         0 um2
+LEF check                                  fails         passes
+=========================================  ============  ============
+
+2 Read-back in a wrapper
+========================
+
+``make views-wrapper``, which ``make views`` runs after the SDC
+read-back, reads the LEF and the Liberty of SS and FF one level up, in a
+wrapper with a kit register on one input and one output of every budget
+group. Section 6 of the integration notes gives the wrapper and the
+expected slack of each path. The functional SDC read-back writes the
+block's own paths of the same ports, by check and edge, and the
+transition at each clock pin, which the wrapper's ideal clocks take.
+
+The first wrapper had ideal clocks of zero transition and nothing on its
+input nets. Its slacks lay up to 37.0 ps from the expected ones at SS. The
+Liberty's arcs follow the transition at the clock pin, which the hand-off
+SDC's driver makes 62.2 ps on ``clk`` at SS, and the block was timed
+with 4 fF on every port. With that transition, 4 fF on every port net of
+the wrapper and the SDC's global derates, the largest difference fell to
+21.6 ps. The timer takes
+the Liberty's clock tree delay at zero transition even with the clock
+transition set, which the check confirms on every input path.
+
+======================================  ============  ============
+Largest difference from expected        SS            FF
+======================================  ============  ============
+first wrapper                           37.0 ps       15.6 ps
+with clock transition, load, derates    21.6 ps       8.8 ps
+======================================  ============  ============
+
+The lines below are those of the worst path at SS and the totals of run
+C-H1 (times in ps). The full tables are written to
+``build/views/wrapper/compare_SS.txt`` and ``compare_FF.txt``.
+
+::
+
+    port             budget check edge     tree     t SDC t wrapper     block  expected   wrapper    diff
+    cmd_valid           445 setup rise    247.1     742.7     377.3    +297.5    +662.9    +667.8    +4.9
+    cpl_valid           500 setup rise    277.6     830.7    1338.7    +204.1    +712.0    +733.7   +21.6
+    rtn_valid[0]        555 hold  fall    277.6     263.9     406.2     +94.5    +236.8    +226.1   -10.8
+    s_axil_arvalid     1110 setup rise    148.0    1295.2     272.5    +871.9   +1894.7   +1896.2    +1.6
+    readback_wrapper SS: PASS, 32 paths within 25.0 ps of the expected slack, worst 21.6 ps
+    readback_wrapper FF: PASS, 32 paths within 25.0 ps of the expected slack, worst 8.8 ps
+
+The table gives the worst wrapper slack of each port group in run C-H1,
+over both edges, at setup and at hold, beside the block's own.
+
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+Ports                SS setup    block       SS hold     block       FF hold     block
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+``cmd_valid``        +667.8      +297.5      +235.6      +105.6      +106.1      +40.7
+``cmd_ready``        +886.1      +415.3      +120.1      +103.0      +54.5       +43.2
+``cpl_ready``        +528.7      +103.0      +218.2      +89.4       +102.7      +37.6
+``cpl_valid``        +733.7      +204.1      +253.3      +234.9      +115.8      +104.1
+``rtn_valid[0]``     +596.0      +123.1      +226.1      +94.5       +100.8      +37.9
+``chan_valid[7]``    +826.8      +243.1      +176.1      +158.8      +78.5       +67.1
+``s_axil_arvalid``   +1871.1     +854.1      +195.4      +81.6       +87.7       +33.1
+``s_axil_rvalid``    +1993.9     +883.0      +117.6      +111.7      +50.9       +48.5
+===================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every wrapper slack exceeds the block's own, because a register next to
+the port leaves most of the budget unused. The Liberty's clock-to-output
+arcs are shorter than the block's own paths, by 12.6 to 21.6 ps at SS on
+output setup. The cause was not traced into the router's model writer.
+The integration notes ask the chip for that margin on the block's
+outputs.
+
+3 Shift enable
+==============
+
+The shift SDC takes out the path from ``scan_en`` to ``scan_out`` because
+``scan_en`` stays high in shift. The shift testbench now asserts that
+``scan_en`` is high at every rising clock edge of the shift and counts
+the check among its results, and the written reason of the false path
+names the assertion. On the routed netlist it printed::
+
+    PASS scan_en high at all 1487 rising clock edges of the shift
+    17 passed, 0 failed
+
+4 Planted faults
+================
+
+Run C-H2 passed all 15 fault entries in 124 s on four cores, three of
+them new. ``runs/own_check_faults.rst`` gives what each new check printed
+on its fault.
+
+::
+
+    PASS  faults       15 of 15 items passed, 123 s
+            pass view_obstruction_over_supply: the command exited with 2 and printed 'obstruction shapes overlap 84 supply pin shapes on the same layer'
+            pass view_setup_arc_optimistic: the command exited with 2 and printed 'FAIL  cmd_valid setup rise: wrapper slack'
+            pass scan_en_dropped_in_shift: the command exited with 2 and printed 'FAIL scan_en low at 1 of 1487 rising clock edges of the shift'
+
+5 Not covered
+=============
+
+No sign-off run was made on these views, and the layout was not rebuilt.
+The wrapper covers one input and one output of each budget group, not
+every port, and the scan ports only through their own budget group. It
+reads the LEF for its pin names and directions, not for placement or
+routing. The tolerance of 25 ps lets through a Liberty error of up to
+that size, and the Liberty's clock-to-output arcs already use 21.6 ps of
+it at SS. The signal pins on M4 and M5 lie inside the full obstructions
+of their layers, as the router writes them, and no check looks at them.
