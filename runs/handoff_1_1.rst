@@ -128,16 +128,18 @@ names the assertion. On the routed netlist it printed::
 4 Planted faults
 ================
 
-Run C-H2 passed all 15 fault entries in 124 s on four cores, three of
-them new. ``runs/own_check_faults.rst`` gives what each new check printed
+Run C-H2 passed all 15 fault entries in 133 s on four cores, three of
+them new. The expected lines of the new entries leave out the counts of
+supply pins and shift edges, which a new power grid or new chains would
+change. ``runs/own_check_faults.rst`` gives what each new check printed
 on its fault.
 
 ::
 
-    PASS  faults       15 of 15 items passed, 123 s
-            pass view_obstruction_over_supply: the command exited with 2 and printed 'obstruction shapes overlap 84 supply pin shapes on the same layer'
+    PASS  faults       15 of 15 items passed, 132 s
+            pass view_obstruction_over_supply: the command exited with 2 and printed 'supply pin shapes on the same layer, first OBS M7 0 0 291.6 72.9 over VDD M7'
             pass view_setup_arc_optimistic: the command exited with 2 and printed 'FAIL  cmd_valid setup rise: wrapper slack'
-            pass scan_en_dropped_in_shift: the command exited with 2 and printed 'FAIL scan_en low at 1 of 1487 rising clock edges of the shift'
+            pass scan_en_dropped_in_shift: the command exited with 2 and printed 'FAIL scan_en low at 1 of'
 
 5 Not covered
 =============

@@ -130,7 +130,7 @@ Fault                             Script                      Damage            
 ================================  ==========================  ===================================  =====================
 
 Run C-H2, the faults check of the sign-off command on the build of run
-C-H1, passed all 15 entries in 124 s with four cores. Each clean copy
+C-H1, passed all 15 entries in 133 s with four cores. Each clean copy
 passed, and the lines below are what each new check printed on its
 damaged copy.
 

@@ -228,7 +228,7 @@ needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
 name    = "view_obstruction_over_supply"
 build   = "python3 tests/faults/view_lef_obs_supply.py"
 command = "make views-check-lef"
-says    = "obstruction shapes overlap 84 supply pin shapes on the same layer"
+says    = "supply pin shapes on the same layer, first OBS M7 0 0 291.6 72.9 over VDD M7"
 needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
            "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
@@ -316,7 +316,7 @@ needs   = ["build/route/winch_csa_detail_route.def"]
 name    = "scan_en_dropped_in_shift"
 build   = "python3 tests/faults/scan_en_drop.py"
 command = "make scan-sim-routed"
-says    = "FAIL scan_en low at 1 of 1487 rising clock edges of the shift"
+says    = "FAIL scan_en low at 1 of"
 needs   = ["build/route/winch_csa_detail_route.def"]
 
 [[fault]]
