@@ -206,21 +206,32 @@ name    = "view_pin_on_wrong_edge"
 build   = "python3 tests/faults/view_lef_pin_edge.py"
 command = "make views-check-lef"
 says    = "cpl_valid on the north edge, pin order gives west"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_supply_shape_off_m7"
 build   = "python3 tests/faults/view_lef_supply_m6.py"
 command = "make views-check-lef"
 says    = "VDD has 1 shapes off M7, on M6 (1)"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_shape_outside_outline"
 build   = "python3 tests/faults/view_lef_outside.py"
 command = "make views-check-lef"
 says    = "1 shapes outside the outline 0 0 291.6 72.9, first OBS M7"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v"]
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
+
+[[fault]]
+name    = "view_obstruction_over_supply"
+build   = "python3 tests/faults/view_lef_obs_supply.py"
+command = "make views-check-lef"
+says    = "supply pin shapes on the same layer, first OBS M7 0 0 291.6 72.9 over VDD M7"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_stamp_replaced"
@@ -237,6 +248,17 @@ command = "make views-check-lib"
 says    = "winch_csa_SS.lib: no arc cpl_ready from clk (setup_rising)"
 needs   = ["build/views/winch_csa.v", "build/views/winch_csa_SS.lib", "build/views/winch_csa_TT.lib",
            "build/views/winch_csa_FF.lib"]
+
+[[fault]]
+name    = "view_setup_arc_optimistic"
+build   = "python3 tests/faults/view_liberty_setup.py"
+command = "make views-wrapper"
+says    = "FAIL  cmd_valid setup rise: wrapper slack"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_SS.lib",
+           "build/views/winch_csa_FF.lib", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_func_FF.sdc",
+           "build/views/readback_func_SS_ports.rpt", "build/views/readback_func_FF_ports.rpt",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+           "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
 name    = "view_shape_on_m8"
@@ -301,6 +323,13 @@ name    = "scan_flop_skipped"
 build   = "python3 tests/faults/break_chain.py"
 command = "make scan-sim-routed"
 says    = "FAIL chain 3: 735 flops listed"
+needs   = ["build/route/winch_csa_detail_route.def"]
+
+[[fault]]
+name    = "scan_en_dropped_in_shift"
+build   = "python3 tests/faults/scan_en_drop.py"
+command = "make scan-sim-routed"
+says    = "FAIL scan_en low at 1 of"
 needs   = ["build/route/winch_csa_detail_route.def"]
 
 [[fault]]
