@@ -85,7 +85,7 @@ proc m7_pairs {width spacing core_pitch macro_pitch} {
 
   # Pairs over each macro column, centred on it
   set centres {}
-  set columns [macro_columns $::sram_cells]
+  set columns [expr {[setting M7_COLUMNS 1] ? [macro_columns $::sram_cells] : {}}]
   foreach column $columns {
     lassign $column x0 x1
     set count [expr {int(($x1 - $x0 - $pair) / $macro_pitch) + 1}]
@@ -144,16 +144,30 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # ------------------------------------------------------------------------------
 
 # The macros' supply pins run east and west on M4, 1.536 um apart. Six pairs
-# of M5 straps cross each macro, at least 0.9 um inside either edge so that
-# the signal pins on one edge stay open, and join the M6 straps above it.
-# The grid's halo is half the rows' halo, so that the core straps still
-# reach the first rail beside each macro.
-define_pdn_grid -name macros -macro -cells $sram_cells -halo 1.0 -voltage_domains CORE
-
-add_pdn_stripe -grid macros -layer M5 -width [setting MACRO_M5_WIDTH 0.216] -spacing $m5_spacing \
-  -pitch [setting MACRO_M5_PITCH 1.200] -offset 0.900
-
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+# of M5 straps cross each macro and join the M6 straps above it. The first
+# stands 0.9 um inside the pin edge, which keeps the pins' access open, and
+# the last 1.2 um inside the back edge, clear of the neighbour's grid halo
+# in a back-to-back pair. The grid generator measures offsets from a
+# macro's west edge whatever its orientation, so each orientation has a
+# grid of its own: unflipped macros have their pins on the west edge, and
+# flipped ones on the east edge. The grid's halo is half the rows' halo, so that
+# the core straps still reach the first rail beside each macro.
+set mm5_width       [setting MACRO_M5_WIDTH 0.408]
+set mm5_pin_margin  0.9
+set mm5_back_margin 1.2
+set mm5_pairs       6
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_width [expr {[[[ord::get_db] findMaster [lindex $sram_cells 0]] getWidth] / double($dbu)}]
+set mm5_pitch [expr {floor(($macro_width - $mm5_pin_margin - $mm5_back_margin \
+  - 2 * $mm5_width - $m5_spacing) / ($mm5_pairs - 1) * 1000) / 1000.0}]
+foreach {orient margin} [list R0 $mm5_pin_margin MY $mm5_back_margin] {
+  define_pdn_grid -name macros_$orient -macro -cells $sram_cells -orient $orient -halo 1.0 \
+    -voltage_domains CORE
+  add_pdn_stripe -grid macros_$orient -layer M5 -width $mm5_width -spacing $m5_spacing \
+    -pitch $mm5_pitch -offset [expr {$margin + $mm5_width / 2}] -number_of_straps $mm5_pairs
+  add_pdn_connect -grid macros_$orient -layers {M4 M5}
+  add_pdn_connect -grid macros_$orient -layers {M5 M6}
+}
+puts [format "pdn: %d M5 pairs of %.3f um over each macro, %.3f um apart" $mm5_pairs $mm5_width $mm5_pitch]
 
 pdngen

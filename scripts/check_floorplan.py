@@ -19,6 +19,8 @@ FACING_GAP_UM = 10.0
 HALO_UM = 2.0
 ROW_MIN_UM = 14.0
 STRAP_SHARE_LIMITS = {"M6": 0.20, "M7": 0.30}
+MACRO_M5_PAIRS = 6
+MACRO_PIN_MARGIN_UM = 0.9
 SLVT_SHARE_LIMIT = 0.32
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 TOP_LAYER = 7
@@ -398,6 +400,37 @@ def track_lines(layout, layer, axis):
     return sorted(set(lines))
 
 
+def check_macro_straps(layout, lef, report):
+    """Six pairs of M5 straps over each macro, none nearer its pin edge
+    than the margin that keeps the pins' access open"""
+    boxes = macro_boxes(layout, lef)
+    counts = {}
+    nearest = (math.inf, None)
+    for name, (x0, y0, x1, y1) in boxes.items():
+        side = pin_side(layout.components[name], lef)
+        counts[name] = 0
+        for width, sx1, sy1, sx2, sy2 in layout.straps.get("M5", []):
+            if sx1 != sx2:
+                continue
+            centre = sx1 / layout.dbu
+            half = width / layout.dbu / 2
+            low, high = min(sy1, sy2) / layout.dbu, max(sy1, sy2) / layout.dbu
+            if not (x0 < centre < x1 and low < y1 and high > y0):
+                continue
+            counts[name] += 1
+            clearance = (centre - half - x0) if side == "west" else (x1 - centre - half)
+            if clearance < nearest[0]:
+                nearest = (clearance, name)
+    short = sorted(name for name, count in counts.items() if count != 2 * MACRO_M5_PAIRS)
+    report.item("M5 pairs over each macro", bool(counts) and not short,
+                "%d to %d straps a macro (%d expected)%s" % (
+                    min(counts.values(), default=0), max(counts.values(), default=0), 2 * MACRO_M5_PAIRS,
+                    "; " + ", ".join(short) if short else ""))
+    report.item("M5 straps clear of macro pin edges", nearest[0] >= MACRO_PIN_MARGIN_UM - 0.005,
+                "nearest %.3f um inside the pin edge of %s (at least %.1f um)" % (
+                    nearest[0], nearest[1], MACRO_PIN_MARGIN_UM))
+
+
 def check_straps(layout, lef, report):
     for layer, limit in STRAP_SHARE_LIMITS.items():
         horizontal = layer == "M6"
@@ -555,6 +588,7 @@ def main():
     check_pins(layout, args.pin_order, report)
     check_layers(layout, lef, args.flow, report)
     check_straps(layout, lef, report)
+    check_macro_straps(layout, lef, report)
     if args.stage == "placed":
         check_threshold_voltages(layout, report)
     if args.chains:

@@ -305,6 +305,13 @@ says    = "FAIL  M7 strap track share"
 needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
+name    = "m5_strap_at_macro_pin_edge"
+build   = "python3 tests/faults/macro_strap_pin_edge.py"
+command = "make check-floorplan-final"
+says    = "FAIL  M5 straps clear of macro pin edges"
+needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
 name    = "port_on_wrong_edge"
 build   = "python3 tests/faults/move_port.py"
 command = "make check-floorplan-final"
