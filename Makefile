@@ -33,7 +33,7 @@ include tools/tools.mk
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
         sim bench cases cases-check equiv equiv-placed ci signoff own-checks \
         check-floorplan-final scan-sim-routed xprop-final feeds feeds-update \
-        ir-breakdown ir-pins-fed ir-grid-trial
+        ir-breakdown ir-pins-fed ir-south-missing ir-grid-trial views-update
 
 all: synth
 
@@ -447,8 +447,16 @@ $(BUILT_FEEDS): $(FINAL_DEF) scripts/strap_end_sources.py
 feeds-update: $(BUILT_FEEDS)
 	cp $(BUILT_FEEDS) $(FEEDS)
 
+# Copies the views just built over the committed ones, which sign-off holds
+# to the build
+COMMITTED_VIEWS = $(TOP).lef $(foreach c,SS TT FF,$(TOP)_$(c).lib) \
+                  $(foreach m,func shift,$(foreach c,SS FF,$(TOP)_$(m)_$(c).sdc))
+
+views-update:
+	for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
+
 # The drop split by layer, the drop with the pins fed over their whole
-# length, and grid trials on the placed design. They take the instance
+# length or without some joints, and grid trials on the placed design. They take the instance
 # powers of a sign-off power run, and solve as sign-off does, one thread a
 # run. A trial builds the grid of flow/pdn.tcl, with any settings given on
 # the command line, on the floorplan and splices it into the final layout.
@@ -464,6 +472,10 @@ ir-breakdown: $(FINAL_DEF)
 
 ir-pins-fed: $(FINAL_DEF)
 	$(IR_RUN) --def $(FINAL_DEF) --feed pins --no-split --out $(IR_DIR)/pins_fed
+
+# The drop when the chip leaves out the south joints over the macros
+ir-south-missing: $(FINAL_DEF)
+	$(IR_RUN) --def $(FINAL_DEF) --omit-south-macros --no-split --out $(IR_DIR)/south_missing
 
 ir-grid-trial: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	mkdir -p $(IR_DIR)/trial_$(TRIAL)

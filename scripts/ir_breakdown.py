@@ -236,6 +236,8 @@ def main():
     parser.add_argument("--solver", required=True, help="command that runs a Tcl script, one string")
     parser.add_argument("--no-split", action="store_true", help="solve as drawn only")
     parser.add_argument("--reuse", action="store_true", help="keep voltage files already in --out")
+    parser.add_argument("--omit-south-macros", action="store_true",
+                        help="leave out the south feed points over the macros, a missing chip joint")
     parser.add_argument("--feed", choices=["ends", "pins"], default="ends",
                         help="strap ends on the north and south edges, or the whole supply pins")
     parser.add_argument("--band", type=float, nargs=2, default=None, help="middle band, um")
@@ -251,6 +253,11 @@ def main():
     nets = args.nets.split(",")
     # Feed points at the M7 strap ends on the north and south edges
     sources = feed_points(*read_straps(args.def_path, nets))
+    if args.omit_south_macros:
+        boxes = macro_boxes(args.def_path, args.platform).values()
+        for net in nets:
+            sources[net] = [(x, y, w) for x, y, w in sources[net]
+                            if not (y < 1.0 and any(b[0] <= x <= b[2] for b in boxes))]
 
     total_w = write_powers(args.power, macro_mw, os.path.join(args.out, "power.tsv"))
     die = die_size(args.def_path)

@@ -79,27 +79,27 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # (winch_csa_shift_FF.sdc). Means at SS on the final layout, before derating:
 #
 #   clock           SS mean
-#   axil_clk      184.20 ps
-#   core_clk      299.61 ps
+#   axil_clk      223.56 ps
+#   core_clk      260.84 ps
 
 # ------------------------------------------------------------------------------
 # Core ports (core_clk)
 # ------------------------------------------------------------------------------
 
 # The tester drives and samples every port at half the shift period.
-set_input_delay  -clock core_clk -max 5314.6 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 284.6  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 4715.4 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
-set_output_delay -clock core_clk -min -314.6 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_input_delay  -clock core_clk -max 5273.9 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 247.8  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 4752.2 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_output_delay -clock core_clk -min -273.9 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 5193.4 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 175.0  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 4825.0 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -193.4 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 5234.7 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 212.4  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 4787.6 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -234.7 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets
