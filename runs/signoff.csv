@@ -2,16 +2,16 @@ name,figure,value
 winch_csa,bench_issue_rate,1
 winch_csa,bench_retire_rate,2.997
 winch_csa,bench_return_latency_cycles,5
-winch_csa,cell_area_um2,8350.17
+winch_csa,cell_area_um2,8334.18
 winch_csa,core_area_um2,21257.6
 winch_csa,die_area_um2,21257.6
 winch_csa,excepted_endpoints,28
 winch_csa,exceptions,12
-winch_csa,hold_slack_ns,0.009677
+winch_csa,hold_slack_ns,0.01092
 winch_csa,max_delays_ns,1.665
 winch_csa,period_ns,1.111
-winch_csa,power_mw,64.1007
-winch_csa,setup_slack_ns,0.032607
+winch_csa,power_mw,63.8601
+winch_csa,setup_slack_ns,0.025377
 winch_csa,synth_cells,48079
 winch_csa,timed_endpoints,47778
-winch_csa,wire_length_um,367044
+winch_csa,wire_length_um,367838
