@@ -167,9 +167,9 @@ L4    88 ports met logic with no buffer, and  medium    Every port gets its own 
 L5    Router vias 18 nm from the V1 cuts of   medium    The full adders' pin cuts are fenced    sign-off ``drc``, a V1 rule
       full adder pins, where the DRC deck               on V1 during detailed routing.          run over the whole die
       asks 23 nm.
-L6    The M7 straps are fed over their whole  medium    None in this layout. The integration    ``make ir-strap-ends``
-      length at sign-off, but a chip with no            notes give both figures, and the chip   (run D-P1)
-      layer above M7 joins them only at the             budgets the extra drop.
+L6    The M7 straps are fed over their whole  medium    Release 1.1: the grid was redesigned    sign-off ``ir`` with the
+      length at sign-off, but a chip with no            for the edge feed (section 4), and      strap-end feed points (run
+      layer above M7 joins them only at the             sign-off feeds it at the strap ends.    E-S1); runs D-P1, E-B1
       block's edges. Fed at their ends, the
       drop is 3.97% on VDD.
 L7    A hand-off SDC with one set of port     medium    One hand-off SDC for each mode and      read-back of each hand-off
@@ -178,7 +178,59 @@ L7    A hand-off SDC with one set of port     medium    One hand-off SDC for eac
       clock arrival differs by 127 ps.
 ====  ======================================  ========  ======================================  ===============================
 
-4 Checked and found sound
+4 Review of the release 1.1 grid
+================================
+
+The grid plan of release 1.1 (specification, section 12) was reviewed
+before its layout against the statement of work and the plan alone, by
+working its track shares, drop, routing demand, via rules and macro pin
+access through the trial grid T14 and release 1.0's routed layout. G1 to
+G5 are its findings.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+G1    On the five flipped macros a VSS M5     medium    One macro grid for each orientation,    floorplan check ``M5 straps
+      strap stood 0.152 um from the signal              with the offset taken from the pin      clear of macro pin edges``
+      pin edge, not 0.9 um: the grid                    edge of each, and the pairs capped at   (planted fault), run E-L3
+      generator takes offsets from the west             six
+      edge whatever the orientation, and the
+      1.2 um pitch left room for a seventh
+      strap beside the pins.
+G2    Unflipped macros got five VDD straps,   low       The last pair stands 1.2 um inside the  floorplan check ``M5 pairs
+      not six: the last one fell in the                 back edge, clear of the neighbour's     over each macro``, run E-L3
+      back-to-back neighbour's grid halo.               1.0 um halo
+G3    The solver ties a macro's 18 supply     medium    The M5 straps over the macros were      per-rail estimate on the
+      rails into one node, so the current               widened from 0.216 to 0.408 um, which   release 1.1 layout (run
+      enters by the rails nearest the south             carries the current up the macro        E-N1, ``ir_grid_1_1.rst``)
+      feed. With each rail drawing its own              within its height. The sign-off figure
+      share, a reduced network put CB1 at               still rests on the merged model; the
+      about 18.2 mV on trial T14, against               per-rail estimate is recorded beside
+      the 18.9 mV limit and the 15.8 mV aim.            it. E-N1 gave 15.1 mV at worst.
+G4    The drop depends on the joints at the   medium    The integration notes give the          sign-off ``ir`` at the
+      south ends of the straps over the                 position of every strap end, and ask    feed points; probe run
+      macro columns, and the integration                for a joint at each; a probe gives the  E-P1
+      notes still gave release 1.0's pitch:             drop without the south joints under
+      a chip grid built to them would meet              the macro columns.
+      7 of the 49 VDD straps and sit on 10
+      with the other net.
+G5    Read by region, the M7 straps take      medium    None. The statement of work limits the  floorplan check ``M7 strap
+      48.3% of the tracks over each macro               share of the layer's tracks, which is   track share``; global route
+      column for the full height, and 53.8%             22.6% counted by whole tracks. The      of run E-L3 (no overflow)
+      in the worst 10 um window, against                regional figures are stated in the
+      the 30% limit.                                    specification, and the routing over
+                                                        the columns is judged at global route.
+====  ======================================  ========  ======================================  ===============================
+
+The review found no fault in: the M6 share under any reading (17.1% at
+worst), the load figures (64.1 mW, 53.2 mW in the macros, 10.3 mA for a
+counter bank), the reuse of release 1.0's instance powers in the trials,
+the trials' resistances and feed squares against sign-off's, the vertical
+routing capacity at every cut line (at least 2.5 times release 1.0's
+demand), and the kit's DRC deck on the trial grid (the same rule classes
+as release 1.0's grid, V6 cuts 48 nm apart against 45 nm).
+
+5 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the

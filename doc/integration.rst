@@ -272,19 +272,34 @@ east   ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 =======
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run
-north and south over its full height. The chip's grid connects to them
-from M7. The table gives the straps of the block's grid.
+north and south over its full height. The stack ends at M7, so the chip's
+grid joins them only where they meet the block's north and south edges.
+The table gives the straps of the block's grid (specification, section
+12.3).
 
-=====  ===========  ===========  ==========  ========================
-Layer  Direction    Width        Pitch       Share of the layer's tracks
-=====  ===========  ===========  ==========  ========================
-M7     north-south  0.544 um     6.976 um    20.3%
-M6     east-west    0.288 um     5.696 um    14.8%
-=====  ===========  ===========  ==========  ========================
+=======================  ===========  ========  ==========  ================
+Straps                   Direction    Width     Pitch       Share of tracks
+=======================  ===========  ========  ==========  ================
+M7 over macro columns    north-south  0.544 um  2.752 um    22.6% of M7
+M7 elsewhere             north-south  0.544 um  8.704 um    (both together)
+M6                       east-west    0.288 um  5.696 um    14.8% of M6
+M5 over each macro       north-south  0.408 um  1.074 um    six pairs
+=======================  ===========  ========  ==========  ================
 
-Each pitch holds one ``VDD`` and one ``VSS`` strap, 0.128 um apart, and the
-first pair starts half a pitch from the west edge. The rest of the M6 and
-M7 tracks is left to signal routing.
+Each pitch holds one ``VSS`` and one ``VDD`` strap, 0.128 um apart on M7.
+The macro columns are the five back-to-back macro pairs on the south edge,
+16.72 um wide each; over them the M7 straps take about half of the tracks.
+49 pairs of M7 straps span the full height. The x position of every strap
+end is in ``signoff/winch_csa.feeds.toml``, which ``make feeds`` writes
+from the final layout, and in the LEF's ``VDD`` and ``VSS`` pins.
+
+**Feed.** The chip must join every M7 strap end, on the north and on the
+south edge, with metal as wide as the strap. The macros on the south edge
+draw 53.2 mW of the block's 64.1 mW, and most of their current comes in at
+the south ends of the straps over the macro columns; those joints matter
+most. The block's drop is signed off with the block fed at exactly these
+points: one square of the strap's width at each strap end, 28 nm inside
+the edge. No joint is assumed on the east and west edges.
 
 The LEF obstructs M1 to M7 over the whole outline, except on M7 around
 the supply pins. There the obstruction is cut back from each strap by
@@ -293,19 +308,23 @@ the chip's router sees the straps as open pins. No other metal of the
 block lies that close to a strap, and the gaps are too narrow for a wire,
 so the chip cannot route signals over the block on M7.
 
-The block takes 3% of the supply per rail of the chip's static drop
-budget, at the slow corner (SS, 0.63 V, 100 C), measured from its M7
-supply pins to the cells. The drops of the chip and the block add, so the
-chip must budget its own drop to the block's pins from the rest. The
-macros are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
-single-port macro, 13.0 mW in all. With the activity of the testbench's
-workload run the block draws 64.1 mW at SS. With its M7 supply pins held
-at the supply over their whole length, as sign-off feeds them, the block's
-static drop is 1.25% on VDD and 1.21% on VSS. With the straps fed only at
-their north and south ends, as a chip grid on M1 to M7 joins them, it is
-3.97% on VDD and 3.82% on VSS, over the block's share (run D-P1). The
-chip must therefore budget about one percentage point more of the
-supply for the drop along the block's straps.
+**Drop.** The block takes 3% of the supply per rail of the chip's static
+drop budget, at the slow corner (SS, 0.63 V, 100 C), measured from its M7
+strap ends to the cells. The drops of the chip and the block add, so the
+chip must budget its own drop to the strap ends from the rest. The macros
+are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
+single-port macro, 13.0 mW in all, on top of their Liberty's internal
+power. With the activity of the testbench's
+workload run the block draws 63.9 mW at SS, 53.2 mW of it in the macros.
+
+Fed at the strap ends, sign-off measured a static drop of 1.88% (11.9 mV)
+on VDD and 1.75% (11.0 mV) on VSS (run E-L3). The solver ties each macro's
+supply rails into one node; with each rail drawing its own share, a
+calibrated estimate gave 2.39% at worst (run E-N1). With the pins held
+over their whole length the drop would be 0.34%, and without the south
+joints over the macro columns 7.67% (probes E-P2 and E-P1,
+``runs/ir_grid_1_1.rst``). These figures rest on the macros' typical-only
+views and the assumed macro power, and are estimates.
 
 9 Scan
 ======

@@ -557,11 +557,13 @@ block's supply pins. ``flow/pdn.tcl`` builds the grid from these rules:
 * M6: pairs of 0.288 um straps, 0.096 um apart, 5.696 um apart, across
   the whole width, as in release 1.0.
 * M5 in the core: pairs of 0.12 um straps 5.4 um apart, as in release 1.0.
-* M5 over each macro: pairs of 0.216 um straps 1.2 um apart, six over each
-  macro, the first 0.9 um inside its edge and the last 1.15 um inside the
-  other, so that the signal pins on either edge keep their access. Each
-  strap joins every M4 supply pin that it crosses (six V4 joins a pin and
-  net) and the M6 straps above.
+* M5 over each macro: six pairs of 0.408 um straps, 1.074 um apart, the
+  first 0.9 um inside the signal pin edge, so that the pins keep their
+  access, and the last 1.2 um inside the back edge, clear of the grid halo
+  of the back-to-back neighbour. Each strap joins every M4 supply pin that
+  it crosses (six V4 joins a pin and net) and the M6 straps above. The
+  grid generator takes strap offsets from a macro's west edge whatever its
+  orientation, so each orientation has a macro grid of its own.
 * Joins: V6 arrays on a 0.08 um cut pitch, which keeps the deck's V6
   spacing; V4 and V5 arrays as the grid generator draws them.
 
@@ -576,11 +578,13 @@ M6     east-west    20%    14.8%        14.8%
 M7     north-south  30%    20.3%        22.6%
 =====  ===========  =====  ===========  ===========
 
-Over the macro columns the M7 straps take about half of the tracks, and
-over the logic about 16%. Signals reach the macros' pins on M4 and M5 in
-the pin channels, which keep their clearance; the return and channel
-routes that cross the strip run east and west on M6, whose straps do not
-change.
+The limit is read as the share of the layer's tracks. Read by region,
+the M7 straps take 48.3% of the tracks over each macro column, for the
+full height, and 53.8% in the worst 10 um window; over the logic outside
+the columns, about 16%. Signals reach the macros' pins on M4 and M5 in the
+pin channels, which keep their clearance; the return and channel routes
+that cross the strip run east and west on M6, whose straps do not change.
+The routing over the columns is judged at global route (section 12.4).
 
 Grid trials (``make ir-grid-trial``) rebuilt the grid on release 1.0's
 floorplan, spliced it into its final layout with the same instance
@@ -602,14 +606,55 @@ T10    T8 with M7 8.704 um over the logic              14.3    14.8  22.6
 T12    T10 with 0.216 um M5 straps over macros         12.8    14.8  22.6
 =====  ==============================================  ======  ====  ====
 
-T12 is the grid above: 12.8 mV (2.04%) on VDD and 11.8 mV (1.88%) on VSS
-with the feed at the strap ends. Raising the M6 share to 18.3% took a
-further 1.3 mV (trial T5 against T6) and was left out, since M6 carries
-the routes across the strip.
+T12 came first. The review of section 12.3 (design review, G1 to G5)
+then found the M5 straps of flipped macros beside their pins and one pair
+lost in the neighbour's halo, and a per-rail estimate above the aim; the
+M5 straps were widened and placed per orientation, which gave the grid
+above.
 
-Sign-off measures the drop of the final layout with the feed points of
-section 12.1. The figures rest on the macros' typical-only Liberty and are
-estimates.
+=====  ==============================================  ======  ====  ====
+Trial  Change                                          mV      M6    M7
+=====  ==============================================  ======  ====  ====
+T15    uniform M7 pairs at a 0.29 share, 0.408 um M5   14.5    14.8  27.7
+T16    T17 with M7 4.672 um over the columns           16.4    14.8  18.0
+T17    T12 with 0.408 um M5 straps over macros         13.2    14.8  22.6
+=====  ==============================================  ======  ====  ====
+
+Trials T15 to T17 ran on the first release 1.1 layout, with its instance
+powers. A uniform M7 grid (T15) keeps every 10 um window under 30% but
+takes 27.7% of the tracks in all and drops more than the column grid.
+
+12.4 Result
+-----------
+
+Release 1.1's layout (run E-L3) routed with this grid. Global route left
+two gcell edges over their adjusted capacity by one track each, with free
+tracks, in the logic north of the CB3 and SB2 column (x 180 um, y 61 to
+63 um); detailed routing ended with no marker. The table compares the
+releases at the slow corner: sign-off's figures, except release 1.1's
+drop with the pins fed whole, which is probe E-P2 (``make ir-pins-fed``).
+
+==============================  ============  ============
+Figure                          Release 1.0   Release 1.1
+==============================  ============  ============
+drop fed at the strap ends      3.97% VDD     1.88% VDD
+                                3.82% VSS     1.75% VSS
+drop with the pins fed whole    1.25% VDD     0.34% VDD
+setup slack at SS               +32.6 ps      +25.4 ps
+hold slack at FF                +9.7 ps       +10.9 ps
+M6 and M7 strap track shares    14.8%, 20.3%  14.8%, 22.6%
+==============================  ============  ============
+
+The worst VDD drop is 11.9 mV at CB1 and the worst VSS drop 11.0 mV at
+CB2. The solver ties each macro's supply rails
+into one node; with each rail drawing its own share of the macro's
+current, a reduced network calibrated to the solver put the worst rail at
+15.1 mV (2.39%, CB2 VSS) on run E-L2, whose flipped macros still lacked
+one VSS strap, against the solver's 10.9 mV there (run E-N1, design
+review G3). Without the chip's joints at the south ends of the straps
+over the macros, the drop would be 7.67% (run E-P1), so the integration
+notes ask for a joint at every strap end. The figures rest on the macros'
+typical-only Liberty and are estimates.
 
 13 Clock trees
 ==============

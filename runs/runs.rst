@@ -14,7 +14,10 @@ The table lists every run that decided something, in order. Runs A were
 made on the first netlists, runs B on the netlist at return skid depth 8,
 and runs C and D on the netlist with a generation per identifier. Runs V
 build the hand-off views, H build and check them for release 1.1, W times
-the final layout again, and P probes the static drop. Setup is at
+the final layout again, and P probes the static drop. Runs E made release
+1.1's supply grid: B splits the drop, T tries grids, L lays the block out,
+P and N probe the drop, V builds the views, and S and R are the
+clean-checkout sign-off and release runs. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -75,6 +78,25 @@ C-H1    hand-off views            +30.3     0         +10.6                     
                                                                                              wrapper read-back within 21.6 ps of the
                                                                                              expected slacks (``handoff_1_1.rst``)
 C-H2    faults check                                                                         all 15 faults caught, three of them new
+E-B1    drop breakdown, 1.0                                                                  25.0 mV at CB2 fed at the strap ends: M7
+                                                                                             12.1, M6 4.1, M5 3.1 (``ir_grid_1_1.rst``)
+E-T0    grid trials on 1.0's                                                                 T0 to T18 rebuild the grid on the
+to T18  placement                                                                            floorplan; T12 12.8 mV at 22.6% of M7
+E-B2    drop breakdown, trial                                                                12.8 mV at CB1, M7 7.5; the plan that
+        T14                                                                                  went to review (design review G1 to G5)
+E-L1    detailed route and fill   +28.4     0         +10.1     1         0                  grid T14; drop 2.18% VDD at the strap
+                                                                                             ends; sign-off ``--only`` checks
+E-L2    detailed route and fill   +12.6     0         +9.1      0         0                  0.408 um M5 straps; drop 1.87%; flipped
+                                                                                             macros lack one VSS strap
+E-L3    detailed route and fill   +25.4     0         +10.9     2         0       8,334 *    M5 grid per orientation; drop 1.88% VDD,
+                                                                                             1.75% VSS; release 1.1's layout
+E-B3    drop breakdown, 1.1                                                                  11.9 mV at CB1: M7 7.1, M4 1.7, M6 1.1
+E-P1    static drop probe                                                                    without the south joints over the macros:
+                                                                                             7.67% VDD, 7.50% VSS
+E-P2    static drop probe                                                                    pins fed over their whole length: 0.34%
+E-N1    per-rail drop estimate                                                               on E-L2, each macro rail its own share:
+                                                                                             15.1 mV worst (2.39%), under the aim
+E-V1    hand-off views            +28.1     0         +10.0                                  views of E-L3; wrapper within 19.8 ps
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -99,4 +121,5 @@ Record                         Subject
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
 ``release.rst``                check lines of the release 1.0 run
 ``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, shift enable
+``ir_grid_1_1.rst``            release 1.1's grid: drop breakdown, trials, layouts, probes
 =============================  ==============================================================
