@@ -7,6 +7,10 @@
 Static drop with the M7 straps fed at the ends
 ==============================================
 
+Release 1.1 replaced ``make ir-strap-ends`` by the same feed in sign-off's
+own drop check and by ``make ir-breakdown`` (``ir_grid_1_1.rst``). This
+record keeps runs D-P1 and D-P2 as they were made on release 1.0.
+
 Sign-off feeds each supply net over its block pins on their highest layer,
 which for this block means along the whole length of its 42 M7 straps a
 net. On that model run C-S3 measured 1.25% on VDD and 1.21% on VSS. The
