@@ -22,6 +22,12 @@ RTL_FILES      = $(wildcard rtl/*.sv)
 FUNC_SDC       = constraints/winch_csa_func.sdc
 SHIFT_SDC      = constraints/winch_csa_shift.sdc
 
+# Feed points of sign-off's drop check, built from the final layout; set
+# here, ahead of the sign-off rule that needs them
+IR_DIR         = $(BUILD)/ir
+FEEDS          = signoff/$(TOP).feeds.toml
+BUILT_FEEDS    = $(IR_DIR)/$(TOP).feeds.toml
+
 TB_LIST        ?= tb/files.f
 TB_TOP         ?= winch_csa_tb
 TEST           ?= workload
@@ -434,10 +440,6 @@ ROUTED_SCAN = SCAN_DEF=$(ROUTE_DIR)/$(TOP)_detail_route.def SCAN_NETLIST=$(BUILD
 # Sign-off feeds the grid where a chip without layers above M7 joins it: at
 # the M7 strap ends on the north and south edges. The feed points follow the
 # final layout; the committed copy is checked against them by sign-off.
-IR_DIR      = $(BUILD)/ir
-FEEDS       = signoff/$(TOP).feeds.toml
-BUILT_FEEDS = $(IR_DIR)/$(TOP).feeds.toml
-
 feeds: $(BUILT_FEEDS)
 
 $(BUILT_FEEDS): $(FINAL_DEF) scripts/strap_end_sources.py
