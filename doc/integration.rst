@@ -16,7 +16,8 @@ with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
 north and the DRAM buffer manager on the south. The outline is fixed at
 RTL freeze. Ports, fields, registers and reset behaviour are given in the
 Winch-CSA interface datasheet, and the figures quoted here come from the
-signed-off layout (run D-S2 of the run table).
+layout of release 1.1 (run E-L3 of the run table) and its hand-off views
+(run E-V1).
 
 2 Hand-off views
 ================
@@ -88,14 +89,15 @@ its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
 registers that it clocks, on the parasitics of the hand-off views (run
-C-V3 of the run table). The chip's clock tree must balance the block's
-registers against its own with these delays.
+E-V1 of the run table, the views of release 1.1's layout E-L3). The chip's
+clock tree must balance the block's registers against its own with these
+delays.
 
 =================  ==========  ==========
 Pin                SS          FF
 =================  ==========  ==========
-``clk``            299.6 ps    172.9 ps
-``s_axil_aclk``    184.2 ps    102.5 ps
+``clk``            260.8 ps    146.6 ps
+``s_axil_aclk``    223.6 ps    125.9 ps
 =================  ==========  ==========
 
 4 Resets
@@ -183,8 +185,8 @@ whatever the transition of the clock. The table gives them.
 =================  ==========  ==========  ==========  ==========
 Pin                SS min      SS max      FF min      FF max
 =================  ==========  ==========  ==========  ==========
-``clk``            247.1 ps    277.6 ps    148.3 ps    166.1 ps
-``s_axil_aclk``    148.0 ps    159.2 ps    86.0 ps     93.0 ps
+``clk``            204.1 ps    250.3 ps    120.6 ps    145.2 ps
+``s_axil_aclk``    187.3 ps    200.7 ps    109.9 ps    117.2 ps
 =================  ==========  ==========  ==========  ==========
 
 ``make views`` reads the LEF and Liberty of SS and FF in a wrapper that
@@ -197,7 +199,7 @@ of every budget group (``cmd_valid``, ``cmd_ready``, ``cpl_ready``,
 hand-off SDC. A fresh timer session for each corner reads the kit's
 cells, the block's LEF and Liberty of that corner, and the clocks,
 uncertainties and global derates of the hand-off SDC. The clock pins take
-the transition that the SDC's driver gives them, 62.2 ps on ``clk`` at
+the transition that the SDC's driver gives them, 54.1 ps on ``clk`` at
 SS. The session fails if a pin of the LEF and of the Liberty differ in
 name or direction.
 
@@ -207,7 +209,7 @@ differ only in where the outside end of the path lies. Call that point
 the outside time: the arrival at an input pin, or the required time at an
 output pin, measured from the clock edge at the block's clock pin. In the
 block's read-back the edge reaches the clock pin through the SDC's
-driver, 28 to 32 ps after the clock edge on ``clk`` at SS, and the port
+driver, 24 to 27 ps after the clock edge on ``clk`` at SS, and the port
 delay of the budget lies inside the arrival or required time. In the
 wrapper the clock pin is ahead of the ideal edge by the clock tree delay.
 The expected wrapper slack is the block's slack plus the outside time in
@@ -224,28 +226,28 @@ setup slack thus exceeds the block's by the part of the budget that the
 outside register leaves unused, plus the distance between the two
 references, the SDC's derated mean arrival and the Liberty's clock tree
 delay. For ``cmd_valid`` at SS the outside time is
-445 + 314.6 + 11.2 - 28.2 = 742.7 ps in the SDC and
-130.2 + 247.1 = 377.3 ps in the wrapper.
+445 + 273.9 + 11.8 - 23.9 = 706.8 ps in the SDC and
+128.5 + 204.1 = 332.6 ps in the wrapper.
 
 The check fails on a wrapper slack more than 25 ps from the expected one,
 and on a path that either session does not find. Over the 64 paths of run
-C-H1 the wrapper slacks lay at most 21.6 ps from the expected ones at SS
-and 8.8 ps at FF. The table gives the wrapper slack less the expected
+E-V1 the wrapper slacks lay at most 19.8 ps from the expected ones at SS
+and 8.5 ps at FF. The table gives the wrapper slack less the expected
 one by kind of path, over both edges and all four budget groups.
 
 =============  ===============  ===============
 Paths          SS               FF
 =============  ===============  ===============
-input setup    +1.6 to +4.9     +1.5 to +4.5
-input hold     -1.9 to -10.8    -1.9 to -7.2
-output setup   +12.6 to +21.6   +5.5 to +8.8
-output hold    +2.8 to +6.5     +2.3 to +5.6
+input setup    +0.9 to +3.2     +1.0 to +3.0
+input hold     -1.2 to -4.7     -1.2 to -3.7
+output setup   +13.9 to +19.8   +5.9 to +8.5
+output hold    +2.1 to +4.9     +1.7 to +4.2
 =============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
 slack than the block's own timing. Most of the difference lies in the
 clock-to-output arcs of the Liberty, which are shorter than the block's
-own paths. The Liberty is therefore optimistic by up to 22 ps on output
+own paths. The Liberty is therefore optimistic by up to 20 ps on output
 setup at SS, and the chip must keep that much margin on paths from the
 block's outputs when it times with it.
 
@@ -295,7 +297,7 @@ from the final layout, and in the LEF's ``VDD`` and ``VSS`` pins.
 
 **Feed.** The chip must join every M7 strap end, on the north and on the
 south edge, with metal as wide as the strap. The macros on the south edge
-draw 53.2 mW of the block's 64.1 mW, and most of their current comes in at
+draw 53.2 mW of the block's 63.9 mW, and most of their current comes in at
 the south ends of the straps over the macro columns; those joints matter
 most. The block's drop is signed off with the block fed at exactly these
 points: one square of the strap's width at each strap end, 28 nm inside

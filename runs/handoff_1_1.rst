@@ -152,3 +152,68 @@ routing. The tolerance of 25 ps lets through a Liberty error of up to
 that size, and the Liberty's clock-to-output arcs already use 21.6 ps of
 it at SS. The signal pins on M4 and M5 lie inside the full obstructions
 of their layers, as the router writes them, and no check looks at them.
+
+6 Release 1.1 layout
+====================
+
+Runs C-H1 and C-H2 were made on the layout of release 1.0. Release 1.1
+changes only the supply grid, but its layout (run E-L3) was placed, given
+clock trees and routed again, so the clock insertion delays, the port
+timing and the timing model changed. Run E-V1 is ``make views`` on that
+layout with the checks of sections 1 to 3 as they stand. It covers the
+views and their checks only, not the faults check or a sign-off run. The
+committed views in ``views/`` are byte for byte those that it built.
+
+The grid of release 1.1 has 49 M7 straps on each supply net, so the cut
+leaves more obstruction rectangles. The LEF check printed::
+
+    clip_abstract: M7 obstruction cut around 98 supply pin shapes, 0.072 um clear, 50 rectangles left
+    check_views lef: build/views/winch_csa.lef, macro winch_csa, 291.60 x 72.90 um, 1112 pins
+    ok    winch_csa.lef: first line is the project's stamp
+    ok    1110 signal pins, each on its edge and span of the pin order
+    ok    VDD: 49 M7 straps over the full height
+    ok    VSS: 49 M7 straps over the full height
+    ok    1208 pin and 62 obstruction shapes inside the outline 0 0 291.6 72.9
+    ok    M7: 50 obstruction shapes clear of 98 supply pin shapes by 0.072 um or more
+    ok    M7: obstructions and supply pins with their spacing cover the outline
+    ok    no layer above M7 (LVTN LVTP M1 M2 M3 M4 M5 M6 M7 RVTN RVTP SLVTN SLVTP)
+    check_views lef: PASS, 0 failed
+
+Every hand-off SDC read back with no unmatched object and no unconstrained
+endpoint. The table gives the worst slacks of each read-back beside those
+of sign-off's timing of layout E-L3, with which they agree within 3 ps.
+
+=====================  ==========  ==========  ==========  ==========  =======
+SDC                    Setup       Sign-off    Hold        Sign-off    Verdict
+=====================  ==========  ==========  ==========  ==========  =======
+``func`` at SS         +28.1 ps    +25.4 ps    +29.0 ps    +28.4 ps    PASS
+``func`` at FF         +273.4 ps   +271.5 ps   +10.0 ps    +10.9 ps    PASS
+``shift`` at SS        +293.5 ps   +295.0 ps   +29.0 ps    +28.4 ps    PASS
+``shift`` at FF        +424.4 ps   +425.1 ps   +10.0 ps    +10.9 ps    PASS
+=====================  ==========  ==========  ==========  ==========  =======
+
+The wrapper read-back passed at both corners::
+
+    readback_wrapper SS: PASS, 32 paths within 25.0 ps of the expected slack, worst 19.8 ps
+    readback_wrapper FF: PASS, 32 paths within 25.0 ps of the expected slack, worst 8.5 ps
+
+The table gives the wrapper slack less the expected one by kind of path,
+over both edges and all four budget groups, for both layouts.
+
+=================  ===============  ===============  ===============  ===============
+Paths              C-H1 SS          E-V1 SS          C-H1 FF          E-V1 FF
+=================  ===============  ===============  ===============  ===============
+input setup        +1.6 to +4.9     +0.9 to +3.2     +1.5 to +4.5     +1.0 to +3.0
+input hold         -1.9 to -10.8    -1.2 to -4.7     -1.9 to -7.2     -1.2 to -3.7
+output setup       +12.6 to +21.6   +13.9 to +19.8   +5.5 to +8.8     +5.9 to +8.5
+output hold        +2.8 to +6.5     +2.1 to +4.9     +2.3 to +5.6     +1.7 to +4.2
+largest            21.6 ps          19.8 ps          8.8 ps           8.5 ps
+=================  ===============  ===============  ===============  ===============
+
+The worst path is still ``cpl_valid`` at output setup on the rising edge
+at SS, so the Liberty's clock-to-output arcs now use 19.8 ps of the 25 ps
+tolerance. The clock tree delays of the model fell with the new trees
+(``clk`` at SS 204.1 ps minimum, was 247.1 ps), and the clock pin
+transition of the SDC's driver fell from 62.2 ps to 54.1 ps on ``clk``
+at SS. The integration notes give the figures of run E-V1. Run E-V1 did
+not run the planted faults of section 4 again.
