@@ -497,7 +497,7 @@ of them with buffers that fit the pin channels, so these sizes stand.
 
 The stack ends at M7, so the chip has no layer above the block and joins
 the block's grid only where the block's M7 straps meet its north and south
-edges. Those strap ends are the block's feed points: one a strap end, a
+edges. Those strap ends are the block's feed points: at each strap end a
 square of the strap's width whose outer side lies 28 nm inside the edge.
 No feed is taken on the east and west edges, where only M6 straps end;
 the integration notes state no joint there. Sign-off judges the drop with
@@ -506,7 +506,8 @@ configuration).
 
 The static drop limit is 3% of 0.63 V per rail (18.9 mV) at the slow
 corner, and the grid aims at 2.5% (15.8 mV). The load is that of sign-off's
-power check on the workload run: 64.1 mW at SS, of which the ten macros
+power check on the workload run: 64.1 mW at SS on release 1.0's layout
+(63.9 mW on release 1.1's), of which the ten macros
 draw 53.2 mW (their Liberty's internal power plus the stated 1.5 mW for
 each 1R1W macro and 1.0 mW for each single-port macro). A counter bank or
 queue macro draws 6.5 mW (10.3 mA) on 8.36 x 28 or 33.6 um, about fifty
@@ -519,7 +520,7 @@ edge in five back-to-back pairs, each a column 16.72 um wide.
 Release 1.0's grid, fed at the strap ends, dropped 25.0 mV (3.97%) on VDD
 at the CB2 macro and 24.1 mV on VSS. The table splits that drop, and the
 mean drop of the pins in the middle fifth of the height, by layer (run
-D-B1, ``make ir-breakdown``; each layer's share is its resistance times the
+E-B1, ``make ir-breakdown``; each layer's share is its resistance times the
 drop's derivative by it, and the shares add up to the drop).
 
 =====  ============  ===================
@@ -621,8 +622,9 @@ T17    T12 with 0.408 um M5 straps over macros         13.2    14.8  22.6
 =====  ==============================================  ======  ====  ====
 
 Trials T15 to T17 ran on the first release 1.1 layout, with its instance
-powers. A uniform M7 grid (T15) keeps every 10 um window under 30% but
-takes 27.7% of the tracks in all and drops more than the column grid.
+powers. A uniform M7 grid (T15) keeps every 10 um window under 30%
+(29.5%; 32.2% in the worst 16.72 um window), but takes 27.7% of the
+tracks in all and drops more than the column grid.
 
 12.4 Result
 -----------
