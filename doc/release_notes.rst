@@ -1,14 +1,111 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Release notes of Winch-CSA 1.0
+.. Release notes of Winch-CSA
 .. ===========================================================================
 
-===========================
-Winch-CSA 1.0 release notes
-===========================
+=======================
+Winch-CSA release notes
+=======================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Why
+-------
+
+Release 1.0 met the 3% static drop limit only with its M7 supply pins held
+at the supply over their whole length, as sign-off fed them. A chip whose
+stack ends at M7 joins the block's straps only at its north and south
+edges, and fed there release 1.0 dropped 3.97% on VDD. Release 1.1 changes
+the supply grid so that the block meets 3% fed at the strap ends, and
+sign-off now judges the drop with that feed. The RTL, the netlist, the
+floorplan and the macro placement are those of release 1.0.
+
+1.2 Changes from 1.0
+--------------------
+
+* Grid (specification, section 12): M7 strap pairs 2.752 um apart over
+  the five macro columns and 8.704 um apart elsewhere, all full height
+  (49 pairs, 22.6% of the M7 tracks, was 42 and 20.3%); six pairs of
+  0.408 um M5 straps over each macro, 0.9 um clear of its pin edge (were
+  two or three pairs of 0.12 um). M6 is unchanged (14.8%).
+* Sign-off feeds the grid at the 98 M7 strap ends of each net on the north
+  and south edges (``signoff/winch_csa.feeds.toml``, written by
+  ``make feeds`` and held to the layout by sign-off).
+* Drop analysis: ``make ir-breakdown`` splits the drop by layer and gives
+  a drop map; ``make ir-grid-trial`` tries a grid on the placed design;
+  ``make ir-pins-fed`` and ``make ir-south-missing`` are probes
+  (``runs/ir_grid_1_1.rst``).
+* Floorplan check: the strap track share counts every strap, however
+  short; new items for the six M5 pairs over each macro and their
+  clearance from the pin edge.
+* Hand-off views: the LEF's M7 obstruction is cut around every supply pin
+  and its check fails on an obstruction over a supply pin; the LEF and
+  Liberty are read one level up in a wrapper (``make views``); the scan
+  shift simulation asserts ``scan_en`` high through every shift cycle,
+  which the shift SDC's false path from ``scan_en`` to ``scan_out`` rests
+  on (``runs/handoff_1_1.rst``).
+* Design review of the grid (design review, section 4, G1 to G5).
+
+1.3 Sign-off
+------------
+
+Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
+checkout beside the locked limits (run E-S2), which ended in
+``SIGNOFF PASS winch_csa: 31 passed`` with the lock compared, 17 of 17
+planted faults caught and the project's own checks passing.
+``signoff run signoff/winch_csa.toml --release`` then passed on the same
+checkout with nothing open (run E-R1). Later commits change only
+documents and records. The check lines are in ``runs/signoff_excerpt.rst``
+and ``runs/release.rst``; the tag ``v1.1`` marks e594b7f.
+
+============================  ===========  ===========
+Figure                        Release 1.0  Release 1.1
+============================  ===========  ===========
+static drop, strap-end feed   3.97% VDD    1.88% VDD
+                              3.82% VSS    1.75% VSS
+static drop, sign-off's feed  1.25% VDD    1.88% VDD
+                              (pins)       (strap ends)
+setup slack at SS             +32.6 ps     +25.4 ps
+hold slack at FF              +9.7 ps      +10.9 ps
+port register skew            6.8 ps       14.6 ps
+power at SS (estimate)        64.1 mW      63.9 mW
+M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
+standard-cell area            8,350.2 um2  8,334.2 um2
+============================  ===========  ===========
+
+1.4 Known limits
+----------------
+
+* The drop figures rest on the macros' typical-only views and the assumed
+  macro power, and on the drop solver's model of a macro, which ties its
+  supply rails into one node. With each rail drawing its own share, a
+  calibrated estimate gave 2.39% at worst (run E-N1, made on run E-L2,
+  whose three flipped macros had one VSS strap less).
+* The drop holds only if the chip joins every M7 strap end, on both
+  edges. Without the 30 south joints over the macro columns it would be
+  7.67% (run E-P1).
+* The M7 straps take 22.6% of the layer's tracks, but 48.3% over the
+  macro columns (53.8% in the worst 10 um window): the limit is met as a
+  share of the layer (design review, G5).
+* The Liberty's clock-to-output arcs are optimistic by up to 20 ps on
+  output setup at SS against the block's own timing; the wrapper check
+  that shows it allows 25 ps, a margin set from measurement.
+* Setup slack fell by 7.2 ps, on the same path as in release 1.0; hold at
+  FF (+10.9 ps) stays the thinnest margin.
+* The sign-off DRC checks 48 of the 240 windows of the die. Run E-D1
+  drew 16 more samples: together 194 windows (80.8%), with no marker that
+  sign-off counts and 111,399 in 14 rules that stock blocks also break,
+  which are not judged; 46 windows, most among the macros, were never
+  checked (``runs/drc_coverage_1_1.rst``).
+* LVS stays a trace of metal and vias to the cells' pins. The mutant
+  survivors and their reasons are those of release 1.0, not analysed
+  again. The worst-path record (``runs/worst_paths.rst``) analyses release
+  1.0's layout.
+
+2 Release 1.0
+=============
+
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
 integration. It was built from commit f957d09 by ``make signoff`` on a
@@ -18,8 +115,8 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-2 Contents
-==========
+2.2 Contents
+------------
 
 The table lists what the release contains.
 
@@ -40,8 +137,8 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-3 Tools
-=======
+2.3 Tools
+---------
 
 The table gives the versions of the tools that built the release, as
 ``tools/README.rst`` records them, and of the sign-off command.
@@ -56,8 +153,8 @@ equivalence (eqcheck)          0.14.0 source=38f893b5e77d
 sign-off                       ``signoff`` 1.6d
 =============================  ===============================================
 
-4 Known limits
-==============
+2.4 Known limits
+----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro
 carries a 10% derate at every corner, and the power of 64.1 mW and the

@@ -1,11 +1,92 @@
 .. ===========================================================================
 .. release.rst
-.. Release run of Winch-CSA 1.0
+.. Release runs of Winch-CSA
 .. ===========================================================================
 
-===============
-Release 1.0 run
-===============
+============
+Release runs
+============
+
+1 Release 1.1
+=============
+
+Run E-R1 ran ``signoff run signoff/winch_csa.toml --release`` in the
+checkout of run E-S2 (commit e594b7f, beside the locked limits, empty home
+folder), after ``make signoff`` had rebuilt the block, built the views and
+passed. The run compared the lock, its report marks it as a release run,
+and nothing was open, since ``signoff/pending`` is empty. The lines below
+are the check lines and the verdict.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  bench        16 of 16 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 149 s
+    PASS  macros       15 of 15 items passed, 151 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  crossings    4 of 4 items passed, 166 s
+    PASS  rtl          6 of 6 items passed, 209 s
+    PASS  lvs          7 of 7 items passed, 307 s
+    PASS  electrical   13 of 13 items passed, 317 s
+    PASS  parasitics   3 of 3 items passed, 320 s
+    PASS  corners      14 of 14 items passed, 321 s
+    PASS  slack        42 of 42 items passed, 322 s
+    PASS  routing      6 of 6 items passed, 544 s
+    PASS  gatesim      24 of 24 items passed, 603 s
+    PASS  drc          3 of 3 items passed, 641 s
+    PASS  mutants      2 of 2 items passed, 683 s
+    PASS  power        4 of 4 items passed, 707 s
+    PASS  ir           2 of 2 items passed, 806 s
+    PASS  exceptions   3 of 3 items passed, 965 s
+    PASS  clocks       16 of 16 items passed, 965 s
+    PASS  constrained  19 of 19 items passed, 965 s
+    PASS  sdc          21 of 21 items passed, 966 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 123 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa: 31 passed; not applicable: frozen, antenna, levels
+
+The DRC check noted the following; run E-D1 drew 16 more samples
+(``drc_coverage_1_1.rst``).
+
+::
+
+    note: the deck ran on 48 of the die's 240 windows; --seed draws others
+    note: 28809 markers lie in 12 rules that stock blocks break too, and are not judged
+
+The main figures of the run follow. They equal those of run E-S2 and of
+``runs/signoff.csv``.
+
+::
+
+    bench_return_latency_cycles=5
+    bench_issue_rate=1
+    bench_retire_rate=2.997
+    synth_cells=48079
+    die_area_um2=21258
+    core_area_um2=21258
+    cell_area_um2=8334.2
+    wire_length_um=3.6784e+05
+    power_mw=63.86
+    period_ns=1.111
+    setup_slack_ns=0.025377
+    hold_slack_ns=0.01092
+    timed_endpoints=47778
+    exceptions=12
+    excepted_endpoints=28
+    max_delays_ns=1.665
+
+2 Release 1.0
+=============
 
 Run D-R2 cloned the repository at commit f957d09, the commit of run D-S2,
 into a folder beside the locked limits, with an empty build folder. It ran

@@ -16,8 +16,8 @@ and runs C and D on the netlist with a generation per identifier. Runs V
 build the hand-off views, H build and check them for release 1.1, W times
 the final layout again, and P probes the static drop. Runs E made release
 1.1's supply grid: B splits the drop, T tries grids, L lays the block out,
-P and N probe the drop, V builds the views, and S and R are the
-clean-checkout sign-off and release runs. Setup is at
+P and N probe the drop, V builds the views, D samples the DRC, and S
+and R are the clean-checkout sign-off and release runs. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -97,6 +97,14 @@ E-P2    static drop probe                                                       
 E-N1    per-rail drop estimate                                                               on E-L2, each macro rail its own share:
                                                                                              15.1 mV worst (2.39%), under the aim
 E-V1    hand-off views            +28.1     0         +10.0                                  views of E-L3; wrapper within 19.8 ps
+E-S1    clean checkout to GDS,    +25.4     0         +10.9               0       8,334 *    ``make signoff`` at 25ec022: SIGNOFF FAIL,
+        views and sign-off                                                                   ``rebuilt`` found no feed-point file
+E-S2    clean checkout to GDS,    +25.4     0         +10.9               0       8,334 *    ``make signoff`` at e594b7f beside the lock:
+        views and sign-off                                                                   SIGNOFF PASS, 31 checks, 17 faults caught
+E-R1    release sign-off          +25.4     0         +10.9               0       8,334 *    ``--release`` in E-S2's checkout: SIGNOFF
+                                                                                             PASS, 31 checks (``release.rst``)
+E-D1    DRC draws                                                         0                  default and 16 seeds: 194 of 240 windows
+                                                                                             (``drc_coverage_1_1.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -119,7 +127,8 @@ Record                         Subject
 ``own_check_faults.rst``       own checks of the final layout failing on planted faults
 ``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
-``release.rst``                check lines of the release 1.0 run
+``release.rst``                check lines of the release runs of 1.1 and 1.0
 ``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, shift enable
 ``ir_grid_1_1.rst``            release 1.1's grid: drop breakdown, trials, layouts, probes
+``drc_coverage_1_1.rst``       DRC of release 1.1 over 194 of the 240 windows
 =============================  ==============================================================

@@ -1,11 +1,97 @@
 .. ===========================================================================
 .. signoff_excerpt.rst
-.. Excerpt of the final sign-off report
+.. Excerpts of the final sign-off reports
 .. ===========================================================================
 
-=============================
-Excerpt of the final sign-off
-=============================
+===============================
+Excerpts of the final sign-offs
+===============================
+
+1 Release 1.1
+=============
+
+Run E-S2 cloned the repository at commit e594b7f into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make signoff``. It rebuilt the stack, synthesis, floorplan with
+the release 1.1 grid, placement, clock trees, routing, GDS, the feed
+points and the hand-off views, ran the sign-off command and then the
+project's own checks, which all passed. Its final DEF is byte for byte
+run E-L3's, and its GDS has the same geometry. The lines below are the
+check lines and the verdict of the sign-off report, and the notes of the
+drc and ir checks.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 50 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  bench        16 of 16 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  macros       15 of 15 items passed, 143 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  crossings    4 of 4 items passed, 168 s
+    PASS  lvs          7 of 7 items passed, 310 s
+    PASS  electrical   13 of 13 items passed, 341 s
+    PASS  parasitics   3 of 3 items passed, 343 s
+    PASS  corners      14 of 14 items passed, 344 s
+    PASS  slack        42 of 42 items passed, 344 s
+    PASS  rtl          6 of 6 items passed, 391 s
+    PASS  routing      6 of 6 items passed, 621 s
+    PASS  gatesim      24 of 24 items passed, 743 s
+    PASS  drc          3 of 3 items passed, 798 s
+    PASS  mutants      2 of 2 items passed, 834 s
+    PASS  power        4 of 4 items passed, 900 s
+    PASS  ir           2 of 2 items passed, 1012 s
+    PASS  exceptions   3 of 3 items passed, 1092 s
+    PASS  clocks       16 of 16 items passed, 1092 s
+    PASS  constrained  19 of 19 items passed, 1092 s
+    PASS  sdc          21 of 21 items passed, 1093 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       17 of 17 items passed, 141 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa: 31 passed; not applicable: frozen, antenna, levels
+
+    drc: note: the deck ran on 48 of the die's 240 windows; --seed draws others
+    drc: note: 28809 markers lie in 12 rules that stock blocks break too, and are not judged
+    ir:  note: static, with ideal supplies: VDD at the 98 points of power.sources;
+         VSS at the 98 points of power.sources
+
+The main figures of the same report follow.
+
+::
+
+    bench_return_latency_cycles=5
+    bench_issue_rate=1
+    bench_retire_rate=2.997
+    synth_cells=48079
+    die_area_um2=21258
+    core_area_um2=21258
+    cell_area_um2=8334.2
+    wire_length_um=3.6784e+05
+    power_mw=63.86
+    period_ns=1.111
+    setup_slack_ns=0.025377
+    hold_slack_ns=0.01092
+    timed_endpoints=47778
+    exceptions=12
+    excepted_endpoints=28
+    max_delays_ns=1.665
+
+An earlier clean-checkout run, E-S1 at commit 25ec022, ended in ``SIGNOFF
+FAIL``: its ``rebuilt`` check found no built feed-point file, since the
+Makefile set that file's path after the sign-off rule that lists it as a
+prerequisite. Commit 0dc4c1e fixed the order; every other check of E-S1
+passed with the same figures.
+
+2 Release 1.0
+=============
 
 Run D-S2 cloned the repository at commit f957d09 into a new folder with
 no build, and ran ``make signoff``. It rebuilt the stack, synthesis,

@@ -19,58 +19,75 @@ ten SRAM macros.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of runs D-S2 and D-R2. Power and static drop figures are estimates.
+result of release 1.1 (runs E-S2 and E-R1). Power and static drop figures
+are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +32.6 ps |
-| Hold | at SS and FF, hold uncertainty 8 ps | +9.7 ps at FF, +29.8 ps at SS |
+| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +25.4 ps |
+| Hold | at SS and FF, hold uncertainty 8 ps | +10.9 ps at FF, +28.4 ps at SS |
 | AXI4-Lite clock | 450 MHz, divided from the core clock | timed with it, inside the slack above |
-| Scan shift | 100 MHz | setup +293.6 ps, hold +9.7 ps |
-| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 6.8 ps of the mean |
+| Scan shift | 100 MHz | setup +295.0 ps, hold +10.9 ps |
+| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 14.6 ps of the mean |
 | Modes | `func` and `shift` at SS, TT and FF | all timed, no miss |
 | Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains, all 530 clock gates on `scan_en`; scan check and shift simulation pass |
 | Outline | 4:1 at 50% starting utilization | 291.60 x 72.90 um, 4.000 to 1, 50.0% |
 | Edges | channel and return ports north in order, command, extent and completion west, AXI4-Lite south | floorplan check passes |
 | Routing layers | M1 to M7, no shape above M7 | GDS layer check passes |
-| Power straps | at most 20% of M6 and 30% of M7 tracks | 14.8% and 20.3% |
-| Static IR drop | at most 3% per rail | 1.25% VDD, 1.21% VSS with sign-off's feed; 3.97% and 3.82% fed at the strap ends (estimates) |
-| SLVT share | at most 32% of cells | 1.9% |
+| Power straps | at most 20% of M6 and 30% of M7 tracks | 14.8% and 22.6% of the layer (48.3% of M7 over the macro columns) |
+| Static IR drop | at most 3% per rail, fed where the chip joins the M7 straps | 1.88% VDD, 1.75% VSS fed at the strap ends on the north and south edges (estimates) |
+| SLVT share | at most 32% of cells | 1.4% |
 | Issue rate | at least 0.99 page operations per cycle | 1.000 |
 | Retire rate | at least 2.9 returns per cycle | 2.997 |
 | Return latency | at most 9 cycles | 5 cycles |
-| Size | estimated at 48,000 cells | 48,079 standard cells from synthesis; 54,746 in the layout with port, repair and hold buffers |
-| DRC and LVS | the kit's decks | DRC passes on 48 of 240 windows, with 27,521 markers in 12 rules that stock blocks also break left unjudged by sign-off; LVS passes as a trace of metal and vias to the cells' pins |
+| Size | estimated at 48,000 cells | 48,079 standard cells from synthesis; 54,604 in the layout with port, repair and hold buffers |
+| DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw, and 17 draws together covered 194 of the 240 windows with no counted marker (run E-D1); markers in 12 to 14 rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
-| Power | | 64.1 mW at SS on the workload (estimate) |
+| Power | | 63.9 mW at SS on the workload (estimate) |
 
-The worst setup and hold paths are analysed in
-[`runs/worst_paths.rst`](runs/worst_paths.rst).
+The worst setup and hold paths of release 1.0 are analysed in
+[`runs/worst_paths.rst`](runs/worst_paths.rst); in release 1.1 the worst
+setup path is the same return-port path, at +25.4 ps, and the worst hold
+path a sub-operation bank register pair at +10.9 ps.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` on a clean checkout of commit
-f957d09 rebuilt the block to GDS, built and checked the hand-off views,
-ran the sign-off and ended with `SIGNOFF PASS winch_csa: 30 passed`, and
-the project's own checks passed (run D-S2 in [`runs/runs.rst`](runs/runs.rst),
+Release 1.1 is signed off. It changes only the supply grid of release
+1.0, so that the block meets the 3% drop share fed at the M7 strap ends,
+where a chip without layers above M7 joins it; sign-off now judges the
+drop with that feed (`signoff/winch_csa.feeds.toml`). The grid, the drop
+breakdown that led to it and its trials are in section 12 of
+[`doc/specification.rst`](doc/specification.rst) and in
+[`runs/ir_grid_1_1.rst`](runs/ir_grid_1_1.rst); the grid's review is
+section 4 of [`doc/design_review.rst`](doc/design_review.rst).
+`make signoff` on a clean checkout of commit e594b7f, beside the locked
+limits, rebuilt the block to GDS, built and checked the hand-off views,
+ran the sign-off and ended with `SIGNOFF PASS winch_csa: 31 passed`, and
+the project's own checks passed (run E-S2 in [`runs/runs.rst`](runs/runs.rst),
 excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
-release run `signoff run signoff/winch_csa.toml --release`, on another
-clean checkout of the same commit beside the locked limits, passed with
-the lock compared and nothing open (run D-R2,
-[`runs/release.rst`](runs/release.rst)). The figures below come from these
-runs. [`doc/release_notes.rst`](doc/release_notes.rst) lists what the
-release contains.
+release run `signoff run signoff/winch_csa.toml --release` on the same
+checkout passed with nothing open (run E-R1,
+[`runs/release.rst`](runs/release.rst)). The figures above come from these
+runs; tag `v1.1` marks the commit.
+[`doc/release_notes.rst`](doc/release_notes.rst) lists what changed and
+what the release contains. Release 1.0 stays buildable: `git checkout
+v1.0` (commit f957d09) and `make signoff` rebuild it; runs D-S2 and D-R2
+signed that commit off.
 
 Every target of the specification is closed as sign-off measures it, and
 `signoff/pending` is empty. These limits stay open:
 
 - The power and static drop figures rest on the SRAM macros' typical-only
-  views and are estimates.
-- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows.
-- Sign-off feeds the supply over the whole length of the M7 straps. Fed
-  only at their ends, as a chip without layers above M7 would feed them,
-  the static drop is 3.97% on VDD, over the block's 3% share
-  ([`runs/ir_strap_ends.rst`](runs/ir_strap_ends.rst)).
+  views and are estimates. The drop solver ties each macro's supply rails
+  into one node; with each rail drawing its own share, an estimate gave
+  2.39% at worst (run E-N1).
+- The drop holds only if the chip joins every M7 strap end; without the
+  south joints over the macro columns it would be 7.67% (run E-P1).
+- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows; 17
+  draws together covered 194, and 46, most among the macros, were never
+  checked ([`runs/drc_coverage_1_1.rst`](runs/drc_coverage_1_1.rst)).
+- The strap share is the layer's; over the macro columns the M7 straps
+  take 48.3% of the tracks.
 
 ## Hand-off views
 
@@ -138,7 +155,11 @@ stages can be run one at a time:
 | `make views` | hand-off views, their checks, the SDC read-back and the wrapper read-back |
 | `make doc-picture` | the pictures in `doc/` |
 | `make worst-paths` | worst setup and hold paths of the final layout |
-| `make ir-strap-ends` | static drop with the M7 straps fed at their ends |
+| `make feeds`, `make feeds-update` | the strap-end feed points of sign-off's drop check, and their committed copy |
+| `make ir-breakdown` | static drop at the strap ends split by layer, with a drop map |
+| `make ir-pins-fed`, `make ir-south-missing` | drop probes: pins fed whole, south joints over the macros left out |
+| `make ir-grid-trial` | a grid of `flow/pdn.tcl`, with settings, tried on the placed design |
+| `make views-update` | copies the views just built over the committed ones |
 | `make bench` | every testbench run in the simulator |
 | `make xprop`, `make scan-check`, `make scan-sim` | four-state and scan checks |
 | `make equiv`, `make equiv-placed` | equivalence proofs against the RTL |
