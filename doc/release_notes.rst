@@ -140,18 +140,10 @@ sign-off              configuration, limits and open items                      
 2.3 Tools
 ---------
 
-The table gives the versions of the tools that built the release, as
-``tools/README.rst`` records them, and of the sign-off command.
-
-=============================  ===============================================
-Step                           Version
-=============================  ===============================================
-synthesis (gatesyn)            0.19.0 source=058d8684d804
-place and route (laypnr)       0.25.0 source=a6fef608b6be
-simulation (Poppy)             2026-12-14 3b6340a265dc
-equivalence (eqcheck)          0.14.0 source=38f893b5e77d
-sign-off                       ``signoff`` 1.6d
-=============================  ===============================================
+``tools/README.rst`` gives the names and versions of the synthesis,
+layout, simulation and equivalence tools that built the release; release
+1.1 was built with the same versions. The sign-off command was
+``signoff`` 1.6d for both releases.
 
 2.4 Known limits
 ----------------

@@ -98,12 +98,12 @@ no build, and ran ``make signoff``. It rebuilt the stack, synthesis,
 floorplan, placement, clock trees, routing, GDS and hand-off views, ran
 the sign-off command and then the project's own checks, which all passed.
 The clone had no locked limits beside it, so the lock check had nothing to
-compare there; release run D-R2 compares them (``release.rst``). The lines
-below are the check lines and the verdict of the sign-off report.
+compare there and reported N/A (its line is left out below); release run
+D-R2 compares them (``release.rst``). The lines below are the other check
+lines and the verdict of the sign-off report.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      8 of 8 items passed, 4 s
     N/A   antenna      the kit has no antenna rules
