@@ -171,6 +171,25 @@ two gcell edges in the logic north of the CB3 and SB2 column (x 180 um,
 y 61 to 63 um) exceeded the adjusted capacity by one track each, with free
 tracks left; the detailed route cleared them.
 
+The detailed route of E-L3 (as rebuilt by run E-S2) put this much signal
+wire on each layer, against release 1.0's (run D-S2), in um:
+
+=====  ===========  ===========
+Layer  Release 1.0  Release 1.1
+=====  ===========  ===========
+M2     59,998       59,914
+M3     96,303       98,232
+M4     83,645       84,488
+M5     48,820       47,485
+M6     65,005       63,530
+M7     13,269       14,186
+=====  ===========  ===========
+
+The router found room on M7 for 7% more wire despite the denser straps,
+and used less M5 and M6. The global route's congestion was judged from
+its overflow report, which covers all layers together; no map of M6 and
+M7 alone was drawn.
+
 E-L3 is release 1.1's layout. Sign-off measured 1.883% (11.9 mV) on VDD at
 CB1 and 1.750% (11.0 mV) on VSS at CB2, at 63.9 mW. The floorplan check
 measured 14.8% of the M6 and 22.6% of the M7 tracks, and six M5 pairs
