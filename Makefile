@@ -408,6 +408,99 @@ equiv-placed:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_DIR)/$(TOP)_placed.v EQUIV_REMOVE_PORTS=scan_out
 
 # ------------------------------------------------------------------------------
+# Release 1.2: channel pause ECO on the release 1.1 layout
+# ------------------------------------------------------------------------------
+
+# The patch applies to a copy of the sources. Synthesis of the copy gives the
+# netlist that the ECO layout is proved equal to, and the ECO script edits the
+# routed release 1.1 database. The final, view and check targets above run
+# again with FINAL_DIR, FINAL_FROM and VIEWS_DIR pointing at the ECO's build.
+PAUSE_DIR     = $(BUILD)/eco
+PAUSE_PATCH   = eco/channel_pause.patch
+PAUSE_SOURCE  = $(PAUSE_DIR)/source
+PAUSE_DESIGN  = $(PAUSE_SOURCE)/design.json
+PAUSE_SYNTH   = $(PAUSE_DIR)/synth/$(TOP).v
+PAUSE_PLAN    = $(PAUSE_DIR)/plan/edits.tcl
+PAUSE_CHAINS  = $(PAUSE_DIR)/plan/$(TOP)_scan_chains.txt
+PAUSE_LAYOUT  = $(PAUSE_DIR)/layout
+PAUSE_ROUTED  = $(PAUSE_LAYOUT)/$(TOP)_routed.odb
+PAUSE_FINAL   = $(PAUSE_DIR)/final
+PAUSE_VIEWS   = $(PAUSE_DIR)/views
+PAUSE_FEEDS   = $(PAUSE_DIR)/ir/$(TOP).feeds.toml
+PAUSE_CONFIG  = signoff/$(TOP)_eco.toml
+PAUSE_STATUS  = $(PAUSE_DIR)/signoff.status
+PAUSE_MAKE    = $(MAKE) FINAL_DIR=$(PAUSE_FINAL) FINAL_FROM=$(PAUSE_ROUTED) VIEWS_DIR=$(PAUSE_VIEWS)
+RELEASE_FINAL = $(BUILD)/final/$(TOP)
+RELEASE_CHAINS = $(BUILD)/place/$(TOP)_scan_chains.txt
+
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-final eco-views eco-views-update eco-feeds \
+        eco-signoff eco-own-checks eco-function
+
+eco-source: $(PAUSE_DESIGN)
+
+$(PAUSE_DESIGN): $(PAUSE_PATCH) eco/prepare_source.py design.json $(RTL_LIST) $(RTL_FILES) \
+                 $(wildcard tb/*.sv) $(wildcard tests/cases/*) $(wildcard model/*.py)
+	rm -rf $(PAUSE_SOURCE)
+	mkdir -p $(PAUSE_SOURCE)
+	cp -r rtl tb tests model design.json $(PAUSE_SOURCE)/
+	patch -d $(PAUSE_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(PAUSE_PATCH)
+	$(PYTHON) $(PAUSE_SOURCE)/tests/gen_cases.py
+	$(PYTHON) eco/prepare_source.py --source $(PAUSE_SOURCE)
+
+eco-synth: $(PAUSE_SYNTH)
+
+$(PAUSE_SYNTH): $(PAUSE_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	$(MAKE) synth SYNTH_DIR=$(PAUSE_DIR)/synth RTL_LIST=$(PAUSE_SOURCE)/rtl/files.f \
+	  RTL_FILES="$(wildcard $(PAUSE_SOURCE)/rtl/*.sv)"
+
+eco-plan: $(PAUSE_PLAN)
+
+$(PAUSE_PLAN): $(RELEASE_FINAL).def eco/plan_edits.py
+	mkdir -p $(dir $@)
+	$(PYTHON) eco/plan_edits.py --netlist $(RELEASE_FINAL).v --def $(RELEASE_FINAL).def --chains $(RELEASE_CHAINS) \
+	  $(addprefix --liberty ,$(filter-out %fakeregfile_128x64.lib %fakeregfile_64x64.lib %fakeram7_256x32.lib,$(EQUIV_LIBERTY))) \
+	  --out $@ --chains-out $(PAUSE_CHAINS) | tee $(PAUSE_DIR)/plan/plan.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-layout: $(PAUSE_ROUTED)
+
+$(PAUSE_ROUTED): $(PAUSE_PLAN) $(RELEASE_FINAL).def eco/channel_pause.tcl flow/setup.tcl flow/checks.tcl flow/fences.tcl
+	mkdir -p $(PAUSE_LAYOUT)
+	$(LAYOUT_ENV) ECO_DIR=$(PAUSE_LAYOUT) ECO_FROM=$(RELEASE_FINAL).odb ECO_EDITS=$(PAUSE_PLAN) \
+	  $(PNR) eco/channel_pause.tcl 2>&1 | tee $(PAUSE_LAYOUT)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-final: $(PAUSE_ROUTED)
+	$(PAUSE_MAKE) final
+
+eco-feeds: eco-final
+	$(PAUSE_MAKE) feeds IR_DIR=$(PAUSE_DIR)/ir
+
+eco-views: eco-final
+	$(PAUSE_MAKE) views
+
+# The release 1.2 views are committed beside release 1.1's
+eco-views-update:
+	mkdir -p views/release_1_2
+	for file in $(COMMITTED_VIEWS); do cp $(PAUSE_VIEWS)/$$file views/release_1_2/$$file; done
+
+# The own checks of the final layout, on the ECO's layout and chains
+eco-own-checks: eco-final
+	$(PAUSE_MAKE) check_stack GDS=$(PAUSE_FINAL)/$(TOP).gds
+	$(PAUSE_MAKE) check-floorplan-final
+	$(PAUSE_MAKE) scan-check scan-sim SCAN_DEF=$(PAUSE_LAYOUT)/$(TOP)_detail_route.def \
+	  SCAN_NETLIST=$(PAUSE_DIR)/scan/$(TOP)_routed.v SCAN_CHAINS=$(PAUSE_CHAINS) SCAN_DIR=$(PAUSE_DIR)/scan
+	$(PAUSE_MAKE) xprop-netlist XPROP_NETLIST=$(PAUSE_FINAL)/$(TOP).v
+
+eco-signoff: eco-final eco-feeds $(PAUSE_SYNTH)
+	$(MAKE) eco-views
+	signoff run $(PAUSE_CONFIG); echo $$? > $(PAUSE_STATUS)
+	$(MAKE) eco-own-checks
+	test "$$(cat $(PAUSE_STATUS))" -eq 0
+
+# The function checks of the patched design, as CI runs them
+eco-function: $(PAUSE_DESIGN)
+	signoff run $(PAUSE_CONFIG) --only lock,design,bench,coverage,mutants --out $(PAUSE_DIR)/function
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
