@@ -232,7 +232,8 @@ sub-operation bank has no free identifier, while its bank's table port is
 taken by a lookup (section 4.3), or while ``CONTROL.PAUSE`` is set. Each
 channel holds up to 34 page operations (32 in its queue and two in its
 prefetch registers). Each sub-operation bank holds 256 outstanding page
-operations.
+operations. A paused channel (section 5.3) presents nothing, so its queue
+fills and the walker then waits at the next page for that channel.
 
 Returns may come back in any order on any channel, one per channel and
 cycle. Up to three returns are retired per cycle beside one page issue.
@@ -281,6 +282,17 @@ Read and write of one register accepted     The write takes effect first.
 in the same core cycle
 Hardware setting an ``ERROR`` bit in the    The bit stays set.
 cycle that a write clears it
+Pause of channel ``n`` taking hold at edge  The transfer takes place. The next operation
+E (section 5.3) and a transfer on channel   can still be presented at E, and stays
+``n`` at E                                  presented until it is accepted.
+Pause of channel ``n`` and a transfer on    The transfer takes place and ``chan_valid[n]``
+channel ``n`` at an edge after E            is low after that edge.
+Page for a paused channel whose queue is    The page waits, and every page behind it
+full                                        waits too. No page is skipped.
+Return on port ``n`` while channel ``n``    The return is accepted and retires as usual.
+is paused
+``CONTROL.PAUSE`` and ``CHANNEL_PAUSE``     No page is issued. The channels that are not
+both set                                    paused drain their queues.
 ==========================================  ===============================================
 
 4.4 Latency
@@ -314,7 +326,9 @@ The table lists the registers. Counters count in the core domain, wrap at
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ============================================
 0x000    ID               RO      0x57435341   block identifier
-0x004    CONTROL          RW      0x00000000   bit 0 PAUSE: no page is issued while set
+0x004    CONTROL          RW      0x00000000   bit 0 PAUSE: no page is issued while set;
+                                               bits 15:8 CHANNEL_PAUSE: bit 8+n pauses
+                                               channel n (section 5.3)
 0x008    STATUS           RO      0x00000003   bit 0 SWEEP: counter clear after reset runs;
                                                bit 1 IDLE: no command held and no
                                                sub-operation busy
@@ -332,6 +346,68 @@ Offset   Name             Access  Reset        Fields
 ``ERROR.LENGTH`` is set when a command exceeds 65,536 pages. Clearing
 ``ERROR.SPURIOUS`` also clears ``SPURIOUS_INFO``, which then captures the
 next dropped return.
+
+A write to ``CONTROL`` sets ``PAUSE`` from ``s_axil_wdata[0]`` when
+``s_axil_wstrb[0]`` is high, and ``CHANNEL_PAUSE`` from
+``s_axil_wdata[15:8]`` when ``s_axil_wstrb[1]`` is high. A field whose
+strobe is low keeps its value. Both fields are written at the same core
+clock edge. A read returns ``{16'b0, CHANNEL_PAUSE, 7'b0, PAUSE}``.
+
+5.3 Channel pause
+-----------------
+
+``CHANNEL_PAUSE`` is new in release 1.2. It stops one channel from
+presenting page operations, so that its sequencer can be quiesced without
+stopping the others. The pause holds operations back without reordering
+them. Each channel keeps its order, and no operation is lost or presented
+twice.
+
+Let E be the rising edge of ``clk`` at which ``s_axil_bvalid`` rises for
+the write that sets bit 8+n. ``chan_valid[n]`` can still rise at E, and a
+transfer at E can still be followed by the next operation at E. From the
+edge after E, while the bit stays set, channel ``n`` presents no new
+operation. ``chan_valid[n]`` does not rise, and a transfer at E+1 or later
+leaves ``chan_valid[n]`` low after that edge. An operation that is
+presented at E or before stays presented with its data unchanged until it
+is accepted, as on any valid/ready port. This timing holds with
+``s_axil_aclk`` rising at every second rising edge of ``clk``
+(section 2.2). The register itself takes the new value one core cycle
+before E.
+
+When a later write clears the bit, with ``s_axil_bvalid`` rising at edge
+E', ``chan_valid[n]`` can rise again from edge E'+1 on, and the channel
+resumes in queue order.
+
+While channel ``n`` is paused, the walker keeps issuing to the other
+channels. The paused queue fills to its 32 entries, and issue then stalls
+at the next operation for channel ``n`` as at any full queue. The
+operations behind it wait too, so the other channels drain their queues
+and then receive nothing until channel ``n`` resumes. Returns on port
+``n`` are still accepted, merged and retired, and completions are still
+posted. A command with pages in the paused queue completes after the
+channel has resumed and those pages have returned.
+
+The two pause fields act on different stages, as the table shows.
+
+==============  ===============  =====================================================
+PAUSE           CHANNEL_PAUSE    Effect
+==============  ===============  =====================================================
+0               0                normal operation
+1               0                no page is issued, every channel drains its queue
+0               bit n set        channel n presents nothing, issue goes on until it
+                                 reaches a page for channel n with its queue full
+1               bit n set        no page is issued, the channels that are not paused
+                                 drain their queues
+==============  ===============  =====================================================
+
+``CHANNEL_PAUSE`` is in the core clock domain. A core reset clears it
+together with ``PAUSE``. An operation that is presented when the core
+reset comes is dropped with the rest of the queue, and ``chan_valid[n]``
+falls as section 6.1 gives for every port. After the release no channel is
+paused. An AXI reset alone leaves ``CHANNEL_PAUSE`` unchanged, and a paused
+channel stays paused through it. A write whose data the core had taken
+before an AXI reset has taken effect without a response, so its edge E is
+not seen at the port. A read of ``CONTROL`` shows whether it did.
 
 6 Resets
 ========
