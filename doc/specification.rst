@@ -111,6 +111,35 @@ channels at address ``{channel[1:0], pointer[4:0]}``. A round-robin arbiter
 gives each macro one read per cycle, and a two-entry prefetch per channel
 drives ``chan_data`` straight from registers.
 
+3.1 Channel pause
+-----------------
+
+``CONTROL.CHANNEL_PAUSE`` (release 1.2) is a core-domain register in
+``csr_axil``, written at the core edge that takes the AXI write request.
+That edge comes one core cycle before ``s_axil_bvalid`` rises at edge E.
+``channel_queues`` acts on the register in two steps:
+
+1. From the cycle after the register is written, a paused channel raises
+   no read request to its macro's arbiter, so no new queue read starts.
+2. ``pause_hold``, a copy of the register one cycle later, blocks the head
+   register from loading from the spare register or from a read that
+   lands. It takes effect from edge E+1.
+
+At most one read can be in flight when the register is written, the one
+granted in the cycle before. It lands at edge E, while the head can still
+load, and goes to the head or the spare register as any read does. No
+read is granted after that, so none lands while the hold lasts, and the
+hold never has to steer a landing read. A presented operation is still
+popped by its transfer, and the head then stays empty.
+
+Resuming runs in the same order. Read requests return in the cycle after
+the register is cleared, and the hold ends one cycle later, at edge E'.
+The first read granted then lands at E'+1, after the hold has ended, and
+the head loads from it or from the spare at that edge at the earliest. A
+hold that ended later would still block the head when that read lands.
+The queue pointers and ``chan_space`` are not changed by the pause, so the
+issue stage sees a paused queue fill and waits at it as at any full queue.
+
 4 Sub-operation identifiers
 ===========================
 
