@@ -320,6 +320,39 @@ puts $summary [format "hold TNS          %8.1f ps" [sta::total_negative_slack -m
 close $summary
 
 # ------------------------------------------------------------------------------
+# Clock arrivals
+# ------------------------------------------------------------------------------
+
+# Arrivals are taken midway between early and late, as the port budgets take
+# them, with the SDC's helper. Macros are no registers of its mean, so each
+# macro clock pin is given against the mean of its clock.
+set clock_file [open $out_dir/clocks.txt w]
+puts $clock_file "Clock arrival at $corner on [file tail $spef] (ps)"
+foreach clock [all_clocks] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $pins] == 0} {
+    error "no register arrival on $name"
+  }
+  set times [lmap {pin corners} $pins {expr {[lindex $corners 1] * 1e12}}]
+  set mean [expr {[lindex $means 1] * 1e12}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts $clock_file [format "%-9s registers %6d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f" \
+    $name [dict size $pins] $mean $earliest $latest [expr {$latest - $earliest}]]
+
+  foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
+                 [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "is_clock == 1"]] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found $name]} {
+      continue
+    }
+    set time [expr {[lindex [dict get $found $name] 1] * 1e12}]
+    puts $clock_file [format "  %-58s %6.1f  %+6.1f from the mean" [get_full_name $pin] $time [expr {$time - $mean}]]
+  }
+}
+close $clock_file
+
+# ------------------------------------------------------------------------------
 # Worst endpoints and families
 # ------------------------------------------------------------------------------
 
