@@ -187,8 +187,8 @@ $(ECO_DB): $(ROUTED_DB) flow/setup.tcl flow/checks.tcl flow/fences.tcl flow/eco.
 	$(LAYOUT_ENV) ECO_DIR=$(ECO_DIR) SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(PNR) flow/eco.tcl 2>&1 | \
 	  tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
-# Worst setup paths at SS and hold paths at FF of the final layout, on the
-# parasitics of the last sign-off, one session a corner
+# Worst setup paths at SS and hold paths at FF of the final layout, and the
+# clock arrivals, on the parasitics of the last sign-off, one session a corner
 WORST_DIR = $(BUILD)/worst_paths
 
 .PHONY: worst-paths
@@ -202,7 +202,7 @@ worst-paths:
 	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/worst_paths.tcl \
 	    > $(WORST_DIR)/worst_paths_$$corner.log 2>&1 || { tail $(WORST_DIR)/worst_paths_$$corner.log; exit 1; }; \
 	done
-	cat $(WORST_DIR)/SS/slack.txt $(WORST_DIR)/FF/slack.txt
+	cat $(WORST_DIR)/SS/slack.txt $(WORST_DIR)/FF/slack.txt $(WORST_DIR)/SS/clocks.txt
 
 # ------------------------------------------------------------------------------
 # Hand-off views
