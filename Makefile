@@ -39,7 +39,7 @@ include tools/tools.mk
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
         sim bench cases cases-check equiv equiv-placed ci signoff own-checks \
         check-floorplan-final scan-sim-routed xprop-final feeds feeds-update \
-        ir-breakdown ir-pins-fed ir-south-missing ir-grid-trial views-update
+        ir-breakdown ir-pins-fed ir-south-missing ir-rail-estimate ir-grid-trial views-update
 
 all: synth
 
@@ -478,6 +478,16 @@ ir-pins-fed: $(FINAL_DEF)
 # The drop when the chip leaves out the south joints over the macros
 ir-south-missing: $(FINAL_DEF)
 	$(IR_RUN) --def $(FINAL_DEF) --omit-south-macros --no-split --out $(IR_DIR)/south_missing
+
+# The solver ties each macro's rails into one node. The estimate lets every
+# rail draw its own share instead, on M4 to M7 rebuilt from the solve at the
+# strap ends and checked against it.
+RAIL_DIR ?= $(IR_DIR)/rail_estimate
+
+ir-rail-estimate: $(FINAL_DEF)
+	$(IR_RUN) --def $(FINAL_DEF) --no-split --out $(RAIL_DIR)
+	$(PYTHON) scripts/ir_rail_estimate.py --config signoff/$(TOP).toml --def $(FINAL_DEF) \
+	  --platform $(PLATFORM_DIR) --solved $(RAIL_DIR) --out $(RAIL_DIR)
 
 ir-grid-trial: $(FLOORPLAN_DEF) $(FINAL_DEF)
 	mkdir -p $(IR_DIR)/trial_$(TRIAL)
