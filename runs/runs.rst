@@ -16,8 +16,9 @@ and runs C and D on the netlist with a generation per identifier. Runs V
 build the hand-off views, H build and check them for release 1.1, W times
 the final layout again, and P probes the static drop. Runs E made release
 1.1's supply grid: B splits the drop, T tries grids, L lays the block out,
-P and N probe the drop, V builds the views, D samples the DRC, and S
-and R are the clean-checkout sign-off and release runs. Setup is at
+P and N probe the drop, V builds the views, D samples the DRC, S
+and R are the clean-checkout sign-off and release runs, and W times the
+released layout again. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -105,6 +106,8 @@ E-R1    release sign-off          +25.4     0         +10.9               0     
                                                                                              PASS, 31 checks (``release.rst``)
 E-D1    DRC draws                                                         0                  default and 16 seeds: 194 of 240 windows
                                                                                              (``drc_coverage_1_1.rst``)
+E-W1    worst paths               +25.4               +10.9                                  timer on E-S2's parasitics equals E-S2
+                                                                                             (``worst_paths.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -123,7 +126,7 @@ Record                         Subject
 ``route_macro_tracks.rst``     router markers at a macro pin edge after the core grew
 ``mutant_survivors.rst``       mutants that survive the testbench, and why
 ``signoff_excerpt.rst``        check lines and figures of the final sign-off
-``worst_paths.rst``            worst setup paths at SS and hold paths at FF of the sign-off
+``worst_paths.rst``            worst setup paths at SS and hold paths at FF of release 1.1
 ``own_check_faults.rst``       own checks of the final layout failing on planted faults
 ``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends

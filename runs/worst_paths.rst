@@ -1,187 +1,164 @@
 .. ===========================================================================
 .. worst_paths.rst
-.. Worst setup and hold paths of the signed-off layout
+.. Worst setup and hold paths of release 1.1
 .. ===========================================================================
 
-===========================
-Worst paths of the sign-off
-===========================
+==============================
+Worst paths of release 1.1
+==============================
 
-The signed-off layout (run C-F1, judged by sign-off run C-S3) was timed
-again by ``make worst-paths``, which runs ``scripts/worst_paths.tcl`` in
-OpenROAD's timer in one session for each corner. Each session reads the
-final DEF, the Liberty of its corner, the parasitics that sign-off
-extracted in run C-S3, and the functional SDC with the clock tree built and
-the clocks propagated. The worst slacks equal those of sign-off, as the
-table shows.
+Release 1.1's layout (run E-L3, rebuilt and signed off by run E-S2) was
+timed again in run E-W1 by ``make worst-paths``, with ``WORST_DIR`` and
+``SIGNOFF_PARASITICS`` set to a folder of its own and to the parasitics
+that sign-off extracted in run E-S2. ``scripts/worst_paths.tcl`` runs in
+OpenROAD's timer, one session for each corner, on the final DEF, the
+Liberty of the corner, that corner's SPEF and the functional SDC with the
+clocks propagated. The worst slacks equal those of E-S2's ``report.json``,
+as the table shows.
 
 ===================  ==========  ==========
-Figure, func mode    This run    C-S3
+Figure, func mode    E-W1        E-S2
 ===================  ==========  ==========
-Setup at SS          +32.6 ps    +32.6 ps
-Hold at SS           +29.8 ps    +29.8 ps
-Setup at FF          +270.4 ps   +270.4 ps
-Hold at FF           +9.7 ps     +9.7 ps
+Setup at SS          +25.4 ps    +25.377 ps
+Hold at SS           +28.4 ps    +28.393 ps
+Setup at FF          +271.5 ps   +271.507 ps
+Hold at FF           +10.9 ps    +10.92 ps
 ===================  ==========  ==========
 
 Paths are grouped into families by the unit in which they start and the
-unit in which they end, and the tables give the worst path of each family.
-Data delay counts from the launching clock pin, with the clock-to-output
-delay, or from the input port. Skew is the capture clock latency with the
+unit in which they end. Data delay counts from the launching clock pin, or
+from the input port. Skew is the capture clock latency with the
 reconvergence pessimism given back, less the launch latency, so a negative
 skew costs setup and a positive one costs hold. For an input port the
-launch latency is that of the register whose arrival the SDC takes as the
-mean. Units are the RTL instances of the registers and macros at the two
-ends, shortened to the module and index (``return_port[6]`` for
-``g_return_port[6].u_return_port``). Most cells between them carry the
-numbered names of synthesis and repair, which name no unit.
+launch latency is that of the register that the SDC takes as the mean.
+Units are shortened to the module and index (``return_port[5]`` for
+``g_return_port[5].u_return_port``), and x is the position along the
+291.6 um strip, from the west edge.
 
 1 Setup at SS
 =============
 
-Five endpoints lie within 5 ps of the worst and 33 within 20 ps. The table
-gives the worst path of each of the first eight families, in ps.
+One endpoint lies within 5 ps of the worst and three within 20 ps, against
+five and 33 in release 1.0. The table gives the worst path of each of the
+first eight families, in ps, with the x of both ends in um.
 
-======  ===========================================  ==============================================  =====  ====  =====
-Slack   From                                         To                                              Data   Wire  Skew
-======  ===========================================  ==============================================  =====  ====  =====
-+32.6   ``rtn_data[200]``                            ``return_port[6]`` ``count_q[3]``                 413    14  -44.3
-+36.5   CB2 ``rdata_out[0]``                         CB2 ``wdata_in[16]``                              978     4   -8.3
-+42.7   ``subop_bank[0]`` ``alloc_id[7]``            ``subop_bank[0]`` ``alloc_id[0]``               1,010    11   -6.0
-+43.7   ``return_xbar`` ``older_q[54]``              ``counter_bank[3]`` ``decrement_q[0]``            971     9  -26.7
-+53.9   CB2 ``rdata_out[2]``                         ``completion_queue`` ``g_queue[2].count_q[2]``    951    10  -38.3
-+76.4   ``issue_stage`` ``u_page_skid.out_data[0]``  ``channel_queues`` ``count[0][5]``                954    16  -15.0
-+95.1   ``winch_csa`` ``retired_count[0]``           ``csr_axil`` ``count_retired[31]``                918     9  -30.5
-+104.6  ``subop_bank[3]`` ``alloc_id[0]``            QM0 ``wdata_in[12]``                              885    32  -33.2
-======  ===========================================  ==============================================  =====  ====  =====
+=====  ===================================  ==========================================  =====  ====  =====  ===========
+Slack  From                                 To                                          Data   Wire  Skew   x
+=====  ===================================  ==========================================  =====  ====  =====  ===========
++25.4  ``rtn_data[183]``                    ``return_port[5]`` ``count_q[3]``             422    13  -42.8  216 to 210
++36.5  CB2 ``rdata_out[1]``                 CB2 ``wdata_in[16]``                          980     5   -6.8  154 to 154
++52.2  ``winch_csa`` ``retired_count[0]``   ``csr_axil`` ``count_retired[31]``            956     9  -36.4  88 to 31
++57.2  ``cpl_ready``                        ``completion_queue`` ``count_q[2]``           441    32  -46.7  0 to 129
++59.9  ``return_xbar`` ``older_q[80]``      ``counter_bank[0]`` ``fail_q[10]``            960    15  -21.9  194 to 155
++62.2  ``subop_bank[2]`` ``alloc_id[5]``    ``subop_bank[2]`` ``alloc_id[2]``             982    10  -17.0  264 to 262
++78.5  ``channel_queues`` ``read_valid``    ``channel_queues`` ``chan_space[3]``          959     6   -8.4  62 to 68
++87.0  ``completion_queue`` ``tag_free``    ``csr_axil`` ``count_completed[31]``          920    12  -37.6  69 to 31
+=====  ===================================  ==========================================  =====  ====  =====  ===========
 
-The counter update loop of CB2 reads as follows in
-``build/worst_paths/SS/setup_families.rpt`` (lines picked from the report).
+Return port count (+25.4 ps). The limit is the same path as in release
+1.0: the skid count of a return port, reached from the bank bits of the
+returned identifier through the field check and a ripple of four full
+adders (211 ps of the 422 ps). It is now return port 5, whose port,
+buffer and skid lie together under the north edge near x 210 um, so wire
+is 3% of the path. Six of the twelve worst setup endpoints are such counts
+(ports 5, 7, 3, 4, 0 and 2). The skew of -42.8 ps is the cost of timing the
+port against the late mean arrival and the count register early; it was
+-44.3 ps in release 1.0. The path is 9 ps longer than there, from
+placement alone, since the netlist is release 1.0's.
 
-::
+Counter update loop (+36.5 ps). The one-cycle loop of CB2, from its read
+data through the count adder and the zero test to its write data, meets
+by exactly the margin of release 1.0. The same RVT full adder drives three
+loads from its sum output (135.5 ps), and the loop stays at the pin edge
+of the macro with 5 ps of wire.
 
-                    29.0    4.2  325.0 ^ g_counter_bank[2].u_counter_bank.u_counter.u_macro/rclk (fakeregfile_64x64)
-         1    3.3    8.2  239.8  564.8 v g_counter_bank[2].u_counter_bank.u_counter.u_macro/rdata_out[0] (fakeregfile_64x64)
-         3    3.4  163.0  148.6  766.6 v _051255_/SN (FAx1_ASAP7_75t_R)
-         1    5.8   51.0   50.8 1302.1 ^ _051968_/Y (AND2x2_ASAP7_75t_R)
-                    29.2    4.0 1394.3 ^ g_counter_bank[2].u_counter_bank.u_counter.u_macro/wclk (fakeregfile_64x64)
-                           33.4 1394.7   clock reconvergence pessimism
-                          -55.0 1339.7   library setup time
-                                  36.5   slack (MET)
+Event counters (+52.2 and +87.0 ps). The 32-bit ``retired`` and
+``completed`` counts of ``csr_axil`` are incremented through an OR3 carry
+chain. Their source registers in the top level and the completion queue
+sit 57 and 38 um east of the CSR block near the west edge. The ``retired``
+path lost 43 ps against release 1.0 (+95.1 ps), and the ``completed`` path
+was not among the first eight there.
 
-Return port count (+32.6 ps). Four of the five worst endpoints are the skid
-counts of return ports 6, 3, 2 and 1, reached from the bank bits of the
-returned identifier (bits 9:8 of each return). The field check gates
-``store``, which feeds the count update, and synthesis built that update as
-a ripple of four RVT full adders (220 ps of the 413 ps). The port, its
-buffer and the skid sit together under the north edge, so wire is 3% of the
-path. The port budget leaves 523 ps inside the block, and the skew takes 44
-ps of it, because the input delay counts from the late mean arrival while
-the count register is timed early, and no pessimism is given back between
-an input delay and a register. SLVT adders, or the count registers clocked
-a little later within the window that sign-off allows port registers around
-the mean, would move this path.
-
-Counter update loop (+36.5 ps). This is the one-cycle loop of the
-specification (section 6.3), from the read data of CB2 through the forward
-select, the count adder and the zero test to its write data. The macro's
-clock-to-output of 239.8 ps and setup of 55 ps come from its typical view
-with the 10% derate, which leaves 775 ps for the logic, and the logic takes
-738 ps. The update logic sits at the pin edge in channel B, and wire is 4
-ps. One full adder (``_051255_``, FAx1 RVT) drives three loads from its sum
-output and takes 148.6 ps. CB0 has the same structure and meets by 50.8 ps,
-while synthesis built the same stage of CB1 and CB3 from AO and majority
-gates, which meet by 136.5 and 146.6 ps. A buffer on that sum output, or an
-SLVT adder, would recover most of the 110 ps between the banks. The write
-clock of CB2 arrives 8.3 ps before its read clock, OCV included, and a
-later write clock would add the same, against the 25.8 ps of hold at FF on
-the paths into CB2.
-
-Free identifier search (+42.7 ps). The search of sub-operation bank 0
-(specification, section 4.1) passes 24 cells in 1,010 ps, which is all cell
-delay. Hold repair put a delay cell (``hold6533``, HB1xp67, 42.1 ps) on the
-stem of ``alloc_id[7]``, ahead of all of its loads, so the search pays for
-the load that needed it. On that load's branch alone the cell would give
-this path up to 42 ps. Which load needed it was not traced.
-
-Crossbar to counter bank (+43.7 ps). A lane entry register of
-``return_xbar`` (``older_q[54]``, SDFHx1) drives eight loads and takes
-126.8 ps from its clock. The selection among four lanes of six entries
-follows, with a grant (OR2x6) to 26 loads, and then the merge into the
-decrement of counter bank 3. The capture register is clocked through a
-clock gate, and its skew of -26.7 ps is the OCV on the clock branches that
-the two registers do not share. A stronger flop or a buffer on the entry
-register would give about 50 ps.
-
-Long wires. The read of CB2 into the completion queue (+53.9 ps) runs 96 um
-with 9.6 ps of wire. The longest of these paths, from sub-operation bank 3
-to the write data of QM0, crosses 163 um of the strip with 31.8 ps of wire,
-4% of its delay, and meets by 104.6 ps. Repair buffered the long nets, and
-the length of the strip limits none of the worst paths.
+``cpl_ready`` into the completion queue (+57.2 ps) is the only family in
+which the length of the strip shows: the port is on the west edge and the
+queue's count register at x 129 um, and 32 ps of wire is 7% of the path.
+The crossbar path into the counter banks (+59.9 ps) and the free
+identifier search (+62.2 ps) gained 16 and 20 ps against release 1.0.
 
 2 Hold at FF
 ============
 
-26 endpoints lie within 2 ps of the worst, 1,874 within 10 ps and 9,226
-within 20 ps. Hold repair in the route stage stops at a margin of 10 ps, so
-the endpoints pile up against it, and the worst figure is that margin less
-the difference between the flow's extraction and sign-off's. The table
-gives the worst path of each of the first seven families, in ps.
+59 endpoints lie within 2 ps of the worst, 2,302 within 10 ps and 10,525
+within 20 ps. Hold repair stops at a margin of 10 ps, so the endpoints
+pile up against it as in release 1.0. The table gives the worst path of
+each of the first eight families, in ps.
 
-=====  ============================================  ========================================  ====  ====  =====
-Slack  From                                          To                                        Data  Wire  Skew
-=====  ============================================  ========================================  ====  ====  =====
-+9.7   ``s_axil_awaddr[8]``                          ``csr_axil`` ``write_address[8]``           30     4  +11.4
-+10.6  ``channel_queues`` ``spare[4][4]``            ``channel_queues`` ``spare[4][10]``, SI     35     0  +12.2
-+15.9  ``rtn_data[169]``                             ``return_port[5]`` ``spurious_id[9]``       46     5  +21.4
-+17.5  ``chan_ready[6]``                             ``channel_queues`` ``chan_valid[6]``        56     5  +26.0
-+17.8  ``issue_stage`` ``u_page_skid.out_data[52]``  SB1 ``wd_in[20]``                          103    30  +22.7
-+17.8  ``reset_stage`` ``u_axil_sync.stage[0]``      ``reset_stage`` ``u_axil_sync.stage[1]``    41     0   +3.6
-+21.7  ``subop_bank[2]`` ``alloc_id[7]``             SB2 ``addr_in[7]``                         100    10  +15.4
-=====  ============================================  ========================================  ====  ====  =====
+=====  ============================================  =============================================  ====  ====  =====
+Slack  From                                          To                                             Data  Wire  Skew
+=====  ============================================  =============================================  ====  ====  =====
++10.9  ``subop_bank[2]`` ``alloc_id[5]``             ``subop_bank[2]`` ``count_id_q[7]``, SI          33     0  +10.3
++11.1  ``ext_data[38]``                              ``cmd_intake`` ``spare_data[38]``                44     5  +24.0
++12.9  ``chan_ready[3]``                             ``channel_queues`` ``chan_valid[3]``             45     6  +18.8
++14.2  ``s_axil_wdata[2]``                           ``csr_axil`` ``write_data[2]``                   40     4  +16.0
++14.7  ``rtn_data[168]``                             ``return_port[5]`` ``spurious_id[8]``            44     5  +21.2
++15.8  ``csr_axil`` ``read_data[19]``                ``csr_axil`` ``s_axil_rdata[19]``                58     0  +39.9
++16.4  ``cmd_valid``                                 ``cmd_intake`` ``spare_valid``                   50     5  +18.8
++19.4  ``subop_bank[3]`` ``pending_gen_q[3]``        ``subop_bank[3]`` ``spurious_gen[3]``            49     1  +22.2
+=====  ============================================  =============================================  ====  ====  =====
 
-The worst hold path reads as follows in
-``build/worst_paths/FF/hold_families.rpt`` (lines picked from the report).
+Scan chain link (+10.9 ps). The SI pin of a scan flop keeps its hold check
+in the ``func`` mode. In sub-operation bank 2 (x 264 um) the QN of
+``alloc_id[5]`` feeds the SI of its chain neighbour with no cell between,
+and the capture flop is clocked through a clock gate 10.3 ps after the
+launch flop. Of the 33 ps of clock-to-output, the skew, the 8 ps of
+uncertainty and the hold time leave 10.9 ps.
+A delay cell on such a link costs only area, since shift runs at 100 MHz.
 
-::
-
-                     9.2    0.2   97.2 ^ u_csr_axil.read_slverr$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-                            0.0   97.2 v input external delay
-         1    0.5    7.3   14.1  115.1 v hold6876/Y (HB1xp67_ASAP7_75t_R)
-         1    0.6    4.9   12.2  127.4 v input5384/Y (BUFx2_ASAP7_75t_R)
-         1    1.4   10.8   12.4   92.5 ^ clockgate$_4/GCLK (ICGx1_ASAP7_75t_R)
-                     7.2    0.2  108.6 ^ u_csr_axil.write_address[8]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-                            8.0  116.6   clock uncertainty
-                            1.2  117.7   library hold time
-                                   9.7   slack (MET)
-
-AXI4-Lite address inputs (+9.7 ps). The minimum input delay is 0 from the
-mean arrival, and the address registers are clocked through a clock gate,
-11.4 ps after the register that the SDC takes as the mean. Repair put one
-delay cell of 14.1 ps ahead of the port buffer and stopped at its margin.
-One more delay cell would add about 14 ps, against a setup budget of 1,110
-ps on these inputs.
-
-Scan chain links (+10.6 ps). The SI pin of a scan flop keeps its hold check
-in the func mode. Chain neighbours in ``channel_queues`` are clocked
-through different clock gates, the capture flop 12.2 ps after the launch
-flop, and the link from QN to SI has no cell. A delay cell on such links
-costs only area, since shift runs at 100 MHz, and stitching neighbours
-under one clock gate would remove the skew.
+Port inputs (+11.1 to +16.4 ps). The minimum input delay is 0 from the
+mean arrival, and the capture registers are clocked 16 to 24 ps after it.
+Most of these paths hold one delay cell of repair ahead of the port
+buffer. Release
+1.0's worst hold path was of this kind (``s_axil_awaddr[8]``, +9.7 ps).
 
 Macro inputs. The worst hold path into each of the ten macros at FF meets
-by 17.8 ps (SB1, from the issue stage across 67 um) to 29.6 ps (CB1), so
+by 19.4 ps (SB1, from the issue stage across 64 um) to 32.2 ps (SB3), so
 the macro pins do not set the worst hold.
 
-3 Not looked at
+3 Against release 1.0
+=====================
+
+The table compares each family with release 1.0's analysis (run C-W1 on
+the parasitics of run C-S3), in ps. A dash marks a family outside the
+first eight of that release.
+
+=================================================  ===========  ===========
+Family                                             1.0 (C-W1)   1.1 (E-W1)
+=================================================  ===========  ===========
+setup, return port skid count                      +32.6        +25.4
+setup, counter update loop (CB2)                   +36.5        +36.5
+setup, free identifier search                      +42.7        +62.2
+setup, crossbar to counter bank                    +43.7        +59.9
+setup, CB2 read into the completion queue          +53.9        -
+setup, ``retired`` counter into ``csr_axil``       +95.1        +52.2
+setup, ``cpl_ready`` into the completion queue     -            +57.2
+hold, AXI4-Lite inputs                             +9.7         +14.2
+hold, scan chain links                             +10.6        +10.9
+hold, endpoints within 10 ps of the worst          1,874        2,302
+=================================================  ===========  ===========
+
+Release 1.1 changed only the supply grid, and the netlist is release
+1.0's. The worst setup path is the same kind of path, 7.2 ps worse, and the
+other families moved by up to 43 ps with the placement. The denser M7
+straps over the macro columns lengthened none of these paths by wire:
+none of the eight worst setup paths has more than 7% of wire.
+
+4 Not looked at
 ===============
 
-Only the func mode at SS and FF was reported, and the shift mode and the TT
-corner were not run. The recovery, removal and clock gating checks are
-inside the worst slacks above but were not listed apart. Paths beyond the
-first eight families, and the units of the numbered cells inside a path,
-were not traced. None of the changes named above was tried, since the
-layout is signed off and the RTL frozen, so their gains are estimates.
-Timing through a macro rests on its typical-only view and is an estimate.
-The sequential Liberty is the platform's own, where sign-off reads its own
-copy of it, and the worst slacks agree.
+Only the ``func`` mode at SS and FF was reported; the ``shift`` mode and
+the TT corner were not run here, and sign-off's run E-S2 timed them. The
+recovery, removal and clock gating checks are inside the worst slacks
+above but were not listed apart. Paths beyond the first eight families
+were not traced. No change named above was tried, since the release is
+signed off and the RTL frozen. Timing through a macro rests on its
+typical-only view and is an estimate.
