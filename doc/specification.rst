@@ -670,20 +670,29 @@ at the macro inputs.
 
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
-table gives the trees of the signed-off layout, from the flow's estimate
-after the tree at SS and from sign-off's extraction.
+table gives the trees of release 1.1's layout at SS, the clock slew at TT.
+The flow's figures come from the clock-tree stage report of run E-S2's
+rebuild, the sign-off figures from run E-S2's report, and the macro clock
+pins and the AXI spread from run E-W1 on E-S2's parasitics.
 
-======================================  ==================  ==================
-Figure                                  ``clk``             ``s_axil_aclk``
-======================================  ==================  ==================
-Registers                               11,042              79
-Mean insertion delay (flow, SS)         320.9 ps            189.8 ps
-Mean insertion delay (sign-off, SS)     301.8 ps            186.4 ps
-Macro clock pins from the mean (SS)     -2.0 to +10.6 ps    none
-Port registers from the mean (flow)     within 6.0 ps       within 1.7 ps
-Skew at the registers (sign-off)        15.6 ps             included
-Clock slew at the registers (TT)        23.5 ps             included
-======================================  ==================  ==================
+=========================================  ==================  ==================
+Figure                                     ``clk``             ``s_axil_aclk``
+=========================================  ==================  ==================
+Registers (sign-off)                       11,032              79
+Mean insertion delay (flow)                277.0 ps            229.5 ps
+Mean insertion delay (sign-off)            263.3 ps            224.8 ps
+Macro clock pins from the mean (flow)      -8.9 to +9.7 ps     none
+Macro clock pins from the mean (E-W1)      -6.2 to +7.5 ps     none
+Port registers from the mean (flow)        within 15.2 ps      within 1.2 ps
+Port registers from the mean (sign-off)    within 14.6 ps      within 4.0 ps
+Skew at the registers (sign-off)           34.7 ps             5.5 ps (E-W1)
+Clock slew at the registers (TT)           24.1 ps             included
+=========================================  ==================  ==================
+
+The flow's report counts 11,042 sinks on ``clk``, the ten macros among
+them. The skew is the latest register arrival less the earliest. It grew
+from release 1.0's 15.6 ps with the new placement, while the port
+registers, which carry the limit, stay within 14.6 ps of the mean.
 
 14 Metal stack
 ==============
