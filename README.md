@@ -45,10 +45,11 @@ are estimates.
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
 | Power | | 63.9 mW at SS on the workload (estimate) |
 
-The worst setup and hold paths of release 1.0 are analysed in
-[`runs/worst_paths.rst`](runs/worst_paths.rst); in release 1.1 the worst
-setup path is the same return-port path, at +25.4 ps, and the worst hold
-path a sub-operation bank register pair at +10.9 ps.
+The worst setup and hold paths of release 1.1 are analysed in
+[`runs/worst_paths.rst`](runs/worst_paths.rst) (run E-W1): the worst setup
+path is a return port's skid count, as in release 1.0, at +25.4 ps, and
+the worst hold path a scan link between two sub-operation bank registers
+at +10.9 ps.
 
 ## Status
 
