@@ -253,3 +253,97 @@ CB0, CB2 and QM0 had five VSS straps where E-L3 has six. The estimate
 assumes an even share for each rail; a macro whose current gathers under
 its upper rails could drop more. The same network on E-L1's grid gave
 17.3 mV at CB1.
+
+5 Per-rail estimate on release 1.1
+==================================
+
+E-N1 was made on E-L2 with a script that was never kept. Run E-N2 repeats
+it on release 1.1's layout with ``make ir-rail-estimate``
+(``scripts/ir_rail_estimate.py``), with ``IR_POWER`` set to run E-S2's
+instance powers and ``RAIL_DIR`` to a folder of its own. The target first
+solves both nets at the strap ends as ``make ir-breakdown`` does, without
+the split, and keeps the solver's segment list. The script then rebuilds
+M4 to M7 of each net from that list: wires from the DEF's strap widths and
+the macros' M4 pins with the kit's sheet resistances, and vias from the
+DEF's arrays, a bar cut of a cut class counted as that class's cuts. The
+logic current enters at each via stack from M3. The solver lists currents
+without direction, and 584 VDD stacks (619 VSS) feed the grid from the
+cell rails near the macros, so each stack takes the direction that
+balances the strap node above it.
+
+With each macro's rails tied at the node nearest its centre, as the
+solver ties them, the network is checked against the solver. The table
+gives the share of the solver's segments within 2% and 5%, and the worst
+difference, by the segments' current.
+
+=========  ===  =====  =========  =========  ======
+Segments   Net  Count  Within 2%  Within 5%  Worst
+above
+=========  ===  =====  =========  =========  ======
+0.1 mA     VDD  6,389  94.9%      98.5%      28.4%
+0.3 mA     VDD  1,936  97.8%      99.6%      7.8%
+1.0 mA     VDD  221    97.7%      100%       2.6%
+0.1 mA     VSS  6,378  99.1%      99.6%      23.2%
+0.3 mA     VSS  1,638  98.8%      99.8%      6.4%
+1.0 mA     VSS  194    100%       100%       1.8%
+=========  ===  =====  =========  =========  ======
+
+The tied drop of every macro is within 0.4% of the solver's. The worst
+differences lie on the lowest M6 straps (y 2.8 and 3.2 um) in the logic
+between the macro columns, on segments of 0.1 to 0.2 mA, where the logic
+current decides the flow. After the balance the network still draws
+0.55 mA more than the solver on VDD (17.50 mA of logic against 16.95), so
+a few stacks keep the wrong direction. E-N2 therefore does not reach
+E-N1's 2% on every segment above 0.1 mA. The script holds every segment
+above 1 mA within 3% and every tied macro drop within 1% of the solver's,
+and scales each macro's per-rail result by the solver's ratio for it.
+
+Each rail then draws an even share of its macro's current, spread along
+its length in 0.1 um pieces. The table gives the worst rail of each macro,
+against the solver's tied figure, in mV.
+
+=====  =====  ==========  ==========  ==========  ==========  =============
+Macro  Rails  VDD rail    VDD solver  VSS rail    VSS solver  Worst rail at
+              (mV)        (mV)        (mV)        (mV)        (y um)
+=====  =====  ==========  ==========  ==========  ==========  =============
+CB0    18/19  13.43       10.11       13.51       9.97        23.9, 27.7
+CB1    18/19  15.02       11.86       15.12       10.56       23.9, 27.7
+CB2    18/19  15.26       11.26       14.81       11.03       23.9, 27.7
+CB3    18/19  13.61       10.67       13.35       9.49        23.9, 27.7
+QM0    44/44  12.27       8.46        12.12       8.31        28.8, 28.5
+QM1    44/44  12.59       8.94        12.31       8.12        28.8, 28.5
+SB0    55/55  10.49       6.73        10.37       6.18        31.9, 41.5
+SB1    55/55  11.08       7.32        10.95       6.64        41.9, 41.5
+SB2    55/55  10.87       7.01        10.74       6.73        28.8, 41.5
+SB3    55/55  10.73       6.70        10.56       6.42        31.2, 41.5
+=====  =====  ==========  ==========  ==========  ==========  =============
+
+The worst rail is 15.26 mV (2.42%) on VDD at CB2, and on VSS 15.12 mV
+(2.40%) at CB1, against E-N1's 15.1 mV (2.39%, CB2 VSS) on E-L2. Every
+rail stays under the 3% limit (18.9 mV) by 3.6 mV and under the 15.8 mV
+aim. The worst rails lie in the upper part of each macro, which the
+solver's tie feeds through the rails nearest the south feed. CB2's VSS
+rail fell to 14.81 mV, since E-L3's flipped macros have their sixth VSS
+strap.
+
+The check was seen to fail on two bad inputs, with exit status 1. With
+the macro powers of the solve doubled, so that no calibration can match:
+
+::
+
+    FAIL VDD calibration: a segment above 1.00 mA differs from the solver by 98.85%, more than 3.0%
+    FAIL VDD CB0 tied drop 19.80 mV against the solver's 10.11 mV
+    ir_rail_estimate: FAIL
+
+With the segments of one VSS rail of CB1 (y 13.92 um) taken out of the
+solver's list:
+
+::
+
+    ir_rail_estimate: FAIL CB1 VSS rail at y 13.920 um has no node of the solver
+
+The estimate still assumes an even share for each rail; a macro whose
+current gathers under some rails could drop more. M1 to M3 are not in the
+network, and no solve with the rails apart was made by the sign-off
+solver itself. The figures rest on the macros' typical-only views and the
+assumed macro power, and are estimates.

@@ -108,6 +108,9 @@ E-D1    DRC draws                                                         0     
                                                                                              (``drc_coverage_1_1.rst``)
 E-W1    worst paths               +25.4               +10.9                                  timer on E-S2's parasitics equals E-S2
                                                                                              (``worst_paths.rst``)
+E-N2    per-rail drop estimate                                                               on E-L3 with E-S2's powers, each macro
+                                                                                             rail its own share: 15.3 mV worst (2.42%,
+                                                                                             CB2 VDD) (``ir_grid_1_1.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
