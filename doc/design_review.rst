@@ -200,10 +200,10 @@ G1    On the five flipped macros a VSS M5     medium    One macro grid for each 
 G2    Unflipped macros got five VDD straps,   low       The last pair stands 1.2 um inside the  floorplan check ``M5 pairs
       not six: the last one fell in the                 back edge, clear of the neighbour's     over each macro``, run E-L3
       back-to-back neighbour's grid halo.               1.0 um halo
-G3    The solver ties a macro's 18 supply     medium    The M5 straps over the macros were      per-rail estimate on the
-      rails into one node, so the current               widened from 0.216 to 0.408 um, which   release 1.1 layout (run
-      enters by the rails nearest the south             carries the current up the macro        E-N1, ``ir_grid_1_1.rst``)
-      feed. With each rail drawing its own              within its height. The sign-off figure
+G3    The solver ties a macro's 18 supply     medium    The M5 straps over the macros were      ``make ir-rail-estimate`` on
+      rails into one node, so the current               widened from 0.216 to 0.408 um, which   the release 1.1 layout (run
+      enters by the rails nearest the south             carries the current up the macro        E-N2, 15.3 mV at worst,
+      feed. With each rail drawing its own              within its height. The sign-off figure  ``ir_grid_1_1.rst``)
       share, a reduced network put CB1 at               still rests on the merged model; the
       about 18.2 mV on trial T14, against               per-rail estimate is recorded beside
       the 18.9 mV limit and the 15.8 mV aim.            it. E-N1 gave 15.1 mV at worst.

@@ -321,8 +321,9 @@ workload run the block draws 63.9 mW at SS, 53.2 mW of it in the macros.
 
 Fed at the strap ends, sign-off measured a static drop of 1.88% (11.9 mV)
 on VDD and 1.75% (11.0 mV) on VSS (run E-L3). The solver ties each macro's
-supply rails into one node; with each rail drawing its own share, a
-calibrated estimate gave 2.39% at worst (run E-N1). With the pins held
+supply rails into one node. With each rail drawing its own share, an
+estimate checked against the solver gave 2.42% (15.3 mV) at worst, on
+VDD at CB2 (run E-N2). With the pins held
 over their whole length the drop would be 0.34%, and without the south
 joints over the macro columns 7.67% (probes E-P2 and E-P1,
 ``runs/ir_grid_1_1.rst``). These figures rest on the macros' typical-only

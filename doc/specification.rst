@@ -648,15 +648,16 @@ M6 and M7 strap track shares    14.8%, 20.3%  14.8%, 22.6%
 ==============================  ============  ============
 
 The worst VDD drop is 11.9 mV at CB1 and the worst VSS drop 11.0 mV at
-CB2. The solver ties each macro's supply rails
-into one node; with each rail drawing its own share of the macro's
-current, a reduced network calibrated to the solver put the worst rail at
-15.1 mV (2.39%, CB2 VSS) on run E-L2, whose flipped macros still lacked
-one VSS strap, against the solver's 10.9 mV there (run E-N1, design
-review G3). Without the chip's joints at the south ends of the straps
-over the macros, the drop would be 7.67% (run E-P1), so the integration
-notes ask for a joint at every strap end. The figures rest on the macros'
-typical-only Liberty and are estimates.
+CB2. The solver ties each macro's supply rails into one node. With each
+rail drawing its own share of the macro's current, a reduced network of
+M4 to M7 checked against the solver put the worst rail of release 1.1's
+layout at 15.3 mV (2.42%, CB2 VDD) and 15.1 mV on VSS (CB1), against the
+solver's 11.9 and 11.0 mV (run E-N2, ``make ir-rail-estimate``, design
+review G3). The same estimate on the earlier layout E-L2 had given
+15.1 mV (run E-N1). Without the chip's joints at the south ends of the
+straps over the macros, the drop would be 7.67% (run E-P1), so the
+integration notes ask for a joint at every strap end. The figures rest on
+the macros' typical-only Liberty and are estimates.
 
 13 Clock trees
 ==============

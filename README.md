@@ -81,7 +81,7 @@ Every target of the specification is closed as sign-off measures it, and
 - The power and static drop figures rest on the SRAM macros' typical-only
   views and are estimates. The drop solver ties each macro's supply rails
   into one node; with each rail drawing its own share, an estimate gave
-  2.39% at worst (run E-N1).
+  2.42% at worst on the released layout (run E-N2).
 - The drop holds only if the chip joins every M7 strap end; without the
   south joints over the macro columns it would be 7.67% (run E-P1).
 - The sign-off DRC runs the kit's deck on 48 of the die's 240 windows; 17
