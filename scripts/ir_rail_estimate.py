@@ -353,6 +353,8 @@ def solve(count, first, second, conductance, loads, fixed, tolerance=1e-12, limi
         fail("a load sits on a node without a resistor")
     free = diagonal > 0
     free[list(fixed)] = False
+    inverse = np.zeros(count)
+    inverse[free] = 1.0 / diagonal[free]
 
     def product(vector):
         flow = conductance * (vector[first] - vector[second])
@@ -363,7 +365,7 @@ def solve(count, first, second, conductance, loads, fixed, tolerance=1e-12, limi
     rhs = np.where(free, loads, 0.0)
     drop = np.zeros(count)
     residual = rhs.copy()
-    scaled = np.where(free, residual / diagonal, 0.0)
+    scaled = residual * inverse
     direction = scaled.copy()
     rho = residual @ scaled
     target = tolerance * math.sqrt(rhs @ rhs)
@@ -374,7 +376,7 @@ def solve(count, first, second, conductance, loads, fixed, tolerance=1e-12, limi
         residual -= alpha * step_vector
         if math.sqrt(residual @ residual) <= target:
             return drop
-        scaled = np.where(free, residual / diagonal, 0.0)
+        scaled = residual * inverse
         rho_next = residual @ scaled
         direction = scaled + (rho_next / rho) * direction
         rho = rho_next
