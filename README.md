@@ -159,6 +159,7 @@ stages can be run one at a time:
 | `make feeds`, `make feeds-update` | the strap-end feed points of sign-off's drop check, and their committed copy |
 | `make ir-breakdown` | static drop at the strap ends split by layer, with a drop map |
 | `make ir-pins-fed`, `make ir-south-missing` | drop probes: pins fed whole, south joints over the macros left out |
+| `make ir-rail-estimate` | drop with each macro rail drawing its own share, on a network checked against the solver |
 | `make ir-grid-trial` | a grid of `flow/pdn.tcl`, with settings, tried on the placed design |
 | `make views-update` | copies the views just built over the committed ones |
 | `make bench` | every testbench run in the simulator |
