@@ -6,11 +6,7 @@
 
 # The drop solver ties all supply rails of a macro into one node, at the rail
 # node nearest the macro's centre, so the rails nearest the feed take most of
-# the current. This script rebuilds M4 to M7 of one solved net as a resistor
-# network from the solver's own segment list, checks it against the solver's
-# segment currents with the macros tied as the solver ties them, and then
-# lets every rail draw its own even share of its macro's current, spread
-# along its length.
+# the current. Here every rail draws its own share instead.
 
 import argparse
 import csv
