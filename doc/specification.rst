@@ -677,15 +677,16 @@ M6 and M7 strap track shares    14.8%, 20.3%  14.8%, 22.6%
 ==============================  ============  ============
 
 The worst VDD drop is 11.9 mV at CB1 and the worst VSS drop 11.0 mV at
-CB2. The solver ties each macro's supply rails
-into one node; with each rail drawing its own share of the macro's
-current, a reduced network calibrated to the solver put the worst rail at
-15.1 mV (2.39%, CB2 VSS) on run E-L2, whose flipped macros still lacked
-one VSS strap, against the solver's 10.9 mV there (run E-N1, design
-review G3). Without the chip's joints at the south ends of the straps
-over the macros, the drop would be 7.67% (run E-P1), so the integration
-notes ask for a joint at every strap end. The figures rest on the macros'
-typical-only Liberty and are estimates.
+CB2. The solver ties each macro's supply rails into one node. With each
+rail drawing its own share of the macro's current, a reduced network of
+M4 to M7 checked against the solver put the worst rail of release 1.1's
+layout at 15.3 mV (2.42%, CB2 VDD) and 15.1 mV on VSS (CB1), against the
+solver's 11.9 and 11.0 mV (run E-N2, ``make ir-rail-estimate``, design
+review G3). The same estimate on the earlier layout E-L2 had given
+15.1 mV (run E-N1). Without the chip's joints at the south ends of the
+straps over the macros, the drop would be 7.67% (run E-P1), so the
+integration notes ask for a joint at every strap end. The figures rest on
+the macros' typical-only Liberty and are estimates.
 
 13 Clock trees
 ==============
@@ -699,20 +700,29 @@ at the macro inputs.
 
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
-table gives the trees of the signed-off layout, from the flow's estimate
-after the tree at SS and from sign-off's extraction.
+table gives the trees of release 1.1's layout at SS, the clock slew at TT.
+The flow's figures come from the clock-tree stage report of run E-S2's
+rebuild, the sign-off figures from run E-S2's report, and the macro clock
+pins and the AXI spread from run E-W1 on E-S2's parasitics.
 
-======================================  ==================  ==================
-Figure                                  ``clk``             ``s_axil_aclk``
-======================================  ==================  ==================
-Registers                               11,042              79
-Mean insertion delay (flow, SS)         320.9 ps            189.8 ps
-Mean insertion delay (sign-off, SS)     301.8 ps            186.4 ps
-Macro clock pins from the mean (SS)     -2.0 to +10.6 ps    none
-Port registers from the mean (flow)     within 6.0 ps       within 1.7 ps
-Skew at the registers (sign-off)        15.6 ps             included
-Clock slew at the registers (TT)        23.5 ps             included
-======================================  ==================  ==================
+=========================================  ==================  ==================
+Figure                                     ``clk``             ``s_axil_aclk``
+=========================================  ==================  ==================
+Registers (sign-off)                       11,032              79
+Mean insertion delay (flow)                277.0 ps            229.5 ps
+Mean insertion delay (sign-off)            263.3 ps            224.8 ps
+Macro clock pins from the mean (flow)      -8.9 to +9.7 ps     none
+Macro clock pins from the mean (E-W1)      -6.2 to +7.5 ps     none
+Port registers from the mean (flow)        within 15.2 ps      within 1.2 ps
+Port registers from the mean (sign-off)    within 14.6 ps      within 4.0 ps
+Skew at the registers (sign-off)           34.7 ps             5.5 ps (E-W1)
+Clock slew at the registers (TT)           24.1 ps             included
+=========================================  ==================  ==================
+
+The flow's report counts 11,042 sinks on ``clk``, the ten macros among
+them. The skew is the latest register arrival less the earliest. It grew
+from release 1.0's 15.6 ps with the new placement, while the port
+registers, which carry the limit, stay within 14.6 ps of the mean.
 
 14 Metal stack
 ==============

@@ -45,10 +45,11 @@ are estimates.
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
 | Power | | 63.9 mW at SS on the workload (estimate) |
 
-The worst setup and hold paths of release 1.0 are analysed in
-[`runs/worst_paths.rst`](runs/worst_paths.rst); in release 1.1 the worst
-setup path is the same return-port path, at +25.4 ps, and the worst hold
-path a sub-operation bank register pair at +10.9 ps.
+The worst setup and hold paths of release 1.1 are analysed in
+[`runs/worst_paths.rst`](runs/worst_paths.rst) (run E-W1): the worst setup
+path is a return port's skid count, as in release 1.0, at +25.4 ps, and
+the worst hold path a scan link between two sub-operation bank registers
+at +10.9 ps.
 
 ## Status
 
@@ -80,7 +81,7 @@ Every target of the specification is closed as sign-off measures it, and
 - The power and static drop figures rest on the SRAM macros' typical-only
   views and are estimates. The drop solver ties each macro's supply rails
   into one node; with each rail drawing its own share, an estimate gave
-  2.39% at worst (run E-N1).
+  2.42% at worst on the released layout (run E-N2).
 - The drop holds only if the chip joins every M7 strap end; without the
   south joints over the macro columns it would be 7.67% (run E-P1).
 - The sign-off DRC runs the kit's deck on 48 of the die's 240 windows; 17
@@ -158,6 +159,7 @@ stages can be run one at a time:
 | `make feeds`, `make feeds-update` | the strap-end feed points of sign-off's drop check, and their committed copy |
 | `make ir-breakdown` | static drop at the strap ends split by layer, with a drop map |
 | `make ir-pins-fed`, `make ir-south-missing` | drop probes: pins fed whole, south joints over the macros left out |
+| `make ir-rail-estimate` | drop with each macro rail drawing its own share, on a network checked against the solver |
 | `make ir-grid-trial` | a grid of `flow/pdn.tcl`, with settings, tried on the placed design |
 | `make views-update` | copies the views just built over the committed ones |
 | `make bench` | every testbench run in the simulator |
