@@ -158,7 +158,7 @@ puts "eco: [llength $new_cells] cells added"
 # ------------------------------------------------------------------------------
 
 # Fillers give way to the new cells, which the legalizer moves around
-# locked neighbours. Fillers clear of the new cells come back as they were.
+# locked neighbours
 foreach filler $fillers {
   odb::dbInst_destroy [$block findInst [lindex $filler 0]]
 }
@@ -187,7 +187,6 @@ foreach net $frozen_nets {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 20
 foreach inst $locked {
   $inst setDoNotTouch 0
@@ -201,39 +200,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set boxes {}
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    incr added
-  }
-}
-puts "eco: $added cells added with repair"
-set restored 0
-foreach filler $fillers {
-  lassign $filler name master x y orient
-  set cell [[ord::get_db] findMaster $master]
-  set x_end [expr {$x + [$cell getWidth]}]
-  set y_end [expr {$y + [$cell getHeight]}]
-  set clear 1
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x < $x1 && $x_end > $x0 && $y < $y1 && $y_end > $y0} {
-      set clear 0
-      break
-    }
-  }
-  if {$clear} {
-    set inst [odb::dbInst_create $block $cell $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-  }
-}
-puts "eco: [llength $fillers] fillers, $restored restored"
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -307,6 +273,42 @@ save_stage $eco_dir detail_route
 # ------------------------------------------------------------------------------
 # Filler
 # ------------------------------------------------------------------------------
+
+# Fillers clear of the new cells come back with their names and places,
+# and new fillers close the gaps around the new cells
+set boxes {}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match FILLER* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr added
+  }
+}
+puts "eco: $added cells added with repair"
+set restored 0
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set cell [[ord::get_db] findMaster $master]
+  set x_end [expr {$x + [$cell getWidth]}]
+  set y_end [expr {$y + [$cell getHeight]}]
+  set clear 1
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x_end > $x0 && $y < $y1 && $y_end > $y0} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco: [llength $fillers] fillers, $restored restored"
 
 set filler_cells {}
 foreach vt $vt_flavours {
