@@ -230,7 +230,69 @@ routing capacity at every cut line (at least 2.5 times release 1.0's
 demand), and the kit's DRC deck on the trial grid (the same rule classes
 as release 1.0's grid, V6 cuts 48 nm apart against 45 nm).
 
-5 Checked and found sound
+5 Review of the release 1.2 channel pause
+=========================================
+
+The channel pause of release 1.2 changes the interface and the queue's
+prefetch path, so its specification, RTL and ECO plan were reviewed before
+the release layout by working concrete cases through them. P1 to P9 are
+the faults found. The first two layouts named in the table are trial runs
+of the ECO (``runs/eco_channel_pause.rst``).
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+P1    The request gate of channel 4 was       high      The pause enters the request's root     sign-off slack of the ECO
+      placed at the mean of its nets, 48 um             gate through its early ``chan_valid``   (run F-S1); the script checks
+      from the request it gates. The read               and ``spare_valid`` inputs, with each   each substitution by truth
+      address of queue macro 1 missed setup             gate beside the root gate, and the      table
+      by 96 ps at SS (F-E2).                            pause bits sit beside the arbiters.
+P2    New scan links and the AXI write        high      Hold repair of new nets at the fast     sign-off hold slack of the
+      captures missed hold at FF by up to               corner with 20 ps margin, all existing  ECO (F-S1); scan shift
+      30 ps: the ECO had no hold repair.                cells and nets held. Fixing P3 first.   simulation of all chains
+P3    Ten of the 25 new flops were put on     medium    Only leaf nets that already clock       sign-off clock and hold checks
+      clock nets that feed only clock gates             flops of the same clock are used.       of the ECO (F-S1)
+      and buffers, two or three stages
+      early in the tree.
+P4    New flops named with bare brackets,     high      New registers keep the netlist's        sign-off parasitics check of
+      unlike the netlist's escaped names:               escaped names.                          the ECO (F-S1), 0 nets without
+      timing found no pins for them, and                                                        parasitics
+      103 nets had no parasitics.
+P5    A trial layout added 259 cells and      medium    The estimate was built up again from    sign-off goals ``cells_added``
+      routed 421 nets against the plan's                its parts, with the repair that the     and ``nets_rerouted`` (F-S1)
+      170 and 330.                                      long nets and new scan links need
+                                                        (section 4 of the ECO document).
+P6    New flops lengthened chains 2 and 3     medium    Each new flop joins a chain that has    scan check and shift simulation
+      to 741 and chain 8 to 738, while the              not taken one yet: core chains of 736   of the ECO layout; integration
+      documents still gave 735 and 736.                 or 737 flops, AXI chain 86; the         notes, scan section
+                                                        integration notes give the ECO's
+                                                        lengths.
+P7    The change was committed to ``rtl/``    medium    The change is ``eco/channel_pause.      ``make signoff`` of release 1.1
+      on a work branch, so ``make`` there               patch``, applied by make to a copy;     on a clean checkout
+      built the patched design, not release             ``rtl/`` stays as released.
+      1.1.
+P8    One sentence of the change said that a  low       The datasheet states that the next      bench monitor and the
+      transfer at the edge at which the                 operation can still be presented at E   ``+test=full`` sweep of a beat
+      pause takes effect is not followed by             and nothing after E (interface          waiting at the write
+      the next operation, which the RTL                 datasheet, section 5.3).
+      allows at that edge E.
+P9    The plan said that the script stops     low       The script stops when no clock gate     equivalence check of every ECO
+      when a clock gate enable feeds other              reads an enable it must gate, follows   run; ECO document section 2
+      logic; it went on, and missed a clock             buffer chains of any length, and the
+      gate behind two buffers.                          document says what it does.
+====  ======================================  ========  ======================================  ===============================
+
+The review found no fault in: the prefetch under every pattern of set and
+clear (no read lands under the hold, the spare register cannot overflow,
+and no entry is lost, duplicated or reordered), the edge rule for both
+phases of ``s_axil_aclk``, the missing reset of ``pause_hold`` (stale for
+at most one cycle while the queues are empty), the AXI reset during a
+``CONTROL`` write, the byte strobes and the read-back value, the net
+choice of the edit script (proved by equivalence), the scan stitching of
+the first trial, the free filler area (about 8,900 um2 before the ECO)
+and the port paths from ``chan_ready``.
+
+6 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the

@@ -220,14 +220,14 @@ except = ["u_csr_axil.channel_pause*", "u_csr_axil.write_data_high*",
           "u_csr_axil.write_strobe_high*", "u_channel_queues.pause_hold*"]
 reason = "the 25 new pause and write capture registers join the clock trees at existing leaf nets"
 
-# The ECO plan's estimate
+# The ECO plan's estimate, built up from its parts in the ECO document
 [[goal]]
 figure = "cells_added"
-max    = 170
+max    = 250
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 330
+max    = 470
 
 [[goal]]
 figure = "cells_moved"
