@@ -15,7 +15,14 @@ failures=()
 signoff_step() {
   local log=$1
   shift
-  signoff run signoff/winch_csa.toml "$@" 2>&1 | tee "$log"
+  signoff_config_step signoff/winch_csa.toml "$log" "$@"
+}
+
+signoff_config_step() {
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   ! grep -qE '^(FAIL|ERROR)\b' "$log" || return 1
@@ -53,6 +60,11 @@ step early        signoff_step build/ci/early.log --early build/place/winch_csa_
 step scan_check   make scan-check
 step scan_sim     make scan-sim
 step xprop_placed make xprop-netlist XPROP_NETLIST=build/place/winch_csa_placed.v
+
+# Function of release 1.2 on the patched copy of the sources
+step eco_source   make eco-source
+step eco_function signoff_config_step signoff/winch_csa_eco.toml build/ci/eco_function.log \
+                    --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
