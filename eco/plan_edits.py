@@ -177,46 +177,6 @@ def find_function(cones, sinks, leaves, target, depth):
     return equal, complement
 
 
-def fanin_cells(instances, drivers, net, depth):
-    cells = set()
-    frontier = [net]
-    for _ in range(depth):
-        following = []
-        for name in frontier:
-            if name not in drivers:
-                continue
-            instance, _ = drivers[name]
-            cell, connections = instances[instance]
-            if re.match(r"^(SDF|DFF|ICG|fake)", cell) or instance in cells:
-                continue
-            cells.add(instance)
-            following += [n for p, n in connections.items() if p not in OUTPUTS]
-        frontier = following
-    return cells
-
-
-def reaches(instances, sinks, instance, target_pins, depth):
-    """Flop pins that an instance's output reaches through logic."""
-    cell, connections = instances[instance]
-    frontier = [n for p, n in connections.items() if p in OUTPUTS]
-    seen = set()
-    reached = set()
-    for _ in range(depth):
-        following = []
-        for net in frontier:
-            for sink, pin in sinks.get(net, []):
-                sink_cell = instances[sink][0]
-                if re.match(r"^(SDF|DFF|ICG|fake)", sink_cell):
-                    reached.add((sink, pin))
-                    continue
-                if sink in seen:
-                    continue
-                seen.add(sink)
-                following += [n for p, n in instances[sink][1].items() if p in OUTPUTS]
-        frontier = following
-    return reached
-
-
 # ------------------------------------------------------------------------------
 # Edit list
 # ------------------------------------------------------------------------------
@@ -250,10 +210,6 @@ class Edits:
         self.rewired.add(net)
         self.lines.append("eco_disconnect {%s} %s" % (instance, pin))
         self.lines.append("eco_connect {%s} %s {%s}" % (instance, pin, net))
-
-
-def flop_name(base):
-    return base
 
 
 def main():
