@@ -449,9 +449,13 @@ $(PAUSE_DESIGN): $(PAUSE_PATCH) eco/prepare_source.py design.json $(RTL_LIST) $(
 
 eco-synth: $(PAUSE_SYNTH)
 
+# The synthesis command reads its folder and file list from these
+$(PAUSE_SYNTH): SYNTH_DIR = $(PAUSE_DIR)/synth
+$(PAUSE_SYNTH): RTL_LIST  = $(PAUSE_SOURCE)/rtl/files.f
 $(PAUSE_SYNTH): $(PAUSE_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	$(MAKE) synth SYNTH_DIR=$(PAUSE_DIR)/synth RTL_LIST=$(PAUSE_SOURCE)/rtl/files.f \
-	  RTL_FILES="$(wildcard $(PAUSE_SOURCE)/rtl/*.sv)"
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 eco-plan: $(PAUSE_PLAN)
 

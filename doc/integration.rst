@@ -353,11 +353,14 @@ to unload. Only shift is a timed mode of the block, so capture cycles must
 be applied at a speed that the chip's own test timing covers.
 ``scan_out`` is gated by ``scan_en``, so it is low during capture.
 
-Chains 0 to 14 hold 735 or 736 core registers each, and chain 15 holds the
-77 AXI registers, so no chain mixes clocks. The scan flops have only an
+In release 1.1 chains 0 to 14 hold 735 or 736 core registers each, and
+chain 15 holds the 77 AXI registers, so no chain mixes clocks. Release
+1.2 adds one register to each of chains 0 to 14, a second one to chain
+13, and nine to chain 15 (section 11). The scan flops have only an
 inverted output, so each chain inverts or not by the parity of its length.
 The layout flow writes the chain list with every flop in order
-(``build/place/winch_csa_scan_chains.txt``). ``scan_out`` is low whenever
+(``build/place/winch_csa_scan_chains.txt``, and for release 1.2
+``build/eco/plan/winch_csa_scan_chains.txt``). ``scan_out`` is low whenever
 ``scan_en`` is low.
 
 The shift simulation shifts a pattern through all 16 chains of the routed
@@ -374,3 +377,35 @@ checks at every corner, and the power and static drop figures of section 8
 rest on the macros' typical views. These figures are estimates, and the
 chip must check them against the memory compiler's own views once those
 exist.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds the per-channel pause (``CONTROL.CHANNEL_PAUSE``, bits
+15:8, interface datasheet section 5.3) as an ECO on the release 1.1
+layout. The outline, pins, pin order, supply straps, abstract and clock
+trees are those of release 1.1, so the chip's floorplan stays as it is.
+The table lists what changes for integration.
+
+=============================  ==============================================
+Item                           Release 1.2 against release 1.1
+=============================  ==============================================
+Function                       ``CONTROL`` bits 15:8 pause each channel;
+                               ``s_axil_wdata[15:8]`` and ``s_axil_wstrb[1]``
+                               are now read
+Abstract (LEF)                 unchanged (``views/release_1_2/winch_csa.lef``
+                               equals ``views/winch_csa.lef``)
+Timing models and SDC          ``views/release_1_2/``; clock arrivals move by
+                               at most 1.7 ps, so the port budgets hold
+Scan                           chains 0 to 14 hold 736 or 737 core registers
+                               and chain 15 holds 86 AXI registers, so the
+                               tester shifts 737 cycles
+Supply feed                    unchanged: a joint at every M7 strap end
+Netlist, SPEF, GDS             built by ``make eco-views`` into
+                               ``build/eco/views``
+=============================  ==============================================
+
+``make`` and ``make signoff`` still build and sign off release 1.1.
+``make eco-signoff`` builds release 1.1 to its final layout, applies the
+ECO and signs off release 1.2 (README).
+
