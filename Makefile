@@ -481,6 +481,13 @@ eco-feeds: eco-final
 eco-views: eco-final
 	$(PAUSE_MAKE) views
 
+# Picture of the ECO layout with the added cells marked
+.PHONY: eco-picture
+
+eco-picture: eco-final scripts/floorplan_picture.py
+	$(LAYOUT_PYTHON) scripts/floorplan_picture.py --def $(PAUSE_FINAL)/$(TOP).def $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --width 900 --added-since $(RELEASE_FINAL).def --out doc/$(TOP)_eco_added.png
+
 # The release 1.2 views are committed beside release 1.1's
 eco-views-update:
 	mkdir -p views/release_1_2

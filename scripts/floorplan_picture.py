@@ -32,6 +32,7 @@ STYLES = [
     ("MACROS", 0x1f3550),
     ("MACRO_PINS", 0xf08c1e),
     ("PINS", 0xd62828),
+    ("ADDED", 0x2ca02c),
     ("LABELS", 0x1a1a1a),
     ("MACRO_TEXT", 0xffffff),
 ]
@@ -43,6 +44,7 @@ def arguments():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--added-since", help="DEF of an earlier layout: cells new since then are marked")
     return parser.parse_args()
 
 
@@ -128,7 +130,19 @@ def main():
     if die is None or die.empty():
         sys.exit("floorplan_picture: no die area in the DEF")
 
-    # Cells and macros as their LEF outlines, registers apart
+    earlier = None
+    if options.added_since:
+        earlier = set()
+        with open(options.added_since) as handle:
+            for line in handle:
+                match = re.match(r"^\s+- (\S+) ", line)
+                if match:
+                    earlier.add(match.group(1).replace("\\", ""))
+
+    # Cells and macros as their LEF outlines, registers apart, and cells
+    # added since the earlier layout as marks 2 um wide
+    added = 0
+    mark = int(round(1.0 / dbu))
     macros = []
     for instance in top.each_inst():
         master = instance.cell.name
@@ -145,6 +159,13 @@ def main():
             top.shapes(layers["REGISTERS"]).insert(box)
         else:
             top.shapes(layers["CELLS"]).insert(box)
+        if earlier is not None and not master.startswith("fake"):
+            name = (instance.property("name") or "").replace("\\", "")
+            if name not in earlier:
+                centre = box.center()
+                top.shapes(layers["ADDED"]).insert(
+                    db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
+                added += 1
     top.clear_insts()
 
     # Macros, their pin edges and labels
@@ -224,6 +245,8 @@ def main():
     # Legend and scale bar
     legend = [("REGISTERS", "registers"), ("CELLS", "other cells"), ("MACROS", "macros"),
               ("MACRO_PINS", "macro pin edge"), ("CHANNELS", "soft blockage"), ("PINS", "pins")]
+    if earlier is not None:
+        legend.append(("ADDED", f"{added} added"))
     row = die.bottom - 11.5
     x = die.left
     for name, words in legend:
