@@ -345,7 +345,10 @@ after the first global placement. The AXI domain's registers form one
 chain by themselves. No chain mixes clocks, and no lockup latch is
 needed. In the signed-off layout (run C-S3 in ``runs/``) chains 0
 to 14 hold the core registers, 735 or 736 flops each, and chain 15 holds
-the 77 AXI registers. Each chain ends in an AND gate with ``scan_en``, so
+the 77 AXI registers. The release 1.2 ECO adds 25 scan flops, one to
+each core chain and a second to chain 13, and nine to the AXI chain, so
+its chains hold 736 or 737 and 86 flops (channel pause ECO document,
+section 3). Each chain ends in an AND gate with ``scan_en``, so
 ``scan_out`` stays low in functional mode as the RTL ties it. While
 ``scan_mode`` is high, each synchroniser passes its reset pin through, so
 the tester controls the resets.
