@@ -15,3 +15,19 @@ winch_csa,setup_slack_ns,0.025377
 winch_csa,synth_cells,48079
 winch_csa,timed_endpoints,47778
 winch_csa,wire_length_um,367838
+winch_csa_eco,bench_issue_rate,1
+winch_csa_eco,bench_retire_rate,2.997
+winch_csa_eco,bench_return_latency_cycles,5
+winch_csa_eco,cell_area_um2,8362.29
+winch_csa_eco,core_area_um2,21257.6
+winch_csa_eco,die_area_um2,21257.6
+winch_csa_eco,excepted_endpoints,28
+winch_csa_eco,exceptions,12
+winch_csa_eco,hold_slack_ns,0.006566
+winch_csa_eco,max_delays_ns,1.665
+winch_csa_eco,period_ns,1.111
+winch_csa_eco,power_mw,63.893
+winch_csa_eco,setup_slack_ns,0.025243
+winch_csa_eco,synth_cells,48754
+winch_csa_eco,timed_endpoints,47878
+winch_csa_eco,wire_length_um,374533
