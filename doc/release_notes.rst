@@ -7,10 +7,91 @@
 Winch-CSA release notes
 =======================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Why
+-------
+
+The controller's firmware must quiesce one flash channel while the other
+seven keep running, for example while that channel's sequencer is reset.
+``CONTROL.PAUSE`` stops all issue and cannot serve. The chip's floorplan
+and the block's abstract are frozen around release 1.1, so release 1.2
+adds the per-channel pause as an ECO on the routed release 1.1 database,
+with its own sign-off. It is the release's one functional change.
+
+1.2 Changes from 1.1
+--------------------
+
+* Function (interface datasheet, section 5.3): ``CONTROL`` bits 15:8 are
+  ``CHANNEL_PAUSE``. Bit 8+n stops channel n from presenting new page
+  operations from the core clock edge after the write's response, without
+  losing, repeating or reordering any. The paused queue fills and issue
+  then waits at its next page. Returns of a paused channel still retire.
+  Byte strobe 1 writes the field, a core reset clears it and an AXI reset
+  alone leaves it.
+* RTL, reference model and testbench: ``eco/channel_pause.patch``, which
+  ``make eco-source`` applies to a copy of the sources. The release 1.1
+  sources are unchanged, so ``make`` and ``make signoff`` still build and
+  sign off release 1.1. The bench has new pause phases in the
+  ``axi_regs``, ``full``, ``reset_core``, ``reset_axi`` and random runs,
+  and a monitor of the edge rule on every pause.
+* ECO (``doc/eco_channel_pause.rst``, ``eco/``): 168 cells placed in free
+  sites beside the logic that they serve (25 scan flops on existing clock
+  leaf nets, stitched into the nearest chains), 67 repair buffers on new
+  nets, 419 nets routed again, no existing cell moved or resized. The
+  gate edits are found by function in the release 1.1 netlist and proved
+  by the equivalence check against the synthesised patched RTL.
+* Design review of the change: faults P1 to P9 (design review, section 5),
+  each fixed before the release layout.
+* Hand-off views of release 1.2 in ``views/release_1_2``. The LEF equals
+  release 1.1's. The scan chains hold up to 737 flops.
+
+1.3 Sign-off
+------------
+
+Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
+which includes the same locked limits and feed points and freezes ports,
+pins, pin order, outline, placement and clock trees against the release
+1.1 final layout, with ``SIGNOFF PASS winch_csa_eco: 30 passed``. The
+clean-checkout runs are in ``runs/eco_channel_pause.rst`` and the README.
+
+============================  ===========  ===========
+Figure                        Release 1.1  Release 1.2
+============================  ===========  ===========
+setup slack at SS             +25.4 ps     +25.2 ps
+hold slack at FF              +10.9 ps     +6.6 ps
+static drop, strap-end feed   1.88% VDD    1.88% VDD
+                              1.75% VSS    1.75% VSS
+power at SS (estimate)        63.86 mW     63.89 mW
+standard-cell area            8,334.2 um2  8,362.3 um2
+cells added by the ECO                     235
+nets rerouted by the ECO                   419
+============================  ===========  ===========
+
+1.4 Known limits
+----------------
+
+* Hold at FF fell to +6.6 ps, on an AXI write data port into its existing
+  capture register, because the new capture registers load the same clock
+  leaf net.
+* The ECO's edits rest on the equivalence check, run with ``scan_en`` at
+  0; the scan paths of the new flops rest on the scan check and the shift
+  simulation of the ECO layout.
+* The sign-off mutant draw did not reach the changed RTL lines; hand-made
+  breaks of the changed logic each failed the bench
+  (``runs/eco_channel_pause.rst``).
+* The records of release 1.1 now describe its released layout: worst
+  paths (run E-W1), clock trees (specification, section 13) and the
+  per-rail drop estimate, 2.42% at worst (run E-N2). Release 1.2's worst
+  setup path is release 1.1's, 0.2 ps smaller, and was not analysed
+  again.
+* The other limits of release 1.1 below stand unchanged.
+
+2 Release 1.1
+=============
+
+2.1 Why
 -------
 
 Release 1.0 met the 3% static drop limit only with its M7 supply pins held
@@ -21,7 +102,7 @@ the supply grid so that the block meets 3% fed at the strap ends, and
 sign-off now judges the drop with that feed. The RTL, the netlist, the
 floorplan and the macro placement are those of release 1.0.
 
-1.2 Changes from 1.0
+2.2 Changes from 1.0
 --------------------
 
 * Grid (specification, section 12): M7 strap pairs 2.752 um apart over
@@ -47,7 +128,7 @@ floorplan and the macro placement are those of release 1.0.
   on (``runs/handoff_1_1.rst``).
 * Design review of the grid (design review, section 4, G1 to G5).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
@@ -74,7 +155,7 @@ M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
 standard-cell area            8,350.2 um2  8,334.2 um2
 ============================  ===========  ===========
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * The drop figures rest on the macros' typical-only views and the assumed
@@ -103,7 +184,7 @@ standard-cell area            8,350.2 um2  8,334.2 um2
   again. The worst-path record (``runs/worst_paths.rst``) analyses release
   1.0's layout.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 
@@ -115,7 +196,7 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The table lists what the release contains.
@@ -137,7 +218,7 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-2.3 Tools
+3.3 Tools
 ---------
 
 ``tools/README.rst`` gives the names and versions of the synthesis,
@@ -145,7 +226,7 @@ layout, simulation and equivalence tools that built the release; release
 1.1 was built with the same versions. The sign-off command was
 ``signoff`` 1.6d for both releases.
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro

@@ -18,7 +18,10 @@ the final layout again, and P probes the static drop. Runs E made release
 1.1's supply grid: B splits the drop, T tries grids, L lays the block out,
 P and N probe the drop, V builds the views, D samples the DRC, S
 and R are the clean-checkout sign-off and release runs, and W times the
-released layout again. Setup is at
+released layout again. Runs F made release 1.2's channel pause ECO on
+release 1.1's layout: E tries the ECO script, S signs it off, R is the
+release run, D samples the DRC over the ECO's windows and M draws further
+mutants (``eco_channel_pause.rst``). Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -111,6 +114,22 @@ E-W1    worst paths               +25.4               +10.9                     
 E-N2    per-rail drop estimate                                                               on E-L3 with E-S2's powers, each macro
                                                                                              rail its own share: 15.3 mV worst (2.42%,
                                                                                              CB2 VDD) (``ir_grid_1_1.rst``)
+F-E1    ECO trial                                                                            117 cells; equivalence fails on 320 head
+                                                                                             registers: enables folded into gates
+F-E2    ECO trial                 -96.3     -431.0    -29.8                       0          152 cells; request gate 48 um from its
+                                                                                             request, no hold repair, bare names
+F-E3    ECO trial                 +25.8     0         -1.7                        0          259 cells, 452 nets; 103 nets without
+                                                                                             parasitics (register names)
+F-E4    ECO trial                 +27.0     0         +6.0                        0          268 cells, 460 nets; all timing passes
+F-E5    ECO trial                 +25.2     0         +6.6                        0          235 cells, 419 nets, no setup repair;
+                                                                                             the release layout
+F-S1    ECO sign-off, record      +25.2     0         +6.6                0       8,362 *    ``signoff run signoff/winch_csa_eco.toml
+                                                                                             --record``: SIGNOFF PASS, 30 checks
+F-S2    clean checkout, 1.1 to    +25.2     0         +6.6                0       8,362 *    ``make eco-signoff`` at 56875c6 beside the
+        GDS, ECO, views, sign-off                                                            lock: SIGNOFF PASS, 31 checks, record
+                                                                                             compared; own checks pass
+F-M1    mutant draws                                                                         seeds 1 to 6: 8 mutants in the changed
+                                                                                             lines, 6 caught, 2 proved equivalent
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -137,4 +156,5 @@ Record                         Subject
 ``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, shift enable
 ``ir_grid_1_1.rst``            release 1.1's grid: drop breakdown, trials, layouts, probes
 ``drc_coverage_1_1.rst``       DRC of release 1.1 over 194 of the 240 windows
+``eco_channel_pause.rst``      release 1.2's channel pause ECO: trials, sign-off, DRC, mutants
 =============================  ==============================================================

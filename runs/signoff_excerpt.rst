@@ -7,7 +7,58 @@
 Excerpts of the final sign-offs
 ===============================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Run F-S2 cloned the repository at commit 56875c6 into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make eco-signoff``. It rebuilt release 1.1 to its final layout,
+applied the channel pause patch to a copy of the sources, synthesised it,
+ran the ECO on the routed release 1.1 database, built and checked the
+release 1.2 views and the feed points, ran the sign-off of
+``signoff/winch_csa_eco.toml`` and then the project's own checks on the
+ECO layout, which all passed. Its final DEF is byte for byte that of run
+F-S1. The lines below are the check lines and the verdict.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 163 s
+    PASS  design       14 of 14 items passed, 176 s
+    PASS  crossings    4 of 4 items passed, 207 s
+    PASS  macros       15 of 15 items passed, 213 s
+    PASS  coverage     3 of 3 items passed, 230 s
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  frozen       7 of 7 items passed, 278 s
+    PASS  parasitics   3 of 3 items passed, 293 s
+    PASS  electrical   13 of 13 items passed, 294 s
+    PASS  slack        42 of 42 items passed, 298 s
+    PASS  corners      14 of 14 items passed, 298 s
+    PASS  rtl          6 of 6 items passed, 310 s
+    PASS  lvs          7 of 7 items passed, 401 s
+    PASS  routing      6 of 6 items passed, 567 s
+    PASS  gatesim      24 of 24 items passed, 766 s
+    PASS  drc          3 of 3 items passed, 867 s
+    PASS  mutants      2 of 2 items passed, 898 s
+    PASS  power        4 of 4 items passed, 924 s
+    PASS  ir           2 of 2 items passed, 1030 s
+    PASS  exceptions   3 of 3 items passed, 1065 s
+    PASS  constrained  19 of 19 items passed, 1065 s
+    PASS  clocks       16 of 16 items passed, 1065 s
+    PASS  sdc          21 of 21 items passed, 1066 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels, faults
+
+2 Release 1.1
 =============
 
 Run E-S2 cloned the repository at commit e594b7f into a new folder beside
@@ -90,7 +141,7 @@ Makefile set that file's path after the sign-off rule that lists it as a
 prerequisite. Commit 0dc4c1e fixed the order; every other check of E-S1
 passed with the same figures.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Run D-S2 cloned the repository at commit f957d09 into a new folder with
