@@ -12,25 +12,27 @@ into page operations, issues one page operation per cycle into eight
 per-channel queues, and posts one 32-bit completion per command once every
 page has returned. The block is implemented flat on ASAP7 with the metal
 stack cut to M7, at 900 MHz, with 48,079 standard cells from synthesis and
-ten SRAM macros.
+ten SRAM macros. Release 1.2 adds a per-channel pause as an ECO on the
+release 1.1 layout.
 
 ![Floorplan of the routed block](doc/winch_csa_floorplan.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of release 1.1 (runs E-S2 and E-R1). Power and static drop figures
-are estimates.
+result of release 1.2 (runs F-S1, F-S2 and F-R1), and release 1.1's where
+it differs (runs E-S2 and E-R1). Power and static drop figures are
+estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +25.4 ps |
-| Hold | at SS and FF, hold uncertainty 8 ps | +10.9 ps at FF, +28.4 ps at SS |
+| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +25.2 ps (1.1: +25.4 ps) |
+| Hold | at SS and FF, hold uncertainty 8 ps | +6.6 ps at FF (1.1: +10.9 ps), +28.4 ps at SS |
 | AXI4-Lite clock | 450 MHz, divided from the core clock | timed with it, inside the slack above |
-| Scan shift | 100 MHz | setup +295.0 ps, hold +10.9 ps |
+| Scan shift | 100 MHz | setup +294.2 ps, hold +6.6 ps (1.1: +295.0 ps, +10.9 ps) |
 | Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 14.6 ps of the mean |
 | Modes | `func` and `shift` at SS, TT and FF | all timed, no miss |
-| Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains, all 530 clock gates on `scan_en`; scan check and shift simulation pass |
+| Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains of up to 737 flops (1.1: 736), all 530 clock gates on `scan_en`; scan check and shift simulation pass |
 | Outline | 4:1 at 50% starting utilization | 291.60 x 72.90 um, 4.000 to 1, 50.0% |
 | Edges | channel and return ports north in order, command, extent and completion west, AXI4-Lite south | floorplan check passes |
 | Routing layers | M1 to M7, no shape above M7 | GDS layer check passes |
@@ -40,10 +42,11 @@ are estimates.
 | Issue rate | at least 0.99 page operations per cycle | 1.000 |
 | Retire rate | at least 2.9 returns per cycle | 2.997 |
 | Return latency | at most 9 cycles | 5 cycles |
-| Size | estimated at 48,000 cells | 48,079 standard cells from synthesis; 54,604 in the layout with port, repair and hold buffers |
+| Size | estimated at 48,000 cells | 48,079 standard cells from synthesis of release 1.1 (48,754 for the patched RTL); 54,604 in the release 1.1 layout with port, repair and hold buffers, and 235 more added by the release 1.2 ECO |
 | DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw, and 17 draws together covered 194 of the 240 windows with no counted marker (run E-D1); markers in 12 to 14 rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
 | Power | | 63.9 mW at SS on the workload (estimate) |
+| ECO (release 1.2) | cells added and nets rerouted within the plan's estimate, no cell moved | 235 of 250 cells, 419 of 470 nets, 0 moved, resized or removed; frozen ports, pins, pin order, outline, placement and clock trees pass |
 
 The worst setup and hold paths of release 1.1 are analysed in
 [`runs/worst_paths.rst`](runs/worst_paths.rst) (run E-W1): the worst setup
@@ -53,27 +56,39 @@ at +10.9 ps.
 
 ## Status
 
-Release 1.1 is signed off. It changes only the supply grid of release
-1.0, so that the block meets the 3% drop share fed at the M7 strap ends,
-where a chip without layers above M7 joins it; sign-off now judges the
-drop with that feed (`signoff/winch_csa.feeds.toml`). The grid, the drop
-breakdown that led to it and its trials are in section 12 of
-[`doc/specification.rst`](doc/specification.rst) and in
-[`runs/ir_grid_1_1.rst`](runs/ir_grid_1_1.rst); the grid's review is
-section 4 of [`doc/design_review.rst`](doc/design_review.rst).
-`make signoff` on a clean checkout of commit e594b7f, beside the locked
-limits, rebuilt the block to GDS, built and checked the hand-off views,
-ran the sign-off and ended with `SIGNOFF PASS winch_csa: 31 passed`, and
-the project's own checks passed (run E-S2 in [`runs/runs.rst`](runs/runs.rst),
-excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
-release run `signoff run signoff/winch_csa.toml --release` on the same
-checkout passed with nothing open (run E-R1,
-[`runs/release.rst`](runs/release.rst)). The figures above come from these
-runs; tag `v1.1` marks the commit.
-[`doc/release_notes.rst`](doc/release_notes.rst) lists what changed and
-what the release contains. Release 1.0 stays buildable: `git checkout
-v1.0` (commit f957d09) and `make signoff` rebuild it; runs D-S2 and D-R2
-signed that commit off.
+Release 1.2 is signed off. It adds the per-channel pause
+(`CONTROL.CHANNEL_PAUSE`, section 5.3 of
+[`doc/interface.rst`](doc/interface.rst)) as an ECO on the routed release
+1.1 database, with the RTL, model and testbench change as the patch
+[`eco/channel_pause.patch`](eco/channel_pause.patch), the ECO script in
+[`eco/`](eco/) and its own sign-off configuration,
+[`signoff/winch_csa_eco.toml`](signoff/winch_csa_eco.toml), which includes
+the same locked limits and feed points and freezes ports, pins, pin order,
+outline, placement and clock trees against release 1.1. The plan and its
+estimate are in [`doc/eco_channel_pause.rst`](doc/eco_channel_pause.rst),
+its review in section 5 of [`doc/design_review.rst`](doc/design_review.rst)
+and its runs in [`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst).
+`make eco-signoff` on a clean checkout of commit 56875c6, beside the
+locked limits, rebuilt release 1.1 to GDS, applied the patch and the ECO,
+built and checked the release 1.2 views, ran the sign-off and ended with
+`SIGNOFF PASS winch_csa_eco: 31 passed` (record compared), and the own
+checks passed on the ECO layout (run F-S2). The release run
+`signoff run signoff/winch_csa_eco.toml --release` on the same checkout
+passed with nothing open (run F-R1, [`runs/release.rst`](runs/release.rst)),
+and `.ci/run` on a fresh clone of that commit passed its 13 steps in 15
+minutes. Tag
+`v1.2` marks commit 56875c6; later commits change only documents and
+records.
+
+Release 1.1 stays as it was released: `make signoff` builds and signs it
+off from the same checkout (run E-S3). `make eco-signoff` builds release
+1.2 on top of it. Release 1.0 stays buildable: `git checkout v1.0`
+(commit f957d09) and `make signoff` rebuild it; runs D-S2 and D-R2 signed
+that commit off. Release 1.1 was signed off at commit e594b7f (tag `v1.1`,
+runs E-S2 and E-R1), where its grid, drop breakdown and trials are
+recorded ([`runs/ir_grid_1_1.rst`](runs/ir_grid_1_1.rst)).
+[`doc/release_notes.rst`](doc/release_notes.rst) lists what changed in
+each release.
 
 Every target of the specification is closed as sign-off measures it, and
 `signoff/pending` is empty. These limits stay open:
@@ -152,7 +167,12 @@ stages can be run one at a time:
 | `make cts` | clock trees, setup and hold repair |
 | `make route` | global and detailed routing |
 | `make final` | fill, final DEF, netlist and GDS, routed picture |
-| `make eco` | scripted ECO on the routed database |
+| `make eco` | scripted repair round on the routed database |
+| `make eco-source`, `make eco-synth` | release 1.2: patched copy of the sources, and its synthesis |
+| `make eco-plan`, `make eco-layout`, `make eco-final` | release 1.2: gate edits found in the release 1.1 netlist, the ECO on the routed database, final DEF, netlist and GDS |
+| `make eco-views`, `make eco-views-update` | release 1.2 hand-off views with their checks, and their committed copy in `views/release_1_2` |
+| `make eco-signoff` | release 1.2 from a clean checkout: release 1.1 to GDS, the ECO, its views, its sign-off and the own checks on its layout |
+| `make eco-own-checks`, `make eco-function`, `make eco-picture` | own checks of the ECO layout; function checks of the patched copy; picture with the added cells |
 | `make views` | hand-off views, their checks, the SDC read-back and the wrapper read-back |
 | `make doc-picture` | the pictures in `doc/` |
 | `make worst-paths` | worst setup and hold paths of the final layout |
@@ -175,10 +195,11 @@ stages can be run one at a time:
 | `tb/`, `tests/` | testbench, case files and their generator, four-state and scan benches, planted faults |
 | `model/` | transaction-level reference model |
 | `constraints/` | constraints of the `func` and `shift` modes |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and view stages |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, repair and view stages |
+| `eco/` | release 1.2: the channel pause patch, the edit planner and the ECO script |
 | `scripts/` | stack derivation, hand-off SDC, pictures and the project's own checks |
 | `signoff/` | sign-off configuration, limits and open items |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, interface datasheet, integration notes, design review, release notes |
-| `views/` | hand-off LEF, Liberty and SDC as `make views` writes them |
+| `views/` | hand-off LEF, Liberty and SDC as `make views` writes them; release 1.2's in `views/release_1_2` |
 | `runs/` | run table and run records; `runs/signoff.csv` is written by the sign-off command's record mode |
