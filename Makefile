@@ -493,12 +493,28 @@ eco-views-update:
 	mkdir -p views/release_1_2
 	for file in $(COMMITTED_VIEWS); do cp $(PAUSE_VIEWS)/$$file views/release_1_2/$$file; done
 
-# The own checks of the final layout, on the ECO's layout and chains
+# The own checks of the final layout, on the ECO's layout and chains; each
+# alone builds nothing
+PAUSE_SCAN = SCAN_DEF=$(PAUSE_LAYOUT)/$(TOP)_detail_route.def SCAN_NETLIST=$(PAUSE_DIR)/scan/$(TOP)_routed.v \
+             SCAN_CHAINS=$(PAUSE_CHAINS) SCAN_DIR=$(PAUSE_DIR)/scan
+
+.PHONY: eco-check-stack eco-check-floorplan eco-scan-sim-routed eco-xprop
+
 eco-own-checks: eco-final
+	$(MAKE) eco-check-stack eco-check-floorplan
+	$(PAUSE_MAKE) scan-check $(PAUSE_SCAN)
+	$(MAKE) eco-scan-sim-routed eco-xprop
+
+eco-check-stack:
 	$(PAUSE_MAKE) check_stack GDS=$(PAUSE_FINAL)/$(TOP).gds
+
+eco-check-floorplan:
 	$(PAUSE_MAKE) check-floorplan-final
-	$(PAUSE_MAKE) scan-check scan-sim SCAN_DEF=$(PAUSE_LAYOUT)/$(TOP)_detail_route.def \
-	  SCAN_NETLIST=$(PAUSE_DIR)/scan/$(TOP)_routed.v SCAN_CHAINS=$(PAUSE_CHAINS) SCAN_DIR=$(PAUSE_DIR)/scan
+
+eco-scan-sim-routed:
+	$(PAUSE_MAKE) scan-sim $(PAUSE_SCAN)
+
+eco-xprop:
 	$(PAUSE_MAKE) xprop-netlist XPROP_NETLIST=$(PAUSE_FINAL)/$(TOP).v
 
 eco-signoff: eco-final eco-feeds $(PAUSE_SYNTH)

@@ -208,6 +208,38 @@ built     = "build/eco/ir/winch_csa.feeds.toml"
 workload = "test=workload"
 
 # ------------------------------------------------------------------------------
+# Faults of the project's own checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "eco_counter_bank_mirrored"
+build   = "python3 tests/faults/flip_macro.py build/eco/final/winch_csa.def"
+command = "make eco-check-floorplan"
+says    = "FAIL  counter banks face in pairs"
+needs   = ["build/eco/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
+name    = "eco_shape_on_m8"
+build   = "python3 tests/faults/m8_shape.py build/eco/final/winch_csa.gds"
+command = "make eco-check-stack"
+says    = "(M8): 1 shapes above M7"
+needs   = ["build/eco/final/winch_csa.gds"]
+
+[[fault]]
+name    = "eco_scan_flop_skipped"
+build   = "python3 tests/faults/break_chain.py build/eco/layout/winch_csa_detail_route.def build/eco/plan/winch_csa_scan_chains.txt"
+command = "make eco-scan-sim-routed"
+says    = "FAIL chain 3: 736 flops listed"
+needs   = ["build/eco/layout/winch_csa_detail_route.def", "build/eco/plan/winch_csa_scan_chains.txt"]
+
+[[fault]]
+name    = "eco_control_output_unreset"
+build   = "python3 tests/faults/unreset_output.py build/eco/final/winch_csa.v"
+command = "make eco-xprop"
+says    = "FAIL cmd_ready unknown after reset"
+needs   = ["build/eco/final/winch_csa.v"]
+
+# ------------------------------------------------------------------------------
 # ECO against release 1.1
 # ------------------------------------------------------------------------------
 

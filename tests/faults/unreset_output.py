@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-NETLIST = "build/final/winch_csa.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/final/winch_csa.v"
 PORT = "cmd_ready"
 FLOATING = "cmd_ready_floating_d"
 REPEATERS = ("BUF", "INV", "HB")
