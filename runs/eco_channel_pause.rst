@@ -130,20 +130,38 @@ changed lines, all in the channel queues; the bench caught six, and the
 sign-off proved two equivalent (the spare register loading on every fill,
 which no output sees while ``spare_valid`` is low). No mutant of the
 changed control register lines was drawn; those lines rest on the hand
-breaks of section 4.
+breaks of section 5.
 
 The six draws also left 22 survivors in release 1.1's code, for example
 ``write_request`` inverted in the AXI write sequence and a queue macro's
 read enable stuck at 1 as the condition of ``last_grant``. They were not
 analysed, and no test was added for them.
 
-4 What was not run or not met
+4 Own checks seen failing on the ECO layout
+==========================================
+
+Runs F-S1, F-S2 and F-R1 (commit 56875c6) had no planted fault in the ECO
+configuration, so its faults check was not applicable there. Commit
+4438921 added four: each damages a copy of the ECO's own output and runs
+one own check of the ECO layout, which must print the given line. A
+``--only faults`` run passed all four (67 s).
+
+==============================  ================================  ==============================
+Fault                           Damaged file                      Check and line
+==============================  ================================  ==============================
+counter bank 0 turned to N      ``build/eco/final`` DEF           floorplan check: counter banks
+                                                                  face in pairs
+one box on M8                   ``build/eco/final`` GDS           layer check: M8 shapes above M7
+one flop cut out of chain 3     ECO routed DEF before fill        shift simulation: chain 3,
+                                                                  736 flops listed
+``cmd_ready`` register's D      ``build/eco/final`` netlist       four-state simulation:
+left undriven                                                     ``cmd_ready`` unknown after reset
+==============================  ================================  ==============================
+
+5 What was not run or not met
 =============================
 
-The sign-off's faults check is not applicable to the ECO configuration:
-its planted faults damage release 1.1's build, and the ECO's own checks
-(``make eco-own-checks``) were run on the ECO layout but not seen to fail
-there on planted faults. The sign-off's mutant draw (30 and 20 mutants
+The sign-off's mutant draw (30 and 20 mutants
 over the whole RTL) did not hit the changed lines. Before the RTL was
 frozen for the ECO, the changed logic was broken by hand in copies of the
 RTL outside the repository, and each break failed at least one bench run:
