@@ -152,3 +152,9 @@ again (for the equivalence check), and its ``[frozen]`` table starts from
 the release 1.1 final layout and keeps ports, pins, pin order, outline,
 placement and clock tree. Only the new flops stand under ``except``,
 because they join the clock tree's leaf nets.
+
+The project's own checks run on the ECO layout as on release 1.1's
+(``make eco-own-checks``): the layer check of the GDS, the floorplan, pin,
+strap and chain check, the scan check, the shift simulation of all 16
+chains and the four-state simulation of the final netlist. The ECO
+configuration plants a fault for four of them in the ECO's own outputs.
