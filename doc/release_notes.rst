@@ -81,6 +81,10 @@ nets rerouted by the ECO                   419
 * The sign-off mutant draw did not reach the changed RTL lines; hand-made
   breaks of the changed logic each failed the bench
   (``runs/eco_channel_pause.rst``).
+* Over the ECO's windows, 23 DRC draws checked 135 of the 149 windows
+  that the ECO touched and 48 of the 49 with added cells, with no counted
+  marker; one window with added cells and 13 with rerouted wires, most
+  among the macros, were never drawn (run F-D1).
 * The records of release 1.1 now describe its released layout: worst
   paths (run E-W1), clock trees (specification, section 13) and the
   per-rail drop estimate, 2.42% at worst (run E-N2). Release 1.2's worst

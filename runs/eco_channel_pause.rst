@@ -119,7 +119,50 @@ by about 4 ps. The setup path is release 1.1's (a return port's skid
 count) and moved by 0.2 ps. The layout with the added cells marked is
 ``doc/winch_csa_eco_added.png``.
 
-3 Mutants of the changed code
+3 DRC over the ECO's windows
+============================
+
+Sign-off's drc check runs the kit's deck on 48 of the die's 240 windows
+(30 columns by 8 rows of 9.72 by 9.12 um), weighted towards windows with
+many signal wires; ``--seed`` draws others. ``scripts/drc_windows.py``
+lists the windows that hold the ECO's added cells or the wires of its 394
+rerouted nets, and which of them a set of draws checked. The long nets of
+the ECO (write enable, write data and pause bits across the strip) touch
+149 windows, 49 of them with added cells.
+
+Run F-D1 ran the check on the ECO layout of F-S1 with seeds 1, 4 to 6 and
+9 to 16, chosen because release 1.1's run E-D1 had drawn touched windows
+with them (ten of the twelve drew exactly the same windows on the ECO
+layout, seeds 1 and 15 a few others), then with seeds 17 to 26, each with
+its own output folder::
+
+    signoff run signoff/winch_csa_eco.toml --only drc --seed N -j 4 --out DIR
+
+With F-S1's default draw, the 23 draws checked 202 of the 240 windows,
+135 of the 149 touched windows and 48 of the 49 windows with added cells.
+Every draw passed with no marker that sign-off counts; each left 26,175
+to 30,914 markers in the rules that stock blocks also break, which were
+not examined. The map shows the windows, north up: ``C`` added cells,
+``W`` rerouted wires only, ``#`` other windows, each in capitals where a
+draw checked it, and ``c``, ``w``, ``.`` where none did::
+
+    col   000000000011111111112222222222
+          012345678901234567890123456789
+    row 7 WCCCCCWCWCCWWW###WWCCCWCWWCWW.
+    row 6 #WWCCCCCCCWW#W####WCCCCCCWCW##
+    row 5 #WWwWCCCWWCWw#WWWWWWWCCWWWW.##
+    row 4 #W#C..WWC#W#WWWWWWWWwWWW######
+    row 3 #W#WWWWCWWwwCCWWWW#wWW########
+    row 2 #WWWWwWC##w.##.###.#####..####
+    row 1 .CWWCwWC##..W#..#w.##W#...####
+    row 0 CCCCWwCWWWWwcWWwWC.WWW##...#..
+
+The window of column 12, row 0 (x 116.6 to 126.4 um, y 0 to 9.1 um, on
+the south edge between the macros) holds added cells and was never
+drawn, and 13 more windows hold rerouted wires only. Most lie among the
+macros, where few signal wires run, as in release 1.1's record.
+
+4 Mutants of the changed code
 =============================
 
 The sign-off's default draw of the patched design (30 and 20 mutants)
@@ -130,14 +173,14 @@ changed lines, all in the channel queues; the bench caught six, and the
 sign-off proved two equivalent (the spare register loading on every fill,
 which no output sees while ``spare_valid`` is low). No mutant of the
 changed control register lines was drawn; those lines rest on the hand
-breaks of section 5.
+breaks of section 6.
 
 The six draws also left 22 survivors in release 1.1's code, for example
 ``write_request`` inverted in the AXI write sequence and a queue macro's
 read enable stuck at 1 as the condition of ``last_grant``. They were not
 analysed, and no test was added for them.
 
-4 Own checks seen failing on the ECO layout
+5 Own checks seen failing on the ECO layout
 ==========================================
 
 Runs F-S1, F-S2 and F-R1 (commit 56875c6) had no planted fault in the ECO
@@ -158,7 +201,7 @@ one flop cut out of chain 3     ECO routed DEF before fill        shift simulati
 left undriven                                                     ``cmd_ready`` unknown after reset
 ==============================  ================================  ==============================
 
-5 What was not run or not met
+6 What was not run or not met
 =============================
 
 The sign-off's mutant draw (30 and 20 mutants

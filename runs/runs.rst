@@ -128,6 +128,14 @@ F-S1    ECO sign-off, record      +25.2     0         +6.6                0     
 F-S2    clean checkout, 1.1 to    +25.2     0         +6.6                0       8,362 *    ``make eco-signoff`` at 56875c6 beside the
         GDS, ECO, views, sign-off                                                            lock: SIGNOFF PASS, 31 checks, record
                                                                                              compared; own checks pass
+F-R1    ECO release sign-off      +25.2     0         +6.6                0       8,362 *    ``--release`` in F-S2's checkout: SIGNOFF
+                                                                                             PASS, 31 checks, faults not applicable
+E-S3    clean checkout, release   +25.4     0         +10.9               0       8,334 *    ``make signoff`` after F-S2 in its
+        1.1 sign-off                                                                         checkout: SIGNOFF PASS, 31 checks, 17
+                                                                                             faults caught; release 1.1 unchanged
+F-D1    DRC draws                                                         0                  default and 22 seeds on the ECO layout: 202
+                                                                                             of 240 windows, 135 of the 149 that the ECO
+                                                                                             touched, 48 of the 49 with added cells
 F-M1    mutant draws                                                                         seeds 1 to 6: 8 mutants in the changed
                                                                                              lines, 6 caught, 2 proved equivalent
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================

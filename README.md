@@ -43,7 +43,7 @@ estimates.
 | Retire rate | at least 2.9 returns per cycle | 2.997 |
 | Return latency | at most 9 cycles | 5 cycles |
 | Size | estimated at 48,000 cells | 48,079 standard cells from synthesis of release 1.1 (48,754 for the patched RTL); 54,604 in the release 1.1 layout with port, repair and hold buffers, and 235 more added by the release 1.2 ECO |
-| DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw, and 17 draws together covered 194 of the 240 windows with no counted marker (run E-D1); markers in 12 to 14 rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
+| DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw; on release 1.2, 23 draws covered 202 of the 240 windows, 135 of the 149 that the ECO touched and 48 of the 49 with added cells, with no counted marker (run F-D1; release 1.1: 194 windows, run E-D1); markers in 12 to 14 rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
 | Power | | 63.9 mW at SS on the workload (estimate) |
 | ECO (release 1.2) | cells added and nets rerouted within the plan's estimate, no cell moved | 235 of 250 cells, 419 of 470 nets, 0 moved, resized or removed; frozen ports, pins, pin order, outline, placement and clock trees pass |
@@ -99,9 +99,14 @@ Every target of the specification is closed as sign-off measures it, and
   2.42% at worst on the released layout (run E-N2).
 - The drop holds only if the chip joins every M7 strap end; without the
   south joints over the macro columns it would be 7.67% (run E-P1).
-- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows; 17
-  draws together covered 194, and 46, most among the macros, were never
-  checked ([`runs/drc_coverage_1_1.rst`](runs/drc_coverage_1_1.rst)).
+- The sign-off DRC runs the kit's deck on 48 of the die's 240 windows; on
+  release 1.2, 23 draws together covered 202, and one window with added
+  cells and 13 with rerouted wires were never checked
+  ([`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst), section 3;
+  release 1.1: [`runs/drc_coverage_1_1.rst`](runs/drc_coverage_1_1.rst)).
+- Hold at FF is +6.6 ps on release 1.2, on an AXI write data port into
+  its capture register, whose clock leaf net the new capture registers
+  load.
 - The strap share is the layer's; over the macro columns the M7 straps
   take 48.3% of the tracks.
 
