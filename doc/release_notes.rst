@@ -53,8 +53,14 @@ with its own sign-off. It is the release's one functional change.
 Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
 which includes the same locked limits and feed points and freezes ports,
 pins, pin order, outline, placement and clock trees against the release
-1.1 final layout, with ``SIGNOFF PASS winch_csa_eco: 30 passed``. The
-clean-checkout runs are in ``runs/eco_channel_pause.rst`` and the README.
+1.1 final layout, with ``SIGNOFF PASS winch_csa_eco: 30 passed``.
+``make eco-signoff`` on a clean checkout of commit 4438921 beside the
+locked limits then ended in ``SIGNOFF PASS winch_csa_eco: 32 passed``,
+with the record compared and the four planted faults of the ECO's own
+checks caught (run F-S3), and ``--release`` passed on the same checkout
+with nothing open (run F-R2). ``make signoff`` there signed off release
+1.1 again (run E-S4). The check lines are in ``runs/signoff_excerpt.rst``
+and ``runs/release.rst``; the tag ``v1.2`` marks 4438921.
 
 ============================  ===========  ===========
 Figure                        Release 1.1  Release 1.2

@@ -101,6 +101,7 @@ hold slack, SS                 +28.4 ps     +28.4 ps
 shift setup, SS                +295.0 ps    +294.2 ps
 static drop at the strap ends  1.883% VDD   1.883% VDD
                                1.750% VSS   1.750% VSS
+port register skew, SS         14.6 ps      15.7 ps
 power at SS (estimate)         63.86 mW     63.89 mW
 standard-cell area             8,334.2 um2  8,362.3 um2
 wire length                    367,838 um   374,533 um

@@ -10,51 +10,54 @@ Release runs
 1 Release 1.2
 =============
 
-Run F-R1 ran ``signoff run signoff/winch_csa_eco.toml --release`` in the
-checkout of run F-S2 (commit 56875c6, beside the locked limits, empty home
+Run F-R2 ran ``signoff run signoff/winch_csa_eco.toml --release`` in the
+checkout of run F-S3 (commit 4438921, beside the locked limits, empty home
 folder), after ``make eco-signoff`` had rebuilt release 1.1, applied the
 ECO, built the release 1.2 views and passed. The run compared the lock,
-its report marks it as a release run, and nothing was open. The faults
-check is not applicable, since the ECO configuration lists no planted
-fault. The lines below are the check lines and the verdict.
+its report marks it as a release run, and nothing was open. The lines
+below are the check lines and the verdict.
 
 ::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  rebuilt      9 of 9 items passed, 5 s
+    PASS  rebuilt      9 of 9 items passed, 3 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 81 s
-    PASS  size         2 of 2 items passed, 83 s
-    PASS  structure    7 of 7 items passed, 95 s
-    PASS  design       14 of 14 items passed, 130 s
-    PASS  grid         7 of 7 items passed, 145 s
-    PASS  bench        16 of 16 items passed, 181 s
-    PASS  crossings    4 of 4 items passed, 257 s
-    PASS  coverage     3 of 3 items passed, 269 s
-    PASS  macros       15 of 15 items passed, 272 s
-    PASS  equiv        6 of 6 items passed, 288 s
-    PASS  frozen       7 of 7 items passed, 320 s
-    PASS  rtl          6 of 6 items passed, 347 s
-    PASS  electrical   13 of 13 items passed, 368 s
-    PASS  parasitics   3 of 3 items passed, 371 s
-    PASS  slack        42 of 42 items passed, 385 s
-    PASS  corners      14 of 14 items passed, 387 s
-    PASS  lvs          7 of 7 items passed, 452 s
-    PASS  gatesim      24 of 24 items passed, 756 s
-    PASS  routing      6 of 6 items passed, 823 s
-    PASS  power        4 of 4 items passed, 836 s
-    PASS  drc          3 of 3 items passed, 846 s
-    PASS  mutants      2 of 2 items passed, 896 s
-    PASS  ir           2 of 2 items passed, 944 s
-    PASS  exceptions   3 of 3 items passed, 1065 s
-    PASS  clocks       16 of 16 items passed, 1065 s
-    PASS  constrained  19 of 19 items passed, 1065 s
-    PASS  sdc          21 of 21 items passed, 1066 s
+    PASS  size         2 of 2 items passed, 61 s
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 89 s
+    PASS  bench        16 of 16 items passed, 121 s
+    PASS  crossings    4 of 4 items passed, 149 s
+    PASS  macros       15 of 15 items passed, 173 s
+    PASS  design       14 of 14 items passed, 192 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  parasitics   3 of 3 items passed, 220 s
+    PASS  electrical   13 of 13 items passed, 220 s
+    PASS  slack        42 of 42 items passed, 227 s
+    PASS  corners      14 of 14 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    PASS  frozen       7 of 7 items passed, 247 s
+    PASS  rtl          6 of 6 items passed, 280 s
+    PASS  lvs          7 of 7 items passed, 337 s
+    PASS  routing      6 of 6 items passed, 414 s
+    PASS  gatesim      24 of 24 items passed, 615 s
+    PASS  drc          3 of 3 items passed, 647 s
+    PASS  power        4 of 4 items passed, 675 s
+    PASS  mutants      2 of 2 items passed, 690 s
+    PASS  ir           2 of 2 items passed, 806 s
+    PASS  exceptions   3 of 3 items passed, 873 s
+    PASS  clocks       16 of 16 items passed, 873 s
+    PASS  constrained  19 of 19 items passed, 873 s
+    PASS  sdc          21 of 21 items passed, 874 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        12 of 12 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
+    PASS  faults       4 of 4 items passed, 72 s
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS winch_csa_eco: 32 passed; not applicable: antenna, levels
+
+Run F-R1 had passed the same release run at commit 56875c6 in F-S2's
+checkout, with the faults check not applicable, since the configuration
+then listed no planted fault.
 
 2 Release 1.1
 =============

@@ -136,6 +136,13 @@ E-S3    clean checkout, release   +25.4     0         +10.9               0     
 F-D1    DRC draws                                                         0                  default and 22 seeds on the ECO layout: 202
                                                                                              of 240 windows, 135 of the 149 that the ECO
                                                                                              touched, 48 of the 49 with added cells
+F-S3    clean checkout, 1.1 to    +25.2     0         +6.6                0       8,362 *    ``make eco-signoff`` at 4438921 beside the
+        GDS, ECO, views, sign-off                                                            lock: SIGNOFF PASS, 32 checks, 4 ECO faults
+                                                                                             caught, record compared; own checks pass
+F-R2    ECO release sign-off      +25.2     0         +6.6                0       8,362 *    ``--release`` in F-S3's checkout: SIGNOFF
+                                                                                             PASS, 32 checks, nothing open
+E-S4    clean checkout, release   +25.4     0         +10.9               0       8,334 *    ``make signoff`` after F-R2 in its
+        1.1 sign-off                                                                         checkout: EOS4_RESULT
 F-M1    mutant draws                                                                         seeds 1 to 6: 8 mutants in the changed
                                                                                              lines, 6 caught, 2 proved equivalent
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================

@@ -10,7 +10,7 @@ Excerpts of the final sign-offs
 1 Release 1.2
 =============
 
-Run F-S2 cloned the repository at commit 56875c6 into a new folder beside
+Run F-S3 cloned the repository at commit 4438921 into a new folder beside
 the locked limits, with an empty build folder and an empty home folder,
 and ran ``make eco-signoff``. It rebuilt release 1.1 to its final layout,
 applied the channel pause patch to a copy of the sources, synthesised it,
@@ -23,40 +23,45 @@ F-S1. The lines below are the check lines and the verdict.
 ::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  rebuilt      9 of 9 items passed, 4 s
+    PASS  rebuilt      9 of 9 items passed, 3 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 61 s
-    PASS  size         2 of 2 items passed, 69 s
-    PASS  structure    7 of 7 items passed, 84 s
-    PASS  grid         7 of 7 items passed, 89 s
-    PASS  bench        16 of 16 items passed, 163 s
-    PASS  design       14 of 14 items passed, 176 s
-    PASS  crossings    4 of 4 items passed, 207 s
-    PASS  macros       15 of 15 items passed, 213 s
-    PASS  coverage     3 of 3 items passed, 230 s
-    PASS  equiv        6 of 6 items passed, 237 s
-    PASS  frozen       7 of 7 items passed, 278 s
-    PASS  parasitics   3 of 3 items passed, 293 s
-    PASS  electrical   13 of 13 items passed, 294 s
-    PASS  slack        42 of 42 items passed, 298 s
-    PASS  corners      14 of 14 items passed, 298 s
-    PASS  rtl          6 of 6 items passed, 310 s
-    PASS  lvs          7 of 7 items passed, 401 s
-    PASS  routing      6 of 6 items passed, 567 s
-    PASS  gatesim      24 of 24 items passed, 766 s
-    PASS  drc          3 of 3 items passed, 867 s
-    PASS  mutants      2 of 2 items passed, 898 s
-    PASS  power        4 of 4 items passed, 924 s
-    PASS  ir           2 of 2 items passed, 1030 s
-    PASS  exceptions   3 of 3 items passed, 1065 s
-    PASS  constrained  19 of 19 items passed, 1065 s
-    PASS  clocks       16 of 16 items passed, 1065 s
-    PASS  sdc          21 of 21 items passed, 1066 s
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  bench        16 of 16 items passed, 128 s
+    PASS  design       14 of 14 items passed, 160 s
+    PASS  crossings    4 of 4 items passed, 161 s
+    PASS  macros       15 of 15 items passed, 178 s
+    PASS  equiv        6 of 6 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 205 s
+    PASS  parasitics   3 of 3 items passed, 238 s
+    PASS  electrical   13 of 13 items passed, 239 s
+    PASS  corners      14 of 14 items passed, 242 s
+    PASS  slack        42 of 42 items passed, 244 s
+    PASS  frozen       7 of 7 items passed, 252 s
+    PASS  rtl          6 of 6 items passed, 282 s
+    PASS  lvs          7 of 7 items passed, 338 s
+    PASS  routing      6 of 6 items passed, 412 s
+    PASS  gatesim      24 of 24 items passed, 573 s
+    PASS  drc          3 of 3 items passed, 658 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    PASS  power        4 of 4 items passed, 723 s
+    PASS  ir           2 of 2 items passed, 814 s
+    PASS  exceptions   3 of 3 items passed, 840 s
+    PASS  clocks       16 of 16 items passed, 840 s
+    PASS  constrained  19 of 19 items passed, 840 s
+    PASS  sdc          21 of 21 items passed, 841 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        12 of 12 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
+    PASS  faults       4 of 4 items passed, 60 s
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS winch_csa_eco: 32 passed; not applicable: antenna, levels
+
+Run F-S2 had made the same run at commit 56875c6, before the four planted
+faults of the ECO's own checks were added, with the same figures and
+``SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels,
+faults``.
 
 2 Release 1.1
 =============

@@ -20,7 +20,7 @@ release 1.1 layout.
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result of release 1.2 (runs F-S1, F-S2 and F-R1), and release 1.1's where
+result of release 1.2 (runs F-S1, F-S3 and F-R2), and release 1.1's where
 it differs (runs E-S2 and E-R1). Power and static drop figures are
 estimates.
 
@@ -30,7 +30,7 @@ estimates.
 | Hold | at SS and FF, hold uncertainty 8 ps | +6.6 ps at FF (1.1: +10.9 ps), +28.4 ps at SS |
 | AXI4-Lite clock | 450 MHz, divided from the core clock | timed with it, inside the slack above |
 | Scan shift | 100 MHz | setup +294.2 ps, hold +6.6 ps (1.1: +295.0 ps, +10.9 ps) |
-| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 14.6 ps of the mean |
+| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 15.7 ps of the mean (1.1: 14.6 ps) |
 | Modes | `func` and `shift` at SS, TT and FF | all timed, no miss |
 | Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains of up to 737 flops (1.1: 736), all 530 clock gates on `scan_en`; scan check and shift simulation pass |
 | Outline | 4:1 at 50% starting utilization | 291.60 x 72.90 um, 4.000 to 1, 50.0% |
@@ -52,7 +52,10 @@ The worst setup and hold paths of release 1.1 are analysed in
 [`runs/worst_paths.rst`](runs/worst_paths.rst) (run E-W1): the worst setup
 path is a return port's skid count, as in release 1.0, at +25.4 ps, and
 the worst hold path a scan link between two sub-operation bank registers
-at +10.9 ps.
+at +10.9 ps. On release 1.2 the worst setup path is the same at +25.2 ps,
+and the worst hold path at FF is the AXI write data port
+`s_axil_wdata[2]` into its capture register at +6.6 ps
+([`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst), section 2).
 
 ## Status
 
@@ -68,21 +71,24 @@ outline, placement and clock trees against release 1.1. The plan and its
 estimate are in [`doc/eco_channel_pause.rst`](doc/eco_channel_pause.rst),
 its review in section 5 of [`doc/design_review.rst`](doc/design_review.rst)
 and its runs in [`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst).
-`make eco-signoff` on a clean checkout of commit 56875c6, beside the
+`make eco-signoff` on a clean checkout of commit 4438921, beside the
 locked limits, rebuilt release 1.1 to GDS, applied the patch and the ECO,
 built and checked the release 1.2 views, ran the sign-off and ended with
-`SIGNOFF PASS winch_csa_eco: 31 passed` (record compared), and the own
-checks passed on the ECO layout (run F-S2). The release run
-`signoff run signoff/winch_csa_eco.toml --release` on the same checkout
-passed with nothing open (run F-R1, [`runs/release.rst`](runs/release.rst)),
-and `.ci/run` on a fresh clone of that commit passed its 13 steps in 15
-minutes. Tag
-`v1.2` marks commit 56875c6; later commits change only documents and
-records.
+`SIGNOFF PASS winch_csa_eco: 32 passed` (record compared, four planted
+faults caught), and the own checks passed on the ECO layout (run F-S3,
+excerpt in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst)). The
+release run `signoff run signoff/winch_csa_eco.toml --release` on the same
+checkout passed with nothing open (run F-R2,
+[`runs/release.rst`](runs/release.rst)), and `make signoff` there signed
+off release 1.1 again (run E-S4). Runs F-S2 and F-R1 had passed at commit
+56875c6, before the planted faults were added. `.ci/run` on a fresh clone
+of commit 1c8b6b7, whose code is that of 4438921, passed its 13 steps in
+11 minutes. Tag `v1.2` marks commit 4438921; later commits change only
+documents and records.
 
 Release 1.1 stays as it was released: `make signoff` builds and signs it
-off from the same checkout (run E-S3). `make eco-signoff` builds release
-1.2 on top of it. Release 1.0 stays buildable: `git checkout v1.0`
+off from the same checkout (runs E-S3 and E-S4). `make eco-signoff`
+builds release 1.2 on top of it. Release 1.0 stays buildable: `git checkout v1.0`
 (commit f957d09) and `make signoff` rebuild it; runs D-S2 and D-R2 signed
 that commit off. Release 1.1 was signed off at commit e594b7f (tag `v1.1`,
 runs E-S2 and E-R1), where its grid, drop breakdown and trials are
