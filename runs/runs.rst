@@ -142,7 +142,8 @@ F-S3    clean checkout, 1.1 to    +25.2     0         +6.6                0     
 F-R2    ECO release sign-off      +25.2     0         +6.6                0       8,362 *    ``--release`` in F-S3's checkout: SIGNOFF
                                                                                              PASS, 32 checks, nothing open
 E-S4    clean checkout, release   +25.4     0         +10.9               0       8,334 *    ``make signoff`` after F-R2 in its
-        1.1 sign-off                                                                         checkout: EOS4_RESULT
+        1.1 sign-off                                                                         checkout: SIGNOFF PASS, 31 checks, 17
+                                                                                             faults caught; own checks pass
 F-M1    mutant draws                                                                         seeds 1 to 6: 8 mutants in the changed
                                                                                              lines, 6 caught, 2 proved equivalent
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
