@@ -188,7 +188,8 @@ Runs F-S1, F-S2 and F-R1 (commit 56875c6) had no planted fault in the ECO
 configuration, so its faults check was not applicable there. Commit
 4438921 added four: each damages a copy of the ECO's own output and runs
 one own check of the ECO layout, which must print the given line. A
-``--only faults`` run passed all four (67 s).
+``--only faults`` run passed all four (67 s), and so did the whole
+sign-offs F-S3 and F-R2 on a clean checkout of that commit.
 
 ==============================  ================================  ==============================
 Fault                           Damaged file                      Check and line

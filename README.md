@@ -168,7 +168,7 @@ every shift edge, and the four-state simulation of the final netlist. Each
 own check is seen to fail on a planted fault by the sign-off run's faults
 check ([`runs/own_check_faults.rst`](runs/own_check_faults.rst)), and the
 ECO configuration plants four more in the ECO's own outputs
-([`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst), section 4). The
+([`runs/eco_channel_pause.rst`](runs/eco_channel_pause.rst), section 5). The
 stages can be run one at a time:
 
 | Target | Stage |
