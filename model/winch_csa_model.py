@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 # ----------------------------------------------------------------------------
 
 CHANNELS         = 8
+QUEUE_DEPTH      = 32
 PAGE_LIMIT       = 65536
 ADDRESS_MASK     = (1 << 40) - 1
 NO_FAILURE       = 0xFFFF
@@ -18,6 +19,9 @@ LENGTH_CODE      = 0xFF
 ERROR_SPURIOUS   = 0x1
 ERROR_EXT_TAG    = 0x2
 ERROR_LENGTH     = 0x4
+
+CONTROL_PAUSE    = 0x1
+CHANNEL_PAUSE    = 0xFF00
 
 IDENTIFIER_FIELD = (1 << 14) - 1
 
@@ -135,7 +139,49 @@ class WinchCsaModel:
         self.spurious_count = 0
         self.completed = 0
         self.error = 0
+        self.control = 0
         self.operations = [[] for _ in range(CHANNELS)]
+        self.issue_order = []
+
+    def axi_reset(self):
+        # CONTROL and the counters sit in the core domain
+        pass
+
+    def write_control(self, data, strobe):
+        if strobe & 0x1:
+            self.control = (self.control & ~CONTROL_PAUSE) | (data & CONTROL_PAUSE)
+        if strobe & 0x2:
+            self.control = (self.control & ~CHANNEL_PAUSE) | (data & CHANNEL_PAUSE)
+        return self.control
+
+    def read_control(self):
+        return self.control
+
+    def paused_channels(self):
+        return (self.control & CHANNEL_PAUSE) >> 8
+
+    def stall_point(self, first, taken):
+        """Operations each channel has taken when issue stalls on a paused channel.
+
+        Issue runs through the operations from `first` in walk order, with
+        `taken` operations already taken on each channel. The paused
+        channels take nothing and each fills its queue, and issue stops at
+        the first operation for a paused channel whose queue is full.
+        Returns the count taken by each channel and the issue index of the
+        operation that waits.
+        """
+        paused = self.paused_channels()
+        counts = list(taken)
+        queued = [0] * CHANNELS
+        for index in range(first, len(self.issue_order)):
+            channel = self.issue_order[index]
+            if paused >> channel & 1:
+                if queued[channel] == QUEUE_DEPTH:
+                    return counts, index
+                queued[channel] += 1
+            else:
+                counts[channel] += 1
+        raise ModelError("issue does not stall on a paused channel")
 
     def command(self, command):
         """Walk one command and return its completion word."""
@@ -162,6 +208,7 @@ class WinchCsaModel:
                     tag=command.tag,
                     offset=offset)
                 self.operations[operation.channel].append(operation)
+                self.issue_order.append(operation.channel)
                 self.issued += 1
                 self.retired += 1
                 code = max(code, status)

@@ -7,6 +7,7 @@ module channel_queues (
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,
+  input  logic [7:0]   channel_pause,
 
   input  logic         queue_write,
   input  logic [2:0]   queue_channel,
@@ -59,31 +60,43 @@ module channel_queues (
   // A read is started only while the two registers, less the entries held
   // and the read in flight, leave one free. This cycle's pop is not counted
   // because chan_ready arrives too late for the read address.
+  //
+  // A paused channel starts no read, and one cycle later its head stops
+  // loading. The read in flight when the pause bit rises therefore lands
+  // before the hold starts, and no read lands while it lasts.
+  logic [7:0]  pause_hold;
   logic [7:0]  fill;
   logic [63:0] fill_data [8];
   logic [7:0]  spare_valid;
   logic [63:0] spare [8];
   logic [7:0]  want_read;
 
+  always_ff @(posedge clk) begin
+    pause_hold <= channel_pause;
+  end
+
   for (genvar c = 0; c < 8; c++) begin : g_prefetch
     logic pop;
     logic load_head;
+    logic take;
 
     assign pop       = chan_valid[c] & chan_ready[c];
     assign load_head = ~chan_valid[c] | pop;
+    assign take      = load_head & ~pause_hold[c];
 
+    // A presented operation stays until accepted, and no new one follows it under the hold
     always_ff @(posedge clk) begin
       if (port_rst) begin
         chan_valid[c] <= 1'b0;
       end else if (load_head) begin
-        chan_valid[c] <= spare_valid[c] | fill[c];
+        chan_valid[c] <= take & (spare_valid[c] | fill[c]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         spare_valid[c] <= 1'b0;
-      end else if (load_head) begin
+      end else if (take) begin
         spare_valid[c] <= spare_valid[c] & fill[c];
       end else if (fill[c]) begin
         spare_valid[c] <= 1'b1;
@@ -91,20 +104,20 @@ module channel_queues (
     end
 
     always_ff @(posedge clk) begin
-      if (load_head && spare_valid[c]) begin
+      if (take && spare_valid[c]) begin
         chan_data[64*c +: 64] <= spare[c];
-      end else if (load_head && fill[c]) begin
+      end else if (take && fill[c]) begin
         chan_data[64*c +: 64] <= fill_data[c];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fill[c] && (spare_valid[c] || !load_head)) begin
+      if (fill[c] && (spare_valid[c] || !take)) begin
         spare[c] <= fill_data[c];
       end
     end
 
-    assign want_read[c] = (count[c] != 6'd0)
+    assign want_read[c] = (count[c] != 6'd0) & ~channel_pause[c]
                         & (fill[c] ? ~chan_valid[c] : ~spare_valid[c]);
   end
 

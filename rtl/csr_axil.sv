@@ -17,7 +17,7 @@ module csr_axil (
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_wvalid,
   output logic        s_axil_wready,
-  // Only byte 0 holds writable fields.
+  // Only bytes 0 and 1 hold writable fields.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] s_axil_wdata,
   input  logic [3:0]  s_axil_wstrb,
@@ -45,7 +45,8 @@ module csr_axil (
   input  logic        length_error,
   input  logic        sweep_busy,
   input  logic        idle,
-  output logic        pause
+  output logic        pause,
+  output logic [7:0]  channel_pause
 );
 
   // Register map
@@ -80,6 +81,8 @@ module csr_axil (
   logic [11:0] write_address;
   logic [2:0]  write_data;
   logic        write_strobe;
+  logic [7:0]  write_data_high;
+  logic        write_strobe_high;
   logic        write_caught;
   logic        write_slverr;
   logic [11:0] read_address;
@@ -123,8 +126,10 @@ module csr_axil (
     if (aw_fire)
       write_address <= s_axil_awaddr;
     if (w_fire) begin
-      write_data   <= s_axil_wdata[2:0];
-      write_strobe <= s_axil_wstrb[0];
+      write_data        <= s_axil_wdata[2:0];
+      write_strobe      <= s_axil_wstrb[0];
+      write_data_high   <= s_axil_wdata[15:8];
+      write_strobe_high <= s_axil_wstrb[1];
     end
     if (ar_fire)
       read_address <= s_axil_araddr;
@@ -258,6 +263,13 @@ module csr_axil (
       pause <= write_data[0];
   end
 
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      channel_pause <= '0;
+    else if (write_start && write_address == ADDR_CONTROL && write_strobe_high)
+      channel_pause <= write_data_high;
+  end
+
   // ERROR and SPURIOUS_INFO
   // A hardware set wins over a clear in the same cycle, and SPURIOUS_INFO then keeps the
   // return that set the bit again.
@@ -302,7 +314,7 @@ module csr_axil (
     read_mapped = 1'b1;
     case (read_address)
       ADDR_ID:             read_value = ID_VALUE;
-      ADDR_CONTROL:        read_value = {31'd0, pause};
+      ADDR_CONTROL:        read_value = {16'd0, channel_pause, 7'd0, pause};
       ADDR_STATUS:         read_value = {30'd0, idle, sweep_busy};
       ADDR_ERROR:          read_value = {29'd0, error};
       ADDR_SPURIOUS_INFO:  read_value = {error[0], 14'd0, spurious_info};

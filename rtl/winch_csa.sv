@@ -170,6 +170,7 @@ module winch_csa #(
   );
 
   logic        pause;
+  logic [7:0]  channel_pause;
   logic [3:0]  alloc_valid;
   logic [3:0]  alloc_hold;
   logic [31:0] alloc_id;
@@ -220,6 +221,7 @@ module winch_csa #(
     .clk           (clk),
     .rst           (core_rst),
     .port_rst      (port_rst),
+    .channel_pause (channel_pause),
     .queue_write   (queue_write),
     .queue_channel (queue_channel),
     .queue_data    (queue_data),
@@ -512,7 +514,8 @@ module winch_csa #(
     .length_error        (length_error),
     .sweep_busy          (sweep_busy),
     .idle                (idle),
-    .pause               (pause)
+    .pause               (pause),
+    .channel_pause       (channel_pause)
   );
 
 endmodule

@@ -13,7 +13,11 @@ by one in bits 50:14 and subop_id and generation are left zero. S gives a non-ze
 that a sequencer returns (channel, index of the operation on that channel),
 J the spurious returns that the testbench injects (kind, count) and Z the
 counters after the phase (ISSUED, RETIRED, SPURIOUS_COUNT, COMPLETED,
-ERROR). Channel, count and index are decimal, all other numbers hexadecimal.
+ERROR). W is a write to CONTROL (data, strobes) and R the value that a read
+of CONTROL returns, both in the order in which the testbench makes them. T
+gives the point at which issue stalls on a paused channel: ISSUED, then the
+page operations that each channel has taken in the phase. Channel, count and
+index are decimal, all other numbers hexadecimal.
 """
 
 import argparse
@@ -68,6 +72,7 @@ class CaseFile:
     def begin_phase(self):
         self.phase += 1
         self.lines.append(f"P {self.phase}\n")
+        self.phase_start = [len(operations) for operations in self.model.operations]
 
     def core_reset(self):
         # operation indices go on counting across a reset, as the testbench's do
@@ -101,6 +106,28 @@ class CaseFile:
                 if operation.status:
                     self.lines.append(
                         f"S {channel} {self.base[channel] + first + index} {operation.status:x}\n")
+
+    def write_control(self, data, strobe):
+        self.model.write_control(data, strobe)
+        self.lines.append(f"W {data:x} {strobe:x}\n")
+
+    def read_control(self):
+        self.lines.append(f"R {self.model.read_control():x}\n")
+
+    def control(self, data, strobe):
+        self.write_control(data, strobe)
+        self.read_control()
+
+    def axi_reset(self):
+        self.model.axi_reset()
+
+    def taken(self):
+        return [len(operations) - start
+                for operations, start in zip(self.model.operations, self.phase_start)]
+
+    def stall(self, first, taken):
+        counts, issued = self.model.stall_point(first, taken)
+        self.lines.append(f"T {issued:x} " + " ".join(str(count) for count in counts) + "\n")
 
     def inject(self, kind, count):
         self.model.spurious(count)
@@ -266,6 +293,21 @@ def reset_core():
     case.commands([first] + sweep + mixed_commands(rng, 40, tags, 0.05))
     case.inject(AFTER_RESET, 1)
     case.counters()
+
+    # channels 1 and 6 paused in traffic that a second core reset cuts
+    case.begin_phase()
+    case.control(0x4200, 0x2)
+    case.commands(mixed_commands(rng, 120, TagPicker(rng, 150), 0.05))
+    case.core_reset()
+
+    # CONTROL read in the first cycle after the release, then channel 4
+    # paused during the sweep and resumed under traffic
+    case.begin_phase()
+    case.read_control()
+    case.control(0x1000, 0x2)
+    case.commands(mixed_commands(rng, 120, TagPicker(rng, 150), 0.05, single_share=0.3))
+    case.control(0x0, 0x2)
+    case.counters()
     return case
 
 
@@ -276,6 +318,16 @@ def reset_axi():
     commands = mixed_commands(rng, 150, TagPicker(rng, 150), 0.05, longest=48)
     mismatch = make_command(rng, 0x44, [3, 5], echo=[None, 0x45])
     case.commands(commands[:5] + [mismatch] + commands[5:])
+    case.counters()
+
+    # channels 0 and 7 paused across an AXI reset in traffic, CONTROL read
+    # in the first cycle after the release
+    case.begin_phase()
+    case.control(0x8100, 0x2)
+    case.commands(mixed_commands(rng, 150, TagPicker(rng, 150), 0.05, longest=48))
+    case.axi_reset()
+    case.read_control()
+    case.control(0x0, 0xF)
     case.counters()
     return case
 
@@ -386,6 +438,45 @@ def full():
     start = rng.getrandbits(37) << 3
     case.commands([make_command(rng, 11, [2048], 0.01, starts=[start])])
     case.counters()
+
+    # channel 3 paused with two pages out, until issue stalls on its queue;
+    # then PAUSE set as well, channel 3 resumed alone, and PAUSE cleared
+    case.begin_phase()
+    start = rng.getrandbits(37) << 3
+    case.commands([make_command(rng, 12, [16], starts=[start])])
+    first = len(case.model.issue_order)
+    taken = case.taken()
+    case.control(0x0800, 0x2)
+    case.commands([make_command(rng, 13, [400], 0.01)])
+    case.stall(first, taken)
+    case.control(0x0801, 0x1)
+    case.control(0x0001, 0x2)
+    case.control(0x0000, 0x1)
+    case.counters()
+
+    # each channel paused and resumed under full load, then pairs
+    case.begin_phase()
+    tags = TagPicker(rng, 100, range(16, 256))
+    case.commands(long_commands(rng, 4400, tags, 3, 16, 64, 0.01))
+    for channel in range(CHANNELS):
+        if channel % 2:
+            case.control(0x100 << channel, 0xF)
+        else:
+            case.control(0x100 << channel, 0x2)
+        case.control(0x0, 0x2)
+    for channel in range(4):
+        case.control((0x100 | 0x1000) << channel, 0x2)
+        case.control(0x0, 0x2)
+    case.counters()
+
+    # a pause written while a beat waits with chan_ready low, the ready
+    # raised at a later cycle each time
+    case.begin_phase()
+    case.commands(long_commands(rng, 2400, tags, 2, 64, 128, 0.01))
+    for step in range(24):
+        case.control(0x100 << (step % CHANNELS), 0x2)
+        case.control(0x0, 0x2)
+    case.counters()
     return case
 
 
@@ -464,8 +555,15 @@ def axi_regs():
     rng = random.Random(909)
     case = CaseFile("axi_regs")
 
-    # held by CONTROL.PAUSE
+    # CONTROL fields and strobes on an idle block, then held by CONTROL.PAUSE
     case.begin_phase()
+    for data, strobe in ((0xFFFFFFFF, 0xF), (0x0, 0x0), (0x0, 0xE), (0x0, 0x1), (0x1, 0x2),
+                         (0x0000A5FF, 0x2), (0x000000FF, 0x1), (0xFFFF0000, 0xD),
+                         (0xFFFF5AFF, 0xC), (0xFFFF5AFE, 0xE)):
+        case.control(data, strobe)
+    for channel in range(CHANNELS):
+        case.control(0x1 | (0x100 << channel), 0x3)
+    case.control(0x0, 0xF)
     case.commands([make_command(rng, 7, [40], 0.05)])
     case.counters()
 
@@ -476,9 +574,24 @@ def axi_regs():
     case.counters()
     case.clear_error(ERROR_SPURIOUS | ERROR_EXT_TAG)
 
-    # traffic beside register accesses
+    # traffic beside register accesses, CONTROL written and read together
     case.begin_phase()
+    masks = random.Random(919)
+    for index in range(6):
+        case.control((index & 1) | (masks.getrandbits(8) << 8), 0xF)
+    case.control(0x0, 0xF)
     case.commands(mixed_commands(rng, 60, TagPicker(rng, 50), 0.05))
+    case.counters()
+
+    # two channels paused beside traffic while writes with strobe 1 low
+    # carry other values in byte 1
+    case.begin_phase()
+    case.control(0x2400, 0x2)
+    case.control(0xDB01, 0x1)
+    case.control(0xFFFFFF00, 0xD)
+    case.control(0xFF00, 0x0)
+    case.control(0x0, 0x2)
+    case.commands(mixed_commands(rng, 50, TagPicker(rng, 50), 0.05, single_share=0.3))
     case.counters()
     return case
 
@@ -575,6 +688,18 @@ def random_run(seed):
     for kind, count in ((DUPLICATE_NEXT, 3), (DUPLICATE_LATE, 3), (STALE, 2),
                         (WRONG_CHANNEL, 3), (WRONG_BANK, 3)):
         case.inject(kind, count)
+
+    # three rounds of three channel pause writes, each round ending with
+    # CONTROL.PAUSE set and cleared over byte 0 alone
+    pauses = random.Random(2000 + seed)
+    for _ in range(3):
+        for _ in range(3):
+            mask = sum(1 << channel for channel in range(CHANNELS) if pauses.random() < 0.3)
+            strobe = pauses.choice((0x2, 0x2, 0x3, 0xF, 0x1, 0xD))
+            case.control((pauses.getrandbits(16) << 16) | (mask << 8), strobe)
+        case.control(0x1, 0x1)
+        case.control(0x0, 0x1)
+    case.control(0x0, 0x2)
     case.counters()
     return case
 
