@@ -19,8 +19,11 @@ EQUIV_DIR      = $(BUILD_REAL)/equiv
 
 RTL_LIST       = rtl/files.f
 RTL_FILES      = $(wildcard rtl/*.sv)
-FUNC_SDC       = constraints/winch_csa_func.sdc
-SHIFT_SDC      = constraints/winch_csa_shift.sdc
+# The layout is built at the 1.0 GHz grade and signed off at both grades;
+# each grade's SDC is generated from one template a mode (make sdc)
+GRADE_PREFIXES = $(TOP) $(TOP)_1ghz
+FUNC_SDC      ?= constraints/$(TOP)_1ghz_func.sdc
+SHIFT_SDC     ?= constraints/$(TOP)_1ghz_shift.sdc
 
 # Feed points of sign-off's drop check, built from the final layout; set
 # here, ahead of the sign-off rule that needs them
@@ -323,6 +326,15 @@ bench:
 	    test -z "$$failed" || { echo "bench runs failed:$$failed" >&2; exit 1; }; }
 
 # Case files of the bench, written by the reference model
+# Functional and shift SDC of each grade, from constraints/grades.toml
+.PHONY: sdc sdc-check
+
+sdc:
+	$(PYTHON) scripts/gen_sdc.py
+
+sdc-check:
+	$(PYTHON) scripts/gen_sdc.py --check
+
 cases:
 	$(PYTHON) tests/gen_cases.py
 
