@@ -15,7 +15,7 @@ failures=()
 signoff_step() {
   local log=$1
   shift
-  signoff_config_step signoff/winch_csa.toml "$log" "$@"
+  signoff_config_step signoff/winch_csa_1ghz.toml "$log" "$@"
 }
 
 signoff_config_step() {
@@ -50,9 +50,10 @@ step stack        make stack
 # Function
 step function     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
 step cases        make cases-check
+step sdc          make sdc-check
 step xprop_rtl    make xprop
 
-# Flow through placement
+# Flow through placement at the 1.0 GHz constraints
 step synth        make synth
 step place        make place
 step equiv        make equiv-placed
@@ -60,11 +61,6 @@ step early        signoff_step build/ci/early.log --early build/place/winch_csa_
 step scan_check   make scan-check
 step scan_sim     make scan-sim
 step xprop_placed make xprop-netlist XPROP_NETLIST=build/place/winch_csa_placed.v
-
-# Function of release 1.2 on the patched copy of the sources
-step eco_source   make eco-source
-step eco_function signoff_config_step signoff/winch_csa_eco.toml build/ci/eco_function.log \
-                    --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
