@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/winch_csa_func.sdc"
+      "constraints/winch_csa_1ghz_func.sdc"
     ]
   },
   "goal": {

@@ -15,7 +15,14 @@ set corner       $::env(WORST_CORNER)
 set spef         $::env(WORST_SPEF)
 set out_dir      [file join $::env(WORST_DIR) $corner]
 
-foreach input [list $layout_def $func_sdc $spef] {
+# WORST_SPEF=placement times a placed layout before its clock trees, with
+# wires estimated from the placement and ideal clocks
+set placed [expr {$spef eq "placement"}]
+set inputs [list $layout_def $func_sdc]
+if {!$placed} {
+  lappend inputs $spef
+}
+foreach input $inputs {
   if {![file exists $input]} {
     error "missing input $input"
   }
@@ -60,13 +67,19 @@ read_def $layout_def
 # The SDC takes the port reference from the mean clock arrival, which needs
 # the parasitics, and the timer sees its port loads only after the SPEF is
 # read again, so the SPEF is read before and after it.
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+if {$placed} {
+  read_sdc $func_sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-read_spef $spef
 
 file mkdir $out_dir
 
@@ -328,7 +341,7 @@ close $summary
 # macro clock pin is given against the mean of its clock.
 set clock_file [open $out_dir/clocks.txt w]
 puts $clock_file "Clock arrival at $corner on [file tail $spef] (ps)"
-foreach clock [all_clocks] {
+foreach clock [expr {$placed ? {} : [all_clocks]}] {
   lassign [::clock_arrival::measure $clock] name pins means
   if {[dict size $pins] == 0} {
     error "no register arrival on $name"
