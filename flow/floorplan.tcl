@@ -37,9 +37,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.50
-set aspect      4
-set site_name   asap7sc7p5t
+set site_name asap7sc7p5t
 foreach library [$db getLibs] {
   set site [$library findSite $site_name]
   if {$site ne "NULL"} {
@@ -49,13 +47,18 @@ foreach library [$db getLibs] {
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 
-# The height is a whole number of rows, and four rows span whole sites.
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {$aspect * $core_height}]
+# The outline is the one that release 1.1's netlist gave at 50% starting
+# utilization and 4:1 (270 rows of 5,400 sites). The chip floorplan holds
+# it, so it stays fixed, and the starting utilization of the netlist in it
+# is reported.
+set core_rows   270
+set core_sites  5400
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $core_width $core_height] \
