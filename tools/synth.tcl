@@ -129,41 +129,63 @@ close $handle
 
 # Inferred clock gates come with their test enable tied low. Each is moved to
 # the scan_en port, or a gate whose enable is low stops its registers in shift.
+# The netlist is rebuilt from its pieces in one pass, because a replace a gate
+# on the whole text grows with the square of the netlist.
 set gate_count 0
-set tied {}
-foreach instance [lreverse [instances $netlist]] {
+set tied [dict create]
+set pieces {}
+set position 0
+foreach instance [instances $netlist] {
   lassign $instance first last cell body
   if {![string match ICG* $cell]} {
     continue
   }
   incr gate_count
   set net [test_enable $body]
-  if {$net ne "scan_en"} {
-    lappend tied $net
-    regsub {\.SE\(\s*[^)\s]*\s*\)} [string range $netlist $first $last] {.SE(scan_en)} block
-    set netlist [string replace $netlist $first $last $block]
+  if {$net eq "scan_en"} {
+    continue
+  }
+  dict set tied $net 1
+  regsub {\.SE\(\s*[^)\s]*\s*\)} [string range $netlist $first $last] {.SE(scan_en)} block
+  lappend pieces [string range $netlist $position [expr {$first - 1}]] $block
+  set position [expr {$last + 1}]
+}
+lappend pieces [string range $netlist $position end]
+set netlist [join $pieces ""]
+set moved [dict size $tied]
+
+# Tie cells left without a load go too. Loads are counted in one pass over
+# the instances, each instance once for each net on its pins.
+set loads [dict create]
+set instance_list [instances $netlist]
+foreach instance $instance_list {
+  set seen [dict create]
+  foreach {whole net} [regexp -all -inline {\(\s*([^()\s]+)\s*\)} [lindex $instance 3]] {
+    if {![dict exists $seen $net]} {
+      dict set seen $net 1
+      dict incr loads $net
+    }
   }
 }
-
-# Tie cells left without a load go too
-foreach instance [lreverse [instances $netlist]] {
+set pieces {}
+set position 0
+set unloaded {}
+foreach instance $instance_list {
   lassign $instance first last cell body
   if {![string match TIE* $cell] || ![regexp {\.[HL]\(\s*([^)\s]*)\s*\)} $body -> net]} {
     continue
   }
-  if {$net ni $tied} {
+  if {![dict exists $tied $net] || [dict get $loads $net] != 1} {
     continue
   }
-  set loads 0
-  foreach other [instances $netlist] {
-    if {[string first "($net)" [string map {" " ""} [lindex $other 3]]] >= 0} {
-      incr loads
-    }
-  }
-  if {$loads == 1} {
-    set netlist [string replace $netlist $first [expr {$last + 1}] ""]
-    regsub "(?n)^\\s*wire\\s+[string map {$ \\$ . \\.} $net]\\s*;\n" $netlist {} netlist
-  }
+  lappend unloaded $net
+  lappend pieces [string range $netlist $position [expr {$first - 1}]]
+  set position [expr {$last + 2}]
+}
+lappend pieces [string range $netlist $position end]
+set netlist [join $pieces ""]
+foreach net $unloaded {
+  regsub "(?n)^\\s*wire\\s+[string map {$ \\$ . \\.} $net]\\s*;\n" $netlist {} netlist
 }
 
 set open_gates 0
@@ -179,7 +201,7 @@ if {$open_gates} {
 set handle [open $out_dir/$top.v w]
 puts -nonewline $handle $netlist
 close $handle
-puts "synth.tcl: $gate_count clock gates, [llength $tied] test enables moved to scan_en"
+puts "synth.tcl: $gate_count clock gates, test enables on $moved tied nets moved to scan_en, [llength $unloaded] tie cells removed"
 
 # ------------------------------------------------------------------------------
 # Cell counts
