@@ -24,7 +24,8 @@ outside are given in the Winch-CSA interface datasheet. This specification
 gives the design behind them.
 
 The block is implemented flat as one level, ``winch_csa``, on ASAP7 with
-the metal stack cut to M7, at 900 MHz. It holds about 48,000 standard cells
+the metal stack cut to M7. One layout serves two speed grades, with the
+core clock at 900 MHz and at 1.0 GHz (section 15). It holds about 48,000 standard cells
 and ten SRAM macros. A partition boundary would cut the return crossbar,
 whose latency is fixed at nine cycles at most, and a flat block of this
 size fits one synthesis, one layout and one sign-off run.
@@ -281,9 +282,11 @@ completion, and a descriptor whose tag is busy waits.
 7.1 Clocks
 ----------
 
-The SDC clock ``core_clk`` is created on ``clk`` at 1.111 ns. The SDC clock
-``axil_clk`` is created on ``s_axil_aclk`` at 2.222 ns, in phase with
-``core_clk``, because the controller divides it from the core clock. Paths
+The SDC clock ``core_clk`` is created on ``clk`` at 1.000 ns in the 1.0 GHz
+grade and at 1.111 ns in the 900 MHz grade. The SDC clock ``axil_clk`` is
+created on ``s_axil_aclk`` at twice that period (2.000 or 2.222 ns), in
+phase with ``core_clk``, because the controller divides it from the core
+clock. Paths
 between the two clocks are timed as synchronous. Setup uncertainty is
 33 ps and hold uncertainty 8 ps on both clocks. Paths between the two
 clocks also carry the allowed skew between the two clock pins, which the
@@ -333,12 +336,12 @@ asserts the core reset with operations outstanding.
 The block has two modes. The table gives the mode pins and the clock
 frequencies of each.
 
-=========  ===========  =============  =========  ===============
-Mode       ``scan_en``  ``scan_mode``  ``clk``    ``s_axil_aclk``
-=========  ===========  =============  =========  ===============
-``func``   0            0              900 MHz    450 MHz
-``shift``  1            1              100 MHz    100 MHz
-=========  ===========  =============  =========  ===============
+=========  ===========  =============  ===================  ===================
+Mode       ``scan_en``  ``scan_mode``  ``clk``              ``s_axil_aclk``
+=========  ===========  =============  ===================  ===================
+``func``   0            0              1.0 GHz or 900 MHz   500 or 450 MHz
+``shift``  1            1              100 MHz              100 MHz
+=========  ===========  =============  ===================  ===================
 
 All registers are scan flops. Sixteen chains are stitched by location
 after the first global placement. The AXI domain's registers form one
@@ -749,27 +752,130 @@ Timing is judged at SS, 0.63 V, 100 C, with 5% OCV early and late. Hold is
 also judged at FF. Each input and output of the core domain is registered
 within its edge region, and each ``ready`` output comes straight from a
 register. Port budgets count from the mean clock arrival at the port
-registers. The table gives the budgets and the time left inside the block
+registers.
+
+15.1 Speed grades
+-----------------
+
+The die carries two speed grades of one layout: the core clock at 1.0 GHz
+and at 900 MHz, each with the AXI4-Lite clock at half of it. The layout
+is built at the 1.0 GHz constraints and signed off against the limits of
+each grade. Each port budget keeps its share of the core period, 40% for
+the lookup ports, 45% for the completion port and 50% for the channel,
+return and scan ports, and half of the AXI4-Lite period for that port. The
+uncertainties (33 ps setup, 8 ps hold, 40 ps more between the two clocks)
+and the 5% OCV are absolute, so they take a larger share of the shorter
+period. The table gives each budget and the time left inside the block
 after the budget and the setup uncertainty.
 
-================================  =========  ==========  ===========
-Ports                             Clock      Budget      Inside
-================================  =========  ==========  ===========
-``cmd_``, ``ext_``                core_clk   445 ps      633 ps
-``cpl_``                          core_clk   500 ps      578 ps
-``chan_``, ``rtn_``               core_clk   555 ps      523 ps
-``s_axil_``                       axil_clk   1,110 ps    1,079 ps
-scan ports in ``func``            core_clk   555 ps      523 ps
-all ports in ``shift``            100 MHz    5 ns        4.97 ns
-================================  =========  ==========  ===========
+================================  =========  ==========  ==========  ==========  ==========
+Ports                             Clock      1.0 GHz     Inside      900 MHz     Inside
+================================  =========  ==========  ==========  ==========  ==========
+``cmd_``, ``ext_``                core_clk   400 ps      567 ps      445 ps      633 ps
+``cpl_``                          core_clk   450 ps      517 ps      500 ps      578 ps
+``chan_``, ``rtn_``               core_clk   500 ps      467 ps      555 ps      523 ps
+``s_axil_``                       axil_clk   1,000 ps    967 ps      1,110 ps    1,079 ps
+scan ports in ``func``            core_clk   500 ps      467 ps      555 ps      523 ps
+all ports in ``shift``            100 MHz    5 ns        4.97 ns     5 ns        4.97 ns
+================================  =========  ==========  ==========  ==========  ==========
 
-Each budget applies to input and output delay alike. At global placement,
-with scan flops, clock gates, OCV and uncertainty in, the worst setup slack
-must be no worse than -56 ps (5% of 1.111 ns) before the flow goes on. The
-longest paths are expected in the counter update loop after a macro read
-(240 ps before the logic starts), the free identifier search and the
-return merge. SLVT cells are kept to at most 32% of the cells, and LVT is
-free.
+Each budget applies to input and output delay alike. Paths between the
+two clocks are timed at the core period, because every rising edge of
+``s_axil_aclk`` falls on one of ``clk``, with 73 ps of setup uncertainty.
+Both grades' SDC files come from one template a mode and a table of the
+grades (``constraints/grades.toml``), so they differ only in the period
+and the budgets.
+
+The macros' clock-to-output is 218 ps and their setup time 50 ps, which
+the 10% macro derate makes 240 ps and 55 ps. The table gives what is left
+for logic and wire on the three kinds of macro path after the setup
+uncertainty, with a register's clock-to-output and setup of about 90 ps
+together at SS.
+
+================================  ==========  ==========
+Path                              1.0 GHz     900 MHz
+================================  ==========  ==========
+register to macro input           822 ps      933 ps
+macro output to register          637 ps      748 ps
+macro read to its own write       672 ps      783 ps
+(counter update loop)
+================================  ==========  ==========
+
+With scan flops, clock gates, OCV and uncertainty in, the worst setup slack
+at detailed placement, before the clock trees and their repair, must be no
+worse than -50 ps (5% of the 1.0 GHz period) before the flow goes on.
+SLVT cells are kept to at most 32% of the cells, and LVT is free.
+
+15.2 Paths at 1.0 GHz
+---------------------
+
+Before the 1.0 GHz flow was changed, the design was synthesized and placed
+at the 1.0 GHz constraints with the release 1.1 flow (run G-P1), and the
+release 1.1 placement was timed again at 900 MHz on the same wire estimate
+(run G-W0). Paths are grouped into families by the unit in which they
+start and the unit in which they end, as in the worst-path record. The
+table gives the worst path of each family at detailed placement at SS,
+with ideal clocks, and its data delay. Synthesis at 1.0 GHz took 40 to
+130 ps off the data delay of the register paths, and nothing off the
+port paths, whose budgets shrank with the period.
+
+=====================================  ==================  ==================
+Family, start to end                   900 MHz (G-W0)      1.0 GHz (G-P1)
+=====================================  ==================  ==================
+sub-operation bank to channel queues   -31.3 ps, 1,054 ps  -93.7 ps, 1,006 ps
+``rtn_`` port to return port count     +71.7 ps, 410 ps    +14.4 ps, 410 ps
+free identifier search                 +74.2 ps, 981 ps    +42.3 ps, 892 ps
+return crossbar to counter bank        +99.1 ps, 938 ps    +48.8 ps, 878 ps
+counter update loop                    +121.6 ps, 901 ps   +58.5 ps, 854 ps
+pause bits to channel queues           none                +63.9 ps, 873 ps
+``cpl_ready`` to completion queue      +132.5 ps, 405 ps   +66.7 ps, 410 ps
+=====================================  ==================  ==================
+
+Only the first family fails, by 93.7 ps against the aim of -50 ps. It runs
+from the next free identifier of a sub-operation bank through the
+256-entry generation read and the bank select of the issue stage into the
+write data of queue macro QM0. The cells are mapped for 1.0 GHz, but the
+last of them drive long nets with small cells: 121.5 ps of the path is
+wire, with 438 um of hops and 63 ps on the last net into the macro pin
+channel at a slew of 162 ps. The release 1.1 flow repaired setup only
+after the clock trees, so the placement carried these weak drivers. The
+other families keep at least +14 ps with ideal clocks. After the tree and
+its repair the same flow reached +8.5 ps, and sign-off of that layout
+routed gave +29.2 ps setup and +10.6 ps hold at 1.0 GHz.
+
+15.3 Fixes
+----------
+
+Each family gets its fix where the cause lies. None of them needs a change
+of the pipeline, the update loop or the latency.
+
+============================  ==================================================
+Family                        Fix
+============================  ==================================================
+sub-operation bank to         Setup repair at placement, before the clock
+channel queues                trees, sizes and buffers the drivers of the long
+                              nets while the cells can still move. Registering
+                              the generation with the identifier was tried
+                              (run G-P2) and dropped: it cut the read from the
+                              issue cycle, but added 1,742 cells and took the
+                              starting utilization to 51.4%.
+``rtn_`` and ``cpl_ready``    Mapping for the 1.0 GHz clock, and sizing with
+port paths                    LVT and SLVT cells in the repair after the tree.
+                              The port registers stay within 30 ps of the mean
+                              arrival, which the budgets assume.
+free identifier search,       Mapping for the 1.0 GHz clock (40 to 90 ps of
+crossbar to counter bank,     data delay) and the repair after the tree.
+counter update loop
+pause bits to channel         Buffering of the long nets from the AXI corner,
+queues                        in the same placement repair.
+============================  ==================================================
+
+With setup repair at placement (run G-P3) the worst path at detailed
+placement is at +47.1 ps, every family above +47 ps, and the routed layout
+signs off at +65.1 ps setup and +11.0 ps hold at 1.0 GHz. Run G-P3 is the
+release layout's flow. The cell area after placement stayed at
+11,082 um2. The floorplan check measures the SLVT share of the final
+layout and the starting utilization of the netlist in the outline.
 
 16 Throughput and latency
 =========================
