@@ -117,10 +117,13 @@ if {[begins incremental_place]} {
 
 # Every port gets a buffer of its own, so that the outside drive and load
 # meet one small cell and no port net runs into the logic.
+# Setup is repaired here too, before the clock trees, so that long nets into
+# the macro pin channels get their drivers sized while cells can still move.
 if {[begins repair]} {
   buffer_ports
   estimate_parasitics -placement
   repair_design
+  repair_timing -setup -setup_margin 0
   report_stage repair
   save_stage $place_dir repair
 }
