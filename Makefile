@@ -181,7 +181,7 @@ doc-routed-picture: $(FINAL_DEF) scripts/routed_picture.tcl
 # It reads sign-off's parasitics, and FINAL_FROM=$(ECO_DB) then finishes from it.
 ECO_DIR = $(ROUTE_DIR)/eco
 ECO_DB  = $(ECO_DIR)/$(TOP)_eco.odb
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)_1ghz/parasitics
 
 eco: $(ECO_DB)
 
@@ -236,16 +236,18 @@ views: $(FINAL_GDS) flow/views.tcl flow/clock_arrival.tcl scripts/handoff_sdc.py
 	done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/
 
-	for mode in $(MODES); do \
-	  for pair in slow:SS fast:FF; do \
-	    corner=$${pair%:*}; tag=$${pair#*:}; \
-	    $(VIEWS_ENV) FLOW_CORNERS=$$corner MODE_SDC=constraints/$(TOP)_$$mode.sdc \
-	      ARRIVAL_FILE=$(VIEWS_DIR)/arrival_$${mode}_$$tag.txt \
-	      $(PNR) flow/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$${mode}_$$tag.log 2>&1 || \
-	      { tail $(VIEWS_DIR)/arrival_$${mode}_$$tag.log; exit 1; }; \
-	    $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$(TOP)_$$mode.sdc --corner $$tag \
-	      --arrival $(VIEWS_DIR)/arrival_$${mode}_$$tag.txt --gate-enable scan_en \
-	      --out $(VIEWS_DIR)/$(TOP)_$${mode}_$$tag.sdc || exit 1; \
+	for prefix in $(GRADE_PREFIXES); do \
+	  for mode in $(MODES); do \
+	    for pair in slow:SS fast:FF; do \
+	      corner=$${pair%:*}; tag=$${pair#*:}; name=$${prefix}_$${mode}_$$tag; \
+	      $(VIEWS_ENV) FLOW_CORNERS=$$corner MODE_SDC=constraints/$${prefix}_$$mode.sdc \
+	        ARRIVAL_FILE=$(VIEWS_DIR)/arrival_$$name.txt \
+	        $(PNR) flow/clock_arrival.tcl > $(VIEWS_DIR)/arrival_$$name.log 2>&1 || \
+	        { tail $(VIEWS_DIR)/arrival_$$name.log; exit 1; }; \
+	      $(PYTHON) scripts/handoff_sdc.py --sdc constraints/$${prefix}_$$mode.sdc --corner $$tag \
+	        --arrival $(VIEWS_DIR)/arrival_$$name.txt --gate-enable scan_en \
+	        --out $(VIEWS_DIR)/$$name.sdc || exit 1; \
+	    done; \
 	  done; \
 	done
 
@@ -261,14 +263,18 @@ READBACK_PORTS = cmd_valid cmd_ready cpl_ready cpl_valid rtn_valid[0] chan_valid
 PORT_ARGS      = $(foreach port,$(READBACK_PORTS),--port '$(port)')
 
 views-readback:
-	for mode in $(MODES); do \
-	  for tag in $(SDC_CORNERS); do \
-	    ports=""; test $$mode = func && ports="$(READBACK_PORTS)"; \
-	    VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CORNER=$$tag \
-	      HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$${mode}_$$tag.sdc \
-	      READBACK_PORTS="$$ports" PORT_REPORT=$(VIEWS_DIR)/readback_$${mode}_$${tag}_ports.rpt \
-	      sta -no_init -no_splash -exit scripts/read_handoff.tcl 2>&1 | tee $(VIEWS_DIR)/readback_$${mode}_$$tag.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	for prefix in $(GRADE_PREFIXES); do \
+	  grade=$${prefix#$(TOP)}; \
+	  for mode in $(MODES); do \
+	    for tag in $(SDC_CORNERS); do \
+	      ports=""; test $$mode = func && ports="$(READBACK_PORTS)"; \
+	      VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CORNER=$$tag \
+	        HANDOFF_SDC=$(VIEWS_DIR)/$${prefix}_$${mode}_$$tag.sdc \
+	        READBACK_PORTS="$$ports" PORT_REPORT=$(VIEWS_DIR)/readback$${grade}_$${mode}_$${tag}_ports.rpt \
+	        sta -no_init -no_splash -exit scripts/read_handoff.tcl 2>&1 | \
+	        tee $(VIEWS_DIR)/readback$${grade}_$${mode}_$$tag.log; \
+	      test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	    done; \
 	  done; \
 	done
 
@@ -434,12 +440,20 @@ ci:
 # the committed views with the ones just built, then the project's own checks
 # of what it does not measure, on the final layout. The own checks run even
 # when sign-off fails. The scan checks read the routed layout before fill,
-# whose fill cells have no simulation model.
-SIGNOFF_STATUS = $(BUILD)/signoff.status
+# whose fill cells have no simulation model. Each grade's configuration
+# signs off the same layout, and SIGNOFF_ARGS passes --record or --release
+# to both.
+SIGNOFF_STATUS  = $(BUILD)/signoff.status
+SIGNOFF_CONFIGS = $(GRADE_PREFIXES)
+SIGNOFF_ARGS   ?=
 
 signoff: $(FINAL_GDS) $(BUILT_FEEDS)
 	$(MAKE) views
-	signoff run signoff/$(TOP).toml; echo $$? > $(SIGNOFF_STATUS)
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	echo $$status > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks
 	test "$$(cat $(SIGNOFF_STATUS))" -eq 0
 
@@ -464,7 +478,7 @@ feeds-update: $(BUILT_FEEDS)
 # Copies the views just built over the committed ones, which sign-off holds
 # to the build
 COMMITTED_VIEWS = $(TOP).lef $(foreach c,SS TT FF,$(TOP)_$(c).lib) \
-                  $(foreach m,func shift,$(foreach c,SS FF,$(TOP)_$(m)_$(c).sdc))
+                  $(foreach g,$(GRADE_PREFIXES),$(foreach m,func shift,$(foreach c,SS FF,$(g)_$(m)_$(c).sdc)))
 
 views-update:
 	for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
@@ -474,11 +488,14 @@ views-update:
 # powers of a sign-off power run, and solve as sign-off does, one thread a
 # run. A trial builds the grid of flow/pdn.tcl, with any settings given on
 # the command line, on the floorplan and splices it into the final layout.
-IR_POWER  ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+# The 1.0 GHz grade draws the most current, so its sign-off run's powers are
+# the default.
+IR_GRADE  ?= $(TOP)_1ghz
+IR_POWER  ?= $(BUILD)/signoff/$(IR_GRADE)/power/instances.tsv
 IR_SOLVER  = openroad -no_init -no_splash -threads 1 -exit
 IR_JOBS   ?= 8
 TRIAL     ?= grid
-IR_RUN     = $(PYTHON) scripts/ir_breakdown.py --config signoff/$(TOP).toml --power $(IR_POWER) \
+IR_RUN     = $(PYTHON) scripts/ir_breakdown.py --config signoff/$(IR_GRADE).toml --power $(IR_POWER) \
              --platform $(PLATFORM_DIR) --jobs $(IR_JOBS) --solver "$(IR_SOLVER)"
 
 ir-breakdown: $(FINAL_DEF)
@@ -498,7 +515,7 @@ RAIL_DIR ?= $(IR_DIR)/rail_estimate
 
 ir-rail-estimate: $(FINAL_DEF)
 	$(IR_RUN) --def $(FINAL_DEF) --no-split --out $(RAIL_DIR)
-	$(PYTHON) scripts/ir_rail_estimate.py --config signoff/$(TOP).toml --def $(FINAL_DEF) \
+	$(PYTHON) scripts/ir_rail_estimate.py --config signoff/$(IR_GRADE).toml --def $(FINAL_DEF) \
 	  --platform $(PLATFORM_DIR) --solved $(RAIL_DIR) --out $(RAIL_DIR)
 
 ir-grid-trial: $(FLOORPLAN_DEF) $(FINAL_DEF)

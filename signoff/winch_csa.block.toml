@@ -121,17 +121,14 @@ reason = "reserved return bits of each channel, ignored by the interface definit
 [[allow]]
 what   = "unread_input"
 names  = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
-          "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]",
-          "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
-          "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
-          "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]",
-          "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
-          "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
-          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
-          "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
-          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]",
+          "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[16]",
+          "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
+          "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
+          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
           "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
-reason = "write data and strobes above the widest writable field, which is three bits in byte 0"
+reason = "write data and strobes outside the writable fields, which lie in bytes 0 and 1"
 
 [[allow]]
 what   = "constant_output"
@@ -185,6 +182,22 @@ built     = "build/views/winch_csa_shift_SS.sdc"
 [[rebuilt]]
 committed = "views/winch_csa_shift_FF.sdc"
 built     = "build/views/winch_csa_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_1ghz_func_SS.sdc"
+built     = "build/views/winch_csa_1ghz_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_1ghz_func_FF.sdc"
+built     = "build/views/winch_csa_1ghz_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_1ghz_shift_SS.sdc"
+built     = "build/views/winch_csa_1ghz_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_1ghz_shift_FF.sdc"
+built     = "build/views/winch_csa_1ghz_shift_FF.sdc"
 
 # ------------------------------------------------------------------------------
 # Faults of the hand-off view checks
