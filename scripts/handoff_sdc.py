@@ -199,11 +199,14 @@ def freed_gate_enable(port):
 
 
 def generate(source, out_name, means, corner, gate_enable, generator):
+    # The banner may hold more lines after the name and the description,
+    # such as the grade of a generated file, which the hand-off file leaves out
     lines = source.read_text().splitlines()
-    if len(lines) < 4 or lines[0] != BANNER or lines[3] != BANNER:
+    end = lines.index(BANNER, 1) if lines[:1] == [BANNER] and BANNER in lines[1:] else -1
+    if end < 3:
         fail("%s does not start with a ruled banner" % source)
     description = lines[2][2:].strip()
-    body = lines[4:]
+    body = lines[end + 1:]
     suffix = "_%s.sdc" % corner
     if not out_name.endswith(suffix):
         fail("%s does not end in %s" % (out_name, suffix))
@@ -239,12 +242,12 @@ def generate(source, out_name, means, corner, gate_enable, generator):
             objects[match.group(1)] = flatten(match.group(2))
             continue
         if stripped.startswith(("set ", "source ", "proc ")):
-            fail("line %d: %s" % (number + 4, flatten(stripped)))
+            fail("line %d: %s" % (number + end + 1, flatten(stripped)))
         match = GLOBAL_DERATE.match(stripped)
         if match:
             derates[match.group(1)] = float(match.group(2))
         if name_of(stripped) in ("set_input_delay", "set_output_delay") and len(derates) != 2:
-            fail("line %d: a port delay before the early and late derates" % (number + 4))
+            fail("line %d: a port delay before the early and late derates" % (number + end + 1))
         kept.append(rewrite(text, objects, references, means, derates))
 
     # The freed enable gets its own group after the rest of its mode settings
