@@ -256,50 +256,64 @@ views: $(FINAL_GDS) flow/views.tcl flow/clock_arrival.tcl scripts/handoff_sdc.py
 
 	$(VIEW_STAMP_FILTER) $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS)
 	$(PYTHON) scripts/clip_abstract.py --tech-lef $(STACK_LEF) $(VIEWS_DIR)/$(TOP).lef
-	$(MAKE) views-readback views-wrapper views-check-lef views-check-lib views-check-gds
+	$(MAKE) views-readback views-check-lef views-check-lib views-check-gds views-wrapper
 
 # Each hand-off SDC alone in the timer, with the netlist, Liberty and SPEF
 # of its corner. Any name that matches nothing, any warning of the read and
 # any endpoint without a check fails. The functional read-back also writes
-# the paths of the wrapper's ports.
-READBACK_PORTS = cmd_valid cmd_ready cpl_ready cpl_valid rtn_valid[0] chan_valid[7] s_axil_arvalid s_axil_rvalid
-PORT_ARGS      = $(foreach port,$(READBACK_PORTS),--port '$(port)')
+# the paths of every port with a port delay for the wrapper, except the scan
+# ports: the model holds their shift arcs, which the functional case
+# analysis cannot switch off inside it. Each session runs on one core, and
+# the four run side by side.
+READBACK_SKIP = scan_en scan_mode scan_in scan_out
 
 views-readback:
+	sessions=""; \
 	for mode in $(MODES); do \
 	  for tag in $(SDC_CORNERS); do \
-	    ports=""; test $$mode = func && ports="$(READBACK_PORTS)"; \
+	    report=""; test $$mode = func && report=$(VIEWS_DIR)/readback_$${mode}_$${tag}_ports.rpt; \
 	    VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CORNER=$$tag \
 	      HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$${mode}_$$tag.sdc \
-	      READBACK_PORTS="$$ports" PORT_REPORT=$(VIEWS_DIR)/readback_$${mode}_$${tag}_ports.rpt \
-	      sta -no_init -no_splash -exit scripts/read_handoff.tcl 2>&1 | tee $(VIEWS_DIR)/readback_$${mode}_$$tag.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	      READBACK_SKIP="$(READBACK_SKIP)" PORT_REPORT=$$report \
+	      sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(VIEWS_DIR)/readback_$${mode}_$$tag.log 2>&1 & \
+	    sessions="$$sessions $$!:$(VIEWS_DIR)/readback_$${mode}_$$tag.log"; \
 	  done; \
-	done
+	done; \
+	status=0; \
+	for session in $$sessions; do \
+	  wait $${session%%:*} || status=1; \
+	  cat $${session#*:}; \
+	done; \
+	test $$status -eq 0
 
 # The LEF and Liberty of each corner read alone in a wrapper, with a kit
-# register on one input and one output of every budget group, and its
-# slacks held to the functional read-back's within WRAPPER_TOLERANCE ps
+# register on every port of the functional read-back. A wrapper slack may
+# exceed the one that the read-back implies by WRAPPER_TOLERANCE ps, and
+# fall short of it by WRAPPER_PESSIMISM ps. The model holds the arcs of both
+# modes, so its functional ports can only come out slower than the block.
 WRAPPER_DIR       = $(VIEWS_DIR)/wrapper
 WRAPPER_NETLIST   = $(WRAPPER_DIR)/$(TOP)_wrapper.v
-WRAPPER_TOLERANCE = 25
+WRAPPER_PORTS     = $(WRAPPER_DIR)/ports.txt
+WRAPPER_TOLERANCE = 5
+WRAPPER_PESSIMISM = 25
 
 views-wrapper:
 	mkdir -p $(WRAPPER_DIR)
 	$(PYTHON) scripts/readback_wrapper.py netlist --netlist $(VIEWS_DIR)/$(TOP).v \
-	  --sdc $(VIEWS_DIR)/$(TOP)_func_SS.sdc --limits signoff/$(TOP).limits.toml $(PORT_ARGS) --out $(WRAPPER_NETLIST)
+	  --sdc $(VIEWS_DIR)/$(TOP)_func_SS.sdc --limits $(VIEW_LIMITS) --block $(VIEWS_DIR)/readback_func_SS_ports.rpt \
+	  --out $(WRAPPER_NETLIST) --port-list $(WRAPPER_PORTS)
 	status=0; \
 	for tag in $(SDC_CORNERS); do \
 	  VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$tag WRAPPER_NETLIST=$(WRAPPER_NETLIST) \
-	    HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_func_$$tag.sdc READBACK_PORTS="$(READBACK_PORTS)" \
+	    HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_func_$$tag.sdc PORT_LIST=$(WRAPPER_PORTS) \
 	    BLOCK_REPORT=$(VIEWS_DIR)/readback_func_$${tag}_ports.rpt PORT_REPORT=$(WRAPPER_DIR)/wrapper_$${tag}_ports.rpt \
 	    openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/read_wrapper.tcl \
 	    > $(WRAPPER_DIR)/wrapper_$$tag.log 2>&1 || { tail $(WRAPPER_DIR)/wrapper_$$tag.log; status=1; continue; }; \
 	  $(PYTHON) scripts/readback_wrapper.py compare --corner $$tag --netlist $(VIEWS_DIR)/$(TOP).v \
-	    --limits signoff/$(TOP).limits.toml --liberty $(VIEWS_DIR)/$(TOP)_$$tag.lib --clock clk --clock s_axil_aclk \
-	    $(PORT_ARGS) --block $(VIEWS_DIR)/readback_func_$${tag}_ports.rpt \
+	    --limits $(VIEW_LIMITS) --liberty $(VIEWS_DIR)/$(TOP)_$$tag.lib --clock clk --clock s_axil_aclk \
+	    --block $(VIEWS_DIR)/readback_func_$${tag}_ports.rpt \
 	    --wrapper $(WRAPPER_DIR)/wrapper_$${tag}_ports.rpt --log $(WRAPPER_DIR)/wrapper_$$tag.log \
-	    --tolerance $(WRAPPER_TOLERANCE) | tee $(WRAPPER_DIR)/compare_$$tag.txt; \
+	    --tolerance $(WRAPPER_TOLERANCE) --pessimism $(WRAPPER_PESSIMISM) --table $(WRAPPER_DIR)/table_$$tag.txt | tee $(WRAPPER_DIR)/compare_$$tag.txt; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
 	test $$status -eq 0

@@ -102,11 +102,30 @@ report_tns -digits 1
 # Port paths
 # ------------------------------------------------------------------------------
 
-# Worst setup and hold path of each port in READBACK_PORTS, by its edge at
-# the port, and the transition at each clock pin, for the read-back of the
-# views in a wrapper
-set ports [expr {[info exists ::env(READBACK_PORTS)] ? $::env(READBACK_PORTS) : ""}]
-if {[llength $ports]} {
+# Worst setup and hold path of every port that has a port delay, by its
+# edge at the port, and the transition at each clock pin, for the read-back
+# of the views in a wrapper. Ports whose bus or name is in READBACK_SKIP are
+# left out.
+if {[info exists ::env(PORT_REPORT)] && $::env(PORT_REPORT) ne ""} {
+  set skip [expr {[info exists ::env(READBACK_SKIP)] ? $::env(READBACK_SKIP) : ""}]
+  set no_delay [concat $undelayed [listed $text "missing set_output_delay"]]
+  set ports {}
+  set skipped 0
+  foreach object [concat [all_inputs -no_clocks] [all_outputs]] {
+    set port [get_full_name $object]
+    if {$port in $no_delay} {
+      continue
+    }
+    if {[regsub {\[\d+\]$} $port ""] in $skip} {
+      incr skipped
+      continue
+    }
+    lappend ports $object
+  }
+  if {![llength $ports]} {
+    lappend faults "no port with a port delay to write to $::env(PORT_REPORT)"
+  }
+
   set handle [open $::env(PORT_REPORT) w]
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -114,12 +133,8 @@ if {[llength $ports]} {
         [get_property $source slew_min_rise] [get_property $source slew_max_rise]]
     }
   }
-  foreach port $ports {
-    set object [get_ports -quiet $port]
-    if {[llength $object] != 1} {
-      lappend faults "READBACK_PORTS names $port, which is no single port"
-      continue
-    }
+  foreach object $ports {
+    set port [get_full_name $object]
     set side [expr {[get_property $object direction] eq "input" ? "from" : "to"}]
     foreach {check delay} {setup max hold min} {
       foreach edge {rise fall} {
@@ -130,7 +145,7 @@ if {[llength $ports]} {
     }
   }
   close $handle
-  puts "port paths of [llength $ports] ports written to $::env(PORT_REPORT)"
+  puts "port paths of [llength $ports] ports written to $::env(PORT_REPORT), $skipped ports skipped: $skip"
 }
 
 if {[llength $faults]} {

@@ -65,17 +65,32 @@ puts "block pins: [dict size $lef_pins] in the LEF, [dict size $liberty_pins] in
 # Clocks
 # ------------------------------------------------------------------------------
 
-# The clocks, uncertainties and global derates of the hand-off SDC. The
-# clocks stay ideal, so that the timer places the block's registers at the
-# edge by the Liberty's clock tree delay, as a chip does before its own
-# clock tree is built.
+# The clocks, uncertainties, global derates and port loads of the hand-off
+# SDC. The clocks stay ideal, so that the timer places the block's registers
+# at the edge by the Liberty's clock tree delay, as a chip does before its
+# own clock tree is built.
 set handle [open $::env(HANDOFF_SDC)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(create_clock|set_clock_uncertainty) |^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+set sdc [read $handle]
+close $handle
+set derates 0
+foreach line [split $sdc \n] {
+  if {[regexp {^(create_clock|set_clock_uncertainty) } $line]} {
     eval $line
+  } elseif {[regexp {^set_timing_derate +-(early|late) +[0-9.]+$} $line]} {
+    eval $line
+    incr derates
   }
 }
-close $handle
+if {$derates != 2} {
+  lappend faults "$derates global derates in $::env(HANDOFF_SDC), expected early and late"
+}
+
+# The model's delay arcs already carry the block's derates, and its checks
+# were written under them, so the derates apply to the wrapper's own cells
+# only
+set block_cell [get_lib_cells ${design}_$corner/$design]
+set_timing_derate -cell_delay -early 1.0 $block_cell
+set_timing_derate -cell_delay -late 1.0 $block_cell
 
 # The block was timed with a driver on every input, clock pins included,
 # and 4 fF on every port. Its Liberty arcs depend on the transition at the
@@ -96,16 +111,44 @@ foreach clock [all_clocks] {
   set_clock_transition -rise -max $late $clock
   puts "clock [get_name $clock] at $source: rise transition $early ps early, $late ps late"
 }
-foreach port $::env(READBACK_PORTS) {
-  set_load 4 [get_nets -of_objects [get_pins $block/$port]]
+
+# The block's ports carried the SDC's loads. The wrapper's registers add
+# their pins to the port nets, so the nets take that much less.
+set handle [open $::env(PORT_LIST)]
+set ports [split [string trim [read $handle]] \n]
+close $handle
+foreach side {inputs outputs} {
+  if {![regexp -line "^set_load +(\\S+) +\\\[all_$side\\\]$" $sdc -> load($side)]} {
+    lappend faults "no set_load on all_$side in $::env(HANDOFF_SDC)"
+    set load($side) 0
+  }
 }
+set least {}
+foreach port $ports {
+  set pin [get_pins $block/$port]
+  set net [get_nets -of_objects $pin]
+  set value [expr {[get_property $pin direction] eq "input" ? $load(inputs) : $load(outputs)}]
+  foreach other [get_pins -of_objects $net -filter "direction == input"] {
+    if {$other ne $pin} {
+      set cell [get_property [get_cells -of_objects $other] ref_name]
+      set lib_pin [get_lib_pins */$cell/[get_property $other lib_pin_name]]
+      set value [expr {$value - [get_property $lib_pin capacitance]}]
+    }
+  }
+  set_load $value $net
+  if {$least eq "" || $value < $least} {
+    set least $value
+  }
+}
+puts [format "port nets: %.3f fF on inputs and %.3f fF on outputs, less the wrapper's pins, %.3f fF at least" \
+  $load(inputs) $load(outputs) $least]
 
 # ------------------------------------------------------------------------------
 # Port paths
 # ------------------------------------------------------------------------------
 
 set handle [open $::env(PORT_REPORT) w]
-foreach port $::env(READBACK_PORTS) {
+foreach port $ports {
   foreach {check delay} {setup max hold min} {
     foreach edge {rise fall} {
       sta::redirect_string_begin
@@ -121,4 +164,4 @@ if {[llength $faults]} {
   puts "wrapper $corner: FAIL, [llength $faults] faults, first: [lindex $faults 0]"
   exit 1
 }
-puts "wrapper $corner: port paths of [llength $::env(READBACK_PORTS)] ports written to $::env(PORT_REPORT)"
+puts "wrapper $corner: port paths of [llength $ports] ports written to $::env(PORT_REPORT)"
