@@ -289,8 +289,8 @@ views-readback:
 # The LEF and Liberty of each corner read alone in a wrapper, with a kit
 # register on every port of the functional read-back. A wrapper slack may
 # exceed the one that the read-back implies by WRAPPER_TOLERANCE ps, and
-# fall short of it by WRAPPER_PESSIMISM ps. The model holds the arcs of both
-# modes, so its functional ports can only come out slower than the block.
+# fall short of it by WRAPPER_PESSIMISM ps. A slower model is safe for the
+# chip, and the wider bound still catches one that has gone wrong.
 WRAPPER_DIR       = $(VIEWS_DIR)/wrapper
 WRAPPER_NETLIST   = $(WRAPPER_DIR)/$(TOP)_wrapper.v
 WRAPPER_PORTS     = $(WRAPPER_DIR)/ports.txt

@@ -105,8 +105,9 @@ report_tns -digits 1
 # Worst setup and hold path of every port that has a port delay, by its
 # edge at the port, and the transition at each clock pin, for the read-back
 # of the views in a wrapper. Ports whose bus or name is in READBACK_SKIP are
-# left out.
-if {[info exists ::env(PORT_REPORT)] && $::env(PORT_REPORT) ne ""} {
+# left out. A read that has already failed writes none, since they take
+# minutes.
+if {[info exists ::env(PORT_REPORT)] && $::env(PORT_REPORT) ne "" && ![llength $faults]} {
   set skip [expr {[info exists ::env(READBACK_SKIP)] ? $::env(READBACK_SKIP) : ""}]
   set no_delay [concat $undelayed [listed $text "missing set_output_delay"]]
   set ports {}
