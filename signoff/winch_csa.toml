@@ -261,6 +261,17 @@ needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
+name    = "view_output_arc_optimistic"
+build   = "python3 tests/faults/view_liberty_output.py"
+command = "make views-wrapper"
+says    = "FAIL  s_axil_rdata[30] setup rise: wrapper slack"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_SS.lib",
+           "build/views/winch_csa_FF.lib", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_func_FF.sdc",
+           "build/views/readback_func_SS_ports.rpt", "build/views/readback_func_FF_ports.rpt",
+           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+           "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+
+[[fault]]
 name    = "view_shape_on_m8"
 build   = "python3 tests/faults/view_gds_m8.py"
 command = "make views-check-gds"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # view_liberty_setup.py
-# SS hand-off Liberty with one setup arc 50 ps short
+# SS hand-off Liberty with one setup arc 8 ps short
 # ==============================================================================
 
 import os
@@ -10,7 +10,7 @@ import sys
 
 LIBERTY = "build/views/winch_csa_SS.lib"
 PIN = "cmd_valid"
-SHORTER = 50.0
+SHORTER = 8.0
 
 text = open(LIBERTY).read()
 pin = re.search(r'pin\("%s"\) \{' % PIN, text)
