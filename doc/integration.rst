@@ -47,7 +47,8 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C) of the ASAP7 libraries. Each timing model was written in a session
 with only its own corner loaded, so the FF model carries FF clock-to-output
 delays. The models were written from the functional constraints without a
-driving cell on the ports, so no port driver is counted into their arcs.
+driving cell on the ports, so no port driver is counted into their arcs,
+and their delays carry the block's derates (section 6).
 The hand-off SDC files stand alone. They hold only plain commands and
 numbers, and need no script of this repository. Section 5 describes their
 port delays.
@@ -189,19 +190,30 @@ Pin                SS min      SS max      FF min      FF max
 ``s_axil_aclk``    187.3 ps    200.7 ps    109.9 ps    117.2 ps
 =================  ==========  ==========  ==========  ==========
 
+The models carry the block's own derates. The layout tool writes the
+setup and hold checks of the inputs under the views constraints' derates,
+but their clock-to-output and combinational delays without them, so
+``make views`` multiplies those delays by the constraints' global derates,
+the early (minimum) tables by 0.95 and the late ones by 1.05. No port path
+of this layout passes a macro, so the macros' own derates do not apply to
+the ports. The chip must time the models with no derate on the block's
+cell, for example ``set_timing_derate -cell_delay -early 1.0`` and
+``-late 1.0`` on ``winch_csa_SS/winch_csa``, and apply its own derates to
+its own cells only.
+
 ``make views`` reads the LEF and Liberty of SS and FF in a wrapper that
 ``scripts/readback_wrapper.py`` writes. The wrapper holds the block and a
-``DFFHQNx1_ASAP7_75t_R`` register of the kit on one input and one output
-of every budget group (``cmd_valid``, ``cmd_ready``, ``cpl_ready``,
-``cpl_valid``, ``rtn_valid[0]``, ``chan_valid[7]``, ``s_axil_arvalid`` and
-``s_axil_rvalid``). Each input register drives its port through
-``BUFx4_ASAP7_75t_R``, and each port net carries 4 fF, as in the
-hand-off SDC. A fresh timer session for each corner reads the kit's
-cells, the block's LEF and Liberty of that corner, and the clocks,
-uncertainties and global derates of the hand-off SDC. The clock pins take
-the transition that the SDC's driver gives them, 54.1 ps on ``clk`` at
-SS. The session fails if a pin of the LEF and of the Liberty differ in
-name or direction.
+``DFFHQNx1_ASAP7_75t_R`` register of the kit on every port that has a port
+delay in the functional hand-off SDC, 1,072 of the 1,110, the scan ports
+left out. Each input register drives its port through
+``BUFx4_ASAP7_75t_R``, and each port net carries the SDC's 4 fF together
+with the pins of the wrapper's registers. A fresh timer session for each
+corner reads the kit's cells, the block's LEF and Liberty of that corner,
+and the clocks, uncertainties and global derates of the hand-off SDC, with
+the block's cell exempt from the derates. The clock pins take the
+transition that the SDC's driver gives them, 54.1 ps on ``clk`` at SS. The
+session fails if a pin of the LEF and of the Liberty differ in name or
+direction.
 
 Each wrapper slack, at each check and edge, is compared with the slack of
 the same port in the block's own read-back of the hand-off SDC. The two
@@ -227,29 +239,32 @@ outside register leaves unused, plus the distance between the two
 references, the SDC's derated mean arrival and the Liberty's clock tree
 delay. For ``cmd_valid`` at SS the outside time is
 445 + 273.9 + 11.8 - 23.9 = 706.8 ps in the SDC and
-128.5 + 204.1 = 332.6 ps in the wrapper.
+135.0 + 204.1 = 339.1 ps in the wrapper.
 
-The check fails on a wrapper slack more than 25 ps from the expected one,
-and on a path that either session does not find. Over the 64 paths of run
-E-V1 the wrapper slacks lay at most 19.8 ps from the expected ones at SS
-and 8.5 ps at FF. The table gives the wrapper slack less the expected
-one by kind of path, over both edges and all four budget groups.
+The check fails on a wrapper slack more than 5 ps above the expected one
+or more than 25 ps below it, and on a path that only one of the two
+sessions finds. The table gives the wrapper slack less the expected one
+by kind of path over the 1,072 ports of run G-V3.
 
 =============  ===============  ===============
 Paths          SS               FF
 =============  ===============  ===============
-input setup    +0.9 to +3.2     +1.0 to +3.0
-input hold     -1.2 to -4.7     -1.2 to -3.7
-output setup   +13.9 to +19.8   +5.9 to +8.5
-output hold    +2.1 to +4.9     +1.7 to +4.2
+input setup    -14.0 to +5.2    -12.8 to +3.4
+input hold     -19.4 to +11.9   -11.1 to +10.9
+output setup   -5.1 to -1.4     -4.6 to -1.4
+output hold    +0.5 to +3.5     +0.9 to +3.4
 =============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
-slack than the block's own timing. Most of the difference lies in the
-clock-to-output arcs of the Liberty, which are shorter than the block's
-own paths. The Liberty is therefore optimistic by up to 20 ps on output
-setup at SS, and the chip must keep that much margin on paths from the
-block's outputs when it times with it.
+slack than the block's own timing. Two kinds of input path exceed 5 ps,
+so the check fails on the views of release 1.1. Six setup paths of
+``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps at SS, because the
+models take an ideal ramp at the clock pin where the block's timing has
+the SDC's driver. The hold of ``s_axil_awaddr[0]``, whose pin net holds
+15.5 fF inside the block, reads 11.9 ps at SS and 10.9 ps at FF. The chip
+must keep 6 ps of margin on every path to and from the block's ports, and
+12 ps on the hold of ``s_axil_awaddr[0]``. The scan ports, shift mode and
+the TT model are not compared.
 
 7 Pins
 ======

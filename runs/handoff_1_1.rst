@@ -217,3 +217,137 @@ tolerance. The clock tree delays of the model fell with the new trees
 transition of the SDC's driver fell from 62.2 ps to 54.1 ps on ``clk``
 at SS. The integration notes give the figures of run E-V1. Run E-V1 did
 not run the planted faults of section 4 again.
+
+7 Liberty against the block's port timing
+==========================================
+
+Runs G-V1 to G-V4 were made on the final layout of release 1.1 (run
+E-L3) with its 900 MHz constraints and limits. Run G-V1 is ``make
+views-wrapper`` on the views of run E-V1 with the check as it stood. It
+gave the figures of section 6 again, worst 19.8 ps at SS and 8.5 ps at
+FF, on ``cpl_valid`` at output setup.
+
+**Cause.** Probe G-P1 wrote the SS model twice in one session, once under
+the views constraints and once after their derates were removed. The
+2,472 clock-to-output tables, the 64 combinational tables (``scan_en`` to
+``scan_out``) and the clock tree delays came out equal, while all 734
+setup and 730 hold tables, the minimum period and the pulse widths
+changed (``cmd_valid`` setup, rising: 30.47 ps with derates, 16.09 ps
+without). The model writer thus leaves the SDC's ``set_timing_derate``
+out of every delay arc and puts it into every check. OpenROAD's own
+``write_timing_model``, run on the same layout and parasitics, left the
+derates out of the checks as well. With the macro derates set to 1.0 no
+port arc changed, so no port path of this layout passes a macro.
+
+Probe G-P2 timed the wrapper of run G-V1 arc by arc. The wrapper read the
+SDC's derates with a pattern of one space between option and value, and
+the SDC aligns ``set_timing_derate -late  1.05`` with two, so only the
+early derate was applied. The early arcs were therefore derated by 0.95,
+which hid the same fault at output hold, and the late arcs were not. For
+``cpl_valid`` at output setup, rising, at SS:
+
+=========================================================  ==========
+Figure                                                     ps
+=========================================================  ==========
+block's path from its clock pin, derated                   551.4
+the same path without derate (551.4 / 1.05)                525.2
+model's late arc at the wrapper's 54.1 ps and 5.40 fF      531.7
+model's late arc with 4.88 fF, the block's own load        529.7
+block's path with an ideal 54.1 ps ramp at ``clk`` (G-P3)  529.3
+=========================================================  ==========
+
+The missing 5% is 26.2 ps. The wrapper gave back 2.0 ps by the capture
+register's 0.52 fF on top of the SDC's 4 fF, and 4.5 ps because the
+model's table at 54.1 ps lies above the block's path, whose ``clk`` the
+SDC drives through ``BUFx4_ASAP7_75t_R``. An ideal ramp of 54.1 ps at
+``clk`` gives 4.1 ps of that (probe G-P3). 19.7 ps were left, 19.8 ps in
+the report.
+
+**Fix.** ``scripts/derate_model.py`` now multiplies the delay tables of
+every clock-to-output and combinational arc by the SDC's global derates,
+the early group by 0.95 and the late group by 1.05, in each corner's
+model, and notes that in the model's header. The clock tree delays and the
+checks stay as written. The model then carries the block's derates in
+every arc, so the chip must not derate the block's cell again. The
+wrapper read-back now:
+
+- applies both global derates to the wrapper's own cells and none to the
+  block's cell,
+- gives each port net the SDC's load less the pins of the wrapper's
+  registers,
+- covers every port that has a port delay in the functional SDC, 1,072
+  of the 1,110, instead of one input and one output of each budget group,
+  with the four read-backs side by side,
+- fails on a wrapper slack more than 5 ps above the expected one, or more
+  than 25 ps below it.
+
+``make views`` also reads the hand-off SDC sources from ``FUNC_SDC`` and
+``SHIFT_SDC``, and the limits from ``VIEW_LIMITS``, which follows the
+grade of ``FUNC_SDC``. ``scripts/handoff_sdc.py`` accepts the longer
+banner of the generated constraints, and writes the same files as before.
+
+**Result.** Run G-V2 is the new check on the model of run E-V1, and run
+G-V3 is ``make views`` with the fix (5 min, four cores). The table gives
+the wrapper slack less the expected one, in ps, by kind of path and
+corner. Runs E-V1 and G-V1 covered 8 ports, runs G-V2 and G-V3 the 1,072.
+
+=================  ===============  ===============  ===============
+Paths at SS        E-V1, G-V1       G-V2             G-V3
+=================  ===============  ===============  ===============
+input setup        +0.9 to +3.2     -14.0 to +5.2    -14.0 to +5.2
+input hold         -4.7 to -1.2     -19.4 to +11.9   -19.4 to +11.9
+output setup       +13.9 to +19.8   +14.0 to +27.0   -5.1 to -1.4
+output hold        +2.1 to +4.9     +17.7 to +33.7   +0.5 to +3.5
+=================  ===============  ===============  ===============
+
+=================  ===============  ===============  ===============
+Paths at FF        E-V1, G-V1       G-V2             G-V3
+=================  ===============  ===============  ===============
+input setup        +1.0 to +3.0     -12.8 to +3.4    -12.8 to +3.4
+input hold         -3.7 to -1.2     -11.1 to +10.9   -11.1 to +10.9
+output setup       +5.9 to +8.5     +5.8 to +11.8    -4.6 to -1.4
+output hold        +1.7 to +4.2     +10.0 to +18.9   +0.9 to +3.4
+=================  ===============  ===============  ===============
+
+The output paths now lie between 5.1 ps below and 3.5 ps above the
+block's own timing at both corners. Run G-V3 still fails the check on 10
+input paths::
+
+    FAIL  rtn_data[40] setup rise: wrapper slack 605.5 ps, 5.2 ps from the expected 600.3 ps
+    FAIL  s_axil_awaddr[0] hold rise: wrapper slack 266.3 ps, 11.9 ps from the expected 254.4 ps
+    readback_wrapper SS: FAIL, 8 failed
+    readback_wrapper FF: FAIL, 2 failed
+
+Six are input setup paths of ``rtn_data`` and ``rtn_valid[1]`` at SS, at
++5.1 and +5.2 ps. They carry the 4.1 ps of the clock ramp described above,
+which sets the block's registers later in the model than the SDC's driver
+does. The other four are the input hold of ``s_axil_awaddr[0]``, +11.9 and
++11.4 ps at SS and +10.6 and +10.9 ps at FF. Its pin net holds 15.5 fF
+inside the block, the only one above 10 fF, and the model's hold check at
+the wrapper's pin transition (78 ps) is 11.9 ps smaller than the block's.
+Both lie in how the model writer characterizes a pin with an ideal ramp,
+which the view flow cannot change, so the check stays at 5 ps and the
+integration notes ask the chip for that margin. A buffer next to the
+``s_axil_awaddr[0]`` pin in the next layout would remove the larger one.
+
+**Faults.** Run G-V4 is the faults check of the sign-off command. Fault
+``view_setup_arc_optimistic`` now makes the ``cmd_valid`` setup arc 8 ps
+shorter, where it was 50, and the new fault ``view_output_arc_optimistic``
+makes the late clock-to-output arc of ``s_axil_rdata[30]`` 8 ps shorter.
+By hand, ``make views-wrapper`` printed on them::
+
+    FAIL  cmd_valid setup rise: wrapper slack 718.4 ps, 11.2 ps from the expected 707.2 ps
+    FAIL  s_axil_rdata[30] setup rise: wrapper slack 1993.3 ps, 6.6 ps from the expected 1986.7 ps
+
+An 8 ps error on a port whose residual is near -5 ps, such as
+``cpl_valid`` at output setup (-4.8 ps), would read +3.2 ps and pass.
+
+**Not covered.** The 34 scan ports are left out, since the model holds
+their shift arcs and the functional case analysis cannot switch them off
+inside it. Shift mode and the TT model are not compared, as there is no
+TT hand-off SDC. 125 ports have no path in either timing (the inputs that
+reach no cell and the two tied outputs), which the check counts. The
+input paths come out up to 19.4 ps slower in the model than in the block
+(``ext_data[32]`` hold, falling), which is safe and was not traced. No
+sign-off run was made on the new views, and the views of release 1.2 were
+not rebuilt.

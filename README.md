@@ -123,8 +123,10 @@ Every target of the specification is closed as sign-off measures it, and
 routed netlist with scan, SPEF at each corner, and stand-alone SDC of the
 `func` and `shift` modes at SS and FF. It checks them, reads each SDC
 back in the timer with the netlist and SPEF, and reads the LEF and Liberty
-one level up in a wrapper whose slacks must agree within 25 ps with what
-the port budgets and the block's own timing give. The LEF leaves the M7
+one level up in a wrapper on every functional port, whose slacks may
+exceed what the port budgets and the block's own timing give by 5 ps at
+most. The views of release 1.1 miss that on 10 input paths, by up to
+11.9 ps (integration notes, section 6). The LEF leaves the M7
 supply pins open to the chip's router and blocks M7 elsewhere. The LEF,
 Liberty and SDC files are also committed in `views/`, and sign-off fails
 if they differ from the ones just built.
