@@ -21,7 +21,8 @@ and R are the clean-checkout sign-off and release runs, and W times the
 released layout again. Runs F made release 1.2's channel pause ECO on
 release 1.1's layout: E tries the ECO script, S signs it off, R is the
 release run, D samples the DRC over the ECO's windows and M draws further
-mutants (``eco_channel_pause.rst``). Setup is at
+mutants (``eco_channel_pause.rst``). Runs G check the hand-off Liberty
+against the block's port timing on release 1.1's layout. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -146,6 +147,13 @@ E-S4    clean checkout, release   +25.4     0         +10.9               0     
                                                                                              faults caught; own checks pass
 F-M1    mutant draws                                                                         seeds 1 to 6: 8 mutants in the changed
                                                                                              lines, 6 caught, 2 proved equivalent
+G-V1    hand-off views, wrapper                                                              on E-V1's views, late derate never read:
+                                                                                             output setup +19.8 ps at SS
+G-V2    hand-off views, wrapper                                                              every port, E-V1's model: output setup
+                                                                                             +27.0 ps, output hold +33.7 ps at SS
+G-V3    hand-off views            +28.1     0         +10.0                                  derated delay arcs: outputs -5.1 to +3.5
+                                                                                             ps; 10 input paths over 5 ps
+                                                                                             (``handoff_1_1.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -169,7 +177,7 @@ Record                         Subject
 ``handoff_views.rst``          hand-off views, stand-alone SDC and their read-back
 ``ir_strap_ends.rst``          static drop with the M7 straps fed only at their ends
 ``release.rst``                check lines of the release runs of 1.1 and 1.0
-``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, shift enable
+``handoff_1_1.rst``            supply pins open in the LEF, wrapper read-back, derated model arcs
 ``ir_grid_1_1.rst``            release 1.1's grid: drop breakdown, trials, layouts, probes
 ``drc_coverage_1_1.rst``       DRC of release 1.1 over 194 of the 240 windows
 ``eco_channel_pause.rst``      release 1.2's channel pause ECO: trials, sign-off, DRC, mutants
