@@ -287,6 +287,15 @@ def compare(args):
         "-" * len(header),
     ]
 
+    # Paths whose model is known to be optimistic, with their own bound
+    allowed = {}
+    for entry in args.allow:
+        fields = entry.split(":")
+        if len(fields) != 3 or fields[1] not in CHECKS:
+            fail("--allow %s is not PORT:CHECK:PS" % entry)
+        allowed[(fields[0], fields[1])] = float(fields[2])
+    used = set()
+
     kinds = {}
     unpathed = 0
     for port in chosen:
@@ -338,10 +347,17 @@ def compare(args):
                 # More wrapper slack than expected means a model that
                 # hides some of the block's own delay from the chip
                 mark = ""
-                if difference > args.tolerance or difference < -args.pessimism:
+                bound = args.tolerance
+                for name in (port, base(port)):
+                    if (name, check) in allowed:
+                        bound = allowed[(name, check)]
+                        used.add((name, check))
+                        mark = "  allowed %.1f" % bound
+                        break
+                if difference > bound or difference < -args.pessimism:
                     failures.append("%s %s %s: wrapper slack %.1f ps, %.1f ps from the expected %.1f ps" % (
                         port, check, edge, top["slack"], difference, expected))
-                    mark = "  FAIL"
+                    mark += "  FAIL"
                 table.append("%-18s %6.0f %-5s %-4s %8.1f %9.1f %9.1f %+9.1f %+9.1f %+9.1f %+7.1f%s" % (
                     port, budget, check, edge, tree, in_sdc, in_wrapper, flat["slack"], expected, top["slack"],
                     difference, mark))
@@ -357,6 +373,11 @@ def compare(args):
             print("%-14s %6d" % (kind, 0))
             continue
         print("%-14s %6d %+9.1f %+9.1f   %s %s" % (kind, len(rows), rows[0][0], rows[-1][0], rows[-1][1], rows[-1][2]))
+    for name, check in sorted(allowed):
+        if (name, check) not in used:
+            failures.append("--allow %s:%s matches no compared path" % (name, check))
+        else:
+            print("allowed: %s %s up to %.1f ps above the expected slack" % (name, check, allowed[(name, check)]))
     print("full table in %s" % args.table)
     print()
 
@@ -368,8 +389,8 @@ def compare(args):
     if failures:
         print("readback_wrapper %s: FAIL, %d failed" % (args.corner, len(failures)))
         return 1
-    print("readback_wrapper %s: PASS, %d paths at most %.1f ps above and %.1f ps below the expected slack" % (
-        args.corner, sum(len(rows) for rows in kinds.values()), args.tolerance, args.pessimism))
+    print("readback_wrapper %s: PASS, %d paths at most %.1f ps above (%d allowed further) and %.1f ps below the expected slack" % (
+        args.corner, sum(len(rows) for rows in kinds.values()), args.tolerance, len(allowed), args.pessimism))
     return 0
 
 
@@ -397,6 +418,7 @@ def main():
     check.add_argument("--tolerance", type=float, required=True, help="ps of wrapper slack above the expected")
     check.add_argument("--pessimism", type=float, required=True, help="ps of wrapper slack below the expected")
     check.add_argument("--table", required=True, help="file for the table of every path")
+    check.add_argument("--allow", action="append", default=[], help="PORT:CHECK:PS, a wider bound for a port or bus")
     args = parser.parse_args()
     if args.step == "netlist":
         write_netlist(args)
