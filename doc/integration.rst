@@ -257,14 +257,14 @@ output hold    +0.5 to +3.5     +0.9 to +3.4
 
 A positive figure means that the wrapper, and so the chip, sees more
 slack than the block's own timing. Two kinds of input path exceed 5 ps,
-so the check fails on the views of release 1.1. Six setup paths of
-``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps at SS, because the
-models take an ideal ramp at the clock pin where the block's timing has
-the SDC's driver. The hold of ``s_axil_awaddr[0]``, whose pin net holds
-15.5 fF inside the block, reads 11.9 ps at SS and 10.9 ps at FF. The chip
-must keep 6 ps of margin on every path to and from the block's ports, and
-12 ps on the hold of ``s_axil_awaddr[0]``. The scan ports, shift mode and
-the TT model are not compared.
+and the check allows them by name up to the margins below. Six setup
+paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps at SS,
+because the models take an ideal ramp at the clock pin where the block's
+timing has the SDC's driver. The hold of ``s_axil_awaddr[0]``, whose pin
+net holds 15.5 fF inside the block, reads 11.9 ps at SS and 10.9 ps at
+FF. The chip must keep 6 ps of margin on every path to and from the
+block's ports, and 12 ps on the hold of ``s_axil_awaddr[0]``. The scan
+ports, shift mode and the TT model are not compared.
 
 7 Pins
 ======

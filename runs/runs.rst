@@ -154,6 +154,8 @@ G-V2    hand-off views, wrapper                                                 
 G-V3    hand-off views            +28.1     0         +10.0                                  derated delay arcs: outputs -5.1 to +3.5
                                                                                              ps; 10 input paths over 5 ps
                                                                                              (``handoff_1_1.rst``)
+G-V4    planted faults                                                                       both 8 ps wrapper faults caught; 12 of
+                                                                                             18 judged, 6 lack the floorplan stage
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
