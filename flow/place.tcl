@@ -132,6 +132,8 @@ if {[begins repair]} {
 # Detailed placement
 # ------------------------------------------------------------------------------
 
+# The specification's aim at detailed placement: setup within 5% of the core
+# period, with scan, clock gates, OCV and uncertainty in, before the trees.
 if {[begins detail]} {
   detailed_placement
   improve_placement
@@ -139,6 +141,11 @@ if {[begins detail]} {
   check_macros
   check_supplies
   report_stage detail
+  set setup_floor [expr {-0.05 * [get_property [get_clocks core_clk] period]}]
+  if {[sta::worst_slack -max] < $setup_floor} {
+    error [format "place: setup misses by %.1f ps at detailed placement, beyond the aim of %.1f ps" \
+      [sta::worst_slack -max] $setup_floor]
+  }
   save_stage $place_dir detail
   file copy -force $place_dir/${design}_detail.def $place_dir/${design}_placed.def
   file copy -force $place_dir/${design}_detail.odb $place_dir/${design}_placed.odb

@@ -83,7 +83,7 @@ proc report_stage {stage parasitics} {
 # within 1% of the period, since later repair on routed wires is slow.
 set setup_margin 5
 set hold_margin  10
-set setup_floor  -11
+set setup_floor  [expr {-0.01 * [get_property [get_clocks core_clk] period]}]
 
 if {[begins global_route]} {
   file mkdir $route_dir/reports
