@@ -292,7 +292,75 @@ choice of the edit script (proved by equivalence), the scan stitching of
 the first trial, the free filler area (about 8,900 um2 before the ECO)
 and the port paths from ``chan_ready``.
 
-6 Checked and found sound
+6 Review of the 1.0 GHz grade
+=============================
+
+Release 2.0 adds the 1.0 GHz grade to the same layout and moves the
+channel pause into the RTL. The specification's timing sections, the
+constraints of both grades, the flow and the trial layout of run G-P3
+were reviewed before the release sign-off by working concrete cases
+through them. R1 to R9 are the faults found.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+R1    The shared sign-off settings allowed    medium    The allowance is release 1.2's:         sign-off ``structure`` of both
+      ``s_axil_wdata[8]`` to ``[15]`` and               ``s_axil_wdata[3:7]``, ``[16:31]``      grades
+      ``s_axil_wstrb[1]`` as unread, as in              and ``s_axil_wstrb[3:2]``.
+      release 1.1, though ``CHANNEL_PAUSE``
+      reads them. A netlist with
+      ``s_axil_wdata[8]`` cut would pass.
+R2    The views were written from the         medium    A hand-off SDC for each grade, mode     sign-off ``rebuilt`` of both
+      1.0 GHz constraints, but the hand-off             and corner, each read back; the         grades; ``make views``
+      SDC only from the 900 MHz ones, and               committed views rebuilt from the
+      the committed views were release 1.1's.           release layout.
+R3    The interface datasheet and the         medium    Both documents give both grades and     integration notes, section 3,
+      integration notes gave 900 MHz only,              the release 2.0 insertion delays.       from the views of the release
+      and the notes' insertion delay of                                                         layout
+      ``s_axil_aclk`` (223.6 ps at SS) is
+      27 ps later than the layout's.
+R4    The specification called slack-only     medium    The text says which checks each run     run table; sign-off runs of
+      runs sign-off results, the study's                made; the runs are in the run table     both grades
+      runs had no rows, and one placement               and the study record; the placement
+      figure came from two sources (46.2                figures of the record are the
+      and 47.1 ps).                                     worst-path script's.
+R5    The static drop was not estimated at    medium    The drop is measured by sign-off at     sign-off ``ir`` of the 1.0 GHz
+      1.0 GHz. With dynamic power scaled by             the 1.0 GHz workload power and by the   grade; per-rail estimate on
+      1.111, the per-rail estimate rises                per-rail estimate on the release        the release layout
+      from 2.42% to about 2.65%, under the              layout.
+      3% limit but over the grid's 2.5% aim.
+R6    The placement aim of -50 ps was not     medium    The placement script stops below 5%     placement run at a 900 ps clock
+      enforced: run G-P1 went on from                   of the core period at detailed          stopped at -45.9 ps against
+      -93.7 ps. Taken after the placement               placement. The aim now judges the       -45.0 ps; CI step ``place``
+      repair, it judges what the repair                 placement with its repair, and the
+      aims for.                                         global placement figure stays in the
+                                                        placement report.
+R7    The route's floor before detailed       low       The floor is 1% of the core period.     route stage of every flow run
+      routing stayed at -11 ps, 1% of the
+      900 MHz period.
+R8    The reset bounds of ``rst_n`` and       low       None: the bound gives the reset         sign-off ``sdc`` and ``slack``
+      ``s_axil_aresetn`` (period less                   pins the inside time of the table,      of both grades (+185 and
+      budget) leave the recovery time of                the synchronisers' recovery checks      +842 ps at 1.0 GHz)
+      the synchroniser inside them.                     take their part of it, and slack is
+                                                        large.
+R9    The AXI chain's ``scan_in[15]`` and     low       The specification gives the AXI         sign-off ``slack`` of both
+      ``scan_out[15]`` are timed from                   chain's scan ports their time (427 ps   grades (+179.4 ps at 1.0 GHz)
+      ``core_clk`` into ``axil_clk``                    at 1.0 GHz).
+      registers, with 427 ps inside, not the
+      467 ps of the scan row.
+====  ======================================  ========  ======================================  ===============================
+
+The review found no fault in: the RTL against release 1.2's patched
+sources, the counter update loop (one cycle, 672 ps for logic and wire at
+1.0 GHz, +93.6 ps on the trial layout), the budget tables, the workload
+figures (issue 1.000, retire 2.997, latency 5 cycles), both resets with
+traffic in flight, the pause edge rule at 500 MHz, the crossings between
+the two clocks (+93.7 ps and +179.4 ps setup, +28.0 ps hold), the hold
+margin (+11.0 ps at FF on a scan link), the SLVT share and the scan
+chains. No full sign-off, drop solve, DRC or gate-level simulation was
+run for the review.
+
+7 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the

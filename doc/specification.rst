@@ -779,7 +779,9 @@ scan ports in ``func``            core_clk   500 ps      467 ps      555 ps     
 all ports in ``shift``            100 MHz    5 ns        4.97 ns     5 ns        4.97 ns
 ================================  =========  ==========  ==========  ==========  ==========
 
-Each budget applies to input and output delay alike. Paths between the
+Each budget applies to input and output delay alike. The AXI chain's
+``scan_in[15]`` and ``scan_out[15]`` reach registers of ``axil_clk``, so
+they have 427 ps inside at 1.0 GHz. Paths between the
 two clocks are timed at the core period, because every rising edge of
 ``s_axil_aclk`` falls on one of ``clk``, with 73 ps of setup uncertainty.
 Both grades' SDC files come from one template a mode and a table of the
@@ -802,8 +804,11 @@ macro read to its own write       672 ps      783 ps
 ================================  ==========  ==========
 
 With scan flops, clock gates, OCV and uncertainty in, the worst setup slack
-at detailed placement, before the clock trees and their repair, must be no
-worse than -50 ps (5% of the 1.0 GHz period) before the flow goes on.
+at detailed placement, after the placement's own repair and before the
+clock trees, must be no worse than -50 ps (5% of the 1.0 GHz period), and
+the placement script stops otherwise. Release 1.1 had no repair there and
+measured -77.3 ps at global placement, before its long nets were
+buffered, and -31.6 ps at detailed placement.
 SLVT cells are kept to at most 32% of the cells, and LVT is free.
 
 15.2 Paths at 1.0 GHz
@@ -840,8 +845,9 @@ wire, with 438 um of hops and 63 ps on the last net into the macro pin
 channel at a slew of 162 ps. The release 1.1 flow repaired setup only
 after the clock trees, so the placement carried these weak drivers. The
 other families keep at least +14 ps with ideal clocks. After the tree and
-its repair the same flow reached +8.5 ps, and sign-off of that layout
-routed gave +29.2 ps setup and +10.6 ps hold at 1.0 GHz.
+its repair the same flow reached +8.5 ps, and sign-off's slack check of
+that layout routed gave +29.2 ps setup and +10.6 ps hold at 1.0 GHz (run
+G-S0).
 
 15.3 Fixes
 ----------
@@ -871,9 +877,9 @@ queues                        in the same placement repair.
 ============================  ==================================================
 
 With setup repair at placement (run G-P3) the worst path at detailed
-placement is at +47.1 ps, every family above +47 ps, and the routed layout
-signs off at +65.1 ps setup and +11.0 ps hold at 1.0 GHz. Run G-P3 is the
-release layout's flow. The cell area after placement stayed at
+placement is at +47.1 ps, every family above +47 ps, and sign-off's slack check
+times the routed layout at +65.1 ps setup and +11.0 ps hold at 1.0 GHz
+(run G-S1). Run G-P3 is the release layout's flow. The cell area after placement stayed at
 11,082 um2. The floorplan check measures the SLVT share of the final
 layout and the starting utilization of the netlist in the outline.
 
