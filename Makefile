@@ -299,12 +299,10 @@ WRAPPER_DIR       = $(VIEWS_DIR)/wrapper
 WRAPPER_TOLERANCE = 5
 WRAPPER_PESSIMISM = 25
 
-# Paths whose model stays optimistic beyond WRAPPER_TOLERANCE for a reason
-# that the view flow cannot remove, with the margin that the integration
-# notes ask of the chip. The model takes an ideal ramp at the clock pin where
-# the block has the SDC's driver, which the return ports' setup shows, and
-# s_axil_awaddr[0] holds 15.5 fF of pin net inside the block.
-WRAPPER_ALLOW = rtn_data:setup:6 rtn_valid:setup:6 s_axil_awaddr[0]:hold:12
+# Paths allowed beyond WRAPPER_TOLERANCE, as PORT:CHECK:PS, each with the
+# margin that the integration notes must then ask of the chip. Release 1.1's
+# layout needed three; on the release 2.0 layout every path is within 5 ps.
+WRAPPER_ALLOW =
 
 views-wrapper:
 	status=0; \

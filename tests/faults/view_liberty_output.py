@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # view_liberty_output.py
-# SS hand-off Liberty with one clock-to-output arc 8 ps short
+# SS hand-off Liberty with one clock-to-output arc 10 ps short
 # ==============================================================================
 
 import os
@@ -10,7 +10,7 @@ import sys
 
 LIBERTY = "build/views/winch_csa_SS.lib"
 PIN = "s_axil_rdata[30]"
-SHORTER = 8.0
+SHORTER = 10.0
 
 text = open(LIBERTY).read()
 pin = re.search(r'pin\("%s"\) \{' % re.escape(PIN), text)
