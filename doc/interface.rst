@@ -32,7 +32,7 @@ The table lists every port of the top module ``winch_csa``.
 ================  ===  =====  ============  ==============================================
 Port              Dir  Width  Clock         Function
 ================  ===  =====  ============  ==============================================
-clk               in   1                    core clock, 900 MHz
+clk               in   1                    core clock, 1.0 GHz or 900 MHz by speed grade
 rst_n             in   1      async         core reset, active low
 cmd_valid         in   1      clk           descriptor valid
 cmd_ready         out  1      clk           descriptor ready
@@ -49,7 +49,7 @@ chan_data         out  512    clk           page operations, channel i on bits 6
 rtn_valid         in   8      clk           return valid, one bit a channel
 rtn_ready         out  8      clk           return ready, one bit a channel
 rtn_data          in   256    clk           returns, channel i on bits 32*i+31:32*i
-s_axil_aclk       in   1                    AXI4-Lite clock, 450 MHz, divided from clk
+s_axil_aclk       in   1                    AXI4-Lite clock, clk divided by two
 s_axil_aresetn    in   1      async         AXI4-Lite reset, active low
 s_axil_awvalid    in   1      s_axil_aclk   write address valid
 s_axil_awready    out  1      s_axil_aclk   write address ready
