@@ -21,8 +21,12 @@ and R are the clean-checkout sign-off and release runs, and W times the
 released layout again. Runs F made release 1.2's channel pause ECO on
 release 1.1's layout: E tries the ECO script, S signs it off, R is the
 release run, D samples the DRC over the ECO's windows and M draws further
-mutants (``eco_channel_pause.rst``). Runs G check the hand-off Liberty
-against the block's port timing on release 1.1's layout. Setup is at
+mutants (``eco_channel_pause.rst``). Runs G made release 2.0, the 1.0 GHz
+grade with the channel pause in the RTL: W times a placement again, P
+synthesizes and places at 1.0 GHz (``timing_study_1ghz.rst``), V checks
+the hand-off Liberty against the block's port timing (V1 to V4 on release
+1.1's layout), S signs off, R is the release run, D samples the DRC and N
+estimates the drop by rail. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -156,6 +160,20 @@ G-V3    hand-off views            +28.1     0         +10.0                     
                                                                                              (``handoff_1_1.rst``)
 G-V4    planted faults                                                                       both 8 ps wrapper faults caught; 12 of
                                                                                              18 judged, 6 lack the floorplan stage
+G-W0    placement, timed again                                                               release 1.1's placement at 900 MHz on the
+                                                                                             placement estimate: -31.3 ps
+G-P0    detailed placement        -7.2      -7.2                                             1.0 GHz synthesis, 1.1 flow; the core grew
+                                                                                             to 292.68 x 73.17 um; discarded
+G-P1    detailed placement        -93.7     -130.2                                           frozen outline; issue write into QM0 fails
+                                                                                             (``timing_study_1ghz.rst``)
+G-S0    sign-off slack, clocks    +29.2     0         +10.6                                  G-P1 routed: ``--only slack,electrical,
+                                                                                             clocks``, port registers within 19.9 ps
+G-P2    synthesis, floorplan                                                                 generation registered: 51,066 cells,
+                                                                                             starting utilization 51.4%; dropped
+G-P3    detailed placement        +47.1     0                                                setup repair at placement; the release
+                                                                                             flow
+G-S1    sign-off slack            +65.1     0         +11.0                                  G-P3 routed: ``--only slack,electrical``;
+                                                                                             the release 2.0 layout
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Records
@@ -183,4 +201,5 @@ Record                         Subject
 ``ir_grid_1_1.rst``            release 1.1's grid: drop breakdown, trials, layouts, probes
 ``drc_coverage_1_1.rst``       DRC of release 1.1 over 194 of the 240 windows
 ``eco_channel_pause.rst``      release 1.2's channel pause ECO: trials, sign-off, DRC, mutants
+``timing_study_1ghz.rst``      paths of the 1.0 GHz grade by family, and their fixes
 =============================  ==============================================================
