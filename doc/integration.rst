@@ -14,10 +14,11 @@ Winch-CSA is delivered as one hard block, ``winch_csa``, routed on M1 to M7
 with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
 21,258 um2), and is placed between the flash channel sequencer row on the
 north and the DRAM buffer manager on the south. The outline is fixed at
-RTL freeze. Ports, fields, registers and reset behaviour are given in the
-Winch-CSA interface datasheet, and the figures quoted here come from the
-layout of release 1.1 (run E-L3 of the run table) and its hand-off views
-(run E-V1).
+RTL freeze. One layout serves two speed grades, with the core clock at
+1.0 GHz and at 900 MHz. Ports, fields, registers and reset behaviour are
+given in the Winch-CSA interface datasheet, and the figures quoted here
+come from the layout of release 2.0 (run G-P3 of the run table) and its
+hand-off views (run G-V5).
 
 2 Hand-off views
 ================
@@ -39,8 +40,8 @@ supply pins left open
 timing model                         ``.lib``   SS, TT, FF    ``func``   yes
 routed netlist with scan             ``.v``     all           all        no
 extracted parasitics                 ``.spef``  SS, TT, FF    all        no
-constraints, one file per mode and   ``.sdc``   SS, FF        ``func``,  yes
-corner                                                        ``shift``
+constraints, one file per grade,     ``.sdc``   SS, FF        ``func``,  yes
+mode and corner                                               ``shift``
 ===================================  =========  ============  =========  =========
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
@@ -70,15 +71,15 @@ wrapper, as section 6 describes.
 ========
 
 The block has two clock pins. The table gives their frequencies in each
-mode.
+grade and mode.
 
-=================  =========  =========  ==============================================
-Pin                ``func``   ``shift``  Source
-=================  =========  =========  ==============================================
-``clk``            900 MHz    100 MHz    core clock
-``s_axil_aclk``    450 MHz    100 MHz    ``clk`` divided by two outside the block,
-                                         in phase
-=================  =========  =========  ==============================================
+=================  ===========  ===========  =========  ==================================
+Pin                1.0 GHz      900 MHz      ``shift``  Source
+=================  ===========  ===========  =========  ==================================
+``clk``            1,000 MHz    900 MHz      100 MHz    core clock
+``s_axil_aclk``    500 MHz      450 MHz      100 MHz    ``clk`` divided by two outside
+                                                        the block, in phase
+=================  ===========  ===========  =========  ==================================
 
 The rising edges of ``s_axil_aclk`` coincide with every second rising edge
 of ``clk``. The block times paths between the two clocks as synchronous,
@@ -90,16 +91,19 @@ its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
 registers that it clocks, on the parasitics of the hand-off views (run
-E-V1 of the run table, the views of release 1.1's layout E-L3). The chip's
-clock tree must balance the block's registers against its own with these
-delays.
+G-V5, the views of the release 2.0 layout). The delays are the same in
+both grades. The chip's clock tree must balance the block's registers
+against its own with these delays.
 
 =================  ==========  ==========
 Pin                SS          FF
 =================  ==========  ==========
-``clk``            260.8 ps    146.6 ps
-``s_axil_aclk``    223.6 ps    125.9 ps
+``clk``            258.5 ps    146.5 ps
+``s_axil_aclk``    195.7 ps    109.1 ps
 =================  ==========  ==========
+
+The ``s_axil_aclk`` delays are 27.9 ps (SS) and 16.8 ps (FF) shorter than
+release 1.1's (run E-V1), because the AXI tree was built again.
 
 4 Resets
 ========
@@ -138,23 +142,26 @@ core port is registered at its edge, and every ``ready`` output comes
 straight from a register. The table gives the input and output delay that
 the chip may use on each interface.
 
-==================================  ===============  =========  ==========
-Ports                               Clock            Mode       Budget
-==================================  ===============  =========  ==========
-``cmd_``, ``ext_``                  ``clk``          ``func``   445 ps
-``cpl_``                            ``clk``          ``func``   500 ps
-``chan_``, ``rtn_``                 ``clk``          ``func``   555 ps
-``s_axil_``                         ``s_axil_aclk``  ``func``   1,110 ps
-``scan_en``, ``scan_mode``,         ``clk``          ``func``   555 ps
+==================================  ===============  =========  ==========  ==========
+Ports                               Clock            Mode       1.0 GHz     900 MHz
+==================================  ===============  =========  ==========  ==========
+``cmd_``, ``ext_``                  ``clk``          ``func``   400 ps      445 ps
+``cpl_``                            ``clk``          ``func``   450 ps      500 ps
+``chan_``, ``rtn_``                 ``clk``          ``func``   500 ps      555 ps
+``s_axil_``                         ``s_axil_aclk``  ``func``   1,000 ps    1,110 ps
+``scan_en``, ``scan_mode``,         ``clk``          ``func``   500 ps      555 ps
 ``scan_in``, ``scan_out``
-all ports                           100 MHz          ``shift``  5 ns
-==================================  ===============  =========  ==========
+all ports                           100 MHz          ``shift``  5 ns        5 ns
+==================================  ===============  =========  ==========  ==========
 
 Each budget applies to input and output delay alike. The block is timed
 with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
-4 fF. The hand-off SDC comes as one file per mode and corner
-(``winch_csa_func_SS.sdc``, ``winch_csa_func_FF.sdc``,
-``winch_csa_shift_SS.sdc`` and ``winch_csa_shift_FF.sdc``). Each file
+4 fF. The hand-off SDC comes as one file per grade, mode and corner. The
+1.0 GHz grade's files are ``winch_csa_1ghz_func_SS.sdc``,
+``winch_csa_1ghz_func_FF.sdc``, ``winch_csa_1ghz_shift_SS.sdc`` and
+``winch_csa_1ghz_shift_FF.sdc``, and the 900 MHz grade's are the same
+without ``_1ghz``. The two grades' files differ only in the periods and
+budgets, and the shift files only in the bounds on the reset pins. Each file
 writes a budget as a delay from the clock edge at the pin, with the mean
 insertion delay of section 3 at its own corner added to input delays and
 subtracted from output delays. The insertion delay carries the block's
@@ -186,8 +193,8 @@ whatever the transition of the clock. The table gives them.
 =================  ==========  ==========  ==========  ==========
 Pin                SS min      SS max      FF min      FF max
 =================  ==========  ==========  ==========  ==========
-``clk``            204.1 ps    250.3 ps    120.6 ps    145.2 ps
-``s_axil_aclk``    187.3 ps    200.7 ps    109.9 ps    117.2 ps
+``clk``            209.3 ps    238.4 ps    120.5 ps    140.6 ps
+``s_axil_aclk``    153.6 ps    167.8 ps    89.5 ps     99.4 ps
 =================  ==========  ==========  ==========  ==========
 
 The models carry the block's own derates. The layout tool writes the
@@ -237,34 +244,36 @@ register's delay to the pin plus the clock tree delay. The wrapper's
 setup slack thus exceeds the block's by the part of the budget that the
 outside register leaves unused, plus the distance between the two
 references, the SDC's derated mean arrival and the Liberty's clock tree
-delay. For ``cmd_valid`` at SS the outside time is
-445 + 273.9 + 11.8 - 23.9 = 706.8 ps in the SDC and
-135.0 + 204.1 = 339.1 ps in the wrapper.
+delay. For ``cmd_valid`` at SS in the 900 MHz grade the wrapper
+reads an outside time of 703.6 ps in the SDC and 342.8 ps in the wrapper,
+with a clock tree delay of 209.3 ps.
 
 The check fails on a wrapper slack more than 5 ps above the expected one
 or more than 25 ps below it, and on a path that only one of the two
-sessions finds. The table gives the wrapper slack less the expected one
-by kind of path over the 1,072 ports of run G-V3.
+sessions finds. It runs for each grade, with that grade's hand-off SDC
+and limits. The table gives the wrapper slack less the expected one by
+kind of path over the 1,072 ports of run G-V5, which are the same in both
+grades.
 
 =============  ===============  ===============
 Paths          SS               FF
 =============  ===============  ===============
-input setup    -14.0 to +5.2    -12.8 to +3.4
-input hold     -19.4 to +11.9   -11.1 to +10.9
-output setup   -5.1 to -1.4     -4.6 to -1.4
-output hold    +0.5 to +3.5     +0.9 to +3.4
+input setup    -1.4 to +4.2     +0.2 to +3.3
+input hold     -18.7 to -1.3    -10.1 to -1.2
+output setup   -5.0 to -3.5     -4.5 to -3.1
+output hold    +2.3 to +3.4     +2.4 to +3.3
 =============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
-slack than the block's own timing. Two kinds of input path exceed 5 ps,
-and the check allows them by name up to the margins below. Six setup
-paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps at SS,
-because the models take an ideal ramp at the clock pin where the block's
-timing has the SDC's driver. The hold of ``s_axil_awaddr[0]``, whose pin
-net holds 15.5 fF inside the block, reads 11.9 ps at SS and 10.9 ps at
-FF. The chip must keep 6 ps of margin on every path to and from the
-block's ports, and 12 ps on the hold of ``s_axil_awaddr[0]``. The scan
-ports, shift mode and the TT model are not compared.
+slack than the block's own timing. No path of the release 2.0 views is
+optimistic by more than 5 ps, and the check allows none beyond it. The
+chip must keep 5 ps of margin on every path to and from the block's
+ports. On release 1.1's layout six setup paths of ``rtn_data`` and
+``rtn_valid[1]`` read 5.1 and 5.2 ps and the hold of ``s_axil_awaddr[0]``
+11.9 ps (run G-V3), because the layout tool's model writer takes an ideal
+ramp at the clock pin where the block's timing has the SDC's driver, and
+that pin net held 15.5 fF. The scan ports, shift mode and the TT model
+are not compared.
 
 7 Pins
 ======
@@ -368,15 +377,12 @@ to unload. Only shift is a timed mode of the block, so capture cycles must
 be applied at a speed that the chip's own test timing covers.
 ``scan_out`` is gated by ``scan_en``, so it is low during capture.
 
-In release 1.1 chains 0 to 14 hold 735 or 736 core registers each, and
-chain 15 holds the 77 AXI registers, so no chain mixes clocks. Release
-1.2 adds one register to each of chains 0 to 14, a second one to chain
-13, and nine to chain 15 (section 11). The scan flops have only an
-inverted output, so each chain inverts or not by the parity of its length.
-The layout flow writes the chain list with every flop in order
-(``build/place/winch_csa_scan_chains.txt``, and for release 1.2
-``build/eco/plan/winch_csa_scan_chains.txt``). ``scan_out`` is low whenever
-``scan_en`` is low.
+Chains 0 to 14 hold 736 or 737 core registers each, and chain 15 holds
+the 86 AXI registers, so no chain mixes clocks and the tester shifts 737
+cycles. The scan flops have only an inverted output, so each chain
+inverts or not by the parity of its length. The layout flow writes the
+chain list with every flop in order (``build/place/winch_csa_scan_chains.txt``).
+``scan_out`` is low whenever ``scan_en`` is low.
 
 The shift simulation shifts a pattern through all 16 chains of the routed
 netlist and asserts that ``scan_en`` is high at every rising clock edge
@@ -393,34 +399,32 @@ rest on the macros' typical views. These figures are estimates, and the
 chip must check them against the memory compiler's own views once those
 exist.
 
-11 Release 1.2
+11 Release 2.0
 ==============
 
-Release 1.2 adds the per-channel pause (``CONTROL.CHANNEL_PAUSE``, bits
-15:8, interface datasheet section 5.3) as an ECO on the release 1.1
-layout. The outline, pins, pin order, supply straps, abstract and clock
-trees are those of release 1.1, so the chip's floorplan stays as it is.
-The table lists what changes for integration.
+Release 2.0 adds the 1.0 GHz grade and builds the channel pause of release
+1.2 from the RTL, on a new layout. The outline, pins, pin order and supply
+straps are those of release 1.2, so the chip's floorplan stays as it is,
+but placement, clock trees and routing are new. The table lists what
+changes for integration.
 
 =============================  ==============================================
-Item                           Release 1.2 against release 1.1
+Item                           Release 2.0 against release 1.2
 =============================  ==============================================
-Function                       ``CONTROL`` bits 15:8 pause each channel;
-                               ``s_axil_wdata[15:8]`` and ``s_axil_wstrb[1]``
-                               are now read
-Abstract (LEF)                 unchanged (``views/release_1_2/winch_csa.lef``
-                               equals ``views/winch_csa.lef``)
-Timing models and SDC          ``views/release_1_2/``; clock arrivals move by
-                               at most 1.7 ps, so the port budgets hold
-Scan                           chains 0 to 14 hold 736 or 737 core registers
-                               and chain 15 holds 86 AXI registers, so the
-                               tester shifts 737 cycles
+Grades                         the core clock at 1.0 GHz or 900 MHz, with the
+                               budgets of section 5 and each grade's SDC
+Function                       unchanged; ``CONTROL.CHANNEL_PAUSE`` is built
+                               from the RTL
+Abstract (LEF)                 unchanged
+Timing models                  new; delays carry the block's derates, so the
+                               chip does not derate the block's cell, and
+                               every port path is within 5 ps of the block's
+                               own timing (section 6)
+Clock insertion                ``s_axil_aclk`` 27.9 ps earlier at SS; the
+                               chip's tree must be balanced again (section 3)
+Scan                           chains of 736 or 737 core registers and 86 AXI
+                               registers, as in release 1.2
 Supply feed                    unchanged: a joint at every M7 strap end
-Netlist, SPEF, GDS             built by ``make eco-views`` into
-                               ``build/eco/views``
 =============================  ==============================================
 
-``make`` and ``make signoff`` still build and sign off release 1.1.
-``make eco-signoff`` builds release 1.1 to its final layout, applies the
-ECO and signs off release 1.2 (README).
-
+Releases 1.0, 1.1 and 1.2 are built from their tags (README).

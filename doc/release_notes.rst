@@ -7,10 +7,50 @@
 Winch-CSA release notes
 =======================
 
-1 Release 1.2
+1 Release 2.0
 =============
 
 1.1 Why
+-------
+
+The controller's next product needs a faster grade of the block: the core
+clock at 1.0 GHz, with the AXI4-Lite clock still at half of it. The chip
+floorplan keeps the block's slot, so the die, the pins and their order,
+the M7 stack and every other target stay those of release 1.1. One layout
+serves both grades. The next tape-out also carries the channel pause,
+which moves from the ECO patch of release 1.2 into the RTL.
+
+1.2 Changes from 1.2
+--------------------
+
+* RTL, model and testbench: the channel pause is part of the sources
+  (``rtl/``, ``model/``, ``tests/``). The testbench is that of release 1.2,
+  and its runs and case files are unchanged. ``eco/``, the ECO's make
+  targets and its sign-off configuration are gone from the main line; the
+  tag ``v1.2`` keeps them.
+* Constraints: one template a mode and a table of the two grades
+  (``constraints/grades.toml``), from which ``make sdc`` writes each grade's
+  SDC; the budgets keep their share of the period (specification, section
+  15.1).
+* Sign-off: ``signoff/winch_csa.toml`` (900 MHz) and
+  ``signoff/winch_csa_1ghz.toml`` (1.0 GHz) include their locked limits and
+  share ``signoff/winch_csa.block.toml``. ``make signoff`` signs the layout
+  off with both.
+* Flow: the layout is built at the 1.0 GHz constraints. Placement repairs
+  setup before the clock trees and stops if setup at detailed placement
+  misses by more than 5% of the period. The floorplan holds the frozen
+  outline instead of sizing the core from the netlist. The route's floor
+  before detailed routing follows the period. The synthesis script edits
+  the netlist in one pass.
+* Hand-off views: the timing models carry the block's derates, and the
+  wrapper read-back compares every functional port within 5 ps, for each
+  grade. Hand-off SDC for each grade, mode and corner.
+* Design review of the grade (design review, section 6, R1 to R9).
+
+2 Release 1.2
+=============
+
+2.1 Why
 -------
 
 The controller's firmware must quiesce one flash channel while the other
@@ -20,7 +60,7 @@ and the block's abstract are frozen around release 1.1, so release 1.2
 adds the per-channel pause as an ECO on the routed release 1.1 database,
 with its own sign-off. It is the release's one functional change.
 
-1.2 Changes from 1.1
+2.2 Changes from 1.1
 --------------------
 
 * Function (interface datasheet, section 5.3): ``CONTROL`` bits 15:8 are
@@ -47,7 +87,7 @@ with its own sign-off. It is the release's one functional change.
 * Hand-off views of release 1.2 in ``views/release_1_2``. The LEF equals
   release 1.1's. The scan chains hold up to 737 flops.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
@@ -75,7 +115,7 @@ cells added by the ECO                     235
 nets rerouted by the ECO                   419
 ============================  ===========  ===========
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * Hold at FF fell to +6.6 ps, on an AXI write data port into its existing
@@ -98,10 +138,10 @@ nets rerouted by the ECO                   419
   again.
 * The other limits of release 1.1 below stand unchanged.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Why
+3.1 Why
 -------
 
 Release 1.0 met the 3% static drop limit only with its M7 supply pins held
@@ -112,7 +152,7 @@ the supply grid so that the block meets 3% fed at the strap ends, and
 sign-off now judges the drop with that feed. The RTL, the netlist, the
 floorplan and the macro placement are those of release 1.0.
 
-2.2 Changes from 1.0
+3.2 Changes from 1.0
 --------------------
 
 * Grid (specification, section 12): M7 strap pairs 2.752 um apart over
@@ -138,7 +178,7 @@ floorplan and the macro placement are those of release 1.0.
   on (``runs/handoff_1_1.rst``).
 * Design review of the grid (design review, section 4, G1 to G5).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
@@ -165,7 +205,7 @@ M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
 standard-cell area            8,350.2 um2  8,334.2 um2
 ============================  ===========  ===========
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * The drop figures rest on the macros' typical-only views and the assumed
@@ -194,9 +234,8 @@ standard-cell area            8,350.2 um2  8,334.2 um2
   again. The worst-path record (``runs/worst_paths.rst``) analyses release
   1.0's layout.
 
-3 Release 1.0
+4 Release 1.0
 =============
-
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
 integration. It was built from commit f957d09 by ``make signoff`` on a
@@ -206,7 +245,7 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-3.2 Contents
+4.1 Contents
 ------------
 
 The table lists what the release contains.
@@ -228,7 +267,7 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-3.3 Tools
+4.2 Tools
 ---------
 
 ``tools/README.rst`` gives the names and versions of the synthesis,
@@ -236,7 +275,7 @@ layout, simulation and equivalence tools that built the release; release
 1.1 was built with the same versions. The sign-off command was
 ``signoff`` 1.6d for both releases.
 
-3.4 Known limits
+4.3 Known limits
 ----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro
