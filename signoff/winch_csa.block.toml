@@ -296,8 +296,7 @@ needs   = ["build/views/winch_csa.v", "build/views/winch_csa_func_SS.sdc", "buil
 committed = "signoff/winch_csa.feeds.toml"
 built     = "build/ir/winch_csa.feeds.toml"
 
-[power]
-workload = "test=workload"
+# Each grade's configuration names the workload run at its own period.
 
 # ------------------------------------------------------------------------------
 # Faults of the project's own checks

@@ -17,3 +17,11 @@ sdc  = ["constraints/winch_csa_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/winch_csa_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The bench runs the core clock at the 900 MHz period by default
+[power]
+workload = "test=workload"

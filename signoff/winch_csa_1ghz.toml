@@ -17,3 +17,11 @@ sdc  = ["constraints/winch_csa_1ghz_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/winch_csa_1ghz_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The workload run at the 1.0 GHz period, which the bench takes from period_ns
+[power]
+workload = "test=workload +period_ns=1.0"
