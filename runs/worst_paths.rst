@@ -1,11 +1,128 @@
 .. ===========================================================================
 .. worst_paths.rst
-.. Worst setup and hold paths of release 1.1
+.. Worst setup and hold paths of the released layouts
 .. ===========================================================================
 
-==============================
-Worst paths of release 1.1
-==============================
+===========
+Worst paths
+===========
+
+1 Release 2.0 at 1.0 GHz
+========================
+
+Release 2.0's layout (run G-P3, the layout that runs G-S2 and G-S3 signed
+off) was timed again in run G-W1 by ``make worst-paths``, on the
+parasitics that sign-off extracted in run G-S2 and the 1.0 GHz functional
+SDC. ``scripts/worst_paths.tcl`` runs one session a corner, as for release
+1.1 (section 2). The worst slacks equal those of G-S2's report: +65.1 ps
+setup and +34.6 ps hold at SS, +251.5 ps setup and +11.0 ps hold at FF.
+
+1.1 Setup at SS
+---------------
+
+One endpoint lies within 10 ps of the worst and two within 20 ps. The
+table gives the worst path of each of the first eight families, in ps,
+with the x of both ends in um.
+
+======  ===================================  ==========================================  =====  ====  =====  ===========
+Slack   From                                 To                                          Data   Wire  Skew   x
+======  ===================================  ==========================================  =====  ====  =====  ===========
++65.1   ``rtn_data[41]``                     ``return_port[1]`` ``count_q[3]``             331    18  -37.5  65 to 94
++87.2   ``subop_bank[1]`` ``alloc_id[6]``    ``subop_bank[1]`` ``alloc_id[2]``             854    12  -10.2  61 to 59
++93.6   CB3 ``rdata_out[0]``                 CB3 ``wdata_in[16]``                          810     4   -8.8  172 to 172
++93.7   ``csr_axil`` ``write_address[10]``   ``csr_axil`` ``channel_pause[4]``             849    10  -37.7  9 to 36
++94.0   ``channel_queues`` ``read_channel``  ``channel_queues`` ``count[2][5]``            834     2   -8.8  57 to 64
++99.8   ``return_xbar`` ``route_q[57]``      ``counter_bank[1]`` ``last_offset_q[11]``     795    22  -35.0  183 to 168
++110.5  ``chan_ready[2]``                    clock gate enable                             201    13  -86.1  74 to 94
++112.3  ``cpl_ready``                        ``completion_queue`` ``count_q[2]``           334    27  -40.2  0 to 121
+======  ===================================  ==========================================  =====  ====  =====  ===========
+
+Return port count (+65.1 ps). The limit is still the skid count of a
+return port, from the return data through the field check and a ripple of
+four full adders, now on return port 1 under the north edge. The 500 ps
+budget leaves 467 ps inside at 1.0 GHz against 523 ps at 900 MHz, and the
+path is 331 ps against 422 ps in release 1.1: the input buffer, the OR
+tree of the field check and the gate after the adders are SLVT, and the
+adders LVT. The skew of -37.5 ps is the cost of timing the port against
+the late mean arrival, as before.
+
+Free identifier search (+87.2 ps) and the counter update loop (+93.6 ps)
+follow. The loop of CB3 keeps 569.7 ps of its 672 ps for logic and wire
+at 1.0 GHz. The new family of the channel pause, a ``CONTROL`` write into
+the pause bits inside ``csr_axil`` at the west end, is at +93.7 ps. The
+issue write into QM0, the failing family of the 1.0 GHz study, is not
+among the first eight after the placement repair (``timing_study_1ghz.rst``).
+
+1.2 Hold at FF
+--------------
+
+86 endpoints lie within 2 ps of the worst, 669 within 5 ps and 2,712
+within 10 ps. Hold repair stops at a margin of 10 ps, so the endpoints
+pile up against it. The table gives the worst path of each of the first
+eight families, in ps.
+
+=====  ============================================  =============================================  ====  ====  =====
+Slack  From                                          To                                             Data  Wire  Skew
+=====  ============================================  =============================================  ====  ====  =====
++11.0  ``return_port[4]`` ``entry_q[4]`` of entry 3  ``return_port[4]`` entry 2, SI                   36     0  +10.9
++11.4  ``issue_stage`` ``out_data[48]``              SB1 ``wd_in[16]``                                94    36  +19.5
++12.0  ``rtn_data[207]``                             ``return_port[6]`` ``entry_q[13]``               43     6  +19.6
++14.6  ``chan_ready[6]``                             ``channel_queues`` ``chan_valid[6]``             50     5  +22.0
++15.3  ``s_axil_wdata[2]``                           ``csr_axil`` ``write_data[2]``                   35     4  +11.2
++20.0  ``subop_bank[1]`` ``pending_port_q``          ``subop_bank[1]`` ``spurious_channel[0]``        42     0  +13.2
++20.7  ``reset_stage`` core synchroniser stage 0     core synchroniser stage 1                        43     0   +0.4
++33.4  ``csr_axil`` ``read_data[27]``                ``csr_axil`` ``s_axil_rdata[27]``                59     0  +22.9
+=====  ============================================  =============================================  ====  ====  =====
+
+Scan chain link (+11.0 ps). The worst hold path is, as in release 1.1, a
+scan link with no cell between the QN of one skid entry and the SI of its
+chain neighbour, 1 um apart, whose capture flop is clocked 10.9 ps after
+the launch flop. It is there because the flow repairs hold to a margin of
+10 ps at FF and such links are the shortest paths of the block, so the
+repair stops at them. Shift runs at 100 MHz, so a delay cell on such a
+link would cost only area.
+
+The hold of the macro inputs is nearest the worst at SB1, whose table
+write data from the issue stage's skid crosses 65 um with 36 ps of wire
+(+11.4 ps). The AXI write data port that set release 1.2's worst hold
+(+6.6 ps at FF) is at +15.3 ps on the new clock tree.
+
+1.3 Against release 1.1
+-----------------------
+
+The table compares the families with release 1.1's analysis (section 2,
+run E-W1 on the parasitics of run E-S2 at 900 MHz), in ps.
+
+=================================================  ===========  ============
+Family                                             1.1 (E-W1)   2.0 (G-W1)
+                                                   900 MHz      1.0 GHz
+=================================================  ===========  ============
+setup, return port skid count                      +25.4        +65.1
+setup, counter update loop                         +36.5        +93.6
+setup, free identifier search                      +62.2        +87.2
+setup, crossbar to counter bank                    +59.9        +99.8
+setup, ``cpl_ready`` into the completion queue     +57.2        +112.3
+hold, scan chain links                             +10.9        +11.0
+hold, AXI4-Lite inputs                             +14.2        +15.3
+hold, endpoints within 10 ps of the worst          2,302        2,712
+=================================================  ===========  ============
+
+At a period 111 ps shorter every setup family gained 25 to 57 ps, from
+synthesis at 1.0 GHz, the setup repair at placement and the SLVT cells of
+the repair (8.4% of the cells against 1.4%). Hold is as before, at the
+flow's margin.
+
+1.4 Not looked at
+-----------------
+
+Only the ``func`` mode of the 1.0 GHz grade at SS and FF was reported
+here. The 900 MHz grade, the ``shift`` mode and the TT corner were timed
+by sign-off (runs G-S2 and G-S3) and not traced. Paths beyond the first
+eight families were not traced. Timing through a macro rests on its
+typical-only view and is an estimate.
+
+2 Release 1.1 at 900 MHz
+========================
 
 Release 1.1's layout (run E-L3, rebuilt and signed off by run E-S2) was
 timed again in run E-W1 by ``make worst-paths``, with ``WORST_DIR`` and
@@ -35,8 +152,8 @@ Units are shortened to the module and index (``return_port[5]`` for
 ``g_return_port[5].u_return_port``), and x is the position along the
 291.6 um strip, from the west edge.
 
-1 Setup at SS
-=============
+2.1 Setup at SS
+---------------
 
 One endpoint lies within 5 ps of the worst and three within 20 ps, against
 five and 33 in release 1.0. The table gives the worst path of each of the
@@ -85,8 +202,8 @@ queue's count register at x 129 um, and 32 ps of wire is 7% of the path.
 The crossbar path into the counter banks (+59.9 ps) and the free
 identifier search (+62.2 ps) gained 16 and 20 ps against release 1.0.
 
-2 Hold at FF
-============
+2.2 Hold at FF
+--------------
 
 59 endpoints lie within 2 ps of the worst, 2,302 within 10 ps and 10,525
 within 20 ps. Hold repair stops at a margin of 10 ps, so the endpoints
@@ -124,8 +241,8 @@ Macro inputs. The worst hold path into each of the ten macros at FF meets
 by 19.4 ps (SB1, from the issue stage across 64 um) to 32.2 ps (SB3), so
 the macro pins do not set the worst hold.
 
-3 Against release 1.0
-=====================
+2.3 Against release 1.0
+-----------------------
 
 The table compares each family with release 1.0's analysis (run C-W1 on
 the parasitics of run C-S3), in ps. A dash marks a family outside the
@@ -152,8 +269,8 @@ other families moved by up to 43 ps with the placement. The denser M7
 straps over the macro columns lengthened none of these paths by wire:
 none of the eight worst setup paths has more than 7% of wire.
 
-4 Not looked at
-===============
+2.4 Not looked at
+-----------------
 
 Only the ``func`` mode at SS and FF was reported; the ``shift`` mode and
 the TT corner were not run here, and sign-off's run E-S2 timed them. The
