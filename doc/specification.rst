@@ -694,6 +694,16 @@ straps over the macros, the drop would be 7.67% (run E-P1), so the
 integration notes ask for a joint at every strap end. The figures rest on
 the macros' typical-only Liberty and are estimates.
 
+Release 2.0 keeps the grid. At 1.0 GHz the workload draws 70.5 mW at SS,
+57.5 mW of it in the macros, and sign-off measured a drop of 2.04%
+(12.9 mV) at the strap ends (run G-S4). The per-rail estimate on those
+powers gives 16.6 mV (2.63%) at CB2 VDD (run G-N1). That is within the 3%
+limit but above the grid's 2.5% aim, which release 1.1 met at 900 MHz
+with 2.42% (run E-N2). The straps were left as they are,
+because the limit holds with 2.3 mV to spare and the strap shares of M6
+and M7 stay those that the chip's routing over the block was planned
+with.
+
 13 Clock trees
 ==============
 
