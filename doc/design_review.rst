@@ -313,7 +313,8 @@ R1    The shared sign-off settings allowed    medium    The allowance is release
 R2    The views were written from the         medium    A hand-off SDC for each grade, mode     sign-off ``rebuilt`` of both
       1.0 GHz constraints, but the hand-off             and corner, each read back; the         grades; ``make views``
       SDC only from the 900 MHz ones, and               committed views rebuilt from the
-      the committed views were release 1.1's.           release layout.
+      the committed views were release                  release layout.
+      1.1's.
 R3    The interface datasheet and the         medium    Both documents give both grades and     integration notes, section 3,
       integration notes gave 900 MHz only,              the release 2.0 insertion delays.       from the views of the release
       and the notes' insertion delay of                                                         layout

@@ -716,29 +716,30 @@ at the macro inputs.
 
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
-table gives the trees of release 1.1's layout at SS, the clock slew at TT.
-The flow's figures come from the clock-tree stage report of run E-S2's
-rebuild, the sign-off figures from run E-S2's report, and the macro clock
-pins and the AXI spread from run E-W1 on E-S2's parasitics.
+table gives the trees of release 2.0's layout at SS, the clock slew at TT.
+The trees and their figures serve both grades. The flow's figures come
+from the clock-tree stage report of the release layout (run G-P3, rebuilt
+by run G-S5), the sign-off figures from run G-S3's report, and the
+macro clock pins and the register counts and spreads from run G-W1.
 
 =========================================  ==================  ==================
 Figure                                     ``clk``             ``s_axil_aclk``
 =========================================  ==================  ==================
-Registers (sign-off)                       11,032              79
-Mean insertion delay (flow)                277.0 ps            229.5 ps
-Mean insertion delay (sign-off)            263.3 ps            224.8 ps
-Macro clock pins from the mean (flow)      -8.9 to +9.7 ps     none
-Macro clock pins from the mean (E-W1)      -6.2 to +7.5 ps     none
-Port registers from the mean (flow)        within 15.2 ps      within 1.2 ps
-Port registers from the mean (sign-off)    within 14.6 ps      within 4.0 ps
-Skew at the registers (sign-off)           34.7 ps             5.5 ps (E-W1)
-Clock slew at the registers (TT)           24.1 ps             included
+Registers (G-W1)                           11,048              88
+Mean insertion delay (flow)                276.3 ps            208.0 ps
+Mean insertion delay (sign-off)            263.3 ps            196.3 ps
+Macro clock pins from the mean (flow)      -3.4 to +7.2 ps     none
+Macro clock pins from the mean (G-W1)      -0.1 to +8.4 ps     none
+Port registers from the mean (flow)        within 6.1 ps       within 1.9 ps
+Port registers from the mean (sign-off)    within 8.9 ps       included
+Skew at the registers (sign-off)           16.6 ps             7.3 ps (G-W1)
+Clock slew at the registers (TT)           26.5 ps             included
 =========================================  ==================  ==================
 
-The flow's report counts 11,042 sinks on ``clk``, the ten macros among
-them. The skew is the latest register arrival less the earliest. It grew
-from release 1.0's 15.6 ps with the new placement, while the port
-registers, which carry the limit, stay within 14.6 ps of the mean.
+The flow's report counts 11,064 sinks on ``clk``, the ten macros among
+them, and 1,199 clock buffers. The skew is the latest register arrival
+less the earliest; it fell from release 1.1's 34.7 ps, and the port
+registers from 14.6 ps to 8.9 ps of the mean, with the new placement.
 
 14 Metal stack
 ==============

@@ -131,8 +131,8 @@ F-E5    ECO trial                 +25.2     0         +6.6                      
 F-S1    ECO sign-off, record      +25.2     0         +6.6                0       8,362 *    ``signoff run signoff/winch_csa_eco.toml
                                                                                              --record``: SIGNOFF PASS, 30 checks
 F-S2    clean checkout, 1.1 to    +25.2     0         +6.6                0       8,362 *    ``make eco-signoff`` at 56875c6 beside the
-        GDS, ECO, views, sign-off                                                            lock: SIGNOFF PASS, 31 checks, record
-                                                                                             compared; own checks pass
+        GDS, ECO, views and                                                                  lock: SIGNOFF PASS, 31 checks, record
+        sign-off                                                                             compared; own checks pass
 F-R1    ECO release sign-off      +25.2     0         +6.6                0       8,362 *    ``--release`` in F-S2's checkout: SIGNOFF
                                                                                              PASS, 31 checks, faults not applicable
 E-S3    clean checkout, release   +25.4     0         +10.9               0       8,334 *    ``make signoff`` after F-S2 in its
@@ -142,8 +142,8 @@ F-D1    DRC draws                                                         0     
                                                                                              of 240 windows, 135 of the 149 that the ECO
                                                                                              touched, 48 of the 49 with added cells
 F-S3    clean checkout, 1.1 to    +25.2     0         +6.6                0       8,362 *    ``make eco-signoff`` at 4438921 beside the
-        GDS, ECO, views, sign-off                                                            lock: SIGNOFF PASS, 32 checks, 4 ECO faults
-                                                                                             caught, record compared; own checks pass
+        GDS, ECO, views and                                                                  lock: SIGNOFF PASS, 32 checks, 4 ECO faults
+        sign-off                                                                             caught, record compared; own checks pass
 F-R2    ECO release sign-off      +25.2     0         +6.6                0       8,362 *    ``--release`` in F-S3's checkout: SIGNOFF
                                                                                              PASS, 32 checks, nothing open
 E-S4    clean checkout, release   +25.4     0         +10.9               0       8,334 *    ``make signoff`` after F-R2 in its
