@@ -937,6 +937,9 @@ channels is not limited by this.
 The RTL is frozen at the signed-off layout. The die outline that 50%
 starting utilization and the 4:1 ratio give for the frozen netlist is
 291.60 x 72.90 um, 21,258 um2 (section 11.1). The sign-off limits hold
-its area, and the sign-off configuration its width and height. A later change
+its area, and the sign-off configuration its width and height. Release
+2.0's RTL is that of release 1.2 with the channel pause in it, and the
+chip floorplan keeps the outline, so the floorplan script holds it fixed;
+the 1.0 GHz netlist fills it to 50.3% at the start. A later change
 of the RTL needs a reason from a report, a review or a failing test, and
 goes through the same review as the plan.
