@@ -731,7 +731,7 @@ Mean insertion delay (sign-off)            263.3 ps            196.3 ps
 Macro clock pins from the mean (flow)      -3.4 to +7.2 ps     none
 Macro clock pins from the mean (G-W1)      -0.1 to +8.4 ps     none
 Port registers from the mean (flow)        within 6.1 ps       within 1.9 ps
-Port registers from the mean (sign-off)    within 8.9 ps       included
+Port registers from the mean (sign-off)    within 8.9 ps       within 4.6 ps
 Skew at the registers (sign-off)           16.6 ps             7.3 ps (G-W1)
 Clock slew at the registers (TT)           26.5 ps             included
 =========================================  ==================  ==================
