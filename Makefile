@@ -423,8 +423,9 @@ scan-sim: SIM_OPTIONS = $(SIM_NETLIST_OPTIONS)
 scan-sim: TB_LIST     = $(SCAN_DIR)/bench.f
 scan-sim: TB_TOP      = scan_shift_tb
 scan-sim: scan-netlist $(VT_MODELS)
-	$(PYTHON) tests/scan/chain_setup.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/scan_chains.sv
-	echo $(SCAN_NETLIST) > $(RTL_LIST)
+	$(PYTHON) tests/scan/chain_setup.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --out $(SCAN_DIR)/scan_chains.sv \
+	  --held-netlist $(SCAN_NETLIST:.v=_held.v)
+	echo $(SCAN_NETLIST:.v=_held.v) > $(RTL_LIST)
 	printf '%s\n' $(SCAN_DIR)/scan_chains.sv tests/scan/scan_shift_tb.sv > $(TB_LIST)
 	$(SIM)
 

@@ -176,7 +176,44 @@ G-S1    sign-off slack            +65.1     0         +11.0                     
                                                                                              the release 2.0 layout
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
-2 Records
+2 Release 2.0 against release 1.2
+=================================
+
+The table gives the figures of release 1.2 at 900 MHz (its ECO layout,
+runs F-S1 and F-S3) and of the release 2.0 layout at each grade. Release
+2.0's sign-off figures come from run G-S3 at 900 MHz and runs G-S1 and
+G-S4 at 1.0 GHz, which the clean-checkout run G-S5 repeated; the per-rail
+drop estimates from runs G-N1 and G-N2 on those runs' powers, and release
+1.2's from run E-N2 on release 1.1's layout, since the ECO was not
+estimated again. Timing is at SS for setup and shift, hold at FF and SS.
+
+=================================  ==============  ==============  ==============
+Figure                             1.2, 900 MHz    2.0, 900 MHz    2.0, 1.0 GHz
+=================================  ==============  ==============  ==============
+setup slack at SS                  +25.2 ps        +121.1 ps       +65.1 ps
+hold slack at FF                   +6.6 ps         +11.0 ps        +11.0 ps
+hold slack at SS                   +28.4 ps        +34.6 ps        +34.6 ps
+shift setup slack at SS            +294.2 ps       +240.2 ps       +185.2 ps
+port registers from the mean       15.7 ps         8.9 ps          8.9 ps
+static drop, sign-off, VDD         1.88%           1.89%           2.04%
+static drop, sign-off, VSS         1.75%           1.75%           1.91%
+static drop, per rail, worst       2.42% (1.1)     2.43%           2.63%
+power at SS (estimate)             63.89 mW        64.88 mW        70.48 mW
+SLVT share of the cells            1.4% (1.1)      8.4%            8.4%
+cells from synthesis               48,754          49,324          49,324
+cells in the layout                54,839          56,140          56,140
+starting utilization               50.0% (1.1)     50.3%           50.3%
+standard-cell area (sign-off)      8,362.3 um2     8,445.1 um2     8,445.1 um2
+wire length                        374,533 um      365,849 um      365,849 um
+=================================  ==============  ==============  ==============
+
+Release 1.2's cells in the layout are release 1.1's 54,604 and the ECO's
+235; its SLVT share and starting utilization are release 1.1's, which the
+ECO hardly moved. Release 2.0's cell counts, SLVT share and utilization
+are the floorplan check's and synthesis's. The two grades of release 2.0
+differ only in the period, the budgets and the workload's power.
+
+3 Records
 =========
 
 The records below give the cause and the fix of each run that changed the

@@ -10,6 +10,7 @@ import re
 import sys
 
 GATE = re.compile(r"^\s*(ICG\w+)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(", re.M)
+ENABLE = re.compile(r"(^\s*ICG\w+\s+(?:\\\S+\s|[A-Za-z_][\w$]*)\s*\([^;]*?)\.ENA\(\s*[^()]*?\s*\)", re.M)
 
 
 def read_chains(path):
@@ -40,8 +41,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list of the layout flow")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chain-count", type=int, default=16)
-    parser.add_argument("--bench", default="scan_shift_tb")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--held-netlist", required=True, help="copy of the netlist with every gate enable tied low")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -51,10 +52,21 @@ def main():
         return 1
 
     with open(arguments.netlist) as handle:
-        gates = [name.strip() for _, name in GATE.findall(handle.read())]
+        netlist = handle.read()
+    gates = [name.strip() for _, name in GATE.findall(netlist)]
     if not gates:
         print(f"chain_setup.py: no clock gate found in {arguments.netlist}", file=sys.stderr)
         return 1
+
+    # Each gate's enable pin is tied low in a copy of the netlist. A force on
+    # the pin would also hold every other load of a net that repair shares
+    # between an enable and a scan link.
+    held, tied = ENABLE.subn(r"\1.ENA(1'b0)", netlist)
+    if tied != len(gates):
+        print(f"chain_setup.py: {tied} enables tied for {len(gates)} clock gates", file=sys.stderr)
+        return 1
+    with open(arguments.held_netlist, "w") as handle:
+        handle.write(held)
 
     count = arguments.chain_count
     lengths = ", ".join(str(chains[index][0]) for index in range(count))
@@ -67,18 +79,12 @@ def main():
         f"  localparam int GATES = {len(gates)};",
         "endpackage",
         "",
-        "module scan_gate_hold;",
-        "  initial begin",
     ]
-    for name in gates:
-        reference = name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name.lstrip(chr(92))} "
-        lines.append(f"    force {arguments.bench}.dut.{reference}.ENA = 1'b0;")
-    lines += ["  end", "endmodule", ""]
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"chain_setup.py: {count} chains, {len(gates)} clock gates held, {arguments.out}")
+    print(f"chain_setup.py: {count} chains, {len(gates)} clock gate enables tied low in {arguments.held_netlist}")
     return 0
 
 

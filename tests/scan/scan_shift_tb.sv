@@ -84,9 +84,6 @@ module scan_shift_tb;
     .scan_out       (scan_out)
   );
 
-  // Functional enables of every clock gate held low
-  scan_gate_hold hold ();
-
   // ==========================================================================
   // Clocks
   // ==========================================================================
