@@ -176,6 +176,16 @@ L7    A hand-off SDC with one set of port     medium    One hand-off SDC for eac
       delays for both corners reads a false             corner, with that corner's mean clock   SDC (``make views``)
       hold miss of -54 ps at SS, since the              arrival written in.
       clock arrival differs by 127 ps.
+L8    On release 2.0's placed netlist the     medium    The shift simulation ties every gate    shift simulation of the placed
+      shift simulation failed chain 7. The              enable low in a copy of the netlist,    and the routed netlist (CI run
+      placement repair had put a scan link              so nothing else on the net is held.     G-C2, sign-off run G-S5)
+      and six clock gate enables on one
+      net, and the bench's force on the
+      enable pins also held the link.
+L9    The hand-off Liberty's clock-to-output  medium    The view flow derates the model's       wrapper read-back of every
+      arcs carried no derate, so output                 delay arcs as the block's own timing    functional port within 5 ps
+      setup was up to 19.8 ps optimistic at             does (run G-V3).                        (``make views``); planted
+      SS against the block's own timing.                                                        faults of 8 and 10 ps
 ====  ======================================  ========  ======================================  ===============================
 
 4 Review of the release 1.1 grid
