@@ -200,7 +200,7 @@ static drop, sign-off, VSS         1.75%           1.75%           1.91%
 static drop, per rail, worst       2.42% (1.1)     2.43%           2.63%
 power at SS (estimate)             63.89 mW        64.88 mW        70.48 mW
 SLVT share of the cells            1.4% (1.1)      8.4%            8.4%
-cells from synthesis               48,754          49,324          49,324
+standard cells from synthesis      48,754          49,314          49,314
 cells in the layout                54,839          56,140          56,140
 starting utilization               50.0% (1.1)     50.3%           50.3%
 standard-cell area (sign-off)      8,362.3 um2     8,445.1 um2     8,445.1 um2

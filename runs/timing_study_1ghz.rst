@@ -49,7 +49,8 @@ frozen outline of 270 rows by 5,400 sites (291.60 x 72.90 um) and reports
 the starting utilization of the netlist in it: 50.3% for the 1.0 GHz
 netlist, against 50.0% for release 1.1's.
 
-Synthesis at 1.0 GHz gave 49,324 cells (release 1.1 at 900 MHz: 48,089),
+Synthesis at 1.0 GHz gave 49,324 cells with the ten macros (release 1.1 at
+900 MHz: 48,089),
 with an area of 9,825.2 um2 against 9,767.2. It mapped 5,553 cells to LVT
 against 4,128, and none to SLVT. The synthesis report's estimate met the
 1.0 GHz clock with 3 ps to spare.
