@@ -10,12 +10,13 @@ Worst paths
 1 Release 2.0 at 1.0 GHz
 ========================
 
-Release 2.0's layout (run G-P3, the layout that runs G-S2 and G-S3 signed
-off) was timed again in run G-W1 by ``make worst-paths``, on the
-parasitics that sign-off extracted in run G-S2 and the 1.0 GHz functional
-SDC. ``scripts/worst_paths.tcl`` runs one session a corner, as for release
-1.1 (section 2). The worst slacks equal those of G-S2's report: +65.1 ps
-setup and +34.6 ps hold at SS, +251.5 ps setup and +11.0 ps hold at FF.
+Release 2.0's layout (run G-P3, which run G-S5 rebuilt byte for byte and
+signed off) was timed again in run G-W1 by ``make worst-paths``, on the
+parasitics that sign-off extracted from it in run G-S2 and the 1.0 GHz
+functional SDC. ``scripts/worst_paths.tcl`` runs one session a corner, as
+for release 1.1 (section 2). The worst slacks equal those of the reports
+of runs G-S1 and G-S5: +65.1 ps setup and +34.6 ps hold at SS, +251.5 ps
+setup and +11.0 ps hold at FF.
 
 1.1 Setup at SS
 ---------------
@@ -117,7 +118,7 @@ flow's margin.
 
 Only the ``func`` mode of the 1.0 GHz grade at SS and FF was reported
 here. The 900 MHz grade, the ``shift`` mode and the TT corner were timed
-by sign-off (runs G-S2 and G-S3) and not traced. Paths beyond the first
+by sign-off (runs G-S3 and G-S5) and not traced. Paths beyond the first
 eight families were not traced. Timing through a macro rests on its
 typical-only view and is an estimate.
 
