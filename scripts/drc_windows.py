@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # drc_windows.py
-# DRC windows that an ECO touches, and their draws
+# Windows of sign-off's DRC draws and of an ECO
 # ==============================================================================
 
 import argparse
@@ -11,10 +11,12 @@ import re
 import sys
 
 import klayout.db as db
+import numpy as np
 
 # Sign-off's DRC windows: 30 columns by 8 rows of the GDS box
 COLUMNS, ROWS = 30, 8
 WIDTH, HEIGHT = 9.72, 9.12
+MARGIN = 0.6
 
 
 def window_of(x, y):
@@ -64,33 +66,129 @@ def net_windows(def_file, nets, units):
     return windows
 
 
-# A draw's folder holds one GDS for each window; the window is where the
-# shapes of every layer overlap
+def macro_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+# Share of each window under a macro
+def macro_cover(cells, sizes):
+    cover = {}
+    for master, x, y in cells.values():
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        for column in range(COLUMNS):
+            for row in range(ROWS):
+                dx = min(x + width, (column + 1) * WIDTH) - max(x, column * WIDTH)
+                dy = min(y + height, (row + 1) * HEIGHT) - max(y, row * HEIGHT)
+                if dx > 0 and dy > 0:
+                    cover[column, row] = cover.get((column, row), 0) + dx * dy / (WIDTH * HEIGHT)
+    return cover
+
+
+# A draw's folder holds one GDS for each window, with every shape that
+# touches the window or its 0.6 um margin, whole, and the nearest tap cell.
+# The window is the one whose margin the fewest shapes miss. The tap can
+# lie outside it, so an overlap of the layers' boxes is not enough.
 def drawn_windows(folder):
     windows = set()
-    for path in glob.glob(os.path.join(folder, "window*.gds")):
+    paths = glob.glob(os.path.join(folder, "window*.gds"))
+    lefts = np.arange(COLUMNS)[:, None] * WIDTH - MARGIN
+    bottoms = np.arange(ROWS)[:, None] * HEIGHT - MARGIN
+    for path in paths:
         layout = db.Layout()
         layout.read(path)
         top = layout.top_cell()
-        x0, y0, x1, y1 = -1e9, -1e9, 1e9, 1e9
-        for index in layout.layer_indexes():
-            box = top.bbox_per_layer(index)
-            if box.empty():
-                continue
-            box = box.to_dtype(layout.dbu)
-            x0, y0 = max(x0, box.left), max(y0, box.bottom)
-            x1, y1 = min(x1, box.right), min(y1, box.top)
-        windows.add(window_of((x0 + x1) / 2, (y0 + y1) / 2))
+        boxes = np.array([[box.left, box.bottom, box.right, box.top]
+                          for index in layout.layer_indexes()
+                          for box in (shape.dbbox() for shape in top.shapes(index).each())])
+        x0, y0, x1, y1 = boxes.T
+        across = (x1 >= lefts) & (x0 <= lefts + WIDTH + 2 * MARGIN)
+        up = (y1 >= bottoms) & (y0 <= bottoms + HEIGHT + 2 * MARGIN)
+        misses = len(boxes) - across.astype(int) @ up.astype(int).T
+        best = np.sort(misses, axis=None)
+        if best[0] == best[1]:
+            sys.exit(f"drc_windows: {path} fits two windows equally")
+        windows.add(tuple(int(n) for n in np.unravel_index(np.argmin(misses), misses.shape)))
+    if len(windows) != len(paths):
+        sys.exit(f"drc_windows: {len(paths)} window files in {folder} fall in {len(windows)} windows")
+
+    # Sign-off keeps only markers that touch their window
+    markers = os.path.join(folder, "violations.txt")
+    if os.path.exists(markers):
+        outside = 0
+        for line in open(markers):
+            x0, y0, x1, y1 = map(float, line.split()[1:5])
+            outside += not any(x1 >= c * WIDTH - 0.1 and x0 <= (c + 1) * WIDTH + 0.1
+                               and y1 >= r * HEIGHT - 0.1 and y0 <= (r + 1) * HEIGHT + 0.1
+                               for c, r in windows)
+        if outside:
+            sys.exit(f"drc_windows: {outside} markers of {markers} lie outside the windows found")
     return windows
+
+
+def print_map(marks):
+    print("    col   " + "".join(str(column // 10) for column in range(COLUMNS)))
+    print("          " + "".join(str(column % 10) for column in range(COLUMNS)))
+    for row in range(ROWS - 1, -1, -1):
+        print(f"    row {row} " + "".join(marks(column, row) for column in range(COLUMNS)))
+
+
+def draws(folders):
+    drawn = set()
+    for folder in folders:
+        windows = drawn_windows(folder)
+        if not windows:
+            sys.exit(f"drc_windows: no window in {folder}")
+        print(f"drc_windows: {folder} {len(windows)} windows, {len(windows - drawn)} new: "
+              + " ".join(f"{c},{r}" for c, r in sorted(windows)))
+        drawn |= windows
+    return drawn
+
+
+# Map, north up: # checked, . not checked, M not checked and over half
+# under a macro
+def coverage(args):
+    drawn = draws(args.draw)
+    print(f"drc_windows: {len(args.draw)} draws checked {len(drawn)} of {COLUMNS * ROWS} windows")
+    if not args.layout:
+        return
+    cells, _ = components(args.layout)
+    cover = macro_cover(cells, macro_sizes(args.lef))
+    if not cover:
+        sys.exit(f"drc_windows: no macro of the LEF files placed in {args.layout}")
+    print_map(lambda column, row: "#" if (column, row) in drawn
+              else "M" if cover.get((column, row), 0) > 0.5 else ".")
+    left = sorted({(c, r) for c in range(COLUMNS) for r in range(ROWS)} - drawn)
+    print("drc_windows: not checked: " + (" ".join(f"{c},{r}" for c, r in left) or "none"))
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF before the ECO")
-    parser.add_argument("--final", required=True, help="DEF after the ECO")
-    parser.add_argument("--nets", required=True, help="list of the nets that the ECO routed again")
-    parser.add_argument("--draw", action="append", default=[], help="sign-off drc folder of one draw")
+    parser.add_argument("--draw", action="append", default=[], required=True,
+                        help="sign-off drc folder of one draw")
+    parser.add_argument("--layout", help="DEF of the map, whose macros it marks")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
+    parser.add_argument("--start", help="DEF before the ECO")
+    parser.add_argument("--final", help="DEF after the ECO")
+    parser.add_argument("--nets", help="list of the nets that the ECO routed again")
     args = parser.parse_args()
+
+    eco = [args.start, args.final, args.nets]
+    if not any(eco):
+        coverage(args)
+        return
+    if not all(eco):
+        sys.exit("drc_windows: an ECO needs --start, --final and --nets")
 
     start, _ = components(args.start)
     final, units = components(args.final)
@@ -102,13 +200,7 @@ def main():
     nets = set(open(args.nets).read().split())
     wire_windows = net_windows(args.final, nets, units)
     touched = cell_windows | wire_windows
-
-    drawn = set()
-    for folder in args.draw:
-        windows = drawn_windows(folder)
-        if not windows:
-            sys.exit(f"drc_windows: no window in {folder}")
-        drawn |= windows
+    drawn = draws(args.draw)
 
     print(f"drc_windows: {len(added)} added cells in {len(cell_windows)} windows, "
           f"{len(nets)} routed nets in {len(wire_windows)} windows, {len(touched)} windows touched")
@@ -119,22 +211,14 @@ def main():
     # Map, north up: C added cells and checked, c added cells and not
     # checked, W routed wires only and checked, w not checked, # other
     # window checked, . other window not checked
-    print("    col   " + "".join(str(column // 10) for column in range(COLUMNS)))
-    print("          " + "".join(str(column % 10) for column in range(COLUMNS)))
-    for row in range(ROWS - 1, -1, -1):
-        marks = ""
-        for column in range(COLUMNS):
-            window = (column, row)
-            if window in cell_windows:
-                mark = "C"
-            elif window in wire_windows:
-                mark = "W"
-            else:
-                mark = "#"
-            if window not in drawn:
-                mark = "." if mark == "#" else mark.lower()
-            marks += mark
-        print(f"    row {row} {marks}")
+    def mark(column, row):
+        window = (column, row)
+        letter = "C" if window in cell_windows else "W" if window in wire_windows else "#"
+        if window not in drawn:
+            letter = "." if letter == "#" else letter.lower()
+        return letter
+
+    print_map(mark)
     left = sorted(touched - drawn)
     print("drc_windows: touched and not checked: " + (" ".join(f"{c},{r}" for c, r in left) or "none"))
 
