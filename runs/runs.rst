@@ -174,6 +174,29 @@ G-P3    detailed placement        +47.1     0                                   
                                                                                              flow
 G-S1    sign-off slack            +65.1     0         +11.0                                  G-P3 routed: ``--only slack,electrical``;
                                                                                              the release 2.0 layout
+G-V5    hand-off views            +65.1     0         +11.0                                  views of G-P3, both grades: every port
+                                                                                             path within 5 ps (worst +4.2 ps)
+G-S2    sign-off, record          +65.1     0         +11.0               0                  1.0 GHz: power fails, the workload ran at
+                                                                                             1.112 ns; stopped; its parasitics serve G-W1
+G-S3    sign-off, record          +121.1    0         +11.0               0       8,445 *    900 MHz: 29 passed, faults fail on the chain
+                                                                                             fault's message (735, now 736 flops)
+G-S4    sign-off power and ir                                                                1.0 GHz workload at 1.0 ns: 70.48 mW, 2.04%
+                                                                                             VDD, 1.91% VSS
+G-N1    per-rail drop estimate                                                               G-S4's powers: 16.6 mV (2.63%, CB2 VDD)
+G-N2    per-rail drop estimate                                                               G-S3's powers: 15.3 mV (2.43%, CB2 VDD)
+G-W1    worst paths               +65.1               +11.0                                  timer on G-S2's parasitics equals G-S1
+                                                                                             (``worst_paths.rst``)
+G-C1    CI                                                                                   ``.ci/run`` at d3ff184: shift simulation of
+                                                                                             the placed netlist fails chain 7 (L8)
+G-C2    CI                                                                                   ``.ci/run`` at 57fa8f7: 12 steps pass in
+                                                                                             9.2 min
+G-T1    tag builds                                                                           synthesis of ``v1.1`` and of ``v1.2``'s
+                                                                                             patched copy equal the signed-off netlists
+G-S5    clean checkout to GDS,    +65.1     0         +11.0               0       8,445 *    ``make signoff`` at 57fa8f7 beside the lock:
+        views and sign-off                                                                   SIGNOFF PASS winch_csa_1ghz, 30 checks, 18
+                                                                                             faults; own checks pass; 900 MHz run again
+                                                                                             in that checkout: SIGNOFF PASS winch_csa, 30
+                                                                                             checks, 18 faults (``signoff_excerpt.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.0 against release 1.2

@@ -7,7 +7,104 @@
 Excerpts of the final sign-offs
 ===============================
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Run G-S5 cloned the repository at commit 57fa8f7 into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make signoff SIGNOFF_ARGS=--record``. It rebuilt the block to
+GDS at the 1.0 GHz constraints, built and checked the views of both
+grades and the feed points, and ran the sign-off of each grade. Its final
+DEF is byte for byte that of run G-P3. The project's own checks then
+passed on the layout: the layer check of the GDS, the floorplan, pin,
+strap, SLVT and chain check, the scan check, the shift simulation of all
+16 chains and the four-state simulation of the final netlist. The lines
+below are the check lines and the verdict of the 1.0 GHz grade.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  placement    4 of 4 items passed, 61 s
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 128 s
+    PASS  bench        16 of 16 items passed, 180 s
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  macros       15 of 15 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 223 s
+    PASS  crossings    4 of 4 items passed, 297 s
+    PASS  rtl          6 of 6 items passed, 326 s
+    PASS  lvs          7 of 7 items passed, 432 s
+    PASS  parasitics   3 of 3 items passed, 555 s
+    PASS  electrical   13 of 13 items passed, 555 s
+    PASS  slack        42 of 42 items passed, 561 s
+    PASS  corners      14 of 14 items passed, 561 s
+    PASS  routing      6 of 6 items passed, 836 s
+    PASS  drc          3 of 3 items passed, 1138 s
+    PASS  gatesim      24 of 24 items passed, 1204 s
+    PASS  mutants      2 of 2 items passed, 1231 s
+    PASS  power        4 of 4 items passed, 1421 s
+    PASS  ir           2 of 2 items passed, 1584 s
+    PASS  exceptions   3 of 3 items passed, 1866 s
+    PASS  clocks       16 of 16 items passed, 1868 s
+    PASS  constrained  19 of 19 items passed, 1868 s
+    PASS  sdc          21 of 21 items passed, 1869 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 875 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS winch_csa_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+In the same checkout ``make signoff`` then ran the 900 MHz configuration,
+which stopped at once with ``SIGNOFF ERROR``, because its output folder
+held files of a sign-off from an earlier attempt in a folder of the same
+name that had been stopped and removed, and which had gone on writing
+there. The folder was emptied and the same command,
+``signoff run signoff/winch_csa.toml --record``, was run again in that
+checkout with an empty home folder. The lines below are its check lines
+and verdict::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 5 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 68 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 88 s
+    PASS  grid         7 of 7 items passed, 137 s
+    PASS  bench        16 of 16 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 204 s
+    PASS  macros       15 of 15 items passed, 219 s
+    PASS  equiv        6 of 6 items passed, 227 s
+    PASS  crossings    4 of 4 items passed, 312 s
+    PASS  rtl          6 of 6 items passed, 396 s
+    PASS  lvs          7 of 7 items passed, 403 s
+    PASS  electrical   13 of 13 items passed, 436 s
+    PASS  parasitics   3 of 3 items passed, 440 s
+    PASS  corners      14 of 14 items passed, 442 s
+    PASS  slack        42 of 42 items passed, 443 s
+    PASS  routing      6 of 6 items passed, 703 s
+    PASS  gatesim      24 of 24 items passed, 779 s
+    PASS  drc          3 of 3 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 875 s
+    PASS  power        4 of 4 items passed, 987 s
+    PASS  ir           2 of 2 items passed, 1122 s
+    PASS  exceptions   3 of 3 items passed, 1310 s
+    PASS  clocks       16 of 16 items passed, 1310 s
+    PASS  constrained  19 of 19 items passed, 1310 s
+    PASS  sdc          21 of 21 items passed, 1312 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 858 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS winch_csa: 30 passed; not applicable: frozen, antenna, levels, record
+
+2 Release 1.2
 =============
 
 Run F-S3 cloned the repository at commit 4438921 into a new folder beside
@@ -63,7 +160,7 @@ faults of the ECO's own checks were added, with the same figures and
 ``SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels,
 faults``.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Run E-S2 cloned the repository at commit e594b7f into a new folder beside
@@ -146,7 +243,7 @@ Makefile set that file's path after the sign-off rule that lists it as a
 prerequisite. Commit 0dc4c1e fixed the order; every other check of E-S1
 passed with the same figures.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Run D-S2 cloned the repository at commit f957d09 into a new folder with
