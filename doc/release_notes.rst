@@ -46,6 +46,60 @@ which moves from the ECO patch of release 1.2 into the RTL.
   wrapper read-back compares every functional port within 5 ps, for each
   grade. Hand-off SDC for each grade, mode and corner.
 * Design review of the grade (design review, section 6, R1 to R9).
+* Shift simulation: the clock gate enables are tied low in a copy of the
+  netlist, since a force on the enable pins also held a scan link that
+  the placement repair had put on the same net (design review, L8).
+
+1.3 Sign-off
+------------
+
+``make signoff`` on a clean checkout of commit 57fa8f7 beside the locked
+limits, with an empty home folder, rebuilt the block to GDS at the 1.0 GHz
+constraints, built and checked the views of both grades and signed the
+layout off with ``signoff/winch_csa_1ghz.toml`` and
+``signoff/winch_csa.toml`` in record mode (run G-S5, section 1 of
+``runs/signoff_excerpt.rst``). The release runs with each configuration
+in that checkout passed with nothing open (runs G-R1 and G-R2,
+``runs/release.rst``). The tag ``v2.0`` marks 57fa8f7.
+
+============================  ============  ============  ============
+Figure                        1.2, 900 MHz  2.0, 900 MHz  2.0, 1.0 GHz
+============================  ============  ============  ============
+setup slack at SS             +25.2 ps      +121.1 ps     +65.1 ps
+hold slack at FF              +6.6 ps       +11.0 ps      +11.0 ps
+static drop, strap-end feed   1.88% VDD     1.89% VDD     2.04% VDD
+                              1.75% VSS     1.75% VSS     1.91% VSS
+power at SS (estimate)        63.89 mW      64.88 mW      70.48 mW
+standard-cell area            8,362.3 um2   8,445.1 um2   8,445.1 um2
+SLVT share                    1.4%          8.4%          8.4%
+============================  ============  ============  ============
+
+1.4 Known limits
+----------------
+
+* The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run G-N1),
+  within the 3% limit but above the grid's 2.5% aim. The power and drop
+  figures rest on the macros' typical-only views and are estimates.
+* Hold at FF is +11.0 ps, on a scan link inside a return port, where the
+  flow's hold repair stops at its 10 ps margin.
+* The wrapper read-back compares the SS and FF models on every functional
+  port. The TT model, the scan ports and shift mode are not compared. On
+  release 1.1's layout three input path groups read 5.1 to 11.9 ps
+  optimistic, from the model writer's ideal clock ramp; on release 2.0's
+  none is over 5 ps.
+* The default mutant draw changed with the RTL and left five survivors
+  (``runs/mutant_survivors.rst``, section 7). The testbench is locked for
+  this release, so none got a test.
+* The sign-off DRC runs on 48 of the die's 240 windows. Thirty draws
+  (runs G-D1 and G-D2) checked 237 of them with no counted marker; windows
+  18,0, 26,0 and 29,6 were drawn by none of 204 screened seeds and stay
+  unchecked. The stock-class markers, 26,000 to 30,000 a draw, were not
+  examined.
+* Releases 1.0 to 1.2 were not rebuilt whole for this release. Run G-T1
+  rebuilt the synthesis of tags ``v1.1`` and ``v1.2`` (for 1.2 the patched
+  copy), each byte for byte the signed-off netlist.
+* The generation register of run G-P2 was not adopted, so the issue write
+  into QM0 rests on the placement repair's sizing.
 
 2 Release 1.2
 =============

@@ -17,7 +17,8 @@ the default draw and for 16 seeds, each with its own output folder::
     signoff run signoff/winch_csa_1ghz.toml --only drc --seed N -j 4 --out DIR
 
 Seed 1 was run first, and the other 15 were chosen from 204 screened
-seeds (section 2). Draws ran two at a time, or one beside four screened
+seeds (section 2). Run G-D2 drew thirteen more seeds, after which 237 of
+the 240 windows were checked (section 6). Draws ran two at a time, or one beside four screened
 seeds, and the drc check took 9.5 to 14.8 minutes a draw.
 
 1 Result
@@ -200,3 +201,50 @@ only the pins, the grid and the routing over the macro. None of the
 nineteen was examined in any other way. Thirteen further draws of the
 seeds listed would check the sixteen: seeds 49, 55 and 64, which add two
 windows each, and ten seeds that add one.
+
+6 Further draws
+===============
+
+Run G-D2 drew the thirteen seeds that section 5 names, two at a time at
+``-j 4`` beside the release sign-off runs, on the same layout (MD5 prefix
+4d546de36dd7af4e). Each passed the drc check with no counted marker and
+26,846 to 28,941 stock-class markers, in 9.9 to 15.4 minutes. Together
+with run G-D1 the 30 draws checked 237 of the 240 windows.
+
+=======  ======  =======  ============  ===  =======
+Seed     Result  Counted  Stock class   New  Checked
+=======  ======  =======  ============  ===  =======
+49       PASS    0        27,651        2    223
+55       PASS    0        27,102        2    225
+64       PASS    0        27,289        2    227
+10       PASS    0        26,846        1    228
+29       PASS    0        28,141        1    229
+37       PASS    0        27,045        1    230
+56       PASS    0        27,259        1    231
+86       PASS    0        28,335        1    232
+89       PASS    0        28,194        1    233
+96       PASS    0        28,941        1    234
+104      PASS    0        27,702        1    235
+151      PASS    0        28,036        1    236
+173      PASS    0        27,428        1    237
+=======  ======  =======  ============  ===  =======
+
+The map of all 30 draws, made as in section 1::
+
+    col   000000000011111111112222222222
+          012345678901234567890123456789
+    row 7 ##############################
+    row 6 #############################.
+    row 5 ##############################
+    row 4 ##############################
+    row 3 ##############################
+    row 2 ##############################
+    row 1 ##############################
+    row 0 ##################M#######.###
+
+Three windows were never checked: 18,0 (174.96 to 184.68 um, under the
+CB3 and SB2 macro pair), 26,0 (252.72 to 262.44 um) and 29,6 (the east
+edge, 54.72 to 63.84 um). None of the 204 screened seeds drew them,
+because the draw weights windows by their signal wires and these hold
+few, so further seeds were not run for them. They were not examined in
+any other way.

@@ -7,7 +7,95 @@
 Release runs
 ============
 
-1 Release 1.2
+1 Release 2.0
+=============
+
+Runs G-R1 and G-R2 ran ``signoff run signoff/winch_csa_1ghz.toml
+--release`` and ``signoff run signoff/winch_csa.toml --release`` in the
+checkout of run G-S5 (commit 57fa8f7, beside the locked limits, empty
+home folder), one after the other, after ``make signoff`` had rebuilt the
+layout and both grades' record runs had passed. Each run compared the
+lock and the record, its report marks it as a release run, and nothing
+was open. The lines below are the check lines and the verdict of the
+1.0 GHz grade (G-R1).
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 5 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 59 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  design       14 of 14 items passed, 75 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  bench        16 of 16 items passed, 153 s
+    PASS  macros       15 of 15 items passed, 190 s
+    PASS  crossings    4 of 4 items passed, 207 s
+    PASS  coverage     3 of 3 items passed, 226 s
+    PASS  equiv        6 of 6 items passed, 247 s
+    PASS  rtl          6 of 6 items passed, 347 s
+    PASS  electrical   13 of 13 items passed, 411 s
+    PASS  parasitics   3 of 3 items passed, 412 s
+    PASS  corners      14 of 14 items passed, 417 s
+    PASS  slack        42 of 42 items passed, 417 s
+    PASS  lvs          7 of 7 items passed, 440 s
+    PASS  routing      6 of 6 items passed, 664 s
+    PASS  gatesim      24 of 24 items passed, 808 s
+    PASS  drc          3 of 3 items passed, 871 s
+    PASS  mutants      2 of 2 items passed, 904 s
+    PASS  power        4 of 4 items passed, 905 s
+    PASS  ir           2 of 2 items passed, 1016 s
+    PASS  exceptions   3 of 3 items passed, 1271 s
+    PASS  constrained  19 of 19 items passed, 1272 s
+    PASS  clocks       16 of 16 items passed, 1272 s
+    PASS  sdc          21 of 21 items passed, 1273 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 799 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+The 900 MHz grade's release run (G-R2) printed::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  design       14 of 14 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  bench        16 of 16 items passed, 151 s
+    PASS  crossings    4 of 4 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 215 s
+    PASS  macros       15 of 15 items passed, 262 s
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  electrical   13 of 13 items passed, 386 s
+    PASS  parasitics   3 of 3 items passed, 390 s
+    PASS  corners      14 of 14 items passed, 393 s
+    PASS  slack        42 of 42 items passed, 394 s
+    PASS  lvs          7 of 7 items passed, 413 s
+    PASS  rtl          6 of 6 items passed, 494 s
+    PASS  gatesim      24 of 24 items passed, 793 s
+    PASS  routing      6 of 6 items passed, 797 s
+    PASS  drc          3 of 3 items passed, 840 s
+    PASS  mutants      2 of 2 items passed, 890 s
+    PASS  power        4 of 4 items passed, 894 s
+    PASS  ir           2 of 2 items passed, 1024 s
+    PASS  exceptions   3 of 3 items passed, 1457 s
+    PASS  clocks       16 of 16 items passed, 1457 s
+    PASS  constrained  19 of 19 items passed, 1457 s
+    PASS  sdc          21 of 21 items passed, 1458 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 662 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa: 31 passed; not applicable: frozen, antenna, levels
+
+2 Release 1.2
 =============
 
 Run F-R2 ran ``signoff run signoff/winch_csa_eco.toml --release`` in the
@@ -59,7 +147,7 @@ Run F-R1 had passed the same release run at commit 56875c6 in F-S2's
 checkout, with the faults check not applicable, since the configuration
 then listed no planted fault.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Run E-R1 ran ``signoff run signoff/winch_csa.toml --release`` in the
@@ -137,7 +225,7 @@ The main figures of the run follow. They equal those of run E-S2 and of
     excepted_endpoints=28
     max_delays_ns=1.665
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Run D-R2 cloned the repository at commit f957d09, the commit of run D-S2,

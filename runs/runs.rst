@@ -197,6 +197,16 @@ G-S5    clean checkout to GDS,    +65.1     0         +11.0               0     
                                                                                              faults; own checks pass; 900 MHz run again
                                                                                              in that checkout: SIGNOFF PASS winch_csa, 30
                                                                                              checks, 18 faults (``signoff_excerpt.rst``)
+G-R1    release sign-off          +65.1     0         +11.0               0       8,445 *    ``--release`` of the 1.0 GHz grade in G-S5's
+                                                                                             checkout: SIGNOFF PASS, 31 checks, record
+                                                                                             compared (``release.rst``)
+G-R2    release sign-off          +121.1    0         +11.0               0       8,445 *    ``--release`` of the 900 MHz grade in the same
+                                                                                             checkout: SIGNOFF PASS, 31 checks, record
+                                                                                             compared
+G-D1    DRC draws                                                         0                  default and 16 seeds: 221 of 240 windows, no
+                                                                                             counted marker (``drc_coverage_2_0.rst``)
+G-D2    DRC draws                                                         0                  13 more seeds: 237 of 240 windows, no counted
+                                                                                             marker; 18,0, 26,0 and 29,6 never drawn
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.0 against release 1.2
