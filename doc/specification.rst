@@ -524,6 +524,162 @@ pin wide runs along each pin edge. After the clock tree, 55 of the 1,024
 macro inputs missed hold at FF, by 16.2 ps at worst. Hold repair fixed all
 of them with buffers that fit the pin channels, so these sizes stand.
 
+11.5 Spare cells
+----------------
+
+Spare cells let a logic fix be made in metal alone once the base layers
+are taped out. They stand in islands. Each island holds the full mix
+below, and every register of the block lies within 30 um (Manhattan) of
+every cell of at least one island. The spare cells take at most 2% of the
+layout's standard-cell area.
+
+The mix follows the cell classes of the block's own netlist. The table
+gives the classes of the synthesized netlist (49,314 cells).
+
+=====================================  =======  =======
+Class                                  Cells    Share
+=====================================  =======  =======
+inverters                              11,894   24.1%
+flip-flops (scan twins at layout)      11,136   22.6%
+AND-OR and OR-AND (AO21, AO32, OA332)  17,942   36.4%
+AND and OR                             5,839    11.8%
+NAND, NOR, AOI and OAI                 1,447    2.9%
+clock gates                            532      1.1%
+XOR and XNOR                           209      0.4%
+buffers, adders and others             315      0.6%
+=====================================  =======  =======
+
+Most fixes seen in control logic are an inverted term, a missing term in
+an enable, or a register added to a path. The mix is chosen for those.
+Inverters come first, as in the netlist. NAND2, NOR2 and the AOI and OAI
+gates build any small function in one or two levels. AO21 and AO32 are the
+netlist's own complex gates, which an ECO in the same cone can copy
+exactly. XOR2 and XNOR2 serve a compare or a parity term, as in the
+generation compare of section 4.2. One buffer has the drive to repeat a
+rerouted net across an island pitch. One scan flop, one clock gate and two
+free tie cells complete the mix. The cells are x1 or x2 sizes, because the
+flow keeps the smallest sizes out of repair and an ECO net can be long.
+They are RVT, like 82% of the layout's cells. A threshold-voltage swap
+changes an implant layer, so it is not a metal-only change.
+
+The table gives one island. Its inputs are tied low by TIELO cells of the
+island, eight inputs at most to a tie cell.
+
+===========  =====  ======  ==========  ==========================
+Cell         Count  Inputs  Area (um2)  Use
+===========  =====  ======  ==========  ==========================
+INVx2        2      2       0.117       polarity
+BUFx4        1      1       0.102       repeater
+NAND2x1      2      4       0.175       general logic
+NOR2x1       2      4       0.175       general logic
+AND2x2       1      2       0.087       enable term
+OR2x2        1      2       0.087       enable term
+AOI21x1      1      3       0.117       general logic
+OAI21x1      1      3       0.117       general logic
+AOI22x1      1      4       0.146       select
+OAI22x1      1      4       0.146       select
+AO21x1       1      3       0.087       copy of netlist cone
+AO32x1       1      5       0.117       copy of netlist cone
+XOR2x1       1      2       0.175       compare
+XNOR2x1      1      2       0.175       compare
+SDFHx1       1      1       0.365       added register
+ICGx1        1      3       0.262       added clock gate
+TIEHIx1      1      0       0.044       free tie cell
+TIELOx1      1      0       0.044       free tie cell
+TIELOx1      6      0       0.262       ties of the inputs above
+Total        27     45      2.80
+===========  =====  ======  ==========  ==========================
+
+Release 2.0's layout has 8,445 um2 of standard cells without taps and
+fill, so 2% allows 169 um2, or 60 islands.
+
+11.6 Island plan
+----------------
+
+The islands are planned at placement, after the first global placement
+and ahead of scan stitching, from where the registers of each unit group
+stand. The groups are taken in order of their ECO risk. A group's
+registers that an earlier island already reaches are left out, and the
+rest are covered greedily, each new island at the register that reaches
+the most uncovered registers of its group within the group's plan radius.
+
+=====  ===========================================  ======  ==========================
+Order  Group and units                              Radius  Reason for its place
+=====  ===========================================  ======  ==========================
+1      CSR and AXI (``csr_axil``, reset staging)    18 um   register map, software
+                                                            visible, most often changed
+2      completion path (``completion_queue``,       18 um   error merge and the
+       top-level retire and spurious registers)             completion word
+3      return ports under the north edge            24 um   skids and return checks
+4      crossbar and counter bank logic              24 um   merge and decrement
+5      issue stage, range walker and intake         24 um   page walk and issue
+6      channel queues and sub-operation banks       24 um   wide datapath, low risk
+=====  ===========================================  ======  ==========================
+
+The plan radius leaves room for the island's own extent (under 3 um from
+its centre to its farthest cell) and for the registers' movement from
+global to detailed placement, within the 30 um reach. On release 2.0's
+placement this plan gives 43 islands and a worst reach of 24 um to the
+island centres at the final layout. An island is packed into free sites
+of the rows nearest its planned point, outside macros, halos and blockages,
+and its cells are placed FIXED.
+
+Every spare instance is named ``spare_iNN_CLASS_K`` (island ``NN``, class
+``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
+``oai21``, ``aoi22``, ``oai22``, ``ao21``, ``ao32``, ``xor2``, ``xnor2``,
+``sdff``, ``icg``, ``tiehi`` or ``tielo``), and the tie cells of its inputs
+``spare_iNN_tie_K`` on nets of the same name. Spare outputs are left open.
+The flow writes the island table (island, group, centre, clock of its
+flop, cells) at placement, and ``scripts/spare_islands.py`` writes the
+committed table ``runs/spare_islands.rst`` from the final layout. The
+floorplan check measures the reach and the area share on every placed and
+final layout.
+
+Spare logic cells, their tie cells and tie nets carry ``dont_touch``, so
+repair neither sizes, buffers nor removes them. The spare flop is the
+exception until the clock tree is built, because the tree builder refuses
+a sink that is dont_touch. It is FIXED, so nothing moves it, and it gets
+``dont_touch`` after the tree.
+
+11.7 Spare flops and clocks
+---------------------------
+
+Each spare flop joins the scan chains, so full scan stays true. Its clock
+pin is on the root net of the clock that most registers in its island's
+reach use (``clk``, or ``s_axil_aclk`` for islands among the AXI
+registers), before the tree is built. The tree builder then balances it
+with the other registers, so an ECO that uses the flop needs no clock
+change: only its D pin is reconnected. In shift it passes its SI on like
+every chain flop. In capture it loads its tied D, so it is 0 from the first
+edge. Its output reaches only the next SI, which is not observed while
+``scan_en`` is low, so equivalence with the RTL holds with ``scan_en`` at 0.
+
+The spare clock gate has its clock, enable and test enable tied. Using it
+means joining its clock pin to a leaf net of the tree in metal, which moves
+that leaf's insertion delay by the gate's delay (about 20 ps at SS). Such an
+ECO must be timed with the new clock arrival before it is taped out.
+
+11.8 Decap and fill
+-------------------
+
+Decap cells fill the rows' gaps before detailed routing, so that the
+router sees their M1 obstructions. Every gap as wide as the smallest decap
+(DECAPx1, 0.216 um) takes decap cells, largest first, in the threshold
+voltage of its neighbours. Plain fillers fill the rest after routing. The
+router must end without a marker, so every decap is where pin access
+allows it. The run record gives the decap count and area and their share of
+the free row area.
+
+11.9 Metal-only changes
+-----------------------
+
+A metal-only ECO may change any connection of a spare or of a used cell,
+and any wire and via on M1 to M7, and may route the changed nets. It adds,
+removes, moves, resizes or swaps no cell, fill and decap included, and
+keeps the pins, the outline and the power grid. The ECO stage checks this
+on the routed database, and sign-off's frozen check holds a trial to its
+start with the base layers, pins and outline kept.
+
 12 Power grid
 =============
 
