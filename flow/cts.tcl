@@ -9,6 +9,7 @@ if {![info exists ::env(FLOW_CORNERS)] || $::env(FLOW_CORNERS) eq ""} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/spares.tcl
 
 set cts_dir [setting CTS_DIR $project_dir/build/cts]
 set hooks [setting FLOW_HOOKS ""]
@@ -172,6 +173,7 @@ if {[begins tree]} {
   read_tree_constraints
   free_test_ports
   set_clock_wires
+  spare_hold_flops
 
   detailed_placement
   save_stage $cts_dir tree

@@ -19,10 +19,13 @@ check_supplies
 # ------------------------------------------------------------------------------
 
 # The netlist with supplies and every cell serves LVS, and the plain one,
-# without the fillers that have no model, the simulations and the hand-off.
+# without the fill and decap that have no model, the simulations and the hand-off.
 set filler_cells {}
 foreach vt $vt_flavours {
   lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+  foreach size {10 6 4 2 1} {
+    lappend filler_cells DECAPx${size}_ASAP7_75t_$vt
+  }
 }
 file mkdir $final_dir
 write_def $final_dir/$design.def

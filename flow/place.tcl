@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 source $flow_dir/checks.tcl
 
 # Procs of the layout tool's own, which the flow calls where they exist
@@ -19,7 +20,7 @@ if {$hooks ne ""} {
 
 # Every stage leaves a database, and PLACE_FROM restarts the run at a stage
 # from the database of the one before.
-set stage_order {global_place scan_stitch incremental_place repair detail}
+set stage_order {global_place scan_stitch incremental_place spares repair detail}
 set start_stage [setting PLACE_FROM global_place]
 if {$start_stage ni $stage_order} {
   error "place: PLACE_FROM must be one of $stage_order"
@@ -100,7 +101,7 @@ if {[begins global_place]} {
 set chain_count 16
 
 if {[begins scan_stitch]} {
-  scan_stitch_chains $chain_count $place_dir/${design}_scan_chains.txt
+  scan_stitch_chains $chain_count $place_dir/${design}_scan_chains_stitched.txt
   save_stage $place_dir scan_stitch
 }
 
@@ -109,6 +110,19 @@ if {[begins incremental_place]} {
   global_placement -timing_driven -incremental -density $density
   report_stage incremental_place
   save_stage $place_dir incremental_place
+}
+
+# ------------------------------------------------------------------------------
+# Spare islands
+# ------------------------------------------------------------------------------
+
+# Planned from where the registers stand once the chains are placed in, and
+# each spare flop joined to the nearest chain of its clock
+if {[begins spares]} {
+  spare_insert_islands $place_dir
+  spare_join_chains $place_dir/${design}_scan_chains_stitched.txt $place_dir/${design}_scan_chains.txt
+  check_supplies 0
+  save_stage $place_dir spares
 }
 
 # ------------------------------------------------------------------------------

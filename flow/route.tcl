@@ -23,7 +23,7 @@ if {$hooks ne ""} {
 # ------------------------------------------------------------------------------
 
 # ROUTE_FROM restarts the run at a stage from the database of the one before
-set stage_order {global_route detail_route fill}
+set stage_order {global_route decap detail_route fill}
 set start_stage [setting ROUTE_FROM global_route]
 if {$start_stage ni $stage_order} {
   error "route: ROUTE_FROM must be one of $stage_order"
@@ -107,6 +107,38 @@ if {[begins global_route]} {
 }
 
 # ------------------------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------------------------
+
+# Decap goes into every gap that the smallest one fits, before the detailed
+# route, so that the router sees its M1 shapes. Each gap takes the threshold
+# voltage of its neighbours, so every flavour is offered.
+set decap_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+
+if {[begins decap]} {
+  filler_placement $decap_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  set count 0
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+      incr count
+      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "route: %d decap cells, %.1f um2" $count [expr {$area / double($dbu * $dbu)}]]
+  save_stage $route_dir decap
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
@@ -158,8 +190,7 @@ if {[begins detail_route]} {
 # ------------------------------------------------------------------------------
 
 # Plain fillers carry only the rails, so they go in after routing without
-# touching a wire. Decap cells would need the route to see them. Each gap
-# takes the threshold voltage of its neighbours, so every flavour is offered.
+# touching a wire, into the gaps narrower than the smallest decap.
 set filler_cells {}
 foreach vt $vt_flavours {
   lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt

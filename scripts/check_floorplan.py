@@ -11,6 +11,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_islands  # noqa: E402
+
 UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 4.0
@@ -551,6 +554,23 @@ def check_chains(layout, expected, report):
 # Main
 # ------------------------------------------------------------------------------
 
+def check_spares(layout, lef, report):
+    components = [(name.replace("\\", ""), component["cell"], component["x"], component["y"])
+                  for name, component in layout.components.items() if component["x"] is not None]
+    result = spare_islands.reach_and_share(components, lef.sizes, PHYSICAL_CELLS)
+    report.item("spare islands", result["full"] > 0 and not result["partial"],
+                "%d islands, %d with the full mix%s" % (
+                    result["islands"], result["full"],
+                    ", short: %s" % " ".join("%02d" % index for index in result["partial"])
+                    if result["partial"] else ""))
+    report.item("spare reach", result["beyond"] == 0 and result["worst"] <= spare_islands.REACH_UM,
+                "%d registers beyond %.0f um, worst %.1f um (%s)" % (
+                    result["beyond"], spare_islands.REACH_UM, result["worst"], result["worst_name"]))
+    report.item("spare area", result["share"] <= spare_islands.SHARE_PCT,
+                "%.1f um2 of %.0f um2, %.2f%% (limit %.0f%%)" % (
+                    result["spare_area"], result["cell_area"], result["share"], spare_islands.SHARE_PCT))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan, pin, grid and scan targets of a DEF")
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
@@ -591,6 +611,7 @@ def main():
     check_macro_straps(layout, lef, report)
     if args.stage == "placed":
         check_threshold_voltages(layout, report)
+        check_spares(layout, lef, report)
     if args.chains:
         check_chains(layout, args.chains, report)
 

@@ -14,4 +14,14 @@ foreach macro {fakeregfile_128x64 fakeram7_256x32 fakeregfile_64x64} {
 }
 
 read_def $::env(DEF)
-write_verilog $::env(NETLIST)
+
+# Decap and fill have no function and, in LVT and SLVT, no simulation model
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $::env(NETLIST)
