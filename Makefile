@@ -118,7 +118,8 @@ $(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(PNR_HOOKS)
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl \
+               scripts/spare_islands.py $(PNR_HOOKS)
 	mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK_FLOORPLAN) --def $@ --chains 16 || { rm -f $@; exit 1; }
@@ -129,7 +130,7 @@ layout_picture: $(PLACED_DEF)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl $(PNR_HOOKS)
+$(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl flow/spares.tcl $(PNR_HOOKS)
 	mkdir -p $(CTS_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
