@@ -563,7 +563,8 @@ They are RVT, like 82% of the layout's cells. A threshold-voltage swap
 changes an implant layer, so it is not a metal-only change.
 
 The table gives one island. Its inputs are tied low by TIELO cells of the
-island, eight inputs at most to a tie cell.
+island, eight inputs at most to a tie cell. The flop's clock and scan pins
+and the clock gate's test enable are not tied (section 11.7).
 
 ===========  =====  ======  ==========  ==========================
 Cell         Count  Inputs  Area (um2)  Use
@@ -583,11 +584,11 @@ AO32x1       1      5       0.117       copy of netlist cone
 XOR2x1       1      2       0.175       compare
 XNOR2x1      1      2       0.175       compare
 SDFHx1       1      1       0.365       added register
-ICGx1        1      3       0.262       added clock gate
+ICGx1        1      2       0.262       added clock gate
 TIEHIx1      1      0       0.044       free tie cell
 TIELOx1      1      0       0.044       free tie cell
 TIELOx1      6      0       0.262       ties of the inputs above
-Total        27     45      2.80
+Total        27     44      2.80
 ===========  =====  ======  ==========  ==========================
 
 Release 2.0's layout has 8,445 um2 of standard cells without taps and
@@ -654,7 +655,8 @@ every chain flop. In capture it loads its tied D, so it is 0 from the first
 edge. Its output reaches only the next SI, which is not observed while
 ``scan_en`` is low, so equivalence with the RTL holds with ``scan_en`` at 0.
 
-The spare clock gate has its clock, enable and test enable tied. Using it
+The spare clock gate has its clock and enable tied and its test enable on
+``scan_en``, as every clock gate of the block has (section 8). Using it
 means joining its clock pin to a leaf net of the tree in metal, which moves
 that leaf's insertion delay by the gate's delay (about 20 ps at SS). Such an
 ECO must be timed with the new clock arrival before it is taped out.

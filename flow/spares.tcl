@@ -110,9 +110,10 @@ proc spare_take {rows index x0 x1} {
 # ------------------------------------------------------------------------------
 
 # Plans the islands from where the registers stand and places them. Every
-# input of a spare is tied low through the island's own tie cells, the
-# flop's scan pins are left to the stitch and its clock pin joins the root
-# net of its island's clock, so that the tree balances it.
+# input of a spare is tied low through the island's own tie cells, but the
+# test enables, which are on scan_en like those of every used flop and
+# clock gate. The flop's clock pin joins the root net of its island's clock,
+# so that the tree balances it.
 proc spare_insert_islands {plan_folder} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -192,6 +193,10 @@ proc spare_insert_islands {plan_folder} {
             CLK     { $iterm connect [[$block findBTerm $clock] getNet]; continue }
             SI      { continue }
           }
+        }
+        if {$kind eq "icg" && $pin eq "SE"} {
+          $iterm connect $enable
+          continue
         }
         lappend inputs $iterm
       }

@@ -140,12 +140,13 @@ def mix_missing(cells):
     return missing
 
 
-# Inputs tied in each spare cell; the flop's SE and SI are on the chain
+# Inputs tied in each spare cell. The flop's clock and scan pins and the clock
+# gate's test enable are not tied.
 MIX_INPUTS = {
     "INVx2_ASAP7_75t_R": 1, "BUFx4_ASAP7_75t_R": 1, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2,
     "AND2x2_ASAP7_75t_R": 2, "OR2x2_ASAP7_75t_R": 2, "AOI21x1_ASAP7_75t_R": 3, "OAI21x1_ASAP7_75t_R": 3,
     "AOI22x1_ASAP7_75t_R": 4, "OAI22x1_ASAP7_75t_R": 4, "AO21x1_ASAP7_75t_R": 3, "AO32x1_ASAP7_75t_R": 5,
-    "XOR2x1_ASAP7_75t_R": 2, "XNOR2x1_ASAP7_75t_R": 2, "SDFHx1_ASAP7_75t_R": 1, "ICGx1_ASAP7_75t_R": 3,
+    "XOR2x1_ASAP7_75t_R": 2, "XNOR2x1_ASAP7_75t_R": 2, "SDFHx1_ASAP7_75t_R": 1, "ICGx1_ASAP7_75t_R": 2,
 }
 
 

@@ -310,6 +310,13 @@ says    = "FAIL  counter banks face in pairs"
 needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
+name    = "spare_island_removed"
+build   = "python3 tests/faults/spare_island_removed.py"
+command = "make check-floorplan-final"
+says    = "FAIL  spare reach"
+needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+
+[[fault]]
 name    = "m7_strap_share_over"
 build   = "python3 tests/faults/strap_share.py"
 command = "make check-floorplan-final"

@@ -138,9 +138,8 @@ measures it. These limits stay open:
 
 Each earlier release is built from its tag. Their tests and limits are
 those of their time, not the current locked ones, so a build of a tag
-runs its sign-off in a checkout that has no locked copy beside it (a
-folder whose parent holds no `shared/lock`), where sign-off's lock check
-has nothing to compare:
+runs its sign-off in a checkout that has no locked copy beside it, where
+sign-off's lock check has nothing to compare:
 
     git clone <this repository> /tmp/winch_csa_1_1
     cd /tmp/winch_csa_1_1 && git checkout v1.1
