@@ -174,6 +174,15 @@ doc-picture: $(FINAL_DEF) scripts/floorplan_picture.py doc-routed-picture
 	$(LAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --width 900 --out $(DOC_PNG)
 
+# The committed island table, from the final layout and the flow's plan
+SPARE_TABLE = runs/spare_islands.rst
+
+.PHONY: spare-table
+
+spare-table: $(FINAL_DEF) scripts/spare_islands.py
+	$(PYTHON) scripts/spare_islands.py table --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --out $(SPARE_TABLE)
+
 doc-routed-picture: $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 \
 	  LAYOUT_PNG=$(DOC_ROUTED_PNG) openroad -no_init -no_splash -exit scripts/routed_picture.tcl

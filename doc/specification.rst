@@ -549,22 +549,26 @@ XOR and XNOR                           209      0.4%
 buffers, adders and others             315      0.6%
 =====================================  =======  =======
 
-Most fixes seen in control logic are an inverted term, a missing term in
-an enable, or a register added to a path. The mix is chosen for those.
-Inverters come first, as in the netlist. NAND2, NOR2 and the AOI and OAI
-gates build any small function in one or two levels. AO21 and AO32 are the
-netlist's own complex gates, which an ECO in the same cone can copy
-exactly. XOR2 and XNOR2 serve a compare or a parity term, as in the
-generation compare of section 4.2. One buffer has the drive to repeat a
-rerouted net across an island pitch. One scan flop, one clock gate and two
-free tie cells complete the mix. The cells are x1 or x2 sizes, because the
-flow keeps the smallest sizes out of repair and an ECO net can be long.
-They are RVT, like 82% of the layout's cells. A threshold-voltage swap
-changes an implant layer, so it is not a metal-only change.
+Each class of the netlist above 1% gets cells in proportion to its share,
+eight logic cells for the classes that hold 75% of the netlist: two
+inverters, three AND-OR and OR-AND gates (AO21, AO32, OA21) and one AND2
+with one OR2. One scan flop and one clock gate stand for their classes.
+The mix departs from the shares in two places. The inverting gates (two
+NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22) are 2.9% of the netlist but
+nearly half of the logic spares, because together they build any small
+function in one or two levels, and most fixes in control logic are an
+inverted term or a missing term in an enable. XOR2 and XNOR2 are added for
+a compare or a parity term, as in the generation compare of section 4.2.
+One BUFx4 repeats a rerouted net over the island pitch, and two free tie
+cells complete the mix. The logic cells are x1 or x2 sizes and the buffer
+x4, because the flow keeps the smallest sizes out of repair and an ECO net
+can be long. They are RVT, like 82% of the layout's cells. A
+threshold-voltage swap changes an implant layer, so it is not a metal-only
+change.
 
 The table gives one island. Its inputs are tied low by TIELO cells of the
 island, eight inputs at most to a tie cell. The flop's clock and scan pins
-and the clock gate's test enable are not tied (section 11.7).
+and the clock gate's clock and test enable are not tied (section 11.7).
 
 ===========  =====  ======  ==========  ==========================
 Cell         Count  Inputs  Area (um2)  Use
@@ -581,28 +585,29 @@ AOI22x1      1      4       0.146       select
 OAI22x1      1      4       0.146       select
 AO21x1       1      3       0.087       copy of netlist cone
 AO32x1       1      5       0.117       copy of netlist cone
+OA21x2       1      3       0.102       copy of netlist cone
 XOR2x1       1      2       0.175       compare
 XNOR2x1      1      2       0.175       compare
 SDFHx1       1      1       0.365       added register
-ICGx1        1      2       0.262       added clock gate
+ICGx1        1      1       0.262       its clock gate
 TIEHIx1      1      0       0.044       free tie cell
 TIELOx1      1      0       0.044       free tie cell
 TIELOx1      6      0       0.262       ties of the inputs above
-Total        27     44      2.80
+Total        28     46      2.90
 ===========  =====  ======  ==========  ==========================
 
 Release 2.0's layout has 8,445 um2 of standard cells without taps and
-fill, so 2% allows 169 um2, or 60 islands.
+fill, so 2% allows 169 um2, or 58 islands.
 
 11.6 Island plan
 ----------------
 
-The islands are planned at placement, after the first global placement
-and ahead of scan stitching, from where the registers of each unit group
-stand. The groups are taken in order of their ECO risk. A group's
-registers that an earlier island already reaches are left out, and the
-rest are covered greedily, each new island at the register that reaches
-the most uncovered registers of its group within the group's plan radius.
+The islands are planned at placement, once the scan chains are stitched
+and placed in, from where the registers of each unit group then stand.
+The groups are taken in order of their ECO risk. A group's registers that
+an earlier island already reaches are left out, and the rest are covered
+greedily, each new island at the register that reaches the most uncovered
+registers of its group within the group's plan radius.
 
 =====  ===========================================  ======  ==========================
 Order  Group and units                              Radius  Reason for its place
@@ -617,49 +622,61 @@ Order  Group and units                              Radius  Reason for its place
 6      channel queues and sub-operation banks       24 um   wide datapath, low risk
 =====  ===========================================  ======  ==========================
 
-The plan radius leaves room for the island's own extent (under 3 um from
-its centre to its farthest cell) and for the registers' movement from
-global to detailed placement, within the 30 um reach. On release 2.0's
-placement this plan gives 43 islands and a worst reach of 24 um to the
-island centres at the final layout. An island is packed into free sites
-of the rows nearest its planned point, outside macros, halos and blockages,
-and its cells are placed FIXED.
+An island lies within 2.2 um of its planned point to its farthest cell, so
+a radius of 24 um leaves 3.8 um of the 30 um reach for the registers'
+movement after the plan. On release 2.0's layout, registers moved 1.7 um
+at the 99th percentile and 10.7 um at most from the placement after the
+stitch to the detailed placement. The first plan with this rule gave 46
+islands and a worst reach of 25.3 um at detailed placement (run H-L1). The
+floorplan check measures the reach and the area share at placement and on
+the final layout, and stops the flow on any register beyond 30 um. The
+island table gives the count, the reach and the pitch of the final layout.
 
-Every spare instance is named ``spare_iNN_CLASS_K`` (island ``NN``, class
-``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
-``oai21``, ``aoi22``, ``oai22``, ``ao21``, ``ao32``, ``xor2``, ``xnor2``,
-``sdff``, ``icg``, ``tiehi`` or ``tielo``), and the tie cells of its inputs
-``spare_iNN_tie_K`` on nets of the same name. Spare outputs are left open.
-The flow writes the island table (island, group, centre, clock of its
-flop, cells) at placement, and ``scripts/spare_islands.py`` writes the
-committed table ``runs/spare_islands.rst`` from the final layout. The
-floorplan check measures the reach and the area share on every placed and
-final layout.
+An island is packed into three rows of free sites nearest its planned
+point, outside macros, halos and blockages, and its cells are fixed in
+place. Each spare instance is named ``spare_iNN_CLASS_K`` (island ``NN``,
+class ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
+``oai21``, ``aoi22``, ``oai22``, ``ao21``, ``ao32``, ``oa21``, ``xor2``,
+``xnor2``, ``sdff``, ``icg``, ``tiehi`` or ``tielo``), the tie cells of its
+inputs ``spare_iNN_tie_K`` on nets of the same name, and the island's
+gated clock ``spare_iNN_gclk``. Spare outputs are left open. The flow
+writes the island table (island, group, planned point, clock of its flop)
+at placement, and ``scripts/spare_islands.py`` writes the committed table
+``runs/spare_islands.rst`` from the final layout (``make spare-table``).
 
-Spare logic cells, their tie cells and tie nets carry ``dont_touch``, so
-repair neither sizes, buffers nor removes them. The spare flop is the
-exception until the clock tree is built, because the tree builder refuses
-a sink that is dont_touch. It is FIXED, so nothing moves it, and it gets
-``dont_touch`` after the tree.
+Spare logic cells and their tie nets carry ``dont_touch`` from the
+placement repair on, after the ports are buffered, so that repair neither
+sizes, buffers nor removes them. The spare clock gate and flop are sinks of
+the clock tree, which the tree builder refuses while they are
+``dont_touch``, so they get it once the tree is built.
 
 11.7 Spare flops and clocks
 ---------------------------
 
-Each spare flop joins the scan chains, so full scan stays true. Its clock
-pin is on the root net of the clock that most registers in its island's
-reach use (``clk``, or ``s_axil_aclk`` for islands among the AXI
-registers), before the tree is built. The tree builder then balances it
-with the other registers, so an ECO that uses the flop needs no clock
-change: only its D pin is reconnected. In shift it passes its SI on like
-every chain flop. In capture it loads its tied D, so it is 0 from the first
-edge. Its output reaches only the next SI, which is not observed while
-``scan_en`` is low, so equivalence with the RTL holds with ``scan_en`` at 0.
+Each spare flop joins the scan chains, so full scan stays true. It is
+clocked through its island's clock gate, whose clock pin is on the root net
+of the island's clock before the tree is built, so the tree builder
+balances the gated branch with the other registers. The clock is the one
+of most registers that the island first reaches in its group, which gives
+``s_axil_aclk`` to three islands among the AXI registers and ``clk`` to
+the rest. The gate's test enable is on ``scan_en``, as every clock gate's
+is (section 8), and its enable is tied low.
 
-The spare clock gate has its clock and enable tied and its test enable on
-``scan_en``, as every clock gate of the block has (section 8). Using it
-means joining its clock pin to a leaf net of the tree in metal, which moves
-that leaf's insertion delay by the gate's delay (about 20 ps at SS). Such an
-ECO must be timed with the new clock arrival before it is taped out.
+In shift the flop passes its SI on like every chain flop. In functional
+mode its gate is closed and the flop holds, and its QN reaches only the
+next flop's SI, which is not observed while ``scan_en`` is low, so
+equivalence with the RTL holds with ``scan_en`` at 0. Each spare flop is
+joined right after the nearest flop of a chain of its clock, never after a
+chain's last flop, so no chain ends on a spare flop and the rule of
+section 8 holds after an ECO.
+
+An ECO that adds a register connects the flop's D and the gate's enable,
+to its own logic or to the island's free TIEHI. It needs no clock change,
+since the flop keeps the branch that the tree balanced. Moving other
+registers behind the spare gate is a clock change. ICGx1 delays the clock
+by 32 to 61 ps at SS and 13 to 25 ps at FF (5.76 fF at most), more than the
+10 ps hold margin of the flow, and no delay cell can be added in metal, so
+such a change is not a metal-only ECO.
 
 11.8 Decap and fill
 -------------------
@@ -667,20 +684,24 @@ ECO must be timed with the new clock arrival before it is taped out.
 Decap cells fill the rows' gaps before detailed routing, so that the
 router sees their M1 obstructions. Every gap as wide as the smallest decap
 (DECAPx1, 0.216 um) takes decap cells, largest first, in the threshold
-voltage of its neighbours. Plain fillers fill the rest after routing. The
-router must end without a marker, so every decap is where pin access
-allows it. The run record gives the decap count and area and their share of
-the free row area.
+voltage of its neighbours, and plain fillers take the rest. The rows of an
+island keep plain fill for one decap width beyond the island's cells,
+because the spares' open pins are reached only by a later ECO's route. The
+router must end without a marker. The run record gives the decap count and
+area and their share of the free row area.
 
 11.9 Metal-only changes
 -----------------------
 
 A metal-only ECO may change any connection of a spare or of a used cell,
-and any wire and via on M1 to M7, and may route the changed nets. It adds,
-removes, moves, resizes or swaps no cell, fill and decap included, and
-keeps the pins, the outline and the power grid. The ECO stage checks this
-on the routed database, and sign-off's frozen check holds a trial to its
-start with the base layers, pins and outline kept.
+and any wire on M2 to M7 and via on V1 to V6. M1 lies inside the cells. It
+adds, removes, moves, resizes or swaps no cell, fill and decap included,
+and keeps the pins, the outline and the power grid. It clears
+``dont_touch`` on the spares and tie nets that it changes, and sets it
+again. It routes only the changed nets, so sign-off's count of rerouted
+nets must equal the changed nets. The ECO stage checks this on the routed
+database, and sign-off's frozen check holds a trial to its start with the
+base layers, pins and outline kept.
 
 12 Power grid
 =============

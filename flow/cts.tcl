@@ -173,7 +173,7 @@ if {[begins tree]} {
   read_tree_constraints
   free_test_ports
   set_clock_wires
-  spare_hold_flops
+  spare_hold tree
 
   detailed_placement
   save_stage $cts_dir tree

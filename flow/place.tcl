@@ -135,6 +135,7 @@ if {[begins spares]} {
 # the macro pin channels get their drivers sized while cells can still move.
 if {[begins repair]} {
   buffer_ports
+  spare_hold logic
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin 0

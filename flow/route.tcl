@@ -111,17 +111,61 @@ if {[begins global_route]} {
 # ------------------------------------------------------------------------------
 
 # Decap goes into every gap that the smallest one fits, before the detailed
-# route, so that the router sees its M1 shapes. Each gap takes the threshold
-# voltage of its neighbours, so every flavour is offered.
+# route, so that the router sees its M1 shapes. Plain fillers take what is
+# left, because the placer stops on a gap that its cells cannot fill. Each
+# gap takes the threshold voltage of its neighbours, so every flavour is
+# offered.
 set decap_cells {}
 foreach vt $vt_flavours {
   foreach size {10 6 4 2 1} {
     lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
   }
 }
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# The spares' open pins are reached only by a later ECO, so each island's
+# rows keep plain fill for one decap width beyond the island.
+proc clear_decap_at_spares {margin} {
+  set block [ord::get_db_block]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_i([0-9]+)_} [$inst getName] -> island]} {
+      dict lappend islands $island [$inst getBBox]
+    }
+  }
+  set areas {}
+  dict for {island boxes} $islands {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend areas [list [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match DECAP* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "route: $removed decap cells cleared beside [dict size $islands] spare islands"
+}
 
 if {[begins decap]} {
-  filler_placement $decap_cells
+  filler_placement [concat $decap_cells $filler_cells]
+  clear_decap_at_spares [[[ord::get_db] findMaster DECAPx1_ASAP7_75t_R] getWidth]
+  filler_placement $filler_cells
   global_connect
   check_placement -verbose
   check_supplies
@@ -189,12 +233,8 @@ if {[begins detail_route]} {
 # Filler
 # ------------------------------------------------------------------------------
 
-# Plain fillers carry only the rails, so they go in after routing without
-# touching a wire, into the gaps narrower than the smallest decap.
-set filler_cells {}
-foreach vt $vt_flavours {
-  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
+# Every gap is filled ahead of the route, so this finds none unless a repair
+# has moved a cell since.
 
 if {[begins fill]} {
   filler_placement $filler_cells

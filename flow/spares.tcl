@@ -112,8 +112,10 @@ proc spare_take {rows index x0 x1} {
 # Plans the islands from where the registers stand and places them. Every
 # input of a spare is tied low through the island's own tie cells, but the
 # test enables, which are on scan_en like those of every used flop and
-# clock gate. The flop's clock pin joins the root net of its island's clock,
-# so that the tree balances it.
+# clock gate. The flop is clocked through the island's clock gate, whose
+# clock pin joins the root net of the island's clock, so that the tree
+# balances the gated branch. The gate's enable is tied low until an ECO
+# takes the flop.
 proc spare_insert_islands {plan_folder} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -187,20 +189,27 @@ proc spare_insert_islands {plan_folder} {
           continue
         }
         set pin [[$iterm getMTerm] getName]
-        if {$kind eq "sdff"} {
-          switch -- $pin {
-            SE      { $iterm connect $enable; continue }
-            CLK     { $iterm connect [[$block findBTerm $clock] getNet]; continue }
-            SI      { continue }
+        if {$kind eq "sdff" && $pin in {SE SI CLK}} {
+          if {$pin eq "SE"} {
+            $iterm connect $enable
           }
+          continue
         }
-        if {$kind eq "icg" && $pin eq "SE"} {
-          $iterm connect $enable
+        if {$kind eq "icg" && $pin in {SE CLK}} {
+          if {$pin eq "SE"} {
+            $iterm connect $enable
+          } else {
+            $iterm connect [[$block findBTerm $clock] getNet]
+          }
           continue
         }
         lappend inputs $iterm
       }
     }
+    set gated [odb::dbNet_create $block ${prefix}_gclk]
+    [[$block findInst ${prefix}_icg_0] findITerm GCLK] connect $gated
+    [[$block findInst ${prefix}_sdff_0] findITerm CLK] connect $gated
+
     set tie_index 0
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_loads} {
       set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
@@ -209,7 +218,6 @@ proc spare_insert_islands {plan_folder} {
       foreach iterm [lrange $inputs $first [expr {$first + $tie_loads - 1}]] {
         $iterm connect $net
       }
-      $net setDoNotTouch 1
       lappend cells $tie
       incr tie_index
     }
@@ -237,9 +245,6 @@ proc spare_insert_islands {plan_folder} {
         $inst setOrient [$row getOrient]
         $inst setLocation $start [dict get [lindex $rows $index] y]
         $inst setPlacementStatus LOCKED
-        if {![string match *_sdff_* [$inst getName]]} {
-          $inst setDoNotTouch 1
-        }
         incr start [[$inst getMaster] getWidth]
         incr placed
       }
@@ -253,17 +258,27 @@ proc spare_wider {a b} {
   expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
 }
 
-# The tree builder refuses a dont_touch sink, so the spare flops get it
-# only once the tree is built.
-proc spare_hold_flops {} {
+# Spare logic and tie nets are kept from repair once the ports are
+# buffered, since a dont_touch load keeps buffer_ports off scan_en. The
+# clock gates and flops are sinks of the tree, which the tree builder
+# refuses while they are dont_touch, so they follow once the tree is built.
+proc spare_hold {kinds} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_i[0-9]+_sdff_[0-9]+$} [$inst getName]]} {
+    if {[regexp {^spare_i[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName]] -> kind] && \
+        (($kinds eq "tree" && $kind in {sdff icg}) || ($kinds eq "logic" && $kind ni {sdff icg}))} {
       $inst setDoNotTouch 1
       incr count
     }
   }
-  puts "spares: $count spare flops kept from repair"
+  if {$kinds eq "logic"} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match spare_i*_tie_* [$net getName]]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+  puts "spares: $count spare cells kept from repair"
 }
 
 # ------------------------------------------------------------------------------

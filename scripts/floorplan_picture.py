@@ -21,6 +21,7 @@ MACRO_LABELS = [
 ]
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
+SPARE = re.compile(r"^spare_i(\d+)_")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|VIA_)")
 
 # Drawing order from the bottom up, with fill colours
@@ -29,6 +30,7 @@ STYLES = [
     ("CHANNELS", 0xf5dfb3),
     ("CELLS", 0xaab0bb),
     ("REGISTERS", 0x3f5f8a),
+    ("SPARES", 0xc2188b),
     ("MACROS", 0x1f3550),
     ("MACRO_PINS", 0xf08c1e),
     ("PINS", 0xd62828),
@@ -144,6 +146,7 @@ def main():
     added = 0
     mark = int(round(1.0 / dbu))
     macros = []
+    islands = {}
     for instance in top.each_inst():
         master = instance.cell.name
         if PHYSICAL.match(master):
@@ -152,6 +155,10 @@ def main():
             sys.exit(f"floorplan_picture: no LEF size for {master}")
         width, height = sizes[master]
         box = db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu))).transformed(instance.trans)
+        spare = SPARE.match((instance.property("name") or "").replace("\\", ""))
+        if spare:
+            island = islands.setdefault(spare.group(1), db.Box())
+            islands[spare.group(1)] = island + box
         if master.startswith("fake"):
             name = (instance.property("name") or "").replace("\\", "")
             macros.append((name, box, instance.trans.is_mirror()))
@@ -167,6 +174,11 @@ def main():
                     db.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
                 added += 1
     top.clear_insts()
+
+    # Spare islands as boxes 1 um wider than their cells
+    margin = int(round(1.0 / dbu))
+    for box in islands.values():
+        top.shapes(layers["SPARES"]).insert(box.enlarged(margin, margin))
 
     # Macros, their pin edges and labels
     if not macros:
@@ -245,6 +257,8 @@ def main():
     # Legend and scale bar
     legend = [("REGISTERS", "registers"), ("CELLS", "other cells"), ("MACROS", "macros"),
               ("MACRO_PINS", "macro pin edge"), ("CHANNELS", "soft blockage"), ("PINS", "pins")]
+    if islands:
+        legend.insert(1, ("SPARES", f"{len(islands)} spare islands"))
     if earlier is not None:
         legend.append(("ADDED", f"{added} added"))
     row = die.bottom - 11.5
@@ -255,8 +269,9 @@ def main():
         labels.insert(words)
         x = words.bbox().right * dbu + 7.0
     bar_right = die.right - 16.0
-    labels.insert(db.DBox(bar_right - 50.0, row - 0.4, bar_right, row + 0.4).to_itype(dbu))
-    labels.insert(text(layout, "50 um", 2.6, (bar_right + 3.0, row), left=True))
+    bar_row = row - 6.0 if x > bar_right - 56.0 else row
+    labels.insert(db.DBox(bar_right - 50.0, bar_row - 0.4, bar_right, bar_row + 0.4).to_itype(dbu))
+    labels.insert(text(layout, "50 um", 2.6, (bar_right + 3.0, bar_row), left=True))
 
     # View, with each layer drawn over the ones before it
     layout.update()
@@ -279,7 +294,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
-    frame = db.DBox(die.left - 9.0, die.bottom - 16.0, die.right + 9.0, die.top + 9.0)
+    frame = db.DBox(die.left - 9.0, min(die.bottom - 16.0, bar_row - 4.5), die.right + 9.0, die.top + 9.0)
     height = int(round(options.width * frame.height() / frame.width()))
     view.save_image_with_options(options.out, options.width, height, 0, 3, 0, frame, False)
     pin_count = sum(len(pins) for pins in edge_pins.values())

@@ -23,6 +23,7 @@ MIX = [
     ("OAI22x1_ASAP7_75t_R", "oai22", 1),
     ("AO21x1_ASAP7_75t_R",  "ao21",  1),
     ("AO32x1_ASAP7_75t_R",  "ao32",  1),
+    ("OA21x2_ASAP7_75t_R",  "oa21",  1),
     ("XOR2x1_ASAP7_75t_R",  "xor2",  1),
     ("XNOR2x1_ASAP7_75t_R", "xnor2", 1),
     ("SDFHx1_ASAP7_75t_R",  "sdff",  1),
@@ -141,12 +142,12 @@ def mix_missing(cells):
 
 
 # Inputs tied in each spare cell. The flop's clock and scan pins and the clock
-# gate's test enable are not tied.
+# gate's clock and test enable are not tied.
 MIX_INPUTS = {
     "INVx2_ASAP7_75t_R": 1, "BUFx4_ASAP7_75t_R": 1, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2,
     "AND2x2_ASAP7_75t_R": 2, "OR2x2_ASAP7_75t_R": 2, "AOI21x1_ASAP7_75t_R": 3, "OAI21x1_ASAP7_75t_R": 3,
-    "AOI22x1_ASAP7_75t_R": 4, "OAI22x1_ASAP7_75t_R": 4, "AO21x1_ASAP7_75t_R": 3, "AO32x1_ASAP7_75t_R": 5,
-    "XOR2x1_ASAP7_75t_R": 2, "XNOR2x1_ASAP7_75t_R": 2, "SDFHx1_ASAP7_75t_R": 1, "ICGx1_ASAP7_75t_R": 2,
+    "AOI22x1_ASAP7_75t_R": 4, "OAI22x1_ASAP7_75t_R": 4, "AO21x1_ASAP7_75t_R": 3, "AO32x1_ASAP7_75t_R": 5, "OA21x2_ASAP7_75t_R": 3,
+    "XOR2x1_ASAP7_75t_R": 2, "XNOR2x1_ASAP7_75t_R": 2, "SDFHx1_ASAP7_75t_R": 1, "ICGx1_ASAP7_75t_R": 1,
 }
 
 
@@ -212,6 +213,10 @@ def table(def_file, lef_files, plan_file, out_file):
                 planned[int(index)] = (group, clock)
     result = reach_and_share(components, sizes, ("TAPCELL", "FILLER", "DECAP"))
 
+    decap = [sizes[cell][0] * sizes[cell][1] for _, cell, _, _ in components if cell.startswith("DECAP")]
+    fill = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _, _ in components if cell.startswith("FILLER"))
+    free = sum(decap) + fill
+
     rows = []
     for index in sorted(islands):
         cells = islands[index]
@@ -243,6 +248,10 @@ def table(def_file, lef_files, plan_file, out_file):
         f"standard cells without taps, decap and fill, and the farthest register lies "
         f"{result['worst']:.1f} um from the farthest cell of its nearest island "
         f"(``{result['worst_name']}``). Spans and centres are those of the cell centres.",
+        "",
+        f"Decap fills {len(decap)} gaps with {sum(decap):.1f} um2, "
+        f"{100.0 * sum(decap) / free if free else 0.0:.1f}% of the {free:.1f} um2 of free row area, "
+        f"and plain fillers the remaining {fill:.1f} um2.",
         "",
         "The table gives each island.",
         "",
