@@ -371,7 +371,73 @@ margin (+11.0 ps at FF on a scan link), the SLVT share and the scan
 chains. No full sign-off, drop solve, DRC or gate-level simulation was
 run for the review.
 
-7 Checked and found sound
+7 Review of the release 2.1 spare cells
+=======================================
+
+Release 2.1 adds spare cells and decap to the layout for metal-only ECOs.
+The spare plan of the specification (sections 11.5 to 11.9, first text)
+was reviewed by working concrete cases through it on release 2.0's
+layouts, before the flow was run to a routed layout. SP1 to SP11 are the
+faults found.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+SP1   The spare clock gate had its test       high      Its test enable is on ``scan_en``.      scan check of the placed and
+      enable tied low. The scan check fails                                                     final netlists (seen failing
+      every clock gate whose SE is not on                                                       on 46 tied gates)
+      ``scan_en``.
+SP2   A dont_touch clock gate on              medium    Spare logic becomes dont_touch after    placement log of every run
+      ``scan_en`` before the placement                  the ports are buffered, clock gate      (no RSZ-0085 on ``scan_en``);
+      repair keeps the port buffer off                  and flop after the tree.                sign-off ``electrical``
+      ``scan_en``.
+SP3   The plan, made before the stitch,       medium    The plan is made after the stitched     floorplan check at placement
+      left 3 um for movement, while                     chains are placed in, where later       and on the final layout, which
+      registers moved 3.3 um at the median              movement is 1.7 um at the 99th          stops the flow beyond 30 um;
+      and 158 um at most from there. The                percentile, and the check stops the     planted fault (an island
+      bar held only through other groups'               flow on any register beyond 30 um.      removed)
+      islands.
+SP4   By the written rule no spare flop       medium    The rule is the flow's (the clock of    island table of the final
+      gets ``s_axil_aclk``, since every                 the registers an island first           layout
+      island near the AXI logic reaches                 reaches), which gives three AXI
+      more core registers.                              islands.
+SP5   Moving registers behind the spare       medium    The figure is corrected. The gate's     spec section 11.7; clock-tree
+      clock gate delays their clock by 32               clock pin is on the tree, balanced as   stage report; ECO trial
+      to 61 ps at SS and 13 to 25 ps at FF,             a sink. A gated spare flop needs the
+      not 20 ps, and no delay cell can be               gate's delay in minimum delay at FF on
+      added in metal.                                   its inputs; other registers behind it
+                                                        are not a metal-only change. The flop
+                                                        is not pre-wired behind the gate: with
+                                                        the enable tied low it would be
+                                                        unclocked and fail the constraint
+                                                        check (seen in run H-L2).
+SP6   Routing only the changed nets was       medium    The ECO stage routes only the changed   ECO trial record, sign-off's
+      neither ensured nor checked.                      nets, and sign-off's count of           rerouted-net figure
+                                                        rerouted nets must equal them.
+SP7   dont_touch on the spares stops the      low       The ECO stage clears dont_touch on      ECO trial
+      ECO's own reconnections.                          what it changes and sets it again.
+SP8   The mix was not derived from the        medium    The rule from the shares is stated,     spec section 11.5; island
+      netlist's classes, had no OR-AND                  with the reasons for the inverting      table (pitch)
+      gate, and gave no pitch.                          gates and XOR, OA21 is added, and the
+                                                        table gives the pitch.
+SP9   Decap would fill 95% of the free row    medium    Each island's rows keep plain fill      route log (decap cleared
+      area, next to spare pins that the                 for one decap width beyond the          beside the islands); ECO trial
+      base route never reaches.                         island.                                 route without markers
+SP10  Nothing kept a chain from ending on a   low       A spare flop is joined after a chain    chain list; shift simulation
+      spare flop, which an ECO would make               flop, never after the last.
+      unknown after reset.
+SP11  Wording: M1 lies in the cells, the      low       Corrected.                              spec sections 11.5 to 11.9
+      buffer is x4, the flop's QN is 1,
+      cells are locked, not FIXED.
+====  ======================================  ========  ======================================  ===============================
+
+The review found no fault in the arithmetic of the mix and the area share,
+the packing of islands near their planned points, congestion at the west
+end, the four-state and equivalence behaviour of a flop with a tied input,
+the drop with decap (which has no current in the static solve), or the
+chain inversion after a flop is added.
+
+8 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the

@@ -638,8 +638,8 @@ place. Each spare instance is named ``spare_iNN_CLASS_K`` (island ``NN``,
 class ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
 ``oai21``, ``aoi22``, ``oai22``, ``ao21``, ``ao32``, ``oa21``, ``xor2``,
 ``xnor2``, ``sdff``, ``icg``, ``tiehi`` or ``tielo``), the tie cells of its
-inputs ``spare_iNN_tie_K`` on nets of the same name, and the island's
-gated clock ``spare_iNN_gclk``. Spare outputs are left open. The flow
+inputs ``spare_iNN_tie_K`` on nets of the same name. Spare outputs are
+left open. The flow
 writes the island table (island, group, planned point, clock of its flop)
 at placement, and ``scripts/spare_islands.py`` writes the committed table
 ``runs/spare_islands.rst`` from the final layout (``make spare-table``).
@@ -653,30 +653,31 @@ the clock tree, which the tree builder refuses while they are
 11.7 Spare flops and clocks
 ---------------------------
 
-Each spare flop joins the scan chains, so full scan stays true. It is
-clocked through its island's clock gate, whose clock pin is on the root net
-of the island's clock before the tree is built, so the tree builder
-balances the gated branch with the other registers. The clock is the one
-of most registers that the island first reaches in its group, which gives
-``s_axil_aclk`` to three islands among the AXI registers and ``clk`` to
-the rest. The gate's test enable is on ``scan_en``, as every clock gate's
-is (section 8), and its enable is tied low.
+Each spare flop joins the scan chains, so full scan stays true. Its clock
+pin is on the root net of the island's clock before the tree is built, so
+the tree builder balances it with the other registers. The clock is the
+one of most registers that the island first reaches in its group, which
+gives ``s_axil_aclk`` to the islands among the AXI registers and ``clk``
+to the rest (island table). In shift the flop passes its SI on like every
+chain flop. In capture it loads its tied D, and its QN is 1 from the first
+edge. QN reaches only the next flop's SI, which is not observed while
+``scan_en`` is low, so equivalence with the RTL holds with ``scan_en`` at
+0. Each spare flop is joined right after the nearest flop of a chain of its
+clock, never after a chain's last flop, so no chain ends on a spare flop
+and the rule of section 8 holds after an ECO. An ECO that adds a register
+connects the flop's D and needs no clock change.
 
-In shift the flop passes its SI on like every chain flop. In functional
-mode its gate is closed and the flop holds, and its QN reaches only the
-next flop's SI, which is not observed while ``scan_en`` is low, so
-equivalence with the RTL holds with ``scan_en`` at 0. Each spare flop is
-joined right after the nearest flop of a chain of its clock, never after a
-chain's last flop, so no chain ends on a spare flop and the rule of
-section 8 holds after an ECO.
-
-An ECO that adds a register connects the flop's D and the gate's enable,
-to its own logic or to the island's free TIEHI. It needs no clock change,
-since the flop keeps the branch that the tree balanced. Moving other
-registers behind the spare gate is a clock change. ICGx1 delays the clock
-by 32 to 61 ps at SS and 13 to 25 ps at FF (5.76 fF at most), more than the
-10 ps hold margin of the flow, and no delay cell can be added in metal, so
-such a change is not a metal-only ECO.
+The spare clock gate's clock pin is on the same root net, its test enable
+on ``scan_en`` as every clock gate's is (section 8), its enable tied low and
+its output open. The flop is not wired behind it, because a register
+behind a gate with a constant enable is unclocked and fails the
+constraint check. An ECO that gates the spare flop moves the flop's clock
+pin to the gate's output, which delays it by the gate's delay, 32 to 61 ps
+at SS and 13 to 25 ps at FF (5.76 fF at most). That is more than the flow's
+10 ps hold margin and cannot be mended in metal, so each path into the
+gated flop needs that much more minimum delay at FF, which sign-off of the
+ECO must show. Moving other registers behind the gate is a clock change
+and not a metal-only ECO.
 
 11.8 Decap and fill
 -------------------

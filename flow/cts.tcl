@@ -191,7 +191,7 @@ if {[begins tree]} {
 # pin channel. A delay cell holds as much as three plain buffers in less area,
 # and the platform bars it with every other *xp* cell, so the delay cells
 # are freed here for hold repair alone.
-set setup_margin 10
+set setup_margin [setting CTS_SETUP_MARGIN 10]
 set hold_margin  10
 set delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

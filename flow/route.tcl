@@ -81,7 +81,7 @@ proc report_stage {stage parasitics} {
 
 # Detailed routing starts only from a route without overflow and with setup
 # within 1% of the period, since later repair on routed wires is slow.
-set setup_margin 5
+set setup_margin [setting ROUTE_SETUP_MARGIN 5]
 set hold_margin  10
 set setup_floor  [expr {-0.01 * [get_property [get_clocks core_clk] period]}]
 

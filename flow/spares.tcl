@@ -112,10 +112,10 @@ proc spare_take {rows index x0 x1} {
 # Plans the islands from where the registers stand and places them. Every
 # input of a spare is tied low through the island's own tie cells, but the
 # test enables, which are on scan_en like those of every used flop and
-# clock gate. The flop is clocked through the island's clock gate, whose
-# clock pin joins the root net of the island's clock, so that the tree
-# balances the gated branch. The gate's enable is tied low until an ECO
-# takes the flop.
+# clock gate. The clock pins of the flop and of the clock gate join the root
+# net of the island's clock, so that the tree balances both. The gate's
+# output stays open: with its enable tied low, a register behind it would
+# be unclocked and fail the constraint check.
 proc spare_insert_islands {plan_folder} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -190,8 +190,9 @@ proc spare_insert_islands {plan_folder} {
         }
         set pin [[$iterm getMTerm] getName]
         if {$kind eq "sdff" && $pin in {SE SI CLK}} {
-          if {$pin eq "SE"} {
-            $iterm connect $enable
+          switch -- $pin {
+            SE  { $iterm connect $enable }
+            CLK { $iterm connect [[$block findBTerm $clock] getNet] }
           }
           continue
         }
@@ -206,10 +207,6 @@ proc spare_insert_islands {plan_folder} {
         lappend inputs $iterm
       }
     }
-    set gated [odb::dbNet_create $block ${prefix}_gclk]
-    [[$block findInst ${prefix}_icg_0] findITerm GCLK] connect $gated
-    [[$block findInst ${prefix}_sdff_0] findITerm CLK] connect $gated
-
     set tie_index 0
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_loads} {
       set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
@@ -265,8 +262,10 @@ proc spare_wider {a b} {
 proc spare_hold {kinds} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_i[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName]] -> kind] && \
-        (($kinds eq "tree" && $kind in {sdff icg}) || ($kinds eq "logic" && $kind ni {sdff icg}))} {
+    if {![regexp {^spare_i[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
+      continue
+    }
+    if {($kinds eq "tree" && $kind in {sdff icg}) || ($kinds eq "logic" && $kind ni {sdff icg})} {
       $inst setDoNotTouch 1
       incr count
     }
