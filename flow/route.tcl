@@ -80,8 +80,11 @@ proc report_stage {stage parasitics} {
 # ------------------------------------------------------------------------------
 
 # Detailed routing starts only from a route without overflow and with setup
-# within 1% of the period, since later repair on routed wires is slow.
-set setup_margin [setting ROUTE_SETUP_MARGIN 5]
+# within 1% of the period, since later repair on routed wires is slow. The
+# repair aims at 70 ps, because runs that differ only in the thread count
+# end 40 ps apart when it stops at a few ps, and the release must keep the
+# slack of the one before.
+set setup_margin [setting ROUTE_SETUP_MARGIN 70]
 set hold_margin  10
 set setup_floor  [expr {-0.01 * [get_property [get_clocks core_clk] period]}]
 
