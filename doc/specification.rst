@@ -637,9 +637,10 @@ point, outside macros, halos and blockages, and its cells are fixed in
 place. Each spare instance is named ``spare_iNN_CLASS_K`` (island ``NN``,
 class ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi21``,
 ``oai21``, ``aoi22``, ``oai22``, ``ao21``, ``ao32``, ``oa21``, ``xor2``,
-``xnor2``, ``sdff``, ``icg``, ``tiehi`` or ``tielo``), the tie cells of its
-inputs ``spare_iNN_tie_K`` on nets of the same name. Spare outputs are
-left open. The flow
+``xnor2``, ``sdff``, ``icg``, ``tiehi`` or ``tielo``), and the tie cells of
+its inputs ``spare_iNN_tie_K`` on nets ``spare_iNN_tie_net_K``. A net may
+not share a cell's name, which the netlist readers of sign-off refuse.
+Spare outputs are left open. The flow
 writes the island table (island, group, planned point, clock of its flop)
 at placement, and ``scripts/spare_islands.py`` writes the committed table
 ``runs/spare_islands.rst`` from the final layout (``make spare-table``).

@@ -210,7 +210,7 @@ proc spare_insert_islands {plan_folder} {
     set tie_index 0
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_loads} {
       set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$tie_index]
-      set net [odb::dbNet_create $block ${prefix}_tie_$tie_index]
+      set net [odb::dbNet_create $block ${prefix}_tie_net_$tie_index]
       [$tie findITerm L] connect $net
       foreach iterm [lrange $inputs $first [expr {$first + $tie_loads - 1}]] {
         $iterm connect $net
