@@ -40,7 +40,7 @@ supply pins left open
 timing model                         ``.lib``   SS, TT, FF    ``func``   yes
 routed netlist with scan             ``.v``     all           all        no
 extracted parasitics                 ``.spef``  SS, TT, FF    all        no
-constraints, one file per grade,     ``.sdc``   SS, FF        ``func``,  yes
+constraints, one file per grade,     ``.sdc``   SS, TT, FF    ``func``,  yes
 mode and corner                                               ``shift``
 ===================================  =========  ============  =========  =========
 
@@ -90,17 +90,17 @@ timed against ``s_axil_aclk`` at the block's pin, and the chip must time
 its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
-registers that it clocks, on the parasitics of the hand-off views (run
-G-V5, the views of the release 2.0 layout). The delays are the same in
-both grades. The chip's clock tree must balance the block's registers
+registers that it clocks, on the parasitics of the hand-off views of the
+release 2.0 layout (run G-V5 at SS and FF, run H-V2 at TT). The delays
+are the same in both grades. The chip's clock tree must balance the block's registers
 against its own with these delays.
 
-=================  ==========  ==========
-Pin                SS          FF
-=================  ==========  ==========
-``clk``            258.5 ps    146.5 ps
-``s_axil_aclk``    195.7 ps    109.1 ps
-=================  ==========  ==========
+=================  ==========  ==========  ==========
+Pin                SS          TT          FF
+=================  ==========  ==========  ==========
+``clk``            258.5 ps    186.8 ps    146.5 ps
+``s_axil_aclk``    195.7 ps    140.3 ps    109.1 ps
+=================  ==========  ==========  ==========
 
 The ``s_axil_aclk`` delays are 27.9 ps (SS) and 16.8 ps (FF) shorter than
 release 1.1's (run E-V1), because the AXI tree was built again.
@@ -158,7 +158,8 @@ Each budget applies to input and output delay alike. The block is timed
 with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with
 4 fF. The hand-off SDC comes as one file per grade, mode and corner. The
 1.0 GHz grade's files are ``winch_csa_1ghz_func_SS.sdc``,
-``winch_csa_1ghz_func_FF.sdc``, ``winch_csa_1ghz_shift_SS.sdc`` and
+``winch_csa_1ghz_func_TT.sdc``, ``winch_csa_1ghz_func_FF.sdc``,
+``winch_csa_1ghz_shift_SS.sdc``, ``winch_csa_1ghz_shift_TT.sdc`` and
 ``winch_csa_1ghz_shift_FF.sdc``, and the 900 MHz grade's are the same
 without ``_1ghz``. The two grades' files differ only in the periods and
 budgets, and the shift files only in the bounds on the reset pins. Each file

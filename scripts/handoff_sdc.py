@@ -30,7 +30,7 @@ VARIABLE_USE = re.compile(r"\$(\w+)")
 GLOBAL_DERATE = re.compile(r"^set_timing_derate\s+-(early|late)\s+(\d+(?:\.\d+)?)$")
 BOUND = re.compile(r"(-max|-min)(\s+)(-?\d+(?:\.\d+)?)\b")
 HELD_HIGH = re.compile(r"^set_case_analysis\s+1\s+\[get_ports\s+\{?(\w+)\}?\]$")
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 
 
 def fail(message):
@@ -160,7 +160,7 @@ def align_delays(lines):
     return output
 
 
-def reference_section(references, means, corner, other_file):
+def reference_section(references, means, corner, other_files):
     clocks = sorted(set(references.values()))
     table = ["#   %-10s %12s" % ("clock", "%s mean" % corner)]
     table += ["#   %-10s %9.2f ps" % (clock, means[clock]) for clock in clocks]
@@ -171,8 +171,9 @@ def reference_section(references, means, corner, other_file):
         "# delays subtract it, since an output is sampled that much after the edge.",
         "# The arrival carries the derate of the side that each check reads: late",
         "# for maximum input and minimum output delays, early for the others.",
-        "# This file is for %s only, and the other corner has its own file" % corner,
-        "# (%s). Means at %s on the final layout, before derating:" % (other_file, corner),
+        "# This file is for %s only, and the other corners have their own files" % corner,
+        "# (%s)." % " and ".join(other_files),
+        "# Means at %s on the final layout, before derating:" % corner,
         "#",
     ] + table + [""]
 
@@ -210,8 +211,7 @@ def generate(source, out_name, means, corner, gate_enable, generator):
     suffix = "_%s.sdc" % corner
     if not out_name.endswith(suffix):
         fail("%s does not end in %s" % (out_name, suffix))
-    other = [tag for tag in CORNERS if tag != corner][0]
-    other_file = out_name[:-len(suffix)] + "_%s.sdc" % other
+    other_files = [out_name[:-len(suffix)] + "_%s.sdc" % tag for tag in CORNERS if tag != corner]
 
     objects, references, derates = {}, {}, {}
     kept = []
@@ -266,7 +266,7 @@ def generate(source, out_name, means, corner, gate_enable, generator):
         if title is not None:
             output += [RULE, "# " + title, RULE]
         if None in part:
-            output += reference_section(references, means, corner, other_file)
+            output += reference_section(references, means, corner, other_files)
             continue
         output += part
 

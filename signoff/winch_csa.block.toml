@@ -172,12 +172,20 @@ committed = "views/winch_csa_func_SS.sdc"
 built     = "build/views/winch_csa_func_SS.sdc"
 
 [[rebuilt]]
+committed = "views/winch_csa_func_TT.sdc"
+built     = "build/views/winch_csa_func_TT.sdc"
+
+[[rebuilt]]
 committed = "views/winch_csa_func_FF.sdc"
 built     = "build/views/winch_csa_func_FF.sdc"
 
 [[rebuilt]]
 committed = "views/winch_csa_shift_SS.sdc"
 built     = "build/views/winch_csa_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_shift_TT.sdc"
+built     = "build/views/winch_csa_shift_TT.sdc"
 
 [[rebuilt]]
 committed = "views/winch_csa_shift_FF.sdc"
@@ -188,12 +196,20 @@ committed = "views/winch_csa_1ghz_func_SS.sdc"
 built     = "build/views/winch_csa_1ghz_func_SS.sdc"
 
 [[rebuilt]]
+committed = "views/winch_csa_1ghz_func_TT.sdc"
+built     = "build/views/winch_csa_1ghz_func_TT.sdc"
+
+[[rebuilt]]
 committed = "views/winch_csa_1ghz_func_FF.sdc"
 built     = "build/views/winch_csa_1ghz_func_FF.sdc"
 
 [[rebuilt]]
 committed = "views/winch_csa_1ghz_shift_SS.sdc"
 built     = "build/views/winch_csa_1ghz_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/winch_csa_1ghz_shift_TT.sdc"
+built     = "build/views/winch_csa_1ghz_shift_TT.sdc"
 
 [[rebuilt]]
 committed = "views/winch_csa_1ghz_shift_FF.sdc"

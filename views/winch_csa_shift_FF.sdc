@@ -78,8 +78,9 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # delays subtract it, since an output is sampled that much after the edge.
 # The arrival carries the derate of the side that each check reads: late
 # for maximum input and minimum output delays, early for the others.
-# This file is for FF only, and the other corner has its own file
-# (winch_csa_shift_SS.sdc). Means at FF on the final layout, before derating:
+# This file is for FF only, and the other corners have their own files
+# (winch_csa_shift_SS.sdc and winch_csa_shift_TT.sdc).
+# Means at FF on the final layout, before derating:
 #
 #   clock           FF mean
 #   axil_clk      109.05 ps

@@ -78,8 +78,9 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # delays subtract it, since an output is sampled that much after the edge.
 # The arrival carries the derate of the side that each check reads: late
 # for maximum input and minimum output delays, early for the others.
-# This file is for SS only, and the other corner has its own file
-# (winch_csa_shift_FF.sdc). Means at SS on the final layout, before derating:
+# This file is for SS only, and the other corners have their own files
+# (winch_csa_shift_TT.sdc and winch_csa_shift_FF.sdc).
+# Means at SS on the final layout, before derating:
 #
 #   clock           SS mean
 #   axil_clk      195.69 ps
