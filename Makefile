@@ -261,35 +261,26 @@ views-sdc:
 
 # Each hand-off SDC alone in the timer, with the netlist, Liberty and SPEF
 # of its corner. Any name that matches nothing, any warning of the read and
-# any endpoint without a check fails. The functional read-back also writes
-# the paths of every port with a port delay for the wrapper, except the scan
-# ports: the model holds their shift arcs, which the functional case
-# analysis cannot switch off inside it. Each session runs on one core, and
-# the eight of both grades run side by side.
-READBACK_SKIP = scan_en scan_mode scan_in scan_out
+# any endpoint without a check fails. Every read-back also writes the paths
+# of every port with a port delay for the wrapper. Each session runs on one
+# core, VIEW_JOBS side by side.
+VIEW_JOBS     = 4
+READBACK_RUNS = $(foreach prefix,$(GRADE_PREFIXES),$(foreach mode,$(MODES),$(foreach tag,$(SDC_CORNERS), \
+                  readback/$(prefix)/$(mode)/$(tag))))
+view_run      = $(word $(1),$(subst /, ,$@))
+
+.PHONY: $(READBACK_RUNS)
 
 views-readback:
-	sessions=""; \
-	for prefix in $(GRADE_PREFIXES); do \
-	  grade=$${prefix#$(TOP)}; \
-	  for mode in $(MODES); do \
-	    for tag in $(SDC_CORNERS); do \
-	      name=readback$${grade}_$${mode}_$$tag; \
-	      report=""; test $$mode = func && report=$(VIEWS_DIR)/$${name}_ports.rpt; \
-	      VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CORNER=$$tag \
-	        HANDOFF_SDC=$(VIEWS_DIR)/$${prefix}_$${mode}_$$tag.sdc \
-	        READBACK_SKIP="$(READBACK_SKIP)" PORT_REPORT=$$report \
-	        sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(VIEWS_DIR)/$$name.log 2>&1 & \
-	      sessions="$$sessions $$!:$(VIEWS_DIR)/$$name.log"; \
-	    done; \
-	  done; \
-	done; \
-	status=0; \
-	for session in $$sessions; do \
-	  wait $${session%%:*} || status=1; \
-	  cat $${session#*:}; \
-	done; \
-	test $$status -eq 0
+	$(MAKE) --no-print-directory -k -O -j$(VIEW_JOBS) $(READBACK_RUNS)
+
+$(READBACK_RUNS):
+	name=readback$(subst $(TOP),,$(call view_run,2))_$(call view_run,3)_$(call view_run,4); \
+	VIEWS_DIR=$(VIEWS_DIR) LIB_DIR=$(PLATFORM_DIR)/lib/NLDM CORNER=$(call view_run,4) \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$(call view_run,2)_$(call view_run,3)_$(call view_run,4).sdc \
+	  PORT_REPORT=$(VIEWS_DIR)/$${name}_ports.rpt \
+	  sta -no_init -no_splash -exit scripts/read_handoff.tcl > $(VIEWS_DIR)/$$name.log 2>&1; \
+	status=$$?; cat $(VIEWS_DIR)/$$name.log; exit $$status
 
 # The LEF and Liberty of each corner read alone in a wrapper, with a kit
 # register on every port of the functional read-back. A wrapper slack may

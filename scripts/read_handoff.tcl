@@ -104,24 +104,15 @@ report_tns -digits 1
 
 # Worst setup and hold path of every port that has a port delay, by its
 # edge at the port, and the transition at each clock pin, for the read-back
-# of the views in a wrapper. Ports whose bus or name is in READBACK_SKIP are
-# left out. A read that has already failed writes none, since they take
-# minutes.
+# of the views in a wrapper. A read that has already failed writes none,
+# since they take minutes.
 if {[info exists ::env(PORT_REPORT)] && $::env(PORT_REPORT) ne "" && ![llength $faults]} {
-  set skip [expr {[info exists ::env(READBACK_SKIP)] ? $::env(READBACK_SKIP) : ""}]
   set no_delay [concat $undelayed [listed $text "missing set_output_delay"]]
   set ports {}
-  set skipped 0
   foreach object [concat [all_inputs -no_clocks] [all_outputs]] {
-    set port [get_full_name $object]
-    if {$port in $no_delay} {
-      continue
+    if {[get_full_name $object] ni $no_delay} {
+      lappend ports $object
     }
-    if {[regsub {\[\d+\]$} $port ""] in $skip} {
-      incr skipped
-      continue
-    }
-    lappend ports $object
   }
   if {![llength $ports]} {
     lappend faults "no port with a port delay to write to $::env(PORT_REPORT)"
@@ -146,7 +137,7 @@ if {[info exists ::env(PORT_REPORT)] && $::env(PORT_REPORT) ne "" && ![llength $
     }
   }
   close $handle
-  puts "port paths of [llength $ports] ports written to $::env(PORT_REPORT), $skipped ports skipped: $skip"
+  puts "port paths of [llength $ports] ports written to $::env(PORT_REPORT)"
 }
 
 if {[llength $faults]} {
