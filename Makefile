@@ -283,45 +283,62 @@ $(READBACK_RUNS):
 	status=$$?; cat $(VIEWS_DIR)/$$name.log; exit $$status
 
 # The LEF and Liberty of each corner read alone in a wrapper, with a kit
-# register on every port of the functional read-back. A wrapper slack may
-# exceed the one that the read-back implies by WRAPPER_TOLERANCE ps, and
-# fall short of it by WRAPPER_PESSIMISM ps. A slower model is safe for the
-# chip, and the wider bound still catches one that has gone wrong.
+# register on every port with a port delay, for each grade, mode and corner.
+# A wrapper slack may exceed the one that the read-back implies by
+# WRAPPER_TOLERANCE ps, and fall short of it by WRAPPER_PESSIMISM ps. A
+# slower model is safe for the chip, and the wider bound still catches one
+# that has gone wrong. The wrapper takes the case analysis and false paths
+# of its SDC on the block's pins, and the netlist holds the ports of the
+# first mode and corner, which every read-back must match.
 WRAPPER_DIR       = $(VIEWS_DIR)/wrapper
 WRAPPER_TOLERANCE = 5
 WRAPPER_PESSIMISM = 25
+WRAPPER_RUNS      = $(foreach prefix,$(GRADE_PREFIXES),$(foreach mode,$(MODES),$(foreach tag,$(SDC_CORNERS), \
+                      wrapper/$(prefix)/$(mode)/$(tag))))
+WRAPPER_FIRST     = $(firstword $(MODES))_$(firstword $(SDC_CORNERS))
 
 # Paths allowed beyond WRAPPER_TOLERANCE, as PORT:CHECK:PS, each with the
 # margin that the integration notes must then ask of the chip. Release 1.1's
 # layout needed three; on the release 2.0 layout every path is within 5 ps.
 WRAPPER_ALLOW =
 
+# Ports that a mode holds constant in the block while the model keeps their
+# arcs, as MODE:PORT. In functional mode scan_en at 0 holds scan_out low
+# through the gates at the chain ends, and the model still times it from clk.
+WRAPPER_ONLY = func:scan_out
+
+.PHONY: $(WRAPPER_RUNS)
+
 views-wrapper:
 	status=0; \
 	for prefix in $(GRADE_PREFIXES); do \
-	  grade=$${prefix#$(TOP)}; folder=$(WRAPPER_DIR)$$grade; limits=signoff/$$prefix.limits.toml; \
+	  grade=$${prefix#$(TOP)}; folder=$(WRAPPER_DIR)$$grade; \
 	  mkdir -p $$folder; \
 	  $(PYTHON) scripts/readback_wrapper.py netlist --netlist $(VIEWS_DIR)/$(TOP).v \
-	    --sdc $(VIEWS_DIR)/$${prefix}_func_SS.sdc --limits $$limits \
-	    --block $(VIEWS_DIR)/readback$${grade}_func_SS_ports.rpt \
-	    --out $$folder/$(TOP)_wrapper.v --port-list $$folder/ports.txt || { status=1; continue; }; \
-	  for tag in $(SDC_CORNERS); do \
-	    VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$tag WRAPPER_NETLIST=$$folder/$(TOP)_wrapper.v \
-	      HANDOFF_SDC=$(VIEWS_DIR)/$${prefix}_func_$$tag.sdc PORT_LIST=$$folder/ports.txt \
-	      BLOCK_REPORT=$(VIEWS_DIR)/readback$${grade}_func_$${tag}_ports.rpt PORT_REPORT=$$folder/wrapper_$${tag}_ports.rpt \
-	      openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/read_wrapper.tcl \
-	      > $$folder/wrapper_$$tag.log 2>&1 || { tail $$folder/wrapper_$$tag.log; status=1; continue; }; \
-	    $(PYTHON) scripts/readback_wrapper.py compare --corner $$tag --netlist $(VIEWS_DIR)/$(TOP).v \
-	      --limits $$limits --liberty $(VIEWS_DIR)/$(TOP)_$$tag.lib --clock clk --clock s_axil_aclk \
-	      --block $(VIEWS_DIR)/readback$${grade}_func_$${tag}_ports.rpt \
-	      --wrapper $$folder/wrapper_$${tag}_ports.rpt --log $$folder/wrapper_$$tag.log \
-	      --tolerance $(WRAPPER_TOLERANCE) --pessimism $(WRAPPER_PESSIMISM) \
-	      $(foreach allow,$(WRAPPER_ALLOW),--allow '$(allow)') --table $$folder/table_$$tag.txt | \
-	      tee $$folder/compare_$$tag.txt; \
-	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	  done; \
+	    --sdc $(VIEWS_DIR)/$${prefix}_$(WRAPPER_FIRST).sdc --mode $(firstword $(MODES)) \
+	    --limits signoff/$$prefix.limits.toml --block $(VIEWS_DIR)/readback$${grade}_$(WRAPPER_FIRST)_ports.rpt \
+	    --out $$folder/$(TOP)_wrapper.v --port-list $$folder/ports.txt || status=1; \
 	done; \
 	test $$status -eq 0
+	$(MAKE) --no-print-directory -k -O -j$(VIEW_JOBS) $(WRAPPER_RUNS)
+
+$(WRAPPER_RUNS):
+	prefix=$(call view_run,2); mode=$(call view_run,3); tag=$(call view_run,4); \
+	folder=$(WRAPPER_DIR)$(subst $(TOP),,$(call view_run,2)); name=$${mode}_$$tag; \
+	block=$(VIEWS_DIR)/readback$(subst $(TOP),,$(call view_run,2))_$${name}_ports.rpt; \
+	VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$tag WRAPPER_NETLIST=$$folder/$(TOP)_wrapper.v \
+	  HANDOFF_SDC=$(VIEWS_DIR)/$${prefix}_$$name.sdc PORT_LIST=$$folder/ports.txt \
+	  BLOCK_REPORT=$$block PORT_REPORT=$$folder/wrapper_$${name}_ports.rpt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/read_wrapper.tcl \
+	  > $$folder/wrapper_$$name.log 2>&1 || { tail $$folder/wrapper_$$name.log; exit 1; }; \
+	$(PYTHON) scripts/readback_wrapper.py compare --grade $$prefix --mode $$mode --corner $$tag \
+	  --netlist $(VIEWS_DIR)/$(TOP).v --limits signoff/$$prefix.limits.toml \
+	  --liberty $(VIEWS_DIR)/$(TOP)_$$tag.lib --clock clk --clock s_axil_aclk \
+	  --block $$block --wrapper $$folder/wrapper_$${name}_ports.rpt --port-list $$folder/ports.txt \
+	  --log $$folder/wrapper_$$name.log --tolerance $(WRAPPER_TOLERANCE) --pessimism $(WRAPPER_PESSIMISM) \
+	  $(foreach allow,$(WRAPPER_ALLOW),--allow '$(allow)') $(foreach port,$(WRAPPER_ONLY),--wrapper-only '$(port)') \
+	  --table $$folder/table_$$name.txt > $$folder/compare_$$name.txt; \
+	status=$$?; cat $$folder/compare_$$name.txt; exit $$status
 
 views-check-lef:
 	$(PYTHON) scripts/check_views.py lef --netlist $(VIEWS_DIR)/$(TOP).v --pin-order flow/pin_order.cfg \

@@ -85,6 +85,56 @@ if {$derates != 2} {
   lappend faults "$derates global derates in $::env(HANDOFF_SDC), expected early and late"
 }
 
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# The SDC's case analysis and false paths, moved from the block's ports to
+# the pins of its instance. The model's arcs carry no condition, so a held
+# pin stops only the arcs that start or end on it. The other exceptions of
+# the SDC bound the resets, which have no port delay and no wrapper register.
+proc block_pins {words} {
+  set pins {}
+  foreach word $words {
+    lappend pins $::block/$word
+  }
+  return [get_pins $pins]
+}
+set handle [open $::env(PORT_LIST)]
+set ports [split [string trim [read $handle]] \n]
+close $handle
+set port_object {\[get_ports +(?:\{([^\}]*)\}|([^\]\s\{]+))\]}
+set moved 0
+foreach line [split $sdc \n] {
+  set words {}
+  foreach {-> braced plain} [regexp -all -inline $port_object $line] {
+    lappend words {*}$braced {*}$plain
+  }
+  if {[regexp {^set_case_analysis +([01]) +} $line -> value] && [llength $words]} {
+    set_case_analysis $value [block_pins $words]
+    incr moved
+  } elseif {[regexp {^set_false_path } $line]} {
+    if {[regexp {\[get_(pins|cells|clocks|nets)\M} $line]} {
+      lappend faults "false path on other objects than ports: $line"
+      continue
+    }
+    set command [regsub -all {(?:-from|-to|-through) +\[get_ports +(?:\{([^\}]*)\}|([^\]\s\{]+))\]} $line \
+      {-through [block_pins {\1 \2}]}]
+    eval $command
+    incr moved
+  } elseif {[regexp {^set_(max_delay|min_delay|multicycle_path) } $line]} {
+    foreach word $words {
+      set pattern [string map {[ \\[ ] \\]} $word]
+      foreach port $ports {
+        if {[string match $pattern $port]} {
+          lappend faults "exception on wrapper port $port, not moved to the wrapper: $line"
+        }
+      }
+    }
+  }
+}
+puts "mode: $moved case analysis and false path commands moved to the pins of $block"
+
 # The model's delay arcs already carry the block's derates, and its checks
 # were written under them, so the derates apply to the wrapper's own cells
 # only
@@ -114,9 +164,6 @@ foreach clock [all_clocks] {
 
 # The block's ports carried the SDC's loads. The wrapper's registers add
 # their pins to the port nets, so the nets take that much less.
-set handle [open $::env(PORT_LIST)]
-set ports [split [string trim [read $handle]] \n]
-close $handle
 foreach side {inputs outputs} {
   if {![regexp -line "^set_load +(\\S+) +\\\[all_$side\\\]$" $sdc -> load($side)]} {
     lappend faults "no set_load on all_$side in $::env(HANDOFF_SDC)"

@@ -14,7 +14,6 @@ from check_views import groups
 
 REGISTER_CELL = "DFFHQNx1_ASAP7_75t_R"
 DRIVE_CELL = "BUFx4_ASAP7_75t_R"
-MODE = "func"
 CHECKS = ("setup", "hold")
 EDGES = ("rise", "fall")
 
@@ -84,10 +83,10 @@ def clock_of(port, clocks):
     return matches.pop()
 
 
-def budget_groups(path):
+def budget_groups(path, mode):
     groups_found = []
     for group in tomllib.loads(Path(path).read_text())["timing"]["port"]:
-        if MODE in group.get("modes", [MODE]):
+        if mode in group.get("modes", [mode]):
             groups_found.append(group)
     return groups_found
 
@@ -96,7 +95,13 @@ def budget_of(port, direction, budgets):
     for group in budgets:
         if any(sdc_pattern(name).match(port) for name in group["name"]):
             return " ".join(group["name"]), group["%s_ns" % direction][1] * 1000.0
-    fail("%s is in no budget group of the %s mode" % (port, MODE))
+    fail("%s is in no budget group of the mode" % port)
+
+
+def interface(port):
+    """Port group of the summary: the name up to its first underscore, s_axil as one."""
+    match = re.match(r"(s_axil|[a-z]+)_", port)
+    return match.group(1) if match else base(port)
 
 
 def clock_tree_delays(path, clocks):
@@ -147,7 +152,7 @@ def report_ports(path):
 def write_netlist(args):
     ports = read_ports(args.netlist)
     clocks = port_clocks(args.sdc)
-    budgets = budget_groups(args.limits)
+    budgets = budget_groups(args.limits, args.mode)
     chosen = report_ports(args.block)
 
     # At least one input and one output of every budget group of the mode
@@ -264,21 +269,25 @@ def path_figures(lines, pin, clock_pins):
 
 def compare(args):
     ports = read_ports(args.netlist)
-    budgets = budget_groups(args.limits)
+    budgets = budget_groups(args.limits, args.mode)
     trees = clock_tree_delays(args.liberty, args.clocks)
     block = read_reports(args.block)
     wrapper = read_reports(args.wrapper)
     chosen = report_ports(args.block)
+    label = "readback_wrapper %s %s %s" % (args.grade, args.mode, args.corner)
     failures = []
 
     for number, line in enumerate(Path(args.log).read_text().splitlines(), 1):
         if TOOL_MESSAGE.search(line):
             failures.append("wrapper session line %d: %s" % (number, line.strip()))
+    for port in Path(args.port_list).read_text().split():
+        if port not in chosen:
+            failures.append("%s: a wrapper port without a port delay in the %s read-back" % (port, args.mode))
 
     header = "%-18s %6s %-5s %-4s %8s %9s %9s %9s %9s %9s %7s" % (
         "port", "budget", "check", "edge", "tree", "t SDC", "t wrapper", "block", "expected", "wrapper", "diff")
     table = [
-        "readback_wrapper %s: block slack from the hand-off SDC read-back, wrapper slack from the LEF" % args.corner,
+        "%s: block slack from the hand-off SDC read-back, wrapper slack from the LEF" % label,
         "and Liberty, at most %.1f ps more or %.1f ps less than expected. t is the arrival at an" % (
             args.tolerance, args.pessimism),
         "input or the required time at an output, from the clock edge at the clock pin of the block, in ps.",
@@ -296,8 +305,21 @@ def compare(args):
         allowed[(fields[0], fields[1])] = float(fields[2])
     used = set()
 
+    # Ports that the mode holds constant in the block, while the model keeps
+    # their arcs, which carry no condition
+    model_only = set()
+    for entry in args.wrapper_only:
+        fields = entry.split(":")
+        if len(fields) != 2:
+            fail("--wrapper-only %s is not MODE:PORT" % entry)
+        if fields[0] == args.mode:
+            model_only.add(fields[1])
+    model_only_used = set()
+
     kinds = {}
+    interfaces = {}
     unpathed = 0
+    only_in_wrapper = 0
     for port in chosen:
         direction = direction_of(port, ports)
         _, budget = budget_of(port, direction, budgets)
@@ -312,6 +334,13 @@ def compare(args):
                 if flat["slack"] is None and top["slack"] is None:
                     unpathed += 1
                     table.append("%-18s %6.0f %-5s %-4s %s" % (port, budget, check, edge, "no path in either"))
+                    continue
+                listed = next((name for name in (port, base(port)) if name in model_only), None)
+                if flat["slack"] is None and listed:
+                    only_in_wrapper += 1
+                    model_only_used.add(listed)
+                    table.append("%-18s %6.0f %-5s %-4s %s %+.1f" % (
+                        port, budget, check, edge, "constant in the block, wrapper slack", top["slack"]))
                     continue
                 if flat["slack"] is None or top["slack"] is None:
                     side = "block" if flat["slack"] is None else "wrapper"
@@ -344,6 +373,7 @@ def compare(args):
                 expected = flat["slack"] + shift
                 difference = top["slack"] - expected
                 kinds.setdefault("%s %s" % (direction, check), []).append((difference, port, edge))
+                interfaces.setdefault(interface(port), []).append((difference, port, check, edge))
                 # More wrapper slack than expected means a model that
                 # hides some of the block's own delay from the chip
                 mark = ""
@@ -363,9 +393,10 @@ def compare(args):
                     difference, mark))
     Path(args.table).write_text("\n".join(table) + "\n")
 
-    # Wrapper slack less the expected one, by kind of path
-    print("readback_wrapper %s: %d ports, %d paths compared, %d port edges without a path in either" % (
-        args.corner, len(chosen), sum(len(rows) for rows in kinds.values()), unpathed))
+    # Wrapper slack less the expected one, by kind of path and port group
+    compared = sum(len(rows) for rows in kinds.values())
+    print("%s: %d ports, %d paths compared, %d port edges without a path in either, %d in the wrapper only" % (
+        label, len(chosen), compared, unpathed, only_in_wrapper))
     print("%-14s %6s %9s %9s   %s" % ("paths", "count", "lowest", "highest", "highest at"))
     for kind in ("input setup", "input hold", "output setup", "output hold"):
         rows = sorted(kinds.get(kind, []))
@@ -373,11 +404,21 @@ def compare(args):
             print("%-14s %6d" % (kind, 0))
             continue
         print("%-14s %6d %+9.1f %+9.1f   %s %s" % (kind, len(rows), rows[0][0], rows[-1][0], rows[-1][1], rows[-1][2]))
+    print("%-14s %6s %9s %9s   %s" % ("ports", "count", "lowest", "highest", "highest at"))
+    for name in sorted(interfaces):
+        rows = sorted(interfaces[name])
+        print("%-14s %6d %+9.1f %+9.1f   %s %s %s" % (
+            name, len(rows), rows[0][0], rows[-1][0], rows[-1][1], rows[-1][2], rows[-1][3]))
     for name, check in sorted(allowed):
         if (name, check) not in used:
             failures.append("--allow %s:%s matches no compared path" % (name, check))
         else:
             print("allowed: %s %s up to %.1f ps above the expected slack" % (name, check, allowed[(name, check)]))
+    for name in sorted(model_only):
+        if name not in model_only_used:
+            failures.append("--wrapper-only %s:%s matches no path that only the wrapper has" % (args.mode, name))
+        else:
+            print("wrapper only: %s, constant in the block's %s mode" % (name, args.mode))
     print("full table in %s" % args.table)
     print()
 
@@ -387,10 +428,10 @@ def compare(args):
     if len(failures) > shown:
         print("FAIL  ... and %d more, listed in the table" % (len(failures) - shown))
     if failures:
-        print("readback_wrapper %s: FAIL, %d failed" % (args.corner, len(failures)))
+        print("%s: FAIL, %d failed" % (label, len(failures)))
         return 1
-    print("readback_wrapper %s: PASS, %d paths at most %.1f ps above (%d allowed further) and %.1f ps below the expected slack" % (
-        args.corner, sum(len(rows) for rows in kinds.values()), args.tolerance, len(allowed), args.pessimism))
+    print("%s: PASS, %d paths at most %.1f ps above (%d allowed further) and %.1f ps below the expected slack" % (
+        label, compared, args.tolerance, len(allowed), args.pessimism))
     return 0
 
 
@@ -399,13 +440,16 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     netlist = steps.add_parser("netlist", help="write the wrapper netlist")
     netlist.add_argument("--netlist", required=True, help="hand-off netlist of the block")
-    netlist.add_argument("--sdc", required=True, help="hand-off SDC of the functional mode")
+    netlist.add_argument("--sdc", required=True, help="hand-off SDC of the mode")
+    netlist.add_argument("--mode", required=True)
     netlist.add_argument("--limits", required=True)
     netlist.add_argument("--top", default="winch_csa")
     netlist.add_argument("--block", required=True, help="port paths of the block read-back")
     netlist.add_argument("--out", required=True)
     netlist.add_argument("--port-list", required=True, help="ports of the wrapper, one a line")
     check = steps.add_parser("compare", help="compare the wrapper's slacks with the block's")
+    check.add_argument("--grade", required=True, help="configuration prefix of the grade")
+    check.add_argument("--mode", required=True)
     check.add_argument("--corner", required=True)
     check.add_argument("--netlist", required=True, help="hand-off netlist of the block")
     check.add_argument("--limits", required=True)
@@ -414,11 +458,14 @@ def main():
     check.add_argument("--instance", default="block")
     check.add_argument("--block", required=True, help="port paths of the block read-back")
     check.add_argument("--wrapper", required=True, help="port paths of the wrapper")
+    check.add_argument("--port-list", required=True, help="ports of the wrapper, one a line")
     check.add_argument("--log", required=True, help="log of the wrapper session")
     check.add_argument("--tolerance", type=float, required=True, help="ps of wrapper slack above the expected")
     check.add_argument("--pessimism", type=float, required=True, help="ps of wrapper slack below the expected")
     check.add_argument("--table", required=True, help="file for the table of every path")
     check.add_argument("--allow", action="append", default=[], help="PORT:CHECK:PS, a wider bound for a port or bus")
+    check.add_argument("--wrapper-only", action="append", default=[],
+                       help="MODE:PORT, a port or bus that the mode holds constant in the block")
     args = parser.parse_args()
     if args.step == "netlist":
         write_netlist(args)
