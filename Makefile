@@ -264,7 +264,7 @@ views-sdc:
 # any endpoint without a check fails. Every read-back also writes the paths
 # of every port with a port delay for the wrapper. Each session runs on one
 # core, VIEW_JOBS side by side.
-VIEW_JOBS     = 4
+VIEW_JOBS     ?= 4
 READBACK_RUNS = $(foreach prefix,$(GRADE_PREFIXES),$(foreach mode,$(MODES),$(foreach tag,$(SDC_CORNERS), \
                   readback/$(prefix)/$(mode)/$(tag))))
 view_run      = $(word $(1),$(subst /, ,$@))

@@ -272,10 +272,9 @@ name    = "view_setup_arc_optimistic"
 build   = "python3 tests/faults/view_liberty_setup.py"
 command = "make views-wrapper"
 says    = "FAIL  cmd_valid setup rise: wrapper slack"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_SS.lib",
-           "build/views/winch_csa_FF.lib", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_func_FF.sdc",
-           "build/views/readback_func_SS_ports.rpt", "build/views/readback_func_FF_ports.rpt",
-           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
+           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
+           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
@@ -283,10 +282,21 @@ name    = "view_output_arc_optimistic"
 build   = "python3 tests/faults/view_liberty_output.py"
 command = "make views-wrapper"
 says    = "FAIL  s_axil_rdata[30] setup rise: wrapper slack"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_SS.lib",
-           "build/views/winch_csa_FF.lib", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_func_FF.sdc",
-           "build/views/readback_func_SS_ports.rpt", "build/views/readback_func_FF_ports.rpt",
-           "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
+           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
+           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+           "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+
+# Caught only by the shift-mode comparison at TT, since functional mode
+# holds scan_out low in the block
+[[fault]]
+name    = "view_scan_output_arc_optimistic"
+build   = "python3 tests/faults/view_liberty_scan_output.py"
+command = "make views-wrapper"
+says    = "FAIL  scan_out[5] setup rise: wrapper slack"
+needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
+           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
+           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
