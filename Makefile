@@ -264,7 +264,7 @@ views-sdc:
 # any endpoint without a check fails. Every read-back also writes the paths
 # of every port with a port delay for the wrapper. Each session runs on one
 # core, VIEW_JOBS side by side.
-VIEW_JOBS     ?= 4
+VIEW_JOBS    ?= 4
 READBACK_RUNS = $(foreach prefix,$(GRADE_PREFIXES),$(foreach mode,$(MODES),$(foreach tag,$(SDC_CORNERS), \
                   readback/$(prefix)/$(mode)/$(tag))))
 view_run      = $(word $(1),$(subst /, ,$@))
@@ -299,7 +299,8 @@ WRAPPER_FIRST     = $(firstword $(MODES))_$(firstword $(SDC_CORNERS))
 
 # Paths allowed beyond WRAPPER_TOLERANCE, as PORT:CHECK:PS, each with the
 # margin that the integration notes must then ask of the chip. Release 1.1's
-# layout needed three; on the release 2.0 layout every path is within 5 ps.
+# layout needed three; on the release 2.0 layout every path of every mode
+# and corner is within 5 ps.
 WRAPPER_ALLOW =
 
 # Ports that a mode holds constant in the block while the model keeps their
