@@ -18,7 +18,8 @@ RTL freeze. One layout serves two speed grades, with the core clock at
 1.0 GHz and at 900 MHz. Ports, fields, registers and reset behaviour are
 given in the Winch-CSA interface datasheet, and the figures quoted here
 come from the layout of release 2.0 (run G-P3 of the run table) and its
-hand-off views (run G-V5).
+hand-off views (run G-V5, and runs H-V2 to H-V4 for the TT constraints
+and the wrapper read-back).
 
 2 Hand-off views
 ================
@@ -37,7 +38,7 @@ layouts, macros as empty cells
 abstract with pins, M7 supply pins   ``.lef``   all           all        yes
 and obstructions on M1 to M7, the
 supply pins left open
-timing model                         ``.lib``   SS, TT, FF    ``func``   yes
+timing model                         ``.lib``   SS, TT, FF    all        yes
 routed netlist with scan             ``.v``     all           all        no
 extracted parasitics                 ``.spef``  SS, TT, FF    all        no
 constraints, one file per grade,     ``.sdc``   SS, TT, FF    ``func``,  yes
@@ -191,12 +192,12 @@ minimum delay on the capture side of setup and the launch side of hold,
 and the maximum on the other two. It takes both at zero transition,
 whatever the transition of the clock. The table gives them.
 
-=================  ==========  ==========  ==========  ==========
-Pin                SS min      SS max      FF min      FF max
-=================  ==========  ==========  ==========  ==========
-``clk``            209.3 ps    238.4 ps    120.5 ps    140.6 ps
-``s_axil_aclk``    153.6 ps    167.8 ps    89.5 ps     99.4 ps
-=================  ==========  ==========  ==========  ==========
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+Pin                SS min      SS max      TT min      TT max      FF min      FF max
+=================  ==========  ==========  ==========  ==========  ==========  ==========
+``clk``            209.3 ps    238.4 ps    154.4 ps    173.6 ps    120.5 ps    140.6 ps
+``s_axil_aclk``    153.6 ps    167.8 ps    113.1 ps    123.8 ps    89.5 ps     99.4 ps
+=================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The models carry the block's own derates. The layout tool writes the
 setup and hold checks of the inputs under the views constraints' derates,
@@ -209,19 +210,30 @@ cell, for example ``set_timing_derate -cell_delay -early 1.0`` and
 ``-late 1.0`` on ``winch_csa_SS/winch_csa``, and apply its own derates to
 its own cells only.
 
-``make views`` reads the LEF and Liberty of SS and FF in a wrapper that
-``scripts/readback_wrapper.py`` writes. The wrapper holds the block and a
-``DFFHQNx1_ASAP7_75t_R`` register of the kit on every port that has a port
-delay in the functional hand-off SDC, 1,072 of the 1,110, the scan ports
-left out. Each input register drives its port through
+The model was written with ``scan_en`` and ``scan_mode`` free, so it holds
+the arcs of both modes, and its arcs carry no condition. In functional
+mode the chip must hold ``scan_en`` and ``scan_mode`` at 0 by case
+analysis on the block's pins, which removes their arcs. ``scan_out``
+then keeps a clock-to-output arc from ``clk``, although the block holds
+it low in that mode, so the chip sees a path that is not there. In shift
+mode the chip must hold ``scan_mode`` at 1 on the block's pin and take
+out the path from ``scan_en`` to ``scan_out``, as the shift files do.
+
+``make views`` reads the LEF and Liberty of SS, TT and FF in a wrapper
+that ``scripts/readback_wrapper.py`` writes. The wrapper holds the block
+and a ``DFFHQNx1_ASAP7_75t_R`` register of the kit on every port that has
+a port delay in the hand-off SDC, 1,106 of the 1,110, the scan ports
+included. Each input register drives its port through
 ``BUFx4_ASAP7_75t_R``, and each port net carries the SDC's 4 fF together
 with the pins of the wrapper's registers. A fresh timer session for each
-corner reads the kit's cells, the block's LEF and Liberty of that corner,
-and the clocks, uncertainties and global derates of the hand-off SDC, with
-the block's cell exempt from the derates. The clock pins take the
-transition that the SDC's driver gives them, 54.1 ps on ``clk`` at SS. The
-session fails if a pin of the LEF and of the Liberty differ in name or
-direction.
+grade, mode and corner reads the kit's cells, the block's LEF and Liberty
+of that corner, and the clocks, uncertainties and global derates of the
+hand-off SDC of that mode and corner, with the block's cell exempt from
+the derates. The SDC's case analysis and false paths are set on the
+block's pins, as the chip would set them. The clock pins take the
+transition that the SDC's driver gives them, 53.0 ps on ``clk`` at SS.
+The session fails if a pin of the LEF and of the Liberty differ in name
+or direction.
 
 Each wrapper slack, at each check and edge, is compared with the slack of
 the same port in the block's own read-back of the hand-off SDC. The two
@@ -250,31 +262,35 @@ reads an outside time of 703.6 ps in the SDC and 342.8 ps in the wrapper,
 with a clock tree delay of 209.3 ps.
 
 The check fails on a wrapper slack more than 5 ps above the expected one
-or more than 25 ps below it, and on a path that only one of the two
-sessions finds. It runs for each grade, with that grade's hand-off SDC
-and limits. The table gives the wrapper slack less the expected one by
-kind of path over the 1,072 ports of run G-V5, which are the same in both
-grades.
+or more than 25 ps below it, on a path that only one of the two sessions
+finds, and on a wrapper port that the read-back of a mode does not time.
+The one exception is ``scan_out`` in functional mode, where the check
+requires that the block has no path and only reports the wrapper's slack
+(``WRAPPER_ONLY`` in the Makefile). It runs for each grade, with that
+grade's hand-off SDC and limits. The table gives the wrapper slack less
+the expected one, in ps, by kind of path over the 1,106 ports of run
+H-V4 in shift mode. Both grades give the same figures. Functional mode
+gives the same or narrower ranges, since it does not time ``scan_en``
+and ``scan_out``.
 
-=============  ===============  ===============
-Paths          SS               FF
-=============  ===============  ===============
-input setup    -1.4 to +4.2     +0.2 to +3.3
-input hold     -18.7 to -1.3    -10.1 to -1.2
-output setup   -5.0 to -3.5     -4.5 to -3.1
-output hold    +2.3 to +3.4     +2.4 to +3.3
-=============  ===============  ===============
+=============  ===============  ===============  ===============
+Paths          SS               TT               FF
+=============  ===============  ===============  ===============
+input setup    -1.4 to +4.2     +0.0 to +3.4     +0.2 to +3.3
+input hold     -18.7 to -1.3    -13.8 to -1.0    -10.1 to -1.2
+output setup   -5.0 to -3.5     -4.6 to -3.3     -4.5 to -3.1
+output hold    +2.3 to +3.4     +2.4 to +3.4     +2.4 to +3.3
+=============  ===============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
 slack than the block's own timing. No path of the release 2.0 views is
-optimistic by more than 5 ps, and the check allows none beyond it. The
-chip must keep 5 ps of margin on every path to and from the block's
-ports. On release 1.1's layout six setup paths of ``rtn_data`` and
-``rtn_valid[1]`` read 5.1 and 5.2 ps and the hold of ``s_axil_awaddr[0]``
-11.9 ps (run G-V3), because the layout tool's model writer takes an ideal
-ramp at the clock pin where the block's timing has the SDC's driver, and
-that pin net held 15.5 fF. The scan ports, shift mode and the TT model
-are not compared.
+optimistic by more than 5 ps in either mode or at any corner, and the
+check allows none beyond it. The chip must keep 5 ps of margin on every
+path to and from the block's ports. On release 1.1's layout six setup
+paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps and the
+hold of ``s_axil_awaddr[0]`` 11.9 ps (run G-V3), because the layout
+tool's model writer takes an ideal ramp at the clock pin where the
+block's timing has the SDC's driver, and that pin net held 15.5 fF.
 
 7 Pins
 ======
