@@ -4,8 +4,8 @@
 # ==============================================================================
 
 # Nothing of the block is read here but its abstract LEF, its Liberty of one
-# corner and the clocks of its hand-off SDC. The wrapper's registers come
-# from the kit.
+# corner and the clocks, case analysis and false paths of its hand-off SDC.
+# The wrapper's registers come from the kit.
 set views_dir    $::env(VIEWS_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set corner       $::env(CORNER)
