@@ -217,6 +217,12 @@ def table(def_file, lef_files, plan_file, out_file):
     fill = sum(sizes[cell][0] * sizes[cell][1] for _, cell, _, _ in components if cell.startswith("FILLER"))
     free = sum(decap) + fill
 
+    centres = {index: ((min(c[2] for c in cells) + max(c[2] for c in cells)) / 2,
+                       (min(c[3] for c in cells) + max(c[3] for c in cells)) / 2)
+               for index, cells in islands.items()}
+    nearest = [min(abs(x - ox) + abs(y - oy) for other, (ox, oy) in centres.items() if other != index)
+               for index, (x, y) in centres.items()] if len(centres) > 1 else [0.0]
+
     rows = []
     for index in sorted(islands):
         cells = islands[index]
@@ -248,6 +254,10 @@ def table(def_file, lef_files, plan_file, out_file):
         f"standard cells without taps, decap and fill, and the farthest register lies "
         f"{result['worst']:.1f} um from the farthest cell of its nearest island "
         f"(``{result['worst_name']}``). Spans and centres are those of the cell centres.",
+        "",
+        f"The pitch, from each island to its nearest neighbour (Manhattan, between centres), is "
+        f"{sum(nearest) / len(nearest):.1f} um on average, {min(nearest):.1f} um at least and "
+        f"{max(nearest):.1f} um at most.",
         "",
         f"Decap fills {len(decap)} gaps with {sum(decap):.1f} um2, "
         f"{100.0 * sum(decap) / free if free else 0.0:.1f}% of the {free:.1f} um2 of free row area, "
