@@ -453,6 +453,56 @@ equiv-placed:
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACE_DIR)/$(TOP)_placed.v EQUIV_REMOVE_PORTS=scan_out
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO on spare cells
+# ------------------------------------------------------------------------------
+
+# A change list rewires spare cells on the routed database, fill and decap
+# included, and the router takes only the changed nets. The script stops if
+# any cell is added, removed, moved or resized. ECO_METAL_FROM may name
+# another start database.
+ECO_METAL_DIR   = $(BUILD)/eco_metal
+ECO_METAL_FROM ?= $(ROUTED_DB)
+ECO_CHANGES    ?= eco/spare_trial.changes
+ECO_METAL_DEF   = $(ECO_METAL_DIR)/$(TOP).def
+ECO_METAL_GDS   = $(ECO_METAL_DIR)/$(TOP).gds
+
+.PHONY: eco-metal eco-metal-gds trial-source trial-equiv trial-signoff
+
+eco-metal:
+	test -f $(ECO_CHANGES)
+	mkdir -p $(ECO_METAL_DIR)
+	$(LAYOUT_ENV) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_METAL_FROM=$(ECO_METAL_FROM) ECO_CHANGES=$(ECO_CHANGES) \
+	  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; test $${PIPESTATUS[0]} -eq 0
+
+eco-metal-gds:
+	test -f $(ECO_METAL_DEF)
+	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO_METAL_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --cells ,$(STREAM_GDS)) --allow-empty '^fake' --out $(ECO_METAL_GDS)
+	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $(ECO_METAL_GDS) || { rm -f $(ECO_METAL_GDS); exit 1; }
+
+# The trial's RTL change is a patch applied to a copy of rtl/, and the ECO
+# netlist is proved equal to that copy. Its sign-off configuration judges
+# the ECO layout against the routed start.
+TRIAL_PATCH  = eco/spare_trial.patch
+TRIAL_SOURCE = $(ECO_METAL_DIR)/source
+TRIAL_CONFIG = signoff/$(TOP)_spare_trial.toml
+TRIAL_OUT    = $(BUILD)/signoff_trial
+
+trial-source:
+	rm -rf $(TRIAL_SOURCE)
+	mkdir -p $(TRIAL_SOURCE)
+	cp -r rtl $(TRIAL_SOURCE)/
+	patch -d $(TRIAL_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(TRIAL_PATCH)
+	sed 's|^rtl/|$(TRIAL_SOURCE)/rtl/|' rtl/files.f > $(TRIAL_SOURCE)/rtl/files.f
+
+trial-equiv: trial-source
+	$(MAKE) equiv RTL_LIST=$(TRIAL_SOURCE)/rtl/files.f EQUIV_NETLIST=$(ECO_METAL_DIR)/$(TOP).v \
+	  EQUIV_REMOVE_PORTS=scan_out EQUIV_DIR=$(BUILD_REAL)/eco_metal/equiv
+
+trial-signoff:
+	signoff run $(TRIAL_CONFIG) --only frozen,slack,electrical --out $(TRIAL_OUT)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
