@@ -466,7 +466,7 @@ ECO_CHANGES    ?= eco/spare_trial.changes
 ECO_METAL_DEF   = $(ECO_METAL_DIR)/$(TOP).def
 ECO_METAL_GDS   = $(ECO_METAL_DIR)/$(TOP).gds
 
-.PHONY: eco-metal eco-metal-gds trial-source trial-equiv trial-signoff
+.PHONY: eco-metal eco-metal-gds trial-source trial-synth trial-equiv trial-signoff
 
 eco-metal:
 	test -f $(ECO_CHANGES)
@@ -481,22 +481,30 @@ eco-metal-gds:
 	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $(ECO_METAL_GDS) || { rm -f $(ECO_METAL_GDS); exit 1; }
 
 # The trial's RTL change is a patch applied to a copy of rtl/, and the ECO
-# netlist is proved equal to that copy. Its sign-off configuration judges
-# the ECO layout against the routed start.
+# netlist is proved equal to that copy. The check is guided by the stages of
+# a synthesis of the copy, since those of the release RTL lead it astray.
+# The sign-off configuration judges the ECO layout against the routed start.
 TRIAL_PATCH  = eco/spare_trial.patch
 TRIAL_SOURCE = $(ECO_METAL_DIR)/source
+TRIAL_LIST   = $(TRIAL_SOURCE)/rtl/files.f
+TRIAL_SYNTH  = $(ECO_METAL_DIR)/synth
 TRIAL_CONFIG = signoff/$(TOP)_spare_trial.toml
 TRIAL_OUT    = $(BUILD)/signoff_trial
 
-trial-source:
+trial-source: $(TRIAL_LIST)
+
+$(TRIAL_LIST): $(TRIAL_PATCH) $(RTL_LIST) $(RTL_FILES)
 	rm -rf $(TRIAL_SOURCE)
 	mkdir -p $(TRIAL_SOURCE)
 	cp -r rtl $(TRIAL_SOURCE)/
 	patch -d $(TRIAL_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(TRIAL_PATCH)
-	sed 's|^rtl/|$(TRIAL_SOURCE)/rtl/|' rtl/files.f > $(TRIAL_SOURCE)/rtl/files.f
+	sed 's|^rtl/|$(TRIAL_SOURCE)/rtl/|' $(RTL_LIST) > $@
 
-trial-equiv: trial-source
-	$(MAKE) equiv RTL_LIST=$(TRIAL_SOURCE)/rtl/files.f EQUIV_NETLIST=$(ECO_METAL_DIR)/$(TOP).v \
+trial-synth: $(TRIAL_LIST)
+	$(MAKE) synth SYNTH_DIR=$(TRIAL_SYNTH) RTL_LIST=$(TRIAL_LIST)
+
+trial-equiv: trial-synth
+	$(MAKE) equiv RTL_LIST=$(TRIAL_LIST) SYNTH_DIR=$(TRIAL_SYNTH) EQUIV_NETLIST=$(ECO_METAL_DIR)/$(TOP).v \
 	  EQUIV_REMOVE_PORTS=scan_out EQUIV_DIR=$(BUILD_REAL)/eco_metal/equiv
 
 trial-signoff:
