@@ -118,7 +118,8 @@ $(FLOORPLAN_DEF): $(STACK_LEF) $(SYNTH_NETLIST) $(FUNC_SDC) flow/setup.tcl flow/
 
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(PNR_HOOKS)
+$(PLACED_DEF): $(FLOORPLAN_DEF) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/checks.tcl \
+               scripts/spare_islands.py $(PNR_HOOKS)
 	mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK_FLOORPLAN) --def $@ --chains 16 || { rm -f $@; exit 1; }
@@ -129,7 +130,7 @@ layout_picture: $(PLACED_DEF)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl $(PNR_HOOKS)
+$(CTS_DB): $(PLACED_DEF) flow/setup.tcl flow/checks.tcl flow/cts.tcl flow/spares.tcl $(PNR_HOOKS)
 	mkdir -p $(CTS_DIR)
 	$(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -172,6 +173,15 @@ DOC_ROUTED_PNG = doc/$(TOP)_routed.png
 doc-picture: $(FINAL_DEF) scripts/floorplan_picture.py doc-routed-picture
 	$(LAYOUT_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --width 900 --out $(DOC_PNG)
+
+# The committed island table, from the final layout and the flow's plan
+SPARE_TABLE = runs/spare_islands.rst
+
+.PHONY: spare-table
+
+spare-table: $(FINAL_DEF) scripts/spare_islands.py
+	$(PYTHON) scripts/spare_islands.py table --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --out $(SPARE_TABLE)
 
 doc-routed-picture: $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 \

@@ -9,6 +9,7 @@ if {![info exists ::env(FLOW_CORNERS)] || $::env(FLOW_CORNERS) eq ""} {
 }
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
+source $flow_dir/spares.tcl
 
 set cts_dir [setting CTS_DIR $project_dir/build/cts]
 set hooks [setting FLOW_HOOKS ""]
@@ -172,6 +173,7 @@ if {[begins tree]} {
   read_tree_constraints
   free_test_ports
   set_clock_wires
+  spare_hold tree
 
   detailed_placement
   save_stage $cts_dir tree
@@ -189,7 +191,7 @@ if {[begins tree]} {
 # pin channel. A delay cell holds as much as three plain buffers in less area,
 # and the platform bars it with every other *xp* cell, so the delay cells
 # are freed here for hold repair alone.
-set setup_margin 10
+set setup_margin [setting CTS_SETUP_MARGIN 10]
 set hold_margin  10
 set delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

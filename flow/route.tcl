@@ -23,7 +23,7 @@ if {$hooks ne ""} {
 # ------------------------------------------------------------------------------
 
 # ROUTE_FROM restarts the run at a stage from the database of the one before
-set stage_order {global_route detail_route fill}
+set stage_order {global_route decap detail_route fill}
 set start_stage [setting ROUTE_FROM global_route]
 if {$start_stage ni $stage_order} {
   error "route: ROUTE_FROM must be one of $stage_order"
@@ -80,8 +80,11 @@ proc report_stage {stage parasitics} {
 # ------------------------------------------------------------------------------
 
 # Detailed routing starts only from a route without overflow and with setup
-# within 1% of the period, since later repair on routed wires is slow.
-set setup_margin 5
+# within 1% of the period, since later repair on routed wires is slow. The
+# repair aims at 70 ps, because runs that differ only in the thread count
+# end 40 ps apart when it stops at a few ps, and the release must keep the
+# slack of the one before.
+set setup_margin [setting ROUTE_SETUP_MARGIN 70]
 set hold_margin  10
 set setup_floor  [expr {-0.01 * [get_property [get_clocks core_clk] period]}]
 
@@ -104,6 +107,82 @@ if {[begins global_route]} {
   if {$worst < $setup_floor} {
     error [format "route: setup misses by %.1f ps at global route, so detailed routing is not started" $worst]
   }
+}
+
+# ------------------------------------------------------------------------------
+# Decap
+# ------------------------------------------------------------------------------
+
+# Decap goes into every gap that the smallest one fits, before the detailed
+# route, so that the router sees its M1 shapes. Plain fillers take what is
+# left, because the placer stops on a gap that its cells cannot fill. Each
+# gap takes the threshold voltage of its neighbours, so every flavour is
+# offered.
+set decap_cells {}
+foreach vt $vt_flavours {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# The spares' open pins are reached only by a later ECO, so each island's
+# rows keep plain fill for one decap width beyond the island.
+proc clear_decap_at_spares {margin} {
+  set block [ord::get_db_block]
+  set islands [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_i([0-9]+)_} [$inst getName] -> island]} {
+      dict lappend islands $island [$inst getBBox]
+    }
+  }
+  set areas {}
+  dict for {island boxes} $islands {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend areas [list [expr {$x0 - $margin}] $y0 [expr {$x1 + $margin}] $y1]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match DECAP* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  puts "route: $removed decap cells cleared beside [dict size $islands] spare islands"
+}
+
+if {[begins decap]} {
+  filler_placement [concat $decap_cells $filler_cells]
+  clear_decap_at_spares [[[ord::get_db] findMaster DECAPx1_ASAP7_75t_R] getWidth]
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+  set count 0
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match DECAP* [[$inst getMaster] getName]]} {
+      incr count
+      set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  puts [format "route: %d decap cells, %.1f um2" $count [expr {$area / double($dbu * $dbu)}]]
+  save_stage $route_dir decap
 }
 
 # ------------------------------------------------------------------------------
@@ -157,13 +236,8 @@ if {[begins detail_route]} {
 # Filler
 # ------------------------------------------------------------------------------
 
-# Plain fillers carry only the rails, so they go in after routing without
-# touching a wire. Decap cells would need the route to see them. Each gap
-# takes the threshold voltage of its neighbours, so every flavour is offered.
-set filler_cells {}
-foreach vt $vt_flavours {
-  lappend filler_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
+# Every gap is filled ahead of the route, so this finds none unless a repair
+# has moved a cell since.
 
 if {[begins fill]} {
   filler_placement $filler_cells
