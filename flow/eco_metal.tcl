@@ -72,6 +72,55 @@ proc check_cells_in_place {start stage} {
 }
 
 set start_places [cell_places]
+
+# ------------------------------------------------------------------------------
+# Wires of unchanged nets
+# ------------------------------------------------------------------------------
+
+# The router may move a routed neighbour to make way. Each net's wire is
+# kept as its raw path data, so that any net outside the change list whose
+# wire differs from the start stops the run.
+proc wire_paths {} {
+  set paths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set data {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set paths [$net getName] $data
+  }
+  return $paths
+}
+
+proc check_other_wires {start changed} {
+  set now [wire_paths]
+  set moved {}
+  foreach name [lsort -unique [concat [dict keys $start] [dict keys $now]]] {
+    foreach paths {start now} {
+      if {![dict exists [set $paths] $name]} {
+        dict set $paths $name none
+      }
+    }
+    if {![dict exists $changed $name] && [dict get $start $name] ne [dict get $now $name]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    set handle [open $::eco_dir/reports/moved_wires.txt w]
+    foreach name $moved {
+      puts $handle "$name\n  start [dict get $start $name]\n  now   [dict get $now $name]"
+    }
+    close $handle
+    error "eco: [llength $moved] nets outside the change list have other wires, first: [lrange $moved 0 9]"
+  }
+  puts "eco: wires of every net outside the change list as at the start"
+}
+
+set start_wires [wire_paths]
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -85,6 +134,7 @@ global_route -start_incremental
 # Names are written as the database holds them, and # starts a comment.
 set block   [ord::get_db_block]
 set changed [dict create]
+set cut     [dict create]
 set touched [dict create]
 set held    {}
 
@@ -138,6 +188,7 @@ foreach line [split [read $handle] \n] {
       free_dont_touch $net
       $iterm disconnect
       dict set changed [$net getName] 1
+      dict set cut [$net getName] 1
     }
     connect:4 {
       set iterm [signal_pin {*}[lrange $words 1 2] $where]
@@ -202,7 +253,10 @@ proc destroy_wires {names} {
   }
 }
 
-destroy_wires [dict keys $changed]
+# A net that lost a pin loses its wire, which still reaches that pin. A net
+# that only gained pins keeps its wire and is extended to them, because a
+# long net routed anew pushes its neighbours aside.
+destroy_wires [dict keys $cut]
 global_route -end_incremental
 
 proc route_markers {report} {
@@ -215,43 +269,14 @@ proc route_markers {report} {
   return $count
 }
 
-# On a routed block the router can stop with DRT-1231, a pin without an
-# access point, on nets that the ECO never touched. The nets it names lose
-# their wires too and the route runs again.
-set rerouted   [dict keys $changed]
 set drc_report $eco_dir/reports/detail_route.drc.rpt
 set fences     [fence_cell_cuts FAx1_ASAP7_75t_* 0.012]
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  set failed [catch {
-    detailed_route \
-      -bottom_routing_layer M2 \
-      -top_routing_layer    M7 \
-      -output_drc           $drc_report \
-      -verbose              1
-  } message]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
-    error "eco: detailed route: $message"
-  }
-  set access_nets {}
-  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend access_nets [[$iterm getNet] getName]
-    } elseif {[$block findNet $word] ne "NULL"} {
-      lappend access_nets $word
-    }
-  }
-  if {![llength $access_nets]} {
-    error "eco: detailed route: DRT-1231 names no pin or net of the block: $message"
-  }
-  puts "eco: DRT-1231 on [llength $access_nets] nets, rerouted as well: [lrange $access_nets 0 9]"
-  destroy_wires $access_nets
-  set rerouted [lsort -unique [concat $rerouted $access_nets]]
-}
+file delete $drc_report
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $drc_report \
+  -verbose              1
 set markers [route_markers $drc_report]
 puts "eco: detailed route leaves $markers markers"
 if {$markers && [info procs hook_route_markers] ne ""} {
@@ -262,6 +287,10 @@ foreach fence $fences {
 }
 
 check_cells_in_place $start_places "after routing"
+check_other_wires $start_wires $changed
+if {[info procs hook_eco_routed] ne ""} {
+  hook_eco_routed
+}
 check_placement
 check_macros
 check_supplies
@@ -271,9 +300,9 @@ check_supplies
 # ------------------------------------------------------------------------------
 
 set handle [open $eco_dir/reports/nets.txt w]
-puts $handle [join [lsort $rerouted] \n]
+puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
-puts "eco: [llength $rerouted] nets rerouted"
+puts "eco: [dict size $changed] nets rerouted"
 
 # Spare cells by state, for the next change list. A spare is in use once a
 # load hangs on its output.

@@ -12,16 +12,18 @@ design  = "design.json"
 # The AXI4-Lite clock is the core clock divided by two outside the block
 related_clocks = [["core_clk", "axil_clk"]]
 
-# The routed start can be another database (-D routed=DEF)
+# The routed start and the layout judged can be given on the command line
+# (-D routed=DEF, -D layout=DEF), so that the start is timed alone as well
 [vars]
 routed = "build/route/winch_csa_routed.def"
+layout = "build/eco_metal/winch_csa.def"
 
 # The ECO layout of make eco-metal. The netlist of synthesis serves only the
 # equivalence check, which this trial leaves to make trial-equiv against the
 # patched RTL.
 [files]
 synth = "build/synth/winch_csa.v"
-def   = "build/eco_metal/winch_csa.def"
+def   = "$layout"
 gds   = "build/eco_metal/winch_csa.gds"
 
 # ------------------------------------------------------------------------------
