@@ -19,3 +19,12 @@ proc hook_route_markers {} {
   set left [finish_route]
   puts "route: finish_route leaves $left markers"
 }
+
+# Opens, dead ends and rings of the ECO's wiring stop the metal-only ECO
+proc hook_eco_routed {} {
+  set faults [check_wiring]
+  if {$faults} {
+    error "eco: check_wiring finds $faults wiring faults"
+  }
+  puts "eco: check_wiring finds no wiring fault"
+}
