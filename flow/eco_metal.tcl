@@ -304,8 +304,8 @@ puts $handle [join [lsort [dict keys $changed]] \n]
 close $handle
 puts "eco: [dict size $changed] nets rerouted"
 
-# Spare cells by state, for the next change list. A spare is in use once a
-# load hangs on its output.
+# Spare cells by state, for the next change list. A spare is free while
+# every input but its clock and scan pins hangs on a tie net.
 set spares {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_i[0-9]{2}_} [$inst getName]] && ![string match spare_i*_tie_* [$inst getName]]} {
@@ -318,7 +318,9 @@ foreach entry [lsort -index 0 $spares] {
   set inst [lindex $entry 1]
   set state free
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SE SI}
+        && ([$iterm getNet] eq "NULL" || ![string match spare_i*_tie_* [[$iterm getNet] getName]])} {
       set state used
     }
   }
