@@ -187,22 +187,27 @@ timing views are typical only.
 5 Checks seen failing
 =====================
 
-The ECO stage stops on a fault of any of three of its own checks. Each was planted on
-the H5 start, and each stopped the run.
+The ECO stage stops on a fault of any of three of its own checks. Each
+fault was planted on the H5 start, and each stopped the run. The table
+gives them.
 
-==========================================  =========================================
-Planted fault                               Message
-==========================================  =========================================
-a decap cell moved by one site              ``1 cells added, removed, moved or
-(``eco/fault_moved_decap.tcl``)             resized, first: FILLER_0_2 changed from
-                                            {DECAPx10_ASAP7_75t_R 108 0 R0 PLACED}
-                                            to {DECAPx10_ASAP7_75t_R 162 0 R0
-                                            PLACED}``
-two spare outputs on one new net            ``1 changed nets badly driven, first:
-(``eco/fault_two_drivers.changes``)         eco_fault has 2 drivers and 0 loads``
-every changed net routed anew               ``1 nets outside the change list have
-(``eco/fault_full_reroute.tcl``)            other wires, first: _021577_``
-==========================================  =========================================
+==========================================  ==========================
+Planted fault                               Check that stopped the run
+==========================================  ==========================
+a decap cell moved by one site              cells in place
+(``eco/fault_moved_decap.tcl``)
+two spare outputs on one new net            one driver a changed net
+(``eco/fault_two_drivers.changes``)
+every changed net routed anew               wires of the other nets
+(``eco/fault_full_reroute.tcl``)
+==========================================  ==========================
+
+The three runs ended with these messages::
+
+    eco: after the changes: 1 cells added, removed, moved or resized, first: FILLER_0_2
+      changed from {DECAPx10_ASAP7_75t_R 108 0 R0 PLACED} to {DECAPx10_ASAP7_75t_R 162 0 R0 PLACED}
+    eco: 1 changed nets badly driven, first: eco_fault has 2 drivers and 0 loads
+    eco: 1 nets outside the change list have other wires, first: _021577_
 
 A first fault for the wire check destroyed the wire of an unchanged
 two-pin net. The router laid exactly the same wire again, so the check
