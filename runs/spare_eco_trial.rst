@@ -130,6 +130,11 @@ check passed every kept item, and its figures equal the ECO stage's::
             outline      0 changes
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
 
+A second run with ``--only frozen,goals`` passed the trial's own goals
+(``cells_added`` 0, ``cells_moved`` 0, ``nets_rerouted`` exactly 6). The
+four goals of the locked limits (bench rates, return latency, die area)
+ended in error there, because the checks that measure them were not run.
+
 The equivalence check proved the ECO netlist (fill and decap left out,
 ``scan_out`` taken off both sides, ``scan_en`` held at 0) equal to the
 patched RTL, and found it different from the release RTL, as it must::
@@ -236,7 +241,7 @@ start timed alone                          5 min 26 s
 
 Only frozen, slack and electrical of sign-off were run on the trial. Its
 equivalence, routing, antenna, DRC, LVS, drop and gate-level simulation
-were not run on the ECO layout, and neither were the trial's goals. The
+were not run on the ECO layout, nor the checks behind the locked goals. The
 testbench did not read ``STATUS`` during a sweep, so the new behaviour
 rests on the equivalence check alone. The trial configuration cannot
 include ``signoff/winch_csa.block.toml``, because that file sets

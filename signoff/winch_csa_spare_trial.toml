@@ -102,7 +102,8 @@ reason = "scan flops and chains are inserted after the floorplan and stitched by
 # Trial targets
 # ------------------------------------------------------------------------------
 
-# The trial rewires three cells and about ten nets
+# The trial's change list rewires three cells on six nets, and only the
+# changed nets may be rerouted
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -113,4 +114,5 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 20
+min    = 6
+max    = 6
