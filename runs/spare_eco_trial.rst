@@ -257,6 +257,10 @@ ECOs on other routed blocks, was not seen. The stage stops on it, since
 its known cure reroutes unchanged nets, which section 11.9 of the
 specification does not allow.
 
+The stage reports the router's markers and hands any that are left to
+the router's repair hook, but does not stop on them. H-E5 had none, and
+sign-off's routing and DRC checks, which would see them, were not run.
+
 The change list names the database's own nets and cells, such as
 ``net3897`` of a repair buffer, so it holds for the H-L5 layout only and
 was written by hand from queries of that database. The spare flop and
