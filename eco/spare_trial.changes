@@ -3,10 +3,11 @@
 # STATUS.IDLE held low during the counter sweep
 # ==============================================================================
 
-# Names are those of the release 2.1 routed database. Pin B3 of _082802_
-# takes the complement of STATUS bit 1 into read_data[1], so it now gets
-# !idle | sweep_busy in place of the idle register's QN. net3897 carries
-# !sweep_busy to the STATUS bit 0 term.
+# Names are those of the release 2.1 routed database (run H-L6). Pin B3 of
+# _082802_ takes the complement of STATUS bit 1 into read_data[1], so it now
+# gets !idle | sweep_busy in place of the idle register's QN (_006365_).
+# net3897, the repair buffer after the AND4 of the four banks, carries
+# !sweep_busy to the STATUS bit 0 term and passes island 00 on its way.
 
 # New nets
 net eco_sweep_busy
