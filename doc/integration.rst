@@ -92,19 +92,19 @@ its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
 registers that it clocks, on the parasitics of the hand-off views of the
-release 2.0 layout (run G-V5 at SS and FF, run H-V2 at TT). The delays
-are the same in both grades. The chip's clock tree must balance the block's registers
+release 2.1 layout (run H-V9). The delays are the same in both grades. The chip's clock tree must balance the block's registers
 against its own with these delays.
 
 =================  ==========  ==========  ==========
 Pin                SS          TT          FF
 =================  ==========  ==========  ==========
-``clk``            258.5 ps    186.8 ps    146.5 ps
-``s_axil_aclk``    195.7 ps    140.3 ps    109.1 ps
+``clk``            257.6 ps    185.5 ps    145.1 ps
+``s_axil_aclk``    184.9 ps    132.1 ps    102.3 ps
 =================  ==========  ==========  ==========
 
-The ``s_axil_aclk`` delays are 27.9 ps (SS) and 16.8 ps (FF) shorter than
-release 1.1's (run E-V1), because the AXI tree was built again.
+The ``s_axil_aclk`` delays are 10.8 ps (SS) and 6.8 ps (FF) shorter than
+release 2.0's (run G-V5), and those of ``clk`` within 1.4 ps, because the
+trees were built again with the spare flops among their sinks.
 
 4 Resets
 ========
@@ -195,8 +195,8 @@ whatever the transition of the clock. The table gives them.
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 Pin                SS min      SS max      TT min      TT max      FF min      FF max
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-``clk``            209.3 ps    238.4 ps    154.4 ps    173.6 ps    120.5 ps    140.6 ps
-``s_axil_aclk``    153.6 ps    167.8 ps    113.1 ps    123.8 ps    89.5 ps     99.4 ps
+``clk``            212.4 ps    242.7 ps    154.9 ps    178.1 ps    121.8 ps    141.8 ps
+``s_axil_aclk``    143.2 ps    156.2 ps    105.6 ps    115.1 ps    84.2 ps     92.0 ps
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The models carry the block's own derates. The layout tool writes the
@@ -268,25 +268,36 @@ The one exception is ``scan_out`` in functional mode, where the check
 requires that the block has no path and only reports the wrapper's slack
 (``WRAPPER_ONLY`` in the Makefile). It runs for each grade, with that
 grade's hand-off SDC and limits. The table gives the wrapper slack less
-the expected one, in ps, by kind of path over the 1,106 ports of run
-H-V4 in shift mode. Both grades give the same figures. Functional mode
-gives the same or narrower ranges, since it does not time ``scan_en``
-and ``scan_out``.
+the expected one, in ps, by kind of path over the 1,106 ports of the
+release 2.1 views (run H-V9) in shift mode. Both grades give the same
+figures. Functional mode gives the same or narrower ranges, since it does
+not time ``scan_en`` and ``scan_out``.
 
 =============  ===============  ===============  ===============
 Paths          SS               TT               FF
 =============  ===============  ===============  ===============
-input setup    -1.4 to +4.2     +0.0 to +3.4     +0.2 to +3.3
-input hold     -18.7 to -1.3    -13.8 to -1.0    -10.1 to -1.2
-output setup   -5.0 to -3.5     -4.6 to -3.3     -4.5 to -3.1
-output hold    +2.3 to +3.4     +2.4 to +3.4     +2.4 to +3.3
+input setup    -6.8 to +7.3     -6.9 to +4.0     -6.4 to +3.0
+input hold     -17.1 to +5.4    -12.4 to +5.5    -9.8 to +5.1
+output setup   -4.4 to -2.6     -3.9 to -2.5     -3.8 to -2.7
+output hold    +1.4 to +3.0     +1.6 to +2.9     +1.8 to +2.9
 =============  ===============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
-slack than the block's own timing. No path of the release 2.0 views is
-optimistic by more than 5 ps in either mode or at any corner, and the
-check allows none beyond it. The chip must keep 5 ps of margin on every
-path to and from the block's ports. On release 1.1's layout six setup
+slack than the block's own timing. On the release 2.1 layout three groups
+of paths are optimistic by more than 5 ps, and the check allows them the
+bounds of the table (``WRAPPER_ALLOW`` in the Makefile). The chip must
+keep that margin on those paths and 5 ps on every other path to and from
+the block's ports.
+
+==================  ==========  ===============  =================
+Paths               Check       Worst, corner    Margin at the chip
+==================  ==========  ===============  =================
+``rtn_valid[*]``    setup       +7.3 ps, SS      8 ps
+``rtn_data[*]``     setup       +6.3 ps, SS      7 ps
+``scan_in[*]``      hold        +5.5 ps, TT      6 ps
+==================  ==========  ===============  =================
+
+Release 2.0's views were within 5 ps on every path. On release 1.1's layout six setup
 paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps and the
 hold of ``s_axil_awaddr[0]`` 11.9 ps (run G-V3), because the layout
 tool's model writer takes an ideal ramp at the clock pin where the
@@ -403,9 +414,9 @@ to unload. Only shift is a timed mode of the block, so capture cycles must
 be applied at a speed that the chip's own test timing covers.
 ``scan_out`` is gated by ``scan_en``, so it is low during capture.
 
-Chains 0 to 14 hold 736 or 737 core registers each, and chain 15 holds
-the 86 AXI registers, so no chain mixes clocks and the tester shifts 737
-cycles. The scan flops have only an inverted output, so each chain
+Chains 0 to 14 hold 738 to 741 core registers each, and chain 15 holds
+the 86 AXI registers and two spare flops, so no chain mixes clocks and the
+tester shifts 741 cycles. The scan flops have only an inverted output, so each chain
 inverts or not by the parity of its length. The layout flow writes the
 chain list with every flop in order (``build/place/winch_csa_scan_chains.txt``).
 ``scan_out`` is low whenever ``scan_en`` is low.
@@ -454,3 +465,30 @@ Supply feed                    unchanged: a joint at every M7 strap end
 =============================  ==============================================
 
 Releases 1.0, 1.1 and 1.2 are built from their tags (README).
+
+12 Release 2.1
+==============
+
+Release 2.1 lays out release 2.0's netlist again with 44 islands of spare
+cells for metal-only ECOs and with decap in the free row area. Function,
+RTL, pins, pin order, outline, supply straps and every target are release
+2.0's. The table lists what changes for integration.
+
+=============================  ==============================================
+Item                           Release 2.1 against release 2.0
+=============================  ==============================================
+Grades, function, ports        unchanged
+Abstract (LEF)                 unchanged
+Timing models and SDC          rebuilt from the new layout, with SDC at TT
+                               too; three path groups need more than 5 ps of
+                               margin (section 6)
+Clock insertion                within 1.4 ps on ``clk``, ``s_axil_aclk``
+                               10.8 ps earlier at SS (section 3)
+Scan                           up to 741 flops a chain, spare flops included
+                               (section 9)
+Supply feed                    unchanged: a joint at every M7 strap end
+Metal-only ECOs                possible with the spare islands of the
+                               specification (sections 11.5 to 11.9); a
+                               change in metal gives new views
+=============================  ==============================================
+

@@ -374,7 +374,7 @@ needs   = ["build/final/winch_csa.gds"]
 name    = "scan_flop_skipped"
 build   = "python3 tests/faults/break_chain.py"
 command = "make scan-sim-routed"
-says    = "FAIL chain 3: 736 flops listed"
+says    = "FAIL chain 3: 740 flops listed"
 needs   = ["build/route/winch_csa_detail_route.def"]
 
 [[fault]]
