@@ -7,18 +7,84 @@
 Worst paths
 ===========
 
-1 Release 2.0 at 1.0 GHz
+1 Release 2.1 at 1.0 GHz
+========================
+
+Release 2.1's layout (run H-L6) was timed again in run H-W1 by ``make
+worst-paths`` on the parasitics that sign-off extracted from it in run
+H-S2, with the 1.0 GHz functional SDC. The worst slacks equal those of
+H-S2's slack check: +88.5 ps setup and +25.1 ps hold at SS, +256.8 ps
+setup and +9.5 ps hold at FF.
+
+1.1 Setup at SS
+---------------
+
+One endpoint lies within 2 ps of the worst, eight within 10 ps and 28
+within 20 ps. The table gives the worst path of each of the first eight
+families, in ps, with the x of both ends in um.
+
+======  ======================================  ==========================================  =====  ====  =====  ===========
+Slack   From                                    To                                          Data   Wire  Skew   x
+======  ======================================  ==========================================  =====  ====  =====  ===========
++88.5   CB0 ``rdata_out[1]``                    CB0 ``wdata_in[16]``                          798     5  -25.6  119 to 119
++96.6   ``rtn_data[54]``                        ``return_port[1]`` ``count_q[3]``             298    18  -40.4  70 to 94
++97.5   ``chan_ready[7]``                       ``channel_queues`` ``chan_valid[7]``          315    10  -37.1  256 to 255
++97.5   ``return_xbar`` ``older_q[87]``         ``counter_bank[3]`` ``fail_q[10]``            803    11  -28.3  182 to 162
++97.9   ``subop_bank[2]`` ``alloc_id[4]``       ``subop_bank[2]`` ``alloc_id[2]``             853     9   -0.5  222 to 219
++113.0  ``csr_axil`` ``read_address[2]``        ``csr_axil`` ``read_error``                   827     2  -36.1  23 to 31
++115.5  ``spurious_count[1]``                   ``csr_axil`` ``count_spurious[31]``           794    17  -26.7  108 to 34
++120.5  ``cpl_ready``                           ``completion_queue`` ``count_q[2]``           339    28  -38.5  0 to 123
+======  ======================================  ==========================================  =====  ====  =====  ===========
+
+The counter update loop of CB0 (read, merge, decrement, write in one
+cycle) now leads, with the return port count 8 ps behind. Every family
+gained 20 to 30 ps on release 2.0, because the global-route repair now
+aims at 70 ps (``runs/spare_layout_2_1.rst``, section 2). No path of the
+table runs through a spare cell.
+
+1.2 Hold at FF
+--------------
+
+Fifteen endpoints lie within 2 ps of the worst and 309 within 5 ps, most
+of them scan links that hold repair left at its 10 ps margin. The table
+gives the worst path of each of the first six families.
+
+======  ======================================  ==========================================  =====  =====
+Slack   From                                    To                                          Data   Skew
+======  ======================================  ==========================================  =====  =====
++9.5    ``channel_queues`` ``spare[5][16]``     ``channel_queues`` ``spare[5][13]`` SI        35    13.0
++10.0   ``s_axil_wdata[0]``                     ``csr_axil`` ``write_data[0]``                31    13.6
++13.5   ``issue_stage`` ``out_data[0]``         QM0 ``waddr_in[6]``                           89    12.3
++16.5   ``rtn_data[9]``                         ``return_port[0]`` ``spurious_id[9]``         39    12.9
++18.7   ``ext_data[30]``                        ``cmd_intake`` ``spare_data[30]``             43    16.2
++19.6   ``issue_stage`` ``out_data[63]``        SB1 ``wd_in[7]``                             101    18.3
+======  ======================================  ==========================================  =====  =====
+
+The worst hold path is a scan link between two flops of the channel
+queues' spare register (an RTL register, not a spare cell), at the flow's
+10 ps hold margin less the extraction difference. Release 2.0's worst was
++11.0 ps on a scan link inside a return port.
+
+1.3 Clock arrivals
+------------------
+
+At SS the 11,090 ``clk`` registers, the 44 spare flops among them, are
+clocked 252.7 to 272.9 ps after the edge (mean 259.4 ps, spread 20.1 ps),
+and the 90 ``s_axil_aclk`` registers 183.0 to 187.1 ps (mean 185.4 ps).
+The macro clock pins arrive 1.4 ps before to 11.7 ps after the mean.
+
+2 Release 2.0 at 1.0 GHz
 ========================
 
 Release 2.0's layout (run G-P3, which run G-S5 rebuilt byte for byte and
 signed off) was timed again in run G-W1 by ``make worst-paths``, on the
 parasitics that sign-off extracted from it in run G-S2 and the 1.0 GHz
 functional SDC. ``scripts/worst_paths.tcl`` runs one session a corner, as
-for release 1.1 (section 2). The worst slacks equal those of the reports
+for release 1.1 (section 3). The worst slacks equal those of the reports
 of runs G-S1 and G-S5: +65.1 ps setup and +34.6 ps hold at SS, +251.5 ps
 setup and +11.0 ps hold at FF.
 
-1.1 Setup at SS
+2.1 Setup at SS
 ---------------
 
 One endpoint lies within 10 ps of the worst and two within 20 ps. The
@@ -54,7 +120,7 @@ the pause bits inside ``csr_axil`` at the west end, is at +93.7 ps. The
 issue write into QM0, the failing family of the 1.0 GHz study, is not
 among the first eight after the placement repair (``timing_study_1ghz.rst``).
 
-1.2 Hold at FF
+2.2 Hold at FF
 --------------
 
 86 endpoints lie within 2 ps of the worst, 669 within 5 ps and 2,712
@@ -88,10 +154,10 @@ write data from the issue stage's skid crosses 65 um with 36 ps of wire
 (+11.4 ps). The AXI write data port that set release 1.2's worst hold
 (+6.6 ps at FF) is at +15.3 ps on the new clock tree.
 
-1.3 Against release 1.1
+2.3 Against release 1.1
 -----------------------
 
-The table compares the families with release 1.1's analysis (section 2,
+The table compares the families with release 1.1's analysis (section 3,
 run E-W1 on the parasitics of run E-S2 at 900 MHz), in ps.
 
 =================================================  ===========  ============
@@ -113,7 +179,7 @@ synthesis at 1.0 GHz, the setup repair at placement and the SLVT cells of
 the repair (8.4% of the cells against 1.4%). Hold is as before, at the
 flow's margin.
 
-1.4 Not looked at
+2.4 Not looked at
 -----------------
 
 Only the ``func`` mode of the 1.0 GHz grade at SS and FF was reported
@@ -122,7 +188,7 @@ by sign-off (runs G-S3 and G-S5) and not traced. Paths beyond the first
 eight families were not traced. Timing through a macro rests on its
 typical-only view and is an estimate.
 
-2 Release 1.1 at 900 MHz
+3 Release 1.1 at 900 MHz
 ========================
 
 Release 1.1's layout (run E-L3, rebuilt and signed off by run E-S2) was
@@ -153,7 +219,7 @@ Units are shortened to the module and index (``return_port[5]`` for
 ``g_return_port[5].u_return_port``), and x is the position along the
 291.6 um strip, from the west edge.
 
-2.1 Setup at SS
+3.1 Setup at SS
 ---------------
 
 One endpoint lies within 5 ps of the worst and three within 20 ps, against
@@ -203,7 +269,7 @@ queue's count register at x 129 um, and 32 ps of wire is 7% of the path.
 The crossbar path into the counter banks (+59.9 ps) and the free
 identifier search (+62.2 ps) gained 16 and 20 ps against release 1.0.
 
-2.2 Hold at FF
+3.2 Hold at FF
 --------------
 
 59 endpoints lie within 2 ps of the worst, 2,302 within 10 ps and 10,525
@@ -242,7 +308,7 @@ Macro inputs. The worst hold path into each of the ten macros at FF meets
 by 19.4 ps (SB1, from the issue stage across 64 um) to 32.2 ps (SB3), so
 the macro pins do not set the worst hold.
 
-2.3 Against release 1.0
+3.3 Against release 1.0
 -----------------------
 
 The table compares each family with release 1.0's analysis (run C-W1 on
@@ -270,7 +336,7 @@ other families moved by up to 43 ps with the placement. The denser M7
 straps over the macro columns lengthened none of these paths by wire:
 none of the eight worst setup paths has more than 7% of wire.
 
-2.4 Not looked at
+3.4 Not looked at
 -----------------
 
 Only the ``func`` mode at SS and FF was reported; the ``shift`` mode and
