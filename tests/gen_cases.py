@@ -387,6 +387,15 @@ def length():
     case.begin_phase()
     case.commands([long, after])
     case.counters()
+
+    # many short extents a command, offered with gaps, so that the walker
+    # often waits for its next extent
+    case.begin_phase()
+    commands = []
+    for tag in range(0x40, 0x50):
+        commands.append(make_command(rng, tag, [rng.randint(1, 3) for _ in range(24)], 0.02))
+    case.commands(commands)
+    case.counters()
     return case
 
 
@@ -477,6 +486,15 @@ def full():
         case.control(0x100 << (step % CHANNELS), 0x2)
         case.control(0x0, 0x2)
     case.counters()
+
+    # every tag twice in a row, which the testbench offers one command at a
+    # time, so that each descriptor finds its tag freed in the bitmap
+    case.begin_phase()
+    commands = []
+    for tag in range(256):
+        commands += [make_command(rng, tag, [1], 0.02), make_command(rng, tag, [1], 0.02)]
+    case.commands(commands)
+    case.counters()
     return case
 
 
@@ -508,6 +526,15 @@ def one_bank():
         command.statuses = {offset: 0xFF ^ (1 << ((start + offset) & 3)) for offset in range(256)}
         case.commands([command])
         case.counters()
+
+    # every page from offset 512 on failing: failing entries leave a lane only
+    # when the bank chooses that lane, so all four lanes fill to their sixth
+    # entry with offsets that have bit 9 set
+    case.begin_phase()
+    command = make_command(rng, 40, [1024])
+    command.statuses = {offset: rng.randint(1, 0xFE) for offset in range(512, 1024)}
+    case.commands([command])
+    case.counters()
     return case
 
 
