@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+# ============================================================================
+# prove.py
+# Equivalence proofs of mutant survivors against the RTL
+# ============================================================================
+"""Proves that a changed copy of one module gives the same outputs as the RTL.
+
+Each proof names a scope (a harness that holds the original module and the
+changed copy side by side on shared inputs, and asserts that their outputs
+agree) and a patch against the RTL that makes the copy. A proof that
+expects "equal" passes only when the property is proved for every cycle,
+and one that expects "differ" (a planted fault) only when a trace is found.
+A time-out or any other end fails.
+
+    tests/proofs/prove.py                 every proof
+    tests/proofs/prove.py NAME ...        the named proofs
+    tests/proofs/prove.py --list
+"""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+
+# ----------------------------------------------------------------------------
+# Scopes
+# ----------------------------------------------------------------------------
+
+# files: RTL read beside the harness; module: the one that the patch changes
+SCOPES = {
+    "csr": {
+        "harness": "csr_pair.sv",
+        "files":   ["reset_sync.sv", "reset_stage.sv", "csr_axil.sv"],
+        "module":  "csr_axil",
+        "clocks":  "core and AXI",
+    },
+}
+
+# ----------------------------------------------------------------------------
+# Proofs
+# ----------------------------------------------------------------------------
+
+PROOFS = {
+    # survivors
+    "csr_read_data_bit6": {
+        "scope":  "csr",
+        "patch":  "mutants/csr_read_data_bit6.patch",
+        "expect": "equal",
+    },
+    "csr_read_address_bit0": {
+        "scope":  "csr",
+        "patch":  "mutants/csr_read_address_bit0.patch",
+        "expect": "equal",
+    },
+    "csr_write_request_hold": {
+        "scope":  "csr",
+        "patch":  "mutants/csr_write_request_hold.patch",
+        "expect": "equal",
+    },
+    "csr_write_error_start": {
+        "scope":  "csr",
+        "patch":  "mutants/csr_write_error_start.patch",
+        "expect": "equal",
+    },
+
+    # planted faults that each harness must show
+    "fault_csr_write_error_lost": {
+        "scope":  "csr",
+        "patch":  "faults/csr_write_error_lost.patch",
+        "expect": "differ",
+    },
+    "fault_csr_read_data_bit6_capture": {
+        "scope":  "csr",
+        "patch":  "faults/csr_read_data_bit6_capture.patch",
+        "expect": "differ",
+    },
+    "fault_csr_read_address_bit0_capture": {
+        "scope":  "csr",
+        "patch":  "faults/csr_read_address_bit0_capture.patch",
+        "expect": "differ",
+    },
+}
+
+TIMEOUT_S = 1800
+
+
+def sby_text(scope, work):
+    files = scope["files"] + [scope["module"] + "_mutant.sv"]
+    lines = [
+        "[options]",
+        "mode prove",
+        "multiclock on",
+        f"timeout {TIMEOUT_S}",
+        "",
+        "[engines]",
+        "abc pdr",
+        "",
+        "[script]",
+        "read_slang -j 1 --ignore-assertions " + " ".join(files),
+        "read_verilog -sv -formal " + scope["harness"],
+        "prep -top " + os.path.splitext(scope["harness"])[0],
+        "setundef -zero -init",
+        "",
+        "[files]",
+    ]
+    lines += [os.path.join(work, name) for name in files]
+    lines.append(os.path.join(HERE, scope["harness"]))
+    return "\n".join(lines) + "\n"
+
+
+def prepare(name, proof, build):
+    scope = SCOPES[proof["scope"]]
+    work = os.path.join(build, name)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(os.path.join(work, "rtl"))
+
+    # RTL files, then the changed copy under its own module name
+    for file in scope["files"]:
+        shutil.copy(os.path.join(ROOT, "rtl", file), work)
+    changed = os.path.join(work, "rtl", scope["module"] + ".sv")
+    shutil.copy(os.path.join(ROOT, "rtl", scope["module"] + ".sv"), changed)
+    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", work,
+                             "-i", os.path.join(HERE, proof["patch"])],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"patch {proof['patch']} does not apply: {result.stdout}{result.stderr}")
+    text = open(changed).read()
+    text, count = re.subn(r"^module %s\b" % scope["module"],
+                          "module %s_mutant" % scope["module"], text, flags=re.M)
+    if count != 1:
+        raise RuntimeError(f"module {scope['module']} not found in the changed copy")
+    with open(os.path.join(work, scope["module"] + "_mutant.sv"), "w") as handle:
+        handle.write(text)
+
+    with open(os.path.join(work, "proof.sby"), "w") as handle:
+        handle.write(sby_text(scope, work))
+    return work
+
+
+def run(name, proof, build):
+    work = prepare(name, proof, build)
+    result = subprocess.run(["sby", "-f", "-d", os.path.join(work, "sby"),
+                             os.path.join(work, "proof.sby")],
+                            capture_output=True, text=True)
+    with open(os.path.join(work, "sby.log"), "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    status = "ERROR"
+    match = re.search(r"DONE \((\w+)", result.stdout)
+    if match:
+        status = match.group(1)
+    traced = os.path.exists(os.path.join(work, "sby", "engine_0", "trace.vcd"))
+    if proof["expect"] == "equal":
+        passed = status == "PASS"
+    else:
+        passed = status == "FAIL" and traced
+    elapsed = re.search(r"Elapsed clock time \[H:MM:SS \(secs\)\]: \S+ \((\d+)\)", result.stdout)
+    seconds = elapsed.group(1) if elapsed else "?"
+    print(f"{'ok' if passed else 'FAIL':5} {name}: expected {proof['expect']}, "
+          f"sby {status}{', trace written' if traced else ''}, {seconds} s")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "proofs"))
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+
+    if args.list:
+        for name, proof in PROOFS.items():
+            print(f"{name:40} {proof['scope']:8} {proof['expect']}")
+        return 0
+
+    names = args.names or list(PROOFS)
+    unknown = [name for name in names if name not in PROOFS]
+    if unknown:
+        sys.exit("prove.py: unknown proofs: " + ", ".join(unknown))
+
+    passed = 0
+    failed = 0
+    for name in names:
+        try:
+            ok = run(name, PROOFS[name], args.build)
+        except RuntimeError as error:
+            print(f"FAIL  {name}: {error}")
+            ok = False
+        passed += ok
+        failed += not ok
+    print(f"proofs: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
