@@ -40,7 +40,7 @@ SIM_MODELS     = $(wildcard models/*.v) \
 include tools/tools.mk
 
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
-        sim bench cases cases-check equiv equiv-placed ci signoff own-checks \
+        sim bench bench-faults proofs cases cases-check equiv equiv-placed ci signoff own-checks \
         check-floorplan-final scan-sim-routed xprop-final feeds feeds-update \
         ir-breakdown ir-pins-fed ir-south-missing ir-rail-estimate ir-grid-trial views-update
 
@@ -372,6 +372,14 @@ cases:
 
 cases-check:
 	$(PYTHON) tests/gen_cases.py --check
+
+# Channel pause checks of the bench, each seen failing on a planted fault
+bench-faults:
+	$(PYTHON) tests/bench_faults/run_faults.py
+
+# Equivalence proofs of mutant survivors and the faults their harnesses show
+proofs:
+	$(PYTHON) tests/proofs/prove.py
 
 # ------------------------------------------------------------------------------
 # Four-state and scan checks
