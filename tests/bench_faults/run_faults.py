@@ -5,7 +5,8 @@
 # ============================================================================
 """Runs testbench runs on copies of the RTL with a planted fault each.
 
-Each fault is a patch against rtl/, applied to a copy in the build folder.
+Each fault is a patch against the RTL or a case file, applied to a copy in
+the build folder.
 The named run must fail and print the line that the fault's check gives.
 
     tests/bench_faults/run_faults.py              every fault
@@ -144,31 +145,68 @@ FAULTS = {
         "run":   "+test=axi_regs",
         "says":  r"read 004: data 0000000\w response 00, expected 0000\w\w0\w",
     },
+    "misroute_tag12_page15": {
+        "patch": "misroute_tag12_page15.patch",
+        "run":   "+test=full +max_errors=100000",
+        "says":  r"phase 6: first command not taken and returned",
+    },
+    "waiting_beat_blinks": {
+        "patch": "waiting_beat_blinks.patch",
+        "run":   "+test=full +max_errors=100000",
+        "says":  r"channel \d presents no operation with chan_ready low",
+    },
+    "case_too_many_controls": {
+        "patch": "case_too_many_controls.patch",
+        "run":   "+test=full",
+        "says":  r"case file: too many CONTROL records",
+    },
+    "case_write_read_swapped": {
+        "patch": "case_write_read_swapped.patch",
+        "run":   "+test=full",
+        "says":  r"case file: CONTROL record \d+ is not a write",
+    },
+    "case_no_stall_point": {
+        "patch": "case_no_stall_point.patch",
+        "run":   "+test=full",
+        "says":  r"case file: phase 6 gives no stall point",
+    },
+    "case_control_unused": {
+        "patch": "case_control_unused.patch",
+        "run":   "+test=full",
+        "says":  r"152 of 153 CONTROL records of the case file used",
+    },
 }
+
+
+# The copy holds what the simulator's make target reads, so that a fault may
+# also damage a case file or the bench.
+COPIED = ["rtl", "tb", "models", "tools", "tests/cases", "Makefile"]
 
 
 def prepare(name, fault, build):
     work = os.path.join(build, name)
     shutil.rmtree(work, ignore_errors=True)
-    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(work, "rtl"))
+    for item in COPIED:
+        source = os.path.join(ROOT, item)
+        if os.path.isdir(source):
+            shutil.copytree(source, os.path.join(work, item))
+        else:
+            os.makedirs(os.path.dirname(os.path.join(work, item)), exist_ok=True)
+            shutil.copy(source, os.path.join(work, item))
     result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", work,
                              "-i", os.path.join(HERE, "patches", fault["patch"])],
                             capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"patch {fault['patch']} does not apply: {result.stdout}{result.stderr}")
-    files = [line.strip() for line in open(os.path.join(ROOT, "rtl", "files.f")) if line.strip()]
-    with open(os.path.join(work, "files.f"), "w") as handle:
-        for file in files:
-            handle.write(os.path.join(work, file) + "\n")
     return work
 
 
 def run(name, fault, build):
     work = prepare(name, fault, build)
     test, _, rest = fault["run"].partition(" ")
-    result = subprocess.run(["make", "-s", "sim", "RTL_LIST=" + os.path.join(work, "files.f"),
+    result = subprocess.run(["make", "-s", "sim",
                              "TEST=" + test.split("=", 1)[1] + (" " + rest if rest else "")],
-                            cwd=ROOT, capture_output=True, text=True)
+                            cwd=work, capture_output=True, text=True)
     output = result.stdout + result.stderr
     with open(os.path.join(work, "run.log"), "w") as handle:
         handle.write(output)
