@@ -31,13 +31,26 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 # Scopes
 # ----------------------------------------------------------------------------
 
-# files: RTL read beside the harness; module: the one that the patch changes
+# files: RTL and models read beside the harness; module: the one that the
+# patch changes, in rtl/
 SCOPES = {
     "csr": {
-        "harness": "csr_pair.sv",
-        "files":   ["reset_sync.sv", "reset_stage.sv", "csr_axil.sv"],
-        "module":  "csr_axil",
-        "clocks":  "core and AXI",
+        "harness":    "csr_pair.sv",
+        "files":      ["rtl/reset_sync.sv", "rtl/reset_stage.sv", "rtl/csr_axil.sv"],
+        "module":     "csr_axil",
+        "multiclock": True,
+    },
+    "xbar": {
+        "harness":    "xbar_pair.sv",
+        "files":      ["rtl/return_xbar.sv"],
+        "module":     "return_xbar",
+        "multiclock": False,
+    },
+    "counter": {
+        "harness":    "counter_pair.sv",
+        "files":      ["models/fakeregfile_64x64.v", "rtl/sram_1r1w_64x64.sv", "rtl/counter_bank.sv"],
+        "module":     "counter_bank",
+        "multiclock": False,
     },
 }
 
@@ -67,6 +80,31 @@ PROOFS = {
         "patch":  "mutants/csr_write_error_start.patch",
         "expect": "equal",
     },
+    "counter_index_every_cycle": {
+        "scope":  "counter",
+        "patch":  "mutants/counter_index_every_cycle.patch",
+        "expect": "equal",
+    },
+    "counter_done_hold_set": {
+        "scope":  "counter",
+        "patch":  "mutants/counter_done_hold_set.patch",
+        "expect": "equal",
+    },
+    "counter_read_enable_high": {
+        "scope":  "counter",
+        "patch":  "mutants/counter_read_enable_high.patch",
+        "expect": "equal",
+    },
+    "counter_sweep_index_bit1": {
+        "scope":  "counter",
+        "patch":  "mutants/counter_sweep_index_bit1.patch",
+        "expect": "equal",
+    },
+    "xbar_age_without_push": {
+        "scope":  "xbar",
+        "patch":  "mutants/xbar_age_without_push.patch",
+        "expect": "equal",
+    },
 
     # planted faults that each harness must show
     "fault_csr_write_error_lost": {
@@ -84,26 +122,53 @@ PROOFS = {
         "patch":  "faults/csr_read_address_bit0_capture.patch",
         "expect": "differ",
     },
+    "fault_xbar_age_set_on_any_push": {
+        "scope":  "xbar",
+        "patch":  "faults/xbar_age_set_on_any_push.patch",
+        "expect": "differ",
+    },
+    "fault_counter_sweep_even_only": {
+        "scope":  "counter",
+        "patch":  "faults/counter_sweep_even_only.patch",
+        "expect": "differ",
+    },
+    "fault_counter_index_on_done": {
+        "scope":  "counter",
+        "patch":  "faults/counter_index_on_done.patch",
+        "expect": "differ",
+    },
 }
 
 TIMEOUT_S = 1800
 
 
-def sby_text(scope, work):
-    files = scope["files"] + [scope["module"] + "_mutant.sv"]
+# A planted fault is searched for by bounded model checking, which reaches
+# the deep traces through the counter sweep far sooner than PDR.
+FAULT_DEPTH = 160
+
+
+def sby_text(scope, work, expect):
+    files = [os.path.basename(file) for file in scope["files"]] + [scope["module"] + "_mutant.sv"]
+    if expect == "equal":
+        mode = ["mode prove"]
+        engine = "abc pdr"
+    else:
+        mode = ["mode bmc", f"depth {FAULT_DEPTH}"]
+        engine = "smtbmc yices"
     lines = [
         "[options]",
-        "mode prove",
-        "multiclock on",
+    ] + mode + [
+        "multiclock " + ("on" if scope["multiclock"] else "off"),
         f"timeout {TIMEOUT_S}",
         "",
         "[engines]",
-        "abc pdr",
+        engine,
         "",
         "[script]",
         "read_slang -j 1 --ignore-assertions " + " ".join(files),
         "read_verilog -sv -formal " + scope["harness"],
         "prep -top " + os.path.splitext(scope["harness"])[0],
+        "memory_map",
         "setundef -zero -init",
         "",
         "[files]",
@@ -121,7 +186,7 @@ def prepare(name, proof, build):
 
     # RTL files, then the changed copy under its own module name
     for file in scope["files"]:
-        shutil.copy(os.path.join(ROOT, "rtl", file), work)
+        shutil.copy(os.path.join(ROOT, file), work)
     changed = os.path.join(work, "rtl", scope["module"] + ".sv")
     shutil.copy(os.path.join(ROOT, "rtl", scope["module"] + ".sv"), changed)
     result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", work,
@@ -138,7 +203,7 @@ def prepare(name, proof, build):
         handle.write(text)
 
     with open(os.path.join(work, "proof.sby"), "w") as handle:
-        handle.write(sby_text(scope, work))
+        handle.write(sby_text(scope, work, proof["expect"]))
     return work
 
 
