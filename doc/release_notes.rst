@@ -7,10 +7,62 @@
 Winch-CSA release notes
 =======================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Why
+-------
+
+Once the controller's base layers are taped out, a logic fix in a block
+without spare cells needs a new full mask set. The next tape-out carries
+Winch-CSA with spare cells laid out for metal-only ECOs and with decap in
+the free row area. Function, RTL, pins, pin order, outline and every
+target are release 2.0's, and both grades sign off the new layout.
+
+1.2 Changes from 2.0
+--------------------
+
+* Spare cells: 44 islands of 28 cells each (specification, sections 11.5
+  to 11.9), planned at placement from where each unit group's registers
+  stand, in order of ECO risk. Every register lies within 30 um of a full
+  island, and the spares take 1.49% of the standard-cell area. The spare
+  flops join the scan chains, and they and the spare clock gates are
+  sinks of the clock tree. ``runs/spare_islands.rst`` lists the islands.
+* Decap in every row gap that the smallest decap fits, before detailed
+  routing, except beside the islands; plain fill elsewhere.
+* The floorplan check measures the spares' mix, reach and area share, and
+  a planted fault (an island removed) shows it failing.
+* The global-route repair aims at 70 ps of setup slack. The flow's slack
+  had varied by about 40 ps between runs with its old 5 ps aim
+  (``runs/spare_layout_2_1.rst``).
+* Metal-only ECO stage (``flow/eco_metal.tcl``, ``make eco-metal``), tried
+  on a copy with one logic change and held by sign-off's frozen check with
+  the base layers, pins and outline kept (``runs/spare_eco_trial.rst``).
+  The released layout carries no trial change.
+* Testbench: no longer locked. The survivors of release 2.0's default
+  mutant draw, of six further draws and of draws in the channel pause
+  logic got tests or checked reasons, and every check that release 1.2
+  added was seen failing on a planted fault
+  (``runs/mutant_survivors.rst``).
+* Hand-off views rebuilt from the new layout, with hand-off SDC at TT too.
+  The wrapper read-back compares the SS, TT and FF models, the scan ports
+  and shift mode, for each grade.
+* Design review of the spare plan (design review, section 7, SP1 to SP11).
+
+1.3 Sign-off
+------------
+
+@SIGNOFF@
+
+1.4 Known limits
+----------------
+
+@LIMITS@
+
+2 Release 2.0
+=============
+
+2.1 Why
 -------
 
 The controller's next product needs a faster grade of the block: the core
@@ -20,7 +72,7 @@ the M7 stack and every other target stay those of release 1.1. One layout
 serves both grades. The next tape-out also carries the channel pause,
 which moves from the ECO patch of release 1.2 into the RTL.
 
-1.2 Changes from 1.2
+2.2 Changes from 1.2
 --------------------
 
 * RTL, model and testbench: the channel pause is part of the sources
@@ -50,7 +102,7 @@ which moves from the ECO patch of release 1.2 into the RTL.
   netlist, since a force on the enable pins also held a scan link that
   the placement repair had put on the same net (design review, L8).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of commit 57fa8f7 beside the locked
@@ -74,7 +126,7 @@ standard-cell area            8,362.3 um2   8,445.1 um2   8,445.1 um2
 SLVT share                    1.4%          8.4%          8.4%
 ============================  ============  ============  ============
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run G-N1),
@@ -101,10 +153,10 @@ SLVT share                    1.4%          8.4%          8.4%
 * The generation register of run G-P2 was not adopted, so the issue write
   into QM0 rests on the placement repair's sizing.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Why
+3.1 Why
 -------
 
 The controller's firmware must quiesce one flash channel while the other
@@ -114,7 +166,7 @@ and the block's abstract are frozen around release 1.1, so release 1.2
 adds the per-channel pause as an ECO on the routed release 1.1 database,
 with its own sign-off. It is the release's one functional change.
 
-2.2 Changes from 1.1
+3.2 Changes from 1.1
 --------------------
 
 * Function (interface datasheet, section 5.3): ``CONTROL`` bits 15:8 are
@@ -141,7 +193,7 @@ with its own sign-off. It is the release's one functional change.
 * Hand-off views of release 1.2 in ``views/release_1_2``. The LEF equals
   release 1.1's. The scan chains hold up to 737 flops.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
@@ -169,7 +221,7 @@ cells added by the ECO                     235
 nets rerouted by the ECO                   419
 ============================  ===========  ===========
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * Hold at FF fell to +6.6 ps, on an AXI write data port into its existing
@@ -192,10 +244,10 @@ nets rerouted by the ECO                   419
   again.
 * The other limits of release 1.1 below stand unchanged.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Why
+4.1 Why
 -------
 
 Release 1.0 met the 3% static drop limit only with its M7 supply pins held
@@ -206,7 +258,7 @@ the supply grid so that the block meets 3% fed at the strap ends, and
 sign-off now judges the drop with that feed. The RTL, the netlist, the
 floorplan and the macro placement are those of release 1.0.
 
-3.2 Changes from 1.0
+4.2 Changes from 1.0
 --------------------
 
 * Grid (specification, section 12): M7 strap pairs 2.752 um apart over
@@ -232,7 +284,7 @@ floorplan and the macro placement are those of release 1.0.
   on (``runs/handoff_1_1.rst``).
 * Design review of the grid (design review, section 4, G1 to G5).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
@@ -259,7 +311,7 @@ M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
 standard-cell area            8,350.2 um2  8,334.2 um2
 ============================  ===========  ===========
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 * The drop figures rest on the macros' typical-only views and the assumed
@@ -288,7 +340,7 @@ standard-cell area            8,350.2 um2  8,334.2 um2
   again. The worst-path record (``runs/worst_paths.rst``) analyses release
   1.0's layout.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
@@ -299,7 +351,7 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The table lists what the release contains.
@@ -321,7 +373,7 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-4.2 Tools
+5.2 Tools
 ---------
 
 ``tools/README.rst`` gives the names and versions of the synthesis,
@@ -329,7 +381,7 @@ layout, simulation and equivalence tools that built the release; release
 1.1 was built with the same versions. The sign-off command was
 ``signoff`` 1.6d for both releases.
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro

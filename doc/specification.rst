@@ -897,30 +897,35 @@ at the macro inputs.
 
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
-table gives the trees of release 2.0's layout at SS, the clock slew at TT.
-The trees and their figures serve both grades. The flow's figures come
-from the clock-tree stage report of the release layout (run G-P3, rebuilt
-by run G-S5), the sign-off figures from run G-S3's report, and the
-macro clock pins and the register counts and spreads from run G-W1.
+spare flops and spare clock gates are sinks of the tree of their island's
+clock (section 11.7). The table gives the trees of release 2.1's layout at
+SS, the clock slew at TT, against release 2.0's. The trees and their
+figures serve both grades. The flow's figures come from the clock-tree
+stage report of the release layout (run H-L6, rebuilt by run H-S3), the
+sign-off figures from run H-S2's report, and the macro clock pins and the
+register counts and spreads from run H-W1. Release 2.0's come from runs
+G-P3, G-S3 and G-W1.
 
-=========================================  ==================  ==================
-Figure                                     ``clk``             ``s_axil_aclk``
-=========================================  ==================  ==================
-Registers (G-W1)                           11,048              88
-Mean insertion delay (flow)                276.3 ps            208.0 ps
-Mean insertion delay (sign-off)            263.3 ps            196.3 ps
-Macro clock pins from the mean (flow)      -3.4 to +7.2 ps     none
-Macro clock pins from the mean (G-W1)      -0.1 to +8.4 ps     none
-Port registers from the mean (flow)        within 6.1 ps       within 1.9 ps
-Port registers from the mean (sign-off)    within 8.9 ps       within 4.6 ps
-Skew at the registers (sign-off)           16.6 ps             7.3 ps (G-W1)
-Clock slew at the registers (TT)           26.5 ps             included
-=========================================  ==================  ==================
+=========================================  ==================  ==================  ==================
+Figure                                     ``clk``, 2.1        ``clk``, 2.0        ``s_axil_aclk``, 2.1
+=========================================  ==================  ==================  ==================
+Registers                                  11,090              11,048              90
+Mean insertion delay (flow)                272.7 ps            276.3 ps            197.8 ps
+Mean insertion delay (sign-off)            259.4 ps            263.3 ps            185.4 ps
+Macro clock pins from the mean (flow)      -2.1 to +7.8 ps     -3.4 to +7.2 ps     none
+Macro clock pins from the mean (sign-off)  -1.4 to +11.7 ps    -0.1 to +8.4 ps     none
+Port registers from the mean (flow)        within 7.5 ps       within 6.1 ps       within 2.7 ps
+Port registers from the mean (sign-off)    within 9.7 ps       within 8.9 ps       within 2.4 ps
+Skew at the registers (sign-off)           20.1 ps             16.6 ps             4.2 ps
+Clock slew at the registers (TT)           28.4 ps             26.5 ps             included
+=========================================  ==================  ==================  ==================
 
-The flow's report counts 11,064 sinks on ``clk``, the ten macros among
-them, and 1,199 clock buffers. The skew is the latest register arrival
-less the earliest; it fell from release 1.1's 34.7 ps, and the port
-registers from 14.6 ps to 8.9 ps of the mean, with the new placement.
+The ``clk`` registers include 42 spare flops and those of
+``s_axil_aclk`` two. The flow's report counts 11,148 sinks on ``clk``:
+the registers, the ten macros' 16 clock pins and 42 spare clock gates. It
+built 1,153 clock buffers (1,199 in release 2.0). The skew is the latest register arrival less the earliest.
+It grew by 3.5 ps and the port registers' spread by 0.8 ps with the new
+placement, within the run noise of the layout flow.
 
 14 Metal stack
 ==============
