@@ -399,8 +399,8 @@ SP3   The plan, made before the stitch,       medium    The plan is made after t
       islands.
 SP4   By the written rule no spare flop       medium    The rule is the flow's (the clock of    island table of the final
       gets ``s_axil_aclk``, since every                 the registers an island first           layout
-      island near the AXI logic reaches                 reaches), which gives three AXI
-      more core registers.                              islands.
+      island near the AXI logic reaches                 reaches), which gives two AXI
+      more core registers.                              islands in the release layout.
 SP5   Moving registers behind the spare       medium    The figure is corrected. The gate's     spec section 11.7; clock-tree
       clock gate delays their clock by 32               clock pin is on the tree, balanced as   stage report; ECO trial
       to 61 ps at SS and 13 to 25 ps at FF,             a sink. A gated spare flop needs the

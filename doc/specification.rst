@@ -627,7 +627,9 @@ a radius of 24 um leaves 3.8 um of the 30 um reach for the registers'
 movement after the plan. On release 2.0's layout, registers moved 1.7 um
 at the 99th percentile and 10.7 um at most from the placement after the
 stitch to the detailed placement. The first plan with this rule gave 46
-islands and a worst reach of 25.3 um at detailed placement (run H-L1). The
+islands and a worst reach of 25.3 um at detailed placement (run H-L1),
+and the release layout has 44 islands with a worst reach of 25.5 um
+(run H-L6). The
 floorplan check measures the reach and the area share at placement and on
 the final layout, and stops the flow on any register beyond 30 um. The
 island table gives the count, the reach and the pitch of the final layout.
