@@ -26,7 +26,9 @@ grade with the channel pause in the RTL: W times a placement again, P
 synthesizes and places at 1.0 GHz (``timing_study_1ghz.rst``), V checks
 the hand-off Liberty against the block's port timing (V1 to V4 on release
 1.1's layout), S signs off, R is the release run, D samples the DRC and N
-estimates the drop by rail. Setup is at
+estimates the drop by rail. Runs H answer the bench's mutant survivors
+for release 2.1 (Mutants that survive the bench, section 8) and have no layout
+figures. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the

@@ -101,7 +101,9 @@ are in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst) and
 commit 57fa8f7 passed its 12 steps in 9 minutes (run G-C2). The
 testbench is the locked bench of release 1.2, and `tb/pending` is empty.
 Tag `v2.0` marks commit 57fa8f7; later commits change only documents,
-records and the DRC window script. Release 1.2 (tag `v1.2`) was the
+records, the DRC window script and, for release 2.1, the testbench, its
+case files and the proofs of mutant survivors
+([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 8). Release 1.2 (tag `v1.2`) was the
 signed-off release before it.
 
 The before and after figures of release 1.2 and of both grades are in
@@ -128,9 +130,11 @@ measures it. These limits stay open:
 - The wrapper read-back compares the SS and FF timing models on every
   functional port; the TT model, the scan ports and shift mode are not
   compared.
-- The default mutant draw of release 2.0 leaves five survivors that got no
-  test, because the testbench is locked for this release
-  ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 7).
+- Ten mutant survivors of the answered draws stay uncaught: seven change
+  only an order or a timing that the datasheet leaves free, one only
+  `chan_data` while `chan_valid` is low, one needs 2^26 page operations and
+  one acts only from a start state that the simulation never takes
+  ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 8).
 - The strap share is the layer's; over the macro columns the M7 straps
   take 48.3% of the tracks.
 
@@ -241,6 +245,8 @@ be run one at a time:
 | `make ir-grid-trial` | a grid of `flow/pdn.tcl`, with settings, tried on the placed design |
 | `make views-update` | copies the views just built over the committed ones |
 | `make bench` | every testbench run in the simulator |
+| `make bench-faults` | the channel pause checks of the bench, each run on a planted fault |
+| `make proofs` | equivalence proofs of mutant survivors, and the planted faults that each proof harness must show |
 | `make xprop`, `make scan-check`, `make scan-sim` | four-state and scan checks |
 | `make equiv`, `make equiv-placed` | equivalence proofs against the RTL |
 
