@@ -26,9 +26,14 @@ grade with the channel pause in the RTL: W times a placement again, P
 synthesizes and places at 1.0 GHz (``timing_study_1ghz.rst``), V checks
 the hand-off Liberty against the block's port timing (V1 to V4 on release
 1.1's layout), S signs off, R is the release run, D samples the DRC and N
-estimates the drop by rail. Runs H answer the bench's mutant survivors
-for release 2.1 (Mutants that survive the bench, section 8) and have no layout
-figures. Setup is at
+estimates the drop by rail. Runs H made release 2.1, the layout with
+spare cells and decap (``spare_layout_2_1.rst``): L lays the block out, X
+runs release 2.0's flow at another thread count, V checks the hand-off
+views (``handoff_2_1.rst``), E tries the metal-only ECO
+(``spare_eco_trial.rst``), B answers the bench's mutant survivors
+(``mutant_survivors.rst``, section 8), W times the released layout again,
+C is CI, S signs off, R is the release run, D samples the DRC and N
+estimates the drop by rail. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
 figures come from the layout tool's own estimate or extraction, and runs
 named S from sign-off. Area is the standard-cell and macro area of the
@@ -209,6 +214,28 @@ G-D1    DRC draws                                                         0     
                                                                                              counted marker (``drc_coverage_2_0.rst``)
 G-D2    DRC draws                                                         0                  13 more seeds: 237 of 240 windows, no counted
                                                                                              marker; 18,0, 26,0 and 29,6 never drawn
+H-L1    routed, 8 threads         +29.3     0         +10.7               0                  spares planned after the stitch, 46 islands,
+                                                                                             worst reach 25.3 um; spare gates' tied test
+                                                                                             enables failed the scan check
+H-X1    routed, 8 threads         +23.8     0         +10.1               0                  release 2.0's flow alone from its global
+                                                                                             placement: the flow varies by 40 ps
+H-L2    routed                    +22.9     0         +10.8               0                  review's fixes; a flop behind its gate with a
+                                                                                             tied enable was unclocked, so flop and gate
+                                                                                             both went on the root net
+H-L3    routed                    +84.5     0         +10.8               0                  global-route repair aims at 70 ps (kept)
+H-L4    routed                    +77.3     0         +10.4               0                  tree repair 50 ps, global route 60 ps
+H-S1    sign-off, stopped                                                                    tie nets shared their tie cells' names, which
+                                                                                             sign-off's netlist reader refused
+H-L5    routed                    +84.5     0         +10.8               0                  tie nets renamed; from release 2.0's global
+                                                                                             placement
+H-L6    routed                    +85.4     0         +9.8                0                  the whole flow from the floorplan: the release
+                                                                                             layout, 44 islands, reach 25.5 um, 1.49%
+H-V9    hand-off views                                                                       views of H-L6: three path groups 5.1 to 7.3
+                                                                                             ps optimistic, allowed with their margins
+H-S2    sign-off, 1.0 GHz         +88.5     0         +9.5                        8,582 *    on H-L6: 27 passed; drc and lvs read a stale
+                                                                                             GDS, the chain fault named 736 flops; fixed
+H-W1    worst paths               +88.5               +9.5                                   timer on H-S2's parasitics equals H-S2
+H-C1    CI                                                                                   ``.ci/run`` at e9258d2: 12 steps pass in 8 min
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.0 against release 1.2

@@ -3,9 +3,9 @@
 .. Layout runs of release 2.1 with spare cells and decap
 .. ===========================================================================
 
-=======================================
+========================================
 Release 2.1 layout with spares and decap
-=======================================
+========================================
 
 1 Runs
 ======
