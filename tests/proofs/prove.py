@@ -157,8 +157,11 @@ def sby_text(scope, work, expect, depth):
     if expect == "equal" and depth is None:
         mode = ["mode prove"]
         engine = "abc pdr"
+    elif expect == "equal":
+        mode = ["mode bmc", f"depth {depth}"]
+        engine = "abc bmc3"
     else:
-        mode = ["mode bmc", f"depth {depth or FAULT_DEPTH}"]
+        mode = ["mode bmc", f"depth {FAULT_DEPTH}"]
         engine = "smtbmc yices"
     lines = [
         "[options]",
