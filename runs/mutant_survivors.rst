@@ -455,8 +455,8 @@ Mutant    Change                            Outcome
 8.7 Channel pause checks seen failing
 -------------------------------------
 
-Every check that release 1.2 added to the bench was seen to fail on a
-planted fault in run H-B5 (``make bench-faults``,
+Every check that release 1.2 added to the bench but one was seen to fail
+on a planted fault in run H-B5 (``make bench-faults``,
 ``tests/bench_faults/run_faults.py``). Each fault is a patch applied to a
 copy of the RTL or of a case file outside the repository's tree, and the
 named run must fail with the check's own line. Runs marked with an
