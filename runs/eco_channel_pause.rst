@@ -230,3 +230,6 @@ return counts of the stall phase, the 32 operations with ``ISSUED``
 unchanged under ``PAUSE``, the waiting beat in ``reset_core``, traffic
 through the AXI reset, and the sweep's check that each meeting case
 occurs. The exact resume edge is checked only as "not before E'+1".
+Release 2.1 saw each of these checks fail on a planted fault, except the
+one of ``chan_valid`` at the stall point with the channel paused from an
+empty queue (Mutants that survive the bench, section 8.7).
