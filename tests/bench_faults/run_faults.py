@@ -3,14 +3,10 @@
 # run_faults.py
 # Channel pause checks of the testbench seen failing
 # ============================================================================
-"""Runs testbench runs on copies of the RTL with a planted fault each.
+"""Runs testbench runs on copies of the design with a planted fault each.
 
-Each fault is a patch against the RTL or a case file, applied to a copy in
-the build folder.
-The named run must fail and print the line that the fault's check gives.
-
-    tests/bench_faults/run_faults.py              every fault
-    tests/bench_faults/run_faults.py NAME ...     the named faults
+Each fault is a patch against the RTL or a case file, and the named run
+must fail and print the line of the check that the fault is aimed at.
 """
 
 import argparse

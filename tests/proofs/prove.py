@@ -5,17 +5,9 @@
 # ============================================================================
 """Proves that a changed copy of one module gives the same outputs as the RTL.
 
-Each proof names a scope (a harness that holds the original module and the
-changed copy side by side on shared inputs, and asserts that their outputs
-agree) and a patch against the RTL that makes the copy. A proof that
-expects "equal" passes only when the property is proved for every cycle,
-or up to its depth where it gives one, and one that expects "differ" (a
-planted fault) only when a trace is found.
-A time-out or any other end fails.
-
-    tests/proofs/prove.py                 every proof
-    tests/proofs/prove.py NAME ...        the named proofs
-    tests/proofs/prove.py --list
+A proof that expects "equal" passes only when the property is proved for
+every cycle, or up to its depth where it gives one, and a planted fault
+("differ") only when a trace is found. A time-out or any other end fails.
 """
 
 import argparse
