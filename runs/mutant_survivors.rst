@@ -203,8 +203,8 @@ H-B3   working   twelve screening draws, seeds 7 to 18, ``-j 2``, each with its
                  and e217e96, so only their draws are used, not their verdicts
 H-B4   f8453b0   ``tests/proofs/prove.py``: the proofs of section 8.5. The
                  decided ones ran again at f8453b0; the two stopped proofs ran
-                 with the patches of 4b5a700, the sweep's bounded proof and the
-                 crossbar's fault at 2151436
+                 with the patches of 4b5a700, the crossbar's fault at 2151436
+                 and the sweep's bounded proof at its own depth after f8453b0
 H-B5   f8453b0   ``make bench-faults``: 30 runs on patched copies
 H-B6   e217e96   the draws of H-B1 and H-B2 again, and seeds 8 and 10,
                  ``-j 3``, ``--out build/after_...``
@@ -407,8 +407,7 @@ csr_write_error_start                  register  equal     proved               
 counter_index_every_cycle              counter   equal     proved                        421 s
 counter_done_hold_set                  counter   equal     proved                        232 s
 counter_read_enable_high               counter   equal     undecided, stopped            940 s
-counter_sweep_index_bit1               counter   equal     no difference in edges 0 to   1,800 s
-                                                           68, edge 69 undecided
+counter_sweep_index_bit1               counter   equal     no difference to depth 68     43 s
 xbar_age_without_push                  crossbar  equal     undecided, stopped            1,100 s
 fault_csr_write_error_lost             register  differ    trace                         2 s
 fault_csr_read_data_bit6_capture       register  differ    trace                         17 s
@@ -418,9 +417,10 @@ fault_counter_sweep_even_only          counter   differ    trace                
 fault_xbar_age_set_on_any_push         crossbar  differ    trace                         695 s
 =====================================  ========  ========  ============================  ======
 
-The sweep's bounded proof covers a core reset at the first edges and the
-sweep up to its last writes, with free inputs, but not the edges after a
-completed sweep. The enumeration of ``tests/proofs/sweep_order.py`` (which
+The sweep's bounded proof covers the first 68 edges from the zero start,
+with free inputs: a core reset at the first edges and the sweep up to its
+last writes, but not the edges after a completed sweep. A search to depth
+150 reached edge 68 and then stayed undecided for 30 minutes. The enumeration of ``tests/proofs/sweep_order.py`` (which
 fails when the changed sweep misses an entry, as a copy with bit 0 held
 low did) covers the order of the writes.
 
