@@ -426,7 +426,7 @@ low did) covers the order of the writes.
 
 An undecided proof is not a pass. The two that were stopped are answered
 in sections 8.3 and 8.4 by reading, and 4/22 also by sign-off's own proof.
-The times are wall times on the shared machine.
+The times are wall times on a machine that other jobs also loaded.
 
 8.6 Channel pause draws
 -----------------------
