@@ -437,10 +437,10 @@ such key (``mutants.keep`` only takes a module out), and the only choice is
 (seeds 7 to 18) hold 26 mutants in the lines of the channel pause
 (``CHANNEL_PAUSE`` capture, register and read-back in ``csr_axil``,
 ``pause_hold``, ``take`` and the gated ``want_read`` in ``channel_queues``),
-and the six draws of H-B1 hold 13 more. Of these 39, the bench catches 35,
-sign-off proved two equivalent (the spare register loading, seeds 5 and 6)
-and one more (``spare_valid`` stuck at 0 in its merge term, seed 17). The
-table gives the two survivors.
+and the six draws of H-B1 hold 13 more. Of these 39, the bench caught 34,
+sign-off proved three equivalent (the spare register loading, seeds 5 and
+6, and ``spare_valid`` stuck at 0 in its merge term, seed 17), and two
+survived. The table gives the two survivors.
 
 ========  ================================  ============================================================
 Mutant    Change                            Outcome
