@@ -440,7 +440,11 @@ such key (``mutants.keep`` only takes a module out), and the only choice is
 and the six draws of H-B1 hold 13 more. Of these 39, the bench caught 34,
 sign-off proved three equivalent (the spare register loading, seeds 5 and
 6, and ``spare_valid`` stuck at 0 in its merge term, seed 17), and two
-survived. The table gives the two survivors.
+survived. In ``csr_axil`` the draws hit only the write condition of
+``CHANNEL_PAUSE`` (lines 269 and 270), four times; no draw hit the capture
+of bits 15:8 (lines 131 and 132) or the read-back (line 317), which rest on
+the planted faults of section 8.7 and on release 1.2's hand breaks. The
+table gives the two survivors.
 
 ========  ================================  ============================================================
 Mutant    Change                            Outcome
