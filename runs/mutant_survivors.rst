@@ -201,10 +201,14 @@ H-B2   ede37dd   the same without ``--seed`` (default draw), ``--out
 H-B3   working   twelve screening draws, seeds 7 to 18, ``-j 2``, each with its
        copies    own ``--out``; they ran while the bench changed between ede37dd
                  and e217e96, so only their draws are used, not their verdicts
-H-B4   f8453b0   ``tests/proofs/prove.py``: the proofs of section 8.5. The
-                 decided ones ran again at f8453b0; the two stopped proofs ran
-                 with the patches of 4b5a700, the crossbar's fault at 2151436
-                 and the sweep's bounded proof at its own depth after f8453b0
+H-B4   4b5a700   ``tests/proofs/prove.py``: the proofs of section 8.5, with
+                 the patches and harnesses of 4b5a700 (the register file's
+                 of 4012b1e), the crossbar's fault at 2151436 and the sweep's
+                 bounded proof at depth 68 after f8453b0. At f8453b0 the four
+                 register file proofs ran again and passed, and
+                 ``counter_index_every_cycle`` ran again and was stopped
+                 undecided at 1,800 s under a heavier load; the rest were not
+                 run again
 H-B5   f8453b0   ``make bench-faults``: 30 runs on patched copies
 H-B6   e217e96   the draws of H-B1 and H-B2 again, and seeds 8 and 10,
                  ``-j 3``, ``--out build/after_...``
@@ -404,7 +408,7 @@ csr_read_data_bit6                     register  equal     proved               
 csr_read_address_bit0                  register  equal     proved                        109 s
 csr_write_request_hold                 register  equal     proved                        82 s
 csr_write_error_start                  register  equal     proved                        63 s
-counter_index_every_cycle              counter   equal     proved                        421 s
+counter_index_every_cycle              counter   equal     proved (again: undecided)     421 s
 counter_done_hold_set                  counter   equal     proved                        232 s
 counter_read_enable_high               counter   equal     undecided, stopped            940 s
 counter_sweep_index_bit1               counter   equal     no difference to depth 68     43 s
@@ -426,6 +430,10 @@ low did) covers the order of the writes.
 
 An undecided proof is not a pass. The two that were stopped are answered
 in sections 8.3 and 8.4 by reading, and 4/22 also by sign-off's own proof.
+PDR's time on the counter bank varies with the machine's load: the same
+proof of ``counter_index_every_cycle`` took 421 s once and did not finish
+in 1,800 s the second time, so ``make proofs`` can fail on a busy machine
+without a change of the design.
 The times are wall times on a machine that other jobs also loaded.
 
 8.6 Channel pause draws
