@@ -349,7 +349,7 @@ from the final layout, and in the LEF's ``VDD`` and ``VSS`` pins.
 
 **Feed.** The chip must join every M7 strap end, on the north and on the
 south edge, with metal as wide as the strap. The macros on the south edge
-draw 57.5 mW of the block's 70.5 mW at 1.0 GHz, and most of their current
+draw 57.5 mW of the block's 70.3 mW at 1.0 GHz, and most of their current
 comes in at the south ends of the straps over the macro columns, so those
 joints matter most. The block's drop is signed off with the block fed at exactly these
 points: one square of the strap's width at each strap end, 28 nm inside
@@ -369,8 +369,8 @@ chip must budget its own drop to the strap ends from the rest. The macros
 are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
 single-port macro, 13.0 mW in all, on top of their Liberty's internal
 power. With the activity of the testbench's
-workload run the block draws 70.5 mW at SS at 1.0 GHz, 57.5 mW of it in
-the macros, and 64.9 mW at 900 MHz.
+workload run the block draws 70.3 mW at SS at 1.0 GHz, 57.5 mW of it in
+the macros, and 64.8 mW at 900 MHz.
 
 The table gives the static drop that sign-off measured fed at the strap
 ends, and the worst rail of an estimate in which each macro rail draws its
@@ -379,12 +379,13 @@ own share (the solver ties each macro's supply rails into one node).
 =================  ===============  ===============  ====================
 Grade              VDD (sign-off)   VSS (sign-off)   Worst rail
 =================  ===============  ===============  ====================
-1.0 GHz            2.04%, 12.9 mV   1.91%, 12.1 mV   2.63%, CB2 VDD
-900 MHz            1.89%, 11.9 mV   1.75%, 11.1 mV   2.43%, CB2 VDD
+1.0 GHz            2.04%, 12.9 mV   1.90%, 12.0 mV   2.63%, CB2 VDD
+900 MHz            1.88%, 11.9 mV   1.75%, 11.0 mV   2.42%, CB2 VDD
 =================  ===============  ===============  ====================
 
-The figures are those of runs G-S5, G-N1 and G-N2 on the release 2.0
-layout. With the pins held over their whole length the drop of release
+The figures are those of runs H-S3, H-N1 and H-N2 on the release 2.1
+layout. Decap has no current in the static solve, and the spares add only
+their leakage. With the pins held over their whole length the drop of release
 1.1's layout was 0.34%, and without the south joints over the macro
 columns 7.67% (probes E-P2 and E-P1, ``runs/ir_grid_1_1.rst``). These
 figures rest on the macros' typical-only views and the assumed macro

@@ -7,7 +7,57 @@
 Release runs
 ============
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Runs H-R1 and H-R2 ran ``signoff run signoff/winch_csa_1ghz.toml
+--release`` and ``signoff run signoff/winch_csa.toml --release`` in the
+checkout of run H-S3 (commit 5c4fec9, beside the locked limits, empty
+home folder), one after the other, each with its own output folder, after
+``make signoff`` had rebuilt the layout and both grades' record runs had
+passed. Each run compared the lock and the record, its report marks it as
+a release run, and nothing was open. The lines below are the check lines
+and the verdict of the 1.0 GHz grade (H-R1).
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      17 of 17 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  bench        16 of 16 items passed, 85 s
+    PASS  macros       15 of 15 items passed, 100 s
+    PASS  crossings    4 of 4 items passed, 106 s
+    PASS  coverage     3 of 3 items passed, 122 s
+    PASS  equiv        6 of 6 items passed, 154 s
+    PASS  parasitics   3 of 3 items passed, 220 s
+    PASS  electrical   13 of 13 items passed, 221 s
+    PASS  corners      14 of 14 items passed, 222 s
+    PASS  slack        42 of 42 items passed, 222 s
+    PASS  lvs          7 of 7 items passed, 237 s
+    PASS  rtl          6 of 6 items passed, 328 s
+    PASS  routing      6 of 6 items passed, 381 s
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  drc          3 of 3 items passed, 505 s
+    PASS  power        4 of 4 items passed, 529 s
+    PASS  mutants      2 of 2 items passed, 553 s
+    PASS  ir           2 of 2 items passed, 597 s
+    PASS  clocks       16 of 16 items passed, 835 s
+    PASS  exceptions   3 of 3 items passed, 835 s
+    PASS  constrained  19 of 19 items passed, 835 s
+    PASS  sdc          21 of 21 items passed, 836 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 530 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+2 Release 2.0
 =============
 
 Runs G-R1 and G-R2 ran ``signoff run signoff/winch_csa_1ghz.toml
@@ -95,7 +145,7 @@ The 900 MHz grade's release run (G-R2) printed::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS winch_csa: 31 passed; not applicable: frozen, antenna, levels
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Run F-R2 ran ``signoff run signoff/winch_csa_eco.toml --release`` in the
@@ -147,7 +197,7 @@ Run F-R1 had passed the same release run at commit 56875c6 in F-S2's
 checkout, with the faults check not applicable, since the configuration
 then listed no planted fault.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Run E-R1 ran ``signoff run signoff/winch_csa.toml --release`` in the
@@ -225,7 +275,7 @@ The main figures of the run follow. They equal those of run E-S2 and of
     excepted_endpoints=28
     max_delays_ns=1.665
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Run D-R2 cloned the repository at commit f957d09, the commit of run D-S2,

@@ -238,7 +238,44 @@ H-W1    worst paths               +88.5               +9.5                      
 H-C1    CI                                                                                   ``.ci/run`` at e9258d2: 12 steps pass in 8 min
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
-2 Release 2.0 against release 1.2
+2 Release 2.1 against release 2.0
+=================================
+
+The table gives the figures of release 2.0 (runs G-S3, G-S4, G-S5, G-N1
+and G-N2) and of release 2.1 (runs H-S3, H-N1 and H-N2) at each grade.
+Timing is at SS for setup and shift, hold at FF and SS. Release 2.1's
+cells in the layout count the spare cells and leave decap and fill out.
+
+=================================  ============  ============  ============  ============
+Figure                             2.0, 1.0 GHz  2.1, 1.0 GHz  2.0, 900 MHz  2.1, 900 MHz
+=================================  ============  ============  ============  ============
+setup slack at SS                  +65.1 ps      +88.5 ps      +121.1 ps     +152.6 ps
+hold slack at FF                   +11.0 ps      +9.5 ps       +11.0 ps      +9.5 ps
+hold slack at SS                   +34.6 ps      +25.1 ps      +34.6 ps      +25.1 ps
+shift setup slack at SS            +185.2 ps     +226.0 ps     +240.2 ps     +281.0 ps
+port registers from the mean       8.9 ps        9.7 ps        8.9 ps        9.7 ps
+static drop, sign-off, VDD         2.04%         2.04%         1.89%         1.88%
+static drop, sign-off, VSS         1.91%         1.90%         1.75%         1.75%
+static drop, per rail, worst       2.63%         2.63%         2.43%         2.42%
+power at SS (estimate)             70.48 mW      70.35 mW      64.88 mW      64.75 mW
+SLVT share of the cells            8.4%          6.5%          8.4%          6.5%
+standard cells from synthesis      49,314        49,314        49,314        49,314
+cells in the layout                56,140        57,605        56,140        57,605
+spare cells                        none          1,232         none          1,232
+decap cells                        none          38,062        none          38,062
+starting utilization               50.3%         50.3%         50.3%         50.3%
+standard-cell area (sign-off)      8,445.1 um2   8,582.5 um2   8,445.1 um2   8,582.5 um2
+wire length                        365,849 um    370,166 um    365,849 um    370,166 um
+=================================  ============  ============  ============  ============
+
+Hold at SS fell by 9.5 ps and hold at FF by 1.5 ps, within the 10 ps that
+the layout flow varies by between runs (``spare_layout_2_1.rst``), and
+both stay above the flow's 10 ps repair margin less its extraction
+difference. Setup rose by 23 and 32 ps, because the global-route repair
+now aims at 70 ps. The spare cells add 127.7 um2 of the 137.4 um2 of
+extra standard-cell area. Decap takes 93.3% of the free row area.
+
+3 Release 2.0 against release 1.2
 =================================
 
 The table gives the figures of release 1.2 at 900 MHz (its ECO layout,
@@ -275,7 +312,7 @@ ECO hardly moved. Release 2.0's cell counts, SLVT share and utilization
 are the floorplan check's and synthesis's. The two grades of release 2.0
 differ only in the period, the budgets and the workload's power.
 
-3 Records
+4 Records
 =========
 
 The records below give the cause and the fix of each run that changed the
@@ -301,4 +338,9 @@ Record                         Subject
 ``drc_coverage_1_1.rst``       DRC of release 1.1 over 194 of the 240 windows
 ``eco_channel_pause.rst``      release 1.2's channel pause ECO: trials, sign-off, DRC, mutants
 ``timing_study_1ghz.rst``      paths of the 1.0 GHz grade by family, and their fixes
+``spare_layout_2_1.rst``       release 2.1's layout runs with spares and decap, and the repair aim
+``spare_islands.rst``          the spare islands of the final layout (generated)
+``spare_eco_trial.rst``        the metal-only ECO stage tried on one logic change
+``handoff_2_1.rst``            wrapper read-back of every mode and corner, with the scan ports
+``drc_coverage_2_1.rst``       DRC of release 2.1 over the die
 =============================  ==============================================================

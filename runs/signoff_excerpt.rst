@@ -7,7 +7,69 @@
 Excerpts of the final sign-offs
 ===============================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Run H-S3 cloned the repository at commit 5c4fec9 into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make signoff SIGNOFF_ARGS=--record``. It rebuilt the block to
+GDS at the 1.0 GHz constraints, built and checked the views of both
+grades and the feed points, and ran the sign-off of each grade, in 86
+minutes. Its final DEF is byte for byte that of run H-L6. The project's
+own checks then passed on the layout: the layer check of the GDS, the
+floorplan, pin, strap, SLVT, spare and chain check, the scan check, the
+shift simulation of all 16 chains and the four-state simulation of the
+final netlist. The lines below are the check lines and the verdict of the
+1.0 GHz grade.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      17 of 17 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 101 s
+    PASS  macros       15 of 15 items passed, 106 s
+    PASS  crossings    4 of 4 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 165 s
+    PASS  equiv        6 of 6 items passed, 169 s
+    PASS  rtl          6 of 6 items passed, 239 s
+    PASS  parasitics   3 of 3 items passed, 254 s
+    PASS  electrical   13 of 13 items passed, 254 s
+    PASS  slack        42 of 42 items passed, 260 s
+    PASS  corners      14 of 14 items passed, 260 s
+    PASS  lvs          7 of 7 items passed, 291 s
+    PASS  gatesim      24 of 24 items passed, 548 s
+    PASS  routing      6 of 6 items passed, 550 s
+    PASS  drc          3 of 3 items passed, 568 s
+    PASS  mutants      2 of 2 items passed, 616 s
+    PASS  power        4 of 4 items passed, 676 s
+    PASS  ir           2 of 2 items passed, 744 s
+    PASS  exceptions   3 of 3 items passed, 855 s
+    PASS  clocks       16 of 16 items passed, 855 s
+    PASS  constrained  19 of 19 items passed, 855 s
+    PASS  sdc          21 of 21 items passed, 856 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 557 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS winch_csa_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 900 MHz grade ended with ``SIGNOFF PASS winch_csa: 30 passed``, with
+the same 20 planted faults caught. The floorplan check of the own checks
+printed these lines on the final layout::
+
+    pass  SLVT share                         6.5% of 57605 cells (limit 32%), LVT 6835, RVT 47008, SLVT 3762
+    pass  spare islands                      44 islands, 44 with the full mix
+    pass  spare reach                        0 registers beyond 30 um, worst 25.5 um
+    pass  spare area                         127.7 um2 of 8582 um2, 1.49% (limit 2%)
+
+2 Release 2.0
 =============
 
 Run G-S5 cloned the repository at commit 57fa8f7 into a new folder beside
@@ -104,7 +166,7 @@ and verdict::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS winch_csa: 30 passed; not applicable: frozen, antenna, levels, record
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Run F-S3 cloned the repository at commit 4438921 into a new folder beside
@@ -160,7 +222,7 @@ faults of the ECO's own checks were added, with the same figures and
 ``SIGNOFF PASS winch_csa_eco: 31 passed; not applicable: antenna, levels,
 faults``.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Run E-S2 cloned the repository at commit e594b7f into a new folder beside
@@ -243,7 +305,7 @@ Makefile set that file's path after the sign-off rule that lists it as a
 prerequisite. Commit 0dc4c1e fixed the order; every other check of E-S1
 passed with the same figures.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Run D-S2 cloned the repository at commit f957d09 into a new folder with
