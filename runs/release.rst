@@ -57,6 +57,10 @@ and the verdict of the 1.0 GHz grade (H-R1).
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS winch_csa_1ghz: 31 passed; not applicable: frozen, antenna, levels
 
+The 900 MHz grade (H-R2) ended with ``SIGNOFF PASS winch_csa: 31
+passed; not applicable: frozen, antenna, levels``, its record check
+passing 18 of 18 items.
+
 2 Release 2.0
 =============
 

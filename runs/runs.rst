@@ -236,6 +236,22 @@ H-S2    sign-off, 1.0 GHz         +88.5     0         +9.5                      
                                                                                              GDS, the chain fault named 736 flops; fixed
 H-W1    worst paths               +88.5               +9.5                                   timer on H-S2's parasitics equals H-S2
 H-C1    CI                                                                                   ``.ci/run`` at e9258d2: 12 steps pass in 8 min
+H-E6    metal-only ECO trial                                                                 on H-L6's copy: STATUS.IDLE change on two
+                                                                                             spares of island 00, 6 nets rerouted, frozen
+                                                                                             check passed, equivalent to the patched RTL
+H-B7    function checks                                                                      survivors answered: lock, design, bench,
+                                                                                             coverage and mutants pass at 2151436
+H-S3    clean checkout to GDS,    +88.5     0         +9.5                0       8,582 *    ``make signoff`` at 5c4fec9 beside the lock:
+        views and sign-off                                                                   SIGNOFF PASS at both grades, 30 checks, 20
+                                                                                             faults; own checks pass; DEF equal to H-L6
+H-R1    release sign-off          +88.5     0         +9.5                0       8,582 *    ``--release`` of the 1.0 GHz grade in H-S3's
+                                                                                             checkout: SIGNOFF PASS, 31 checks
+H-R2    release sign-off          +152.6    0         +9.5                0       8,582 *    ``--release`` of the 900 MHz grade in the same
+                                                                                             checkout: SIGNOFF PASS, 31 checks
+H-N1    per-rail drop estimate                                                               H-S3's 1.0 GHz powers: 16.55 mV (2.63%, CB2
+                                                                                             VDD)
+H-N2    per-rail drop estimate                                                               H-S3's 900 MHz powers: 15.27 mV (2.42%, CB2
+                                                                                             VDD)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.1 against release 2.0
