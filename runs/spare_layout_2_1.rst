@@ -37,7 +37,8 @@ H-L6    the whole flow from the floorplan      4        +31.8     +85.4     +9.8
 Runs H-L1 to H-L5 restarted from release 2.0's saved global placement.
 H-L6 ran every stage from the floorplan as a clean checkout does, and its
 global placement differs from the saved one, so its islands and slack
-differ too. The release is built from H-L6's flow.
+differ too. The clean-checkout sign-off H-S3 rebuilt H-L6's final DEF
+byte for byte, so H-L6 is the release layout.
 
 2 Setup slack
 =============
@@ -65,7 +66,7 @@ Setup after the tree            +38.1 ps      +5.6 ps
 Setup at global route           +56.9 ps      +81.6 ps
 Setup routed                    +65.2 ps      +85.4 ps
 Hold routed                     +10.7 ps      +9.8 ps
-Standard cells                  56,140        see section 3
+Cells in the layout             56,140        57,605
 ==============================  ============  ============
 
 3 Spare islands and decap
@@ -93,7 +94,16 @@ of 91 registers), it printed::
 
 The fault is in the sign-off configuration as ``spare_island_removed``.
 
-4 What was not run
+4 Checks of the final netlist
+=============================
+
+On the release layout (run H-S3) sign-off's equivalence check passed,
+comparing the final netlist with the spares in against the RTL with
+``scan_en`` at 0, and so did the project's scan check of all 16 chains
+with the 44 spare flops in them, the shift simulation of every chain and
+the four-state simulation of the final netlist.
+
+5 What was not run
 ==================
 
 No run measured the flow's slack spread at a fixed thread count beyond
