@@ -52,12 +52,59 @@ target are release 2.0's, and both grades sign off the new layout.
 1.3 Sign-off
 ------------
 
-@SIGNOFF@
+``make signoff`` on a clean checkout of commit 5c4fec9 beside the locked
+limits, with an empty home folder, rebuilt the block to GDS at the 1.0 GHz
+constraints, built and checked the views of both grades and signed the
+layout off with ``signoff/winch_csa.toml`` and
+``signoff/winch_csa_1ghz.toml`` in record mode, each with 30 checks passed
+and 20 planted faults caught, and the project's own checks passed (run
+H-S3, section 1 of ``runs/signoff_excerpt.rst``). Its final DEF is byte
+for byte that of run H-L6. The release runs with each configuration in
+that checkout passed with nothing open (runs H-R1 and H-R2,
+``runs/release.rst``). The tag ``v2.1`` marks 5c4fec9.
+
+============================  ============  ============  ============  ============
+Figure                        2.0, 900 MHz  2.1, 900 MHz  2.0, 1.0 GHz  2.1, 1.0 GHz
+============================  ============  ============  ============  ============
+setup slack at SS             +121.1 ps     +152.6 ps     +65.1 ps      +88.5 ps
+hold slack at FF              +11.0 ps      +9.5 ps       +11.0 ps      +9.5 ps
+hold slack at SS              +34.6 ps      +25.1 ps      +34.6 ps      +25.1 ps
+static drop, per rail         2.43%         2.42%         2.63%         2.63%
+power at SS (estimate)        64.88 mW      64.75 mW      70.48 mW      70.35 mW
+standard-cell area            8,445.1 um2   8,582.5 um2   8,445.1 um2   8,582.5 um2
+spare cells                   none          1,232         none          1,232
+SLVT share                    8.4%          6.5%          8.4%          6.5%
+============================  ============  ============  ============  ============
 
 1.4 Known limits
 ----------------
 
-@LIMITS@
+* Hold at FF is +9.5 ps, on a scan link of the channel queues, where the
+  flow's hold repair stops at its 10 ps margin, and hold at SS fell by
+  9.5 ps to +25.1 ps. Both moved within the layout flow's run-to-run
+  spread.
+* The timing model is up to 7.3 ps optimistic on ``rtn_valid`` setup,
+  6.3 ps on ``rtn_data`` setup and 5.5 ps on ``scan_in`` hold. The wrapper
+  read-back allows 8, 7 and 6 ps there, and the chip must keep that margin
+  (integration notes, section 6).
+* The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run H-N1),
+  within the 3% limit but above the grid's 2.5% aim. The power and drop
+  figures rest on the macros' typical-only views and are estimates.
+* Ten mutant survivors stay uncaught: seven change only an order or a
+  timing that the datasheet leaves free, one only ``chan_data`` while
+  ``chan_valid`` is low, one needs 2^26 page operations and one acts only
+  from a start state that the simulation never takes
+  (``runs/mutant_survivors.rst``, section 8).
+* The metal-only ECO stage was tried on one change with two spare gates.
+  It stops where the router would move a neighbour, and no trial used a
+  spare flop or clock gate.
+* The sign-off DRC runs on 48 of the die's 240 windows. Twenty-nine draws
+  (run H-D1) checked 231 of them with no counted marker; nine windows were
+  drawn by none of 87 screened seeds and stay unchecked. The stock-class
+  markers, 27,000 to 31,500 a draw, were not examined.
+* The layout flow's setup slack varied by about 40 ps between runs that
+  differed only in the thread count, so the release rests on the
+  global-route repair aim rather than on one placement.
 
 2 Release 2.0
 =============

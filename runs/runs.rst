@@ -252,6 +252,9 @@ H-N1    per-rail drop estimate                                                  
                                                                                              VDD)
 H-N2    per-rail drop estimate                                                               H-S3's 900 MHz powers: 15.27 mV (2.42%, CB2
                                                                                              VDD)
+H-C2    CI                                                                                   ``.ci/run`` at eea0ced: 12 steps pass in 6 min
+H-D1    DRC draws                                                         0                  default and 28 seeds: 231 of 240 windows, no
+                                                                                             counted marker (``drc_coverage_2_1.rst``)
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.1 against release 2.0

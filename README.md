@@ -12,44 +12,45 @@ into page operations, issues one page operation per cycle into eight
 per-channel queues, and posts one 32-bit completion per command once every
 page has returned. The block is implemented flat on ASAP7 with the metal
 stack cut to M7, with 49,314 standard cells from synthesis and ten SRAM
-macros. Release 2.0 is one layout with two speed grades: the core clock at
+macros. Release 2.1 is one layout with two speed grades: the core clock at
 1.0 GHz and at 900 MHz, each with the AXI4-Lite clock at half of it. It
-carries the per-channel pause in its RTL.
+carries the per-channel pause in its RTL, 44 islands of spare cells for
+metal-only ECOs and decap in the free row area.
 
 ![Floorplan of the routed block](doc/winch_csa_floorplan.png)
 
 ## Targets and results
 
 The tables give each target of the specification against the measured
-result of release 2.0 at each grade. Both grades sign off the same layout,
-built from commit 57fa8f7 by `make signoff` on a clean checkout (run
-G-S5), which ran `signoff/winch_csa_1ghz.toml` and
-`signoff/winch_csa.toml` on it; `--release` passed with each (runs
-G-R1 and G-R2). Power and static drop figures are estimates.
+result of release 2.1 at each grade. Both grades sign off the same layout,
+built from commit 5c4fec9 by `make signoff` on a clean checkout (run
+H-S3), which ran `signoff/winch_csa.toml` and `signoff/winch_csa_1ghz.toml`
+on it; `--release` passed with each (runs H-R1 and H-R2). Power and static
+drop figures are estimates.
 
 ### 1.0 GHz grade
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +65.1 ps |
-| Hold | at SS and FF, hold uncertainty 8 ps | +11.0 ps at FF, +34.6 ps at SS |
+| Core clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +88.5 ps |
+| Hold | at SS and FF, hold uncertainty 8 ps | +9.5 ps at FF, +25.1 ps at SS |
 | AXI4-Lite clock | 500 MHz, divided from the core clock | timed with it, inside the slack above |
-| Scan shift | 100 MHz | setup +185.2 ps, hold +11.0 ps |
-| Port budgets | 400, 450, 500 and 1,000 ps by interface | met; port registers within 8.9 ps of the mean |
-| Static IR drop | at most 3% per rail at the 1.0 GHz workload power, fed at the M7 strap ends | 2.04% VDD, 1.91% VSS (sign-off); 2.63% at worst with each macro rail drawing its own share (run G-N1) |
-| Power | | 70.5 mW at SS on the workload |
+| Scan shift | 100 MHz | setup +226.0 ps, hold +9.5 ps |
+| Port budgets | 400, 450, 500 and 1,000 ps by interface | met; port registers within 9.7 ps of the mean |
+| Static IR drop | at most 3% per rail at the 1.0 GHz workload power, fed at the M7 strap ends | 2.04% VDD, 1.90% VSS (sign-off); 2.63% at worst with each macro rail drawing its own share (run H-N1) |
+| Power | | 70.3 mW at SS on the workload |
 
 ### 900 MHz grade
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +121.1 ps |
-| Hold | at SS and FF, hold uncertainty 8 ps | +11.0 ps at FF, +34.6 ps at SS |
+| Core clock | 900 MHz, SS 0.63 V 100 C, 5% OCV, setup uncertainty 33 ps | setup slack +152.6 ps |
+| Hold | at SS and FF, hold uncertainty 8 ps | +9.5 ps at FF, +25.1 ps at SS |
 | AXI4-Lite clock | 450 MHz, divided from the core clock | timed with it, inside the slack above |
-| Scan shift | 100 MHz | setup +240.2 ps, hold +11.0 ps |
-| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 8.9 ps of the mean |
-| Static IR drop | at most 3% per rail at the 900 MHz workload power, fed at the M7 strap ends | 1.89% VDD, 1.75% VSS (sign-off) |
-| Power | | 64.9 mW at SS on the workload |
+| Scan shift | 100 MHz | setup +281.0 ps, hold +9.5 ps |
+| Port budgets | 445, 500, 555 and 1,110 ps by interface | met; port registers within 9.7 ps of the mean |
+| Static IR drop | at most 3% per rail at the 900 MHz workload power, fed at the M7 strap ends | 1.88% VDD, 1.75% VSS (sign-off); 2.42% with each macro rail drawing its own share (run H-N2) |
+| Power | | 64.8 mW at SS on the workload |
 
 ### Both grades
 
@@ -59,82 +60,82 @@ runs in both configurations.
 | Target | Specification | Result |
 |---|---|---|
 | Modes | `func` and `shift` at SS, TT and FF | all timed, no miss |
-| Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains of up to 737 flops, all clock gates on `scan_en`; scan check and shift simulation pass |
+| Full scan, clock gating | every flop scanned, every gate's test enable on `scan_en` | 16 chains of up to 741 flops, the spare flops included, all clock gates on `scan_en`; scan check and shift simulation pass |
 | Outline | 291.60 x 72.90 um, the die of release 1.1 | 291.60 x 72.90 um, 4.000 to 1; starting utilization of the netlist 50.3% |
 | Edges | channel and return ports north in order, command, extent and completion west, AXI4-Lite south | floorplan check passes |
 | Routing layers | M1 to M7, no shape above M7 | GDS layer check passes |
 | Power straps | at most 20% of M6 and 30% of M7 tracks | 14.8% and 22.6% of the layer (48.3% of M7 over the macro columns) |
-| SLVT share | at most 32% of cells | 8.4% (floorplan check) |
+| SLVT share | at most 32% of cells | 6.5% (floorplan check) |
+| Spare cells | every register within 30 um of a full island, at most 2% of the cell area | 44 islands, worst reach 25.5 um, 1.49% ([`runs/spare_islands.rst`](runs/spare_islands.rst)) |
 | Issue rate | at least 0.99 page operations per cycle | 1.000 |
 | Retire rate | at least 2.9 returns per cycle | 2.997 |
 | Return latency | at most 9 cycles | 5 cycles |
-| Size | estimated at 48,000 cells | 49,314 standard cells from synthesis; 56,140 in the layout with port, repair and hold buffers |
-| DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw; 30 draws checked 237 of the 240 windows with no counted marker (runs G-D1, G-D2); markers in 12 or 13 rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
+| Size | estimated at 48,000 cells | 49,314 standard cells from synthesis; 57,605 in the layout with port, repair and hold buffers and 1,232 spare cells, and 38,062 decap cells apart |
+| DRC and LVS | the kit's decks | DRC passes on the 48 windows of sign-off's draw; 29 draws checked 231 of the 240 windows with no counted marker (run H-D1); markers in rules that stock blocks also break are left unjudged; LVS passes as a trace of metal and vias to the cells' pins |
 | Four-state run | no control output unknown after reset | passes on the RTL and the final netlist |
-| Hand-off views | the block's own port timing | every functional port path of the Liberty within 5 ps of the block's own timing, for each grade at SS and FF |
+| Hand-off views | the block's own port timing | every port path of the Liberty within 5 ps of the block's own timing, for each grade, mode and corner, but three path groups allowed up to 8 ps (integration notes, section 6) |
 
-The paths at 1.0 GHz, their families and fixes are in
-[`runs/timing_study_1ghz.rst`](runs/timing_study_1ghz.rst) and section 15
-of the specification. The worst setup path at 1.0 GHz is a return port's
-skid count at +65.1 ps, and the worst hold path a scan link inside a
-return port at +11.0 ps, where hold repair stops at its 10 ps margin
-([`runs/worst_paths.rst`](runs/worst_paths.rst), run G-W1).
+The worst setup path at 1.0 GHz is counter bank 0's update loop at
++88.5 ps, and the worst hold path a scan link of the channel queues at
++9.5 ps, where hold repair stops at its 10 ps margin
+([`runs/worst_paths.rst`](runs/worst_paths.rst), run H-W1). The layout
+runs, and why setup gained 23 ps on release 2.0, are in
+[`runs/spare_layout_2_1.rst`](runs/spare_layout_2_1.rst).
 
 ## Status
 
-Release 2.0 is signed off at both grades. `make signoff` on a clean
-checkout of commit 57fa8f7 beside the locked limits, with an empty home
+Release 2.1 is signed off at both grades. `make signoff` on a clean
+checkout of commit 5c4fec9 beside the locked limits, with an empty home
 folder, rebuilt the block to GDS at the 1.0 GHz constraints, built and
 checked the hand-off views of both grades and ran the sign-off of each in
 record mode, which wrote both configurations' rows of `runs/signoff.csv`
-(run G-S5). The 1.0 GHz grade ended with `SIGNOFF PASS winch_csa_1ghz: 30
-passed`, with 18 planted faults caught, and the project's own checks
-passed on the layout. The 900 MHz grade's run inside `make signoff` stopped at once on files
-that a stopped earlier attempt had left in its output folder; run again
-in the same checkout with the same command, it ended with `SIGNOFF PASS
-winch_csa: 30 passed`, with the same 18 faults caught. The release runs
+(run H-S3, 86 minutes). Both ended with `SIGNOFF PASS` and 30 checks
+passed, with 20 planted faults caught, and the project's own checks
+passed on the layout. The release runs
 `signoff run signoff/winch_csa_1ghz.toml --release` and
 `signoff run signoff/winch_csa.toml --release` in the same checkout passed
-with nothing open and the record compared (runs G-R1 and G-R2). Excerpts
+with nothing open and the record compared (runs H-R1 and H-R2). Excerpts
 are in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst) and
-[`runs/release.rst`](runs/release.rst). `.ci/run` on a fresh clone of
-commit 57fa8f7 passed its 12 steps in 9 minutes (run G-C2). The
-testbench is the locked bench of release 1.2, and `tb/pending` is empty.
-Tag `v2.0` marks commit 57fa8f7; later commits change only documents,
-records, the DRC window script and, for release 2.1, the testbench, its
-case files and the proofs of mutant survivors
-([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 8). Release 1.2 (tag `v1.2`) was the
-signed-off release before it.
+[`runs/release.rst`](runs/release.rst). `.ci/run` on a fresh clone passed
+its 12 steps (runs H-C1 and H-C2). The testbench is no longer locked, and
+its open-items list `tb/pending` is empty. Tag `v2.1` marks commit
+5c4fec9; later commits change documents, records, the committed sign-off
+record rows and the test scripts of the survivor proofs and bench faults.
+Release 2.0 (tag `v2.0`) was the signed-off release before it.
 
-The before and after figures of release 1.2 and of both grades are in
-section 2 of [`runs/runs.rst`](runs/runs.rst), the review of the grade in
-section 6 of [`doc/design_review.rst`](doc/design_review.rst), and the
-changes in [`doc/release_notes.rst`](doc/release_notes.rst).
+The before and after figures of release 2.0 and 2.1 at both grades are in
+section 2 of [`runs/runs.rst`](runs/runs.rst), the review of the spare
+plan in section 7 of [`doc/design_review.rst`](doc/design_review.rst), the
+metal-only ECO trial in [`runs/spare_eco_trial.rst`](runs/spare_eco_trial.rst),
+and the changes in [`doc/release_notes.rst`](doc/release_notes.rst).
 
 Every target of the specification is closed at both grades as sign-off
 measures it. These limits stay open:
 
 - The power and static drop figures rest on the SRAM macros' typical-only
   views and are estimates. With each macro rail drawing its own share,
-  the drop is 2.63% at 1.0 GHz (run G-N1) and 2.43% at 900 MHz (run G-N2),
-  within the 3% limit; at 1.0 GHz it is above the grid's 2.5% aim.
+  the drop is 2.63% at 1.0 GHz (run H-N1) and 2.42% at 900 MHz (run
+  H-N2), within the 3% limit.
 - The drop holds only if the chip joins every M7 strap end; without the
   south joints over the macro columns it was 7.67% on release 1.1's
   layout (run E-P1).
 - The sign-off DRC runs the kit's deck on 48 of the die's 240 windows.
-  Thirty draws checked 237; windows 18,0, 26,0 and 29,6 were drawn by
-  none of 204 screened seeds and were never checked
-  ([`runs/drc_coverage_2_0.rst`](runs/drc_coverage_2_0.rst)).
-- Hold at FF is +11.0 ps on a scan link, where hold repair stops at its
-  10 ps margin.
-- The wrapper read-back compares the SS and FF timing models on every
-  functional port; the TT model, the scan ports and shift mode are not
-  compared.
+  Twenty-nine draws checked 231; nine windows, six of them mostly under
+  macros, were drawn by none of 87 screened seeds and were never checked
+  ([`runs/drc_coverage_2_1.rst`](runs/drc_coverage_2_1.rst)).
+- Hold at FF is +9.5 ps on a scan link, where hold repair stops at its
+  10 ps margin, 1.5 ps less than release 2.0's.
+- The timing model is up to 7.3 ps optimistic on `rtn_valid` setup, 6.3 ps
+  on `rtn_data` setup and 5.5 ps on `scan_in` hold, and the chip must keep
+  8, 7 and 6 ps of margin there (integration notes, section 6).
 - Ten mutant survivors of the answered draws stay uncaught: seven change
   only an order or a timing that the datasheet leaves free, one only
   `chan_data` while `chan_valid` is low, one needs 2^26 page operations and
   one acts only from a start state that the simulation never takes
   ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 8).
+- The metal-only ECO stage was tried on one change; it stops rather than
+  reroutes a neighbour, and a spare clock gate or flop was not used in a
+  trial ([`runs/spare_eco_trial.rst`](runs/spare_eco_trial.rst)).
 - The strap share is the layer's; over the macro columns the M7 straps
   take 48.3% of the tracks.
 
@@ -154,6 +155,7 @@ sign-off's lock check has nothing to compare:
 | 1.0 | `v1.0` | f957d09 | `make signoff` | runs D-S2, D-R2 |
 | 1.1 | `v1.1` | e594b7f | `make signoff` | runs E-S2, E-R1 |
 | 1.2 | `v1.2` | 4438921 | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
+| 2.0 | `v2.0` | 57fa8f7 | `make signoff` | runs G-S5, G-R1, G-R2 |
 
 For release 2.0, run G-T1 rebuilt only the synthesis of tags `v1.1` and
 `v1.2` (for 1.2 the patched copy) in folders without a locked copy beside
@@ -168,12 +170,13 @@ each release.
 `make views` builds the hand-off views from the final layout into
 `build/views`: the GDS, the abstract LEF, Liberty at SS, TT and FF, the
 routed netlist with scan, SPEF at each corner, and stand-alone SDC of each
-grade, of the `func` and `shift` modes, at SS and FF. The Liberty serves
-both grades and carries the block's derates. It checks them, reads each
-SDC back in the timer with the netlist and SPEF, and reads the LEF and
-Liberty one level up in a wrapper on every functional port, for each
-grade, whose slacks may exceed what the port budgets and the block's own
-timing give by 5 ps at most (integration notes, section 6). The LEF
+grade, of the `func` and `shift` modes, at SS, TT and FF. The Liberty
+serves both grades and carries the block's derates. It checks them, reads
+each SDC back in the timer with the netlist and SPEF, and reads the LEF
+and Liberty one level up in a wrapper on every timed port, scan ports
+included, for each grade, mode and corner, whose slacks may exceed what
+the port budgets and the block's own timing give by 5 ps at most, or by
+the margins of three allowed path groups (integration notes, section 6). The LEF
 leaves the M7 supply pins open to the chip's router and blocks M7
 elsewhere. The LEF, Liberty and SDC files are also committed in `views/`,
 and sign-off fails if they differ from the ones just built.
@@ -234,6 +237,9 @@ be run one at a time:
 | `make route` | global and detailed routing |
 | `make final` | fill, final DEF, netlist and GDS, routed picture |
 | `make eco` | scripted repair round on the routed database |
+| `make eco-metal ECO_CHANGES=FILE` | metal-only ECO on the routed database: spare cells reconnected, only the changed nets routed again |
+| `make trial-equiv`, `make trial-signoff` | the spare trial's equivalence proof against its patched RTL, and its sign-off with the frozen check |
+| `make spare-table` | the committed island table from the final layout |
 | `make views` | hand-off views, their checks, the SDC read-back and the wrapper read-back of each grade |
 | `make doc-picture` | the pictures in `doc/` |
 | `make worst-paths` | worst setup and hold paths of the final layout at 1.0 GHz |
