@@ -40,7 +40,7 @@ SIM_MODELS     = $(wildcard models/*.v) \
 include tools/tools.mk
 
 .PHONY: all stack check_stack synth floorplan place layout_picture cts route final eco views doc-picture \
-        sim bench bench-faults proofs cases cases-check equiv equiv-placed ci signoff own-checks \
+        sim bench bench-faults bench-long traces traces-check survivors proofs cases cases-check equiv equiv-placed ci signoff own-checks \
         check-floorplan-final scan-sim-routed xprop-final feeds feeds-update \
         ir-breakdown ir-pins-fed ir-south-missing ir-rail-estimate ir-grid-trial views-update
 
@@ -393,6 +393,34 @@ cases:
 
 cases-check:
 	$(PYTHON) tests/gen_cases.py --check
+
+# Port traces of the bench runs, written from the simulation of the RTL
+traces:
+	$(PYTHON) tests/gen_traces.py --sim "$(SIM)"
+
+traces-check:
+	$(PYTHON) tests/gen_traces.py --sim "$(SIM)" --check
+
+# Long run of the activity counters past bit 26 (over 80 million cycles)
+LONG_ARGS ?=
+bench-long: TB_LIST = tests/long/files.f
+bench-long: TB_TOP  = count_tb
+bench-long:
+	$(SIM) $(LONG_ARGS)
+
+# The bench on sign-off's mutated netlist of one draw (MUTANTS_DIR, the
+# mutants folder of a sign-off run), first with no mutant, then with each of
+# MUTANTS switched on; CATCH_BENCH=long runs the long counter bench instead
+MUTANTS_DIR ?=
+MUTANTS     ?=
+CATCH_BENCH ?= main
+survivors: RTL_LIST = @RTL_LIST@
+survivors: TB_LIST  = $(if $(filter long,$(CATCH_BENCH)),tests/long/files.f,tb/files.f)
+survivors: TB_TOP   = $(if $(filter long,$(CATCH_BENCH)),count_tb,winch_csa_tb)
+survivors:
+	test -n "$(MUTANTS_DIR)" -a -n "$(MUTANTS)"
+	$(PYTHON) tests/survivors/catch.py --sim '$(SIM)' --mutants $(MUTANTS_DIR) --mutant $(MUTANTS) \
+	  --bench $(CATCH_BENCH)
 
 # Channel pause checks of the bench, each seen failing on a planted fault
 bench-faults:

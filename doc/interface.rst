@@ -80,6 +80,14 @@ ties it low, and the layout flow gates each stitched chain's last flop with
 ``scan_en``, so functional mode sees the same value before and after
 stitching.
 
+A data output or response keeps its value while its ``valid`` is low:
+``chan_data`` of a channel, ``cpl_data``, ``s_axil_rdata``, ``s_axil_rresp``
+and ``s_axil_bresp`` change only at an edge after which their ``valid`` is
+high. Two exceptions come from the resets: a reset clears ``cpl_data`` and
+the AXI responses to zero, and a queue read in flight when a core reset
+arrives (section 6.1) may still load ``chan_data`` of its channel. A
+channel that presents nothing therefore does not toggle its 64 data bits.
+
 2.2 Clocks
 ----------
 

@@ -50,6 +50,7 @@ step stack        make stack
 # Function
 step function     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
 step cases        make cases-check
+step traces       make traces-check
 step sdc          make sdc-check
 step xprop_rtl    make xprop
 

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # run_faults.py
-# Channel pause checks of the testbench seen failing
+# Checks of the testbench seen failing on planted faults
 # ============================================================================
 """Runs testbench runs on copies of the design with a planted fault each.
 
-Each fault is a patch against the RTL or a case file, and the named run
-must fail and print the line of the check that the fault is aimed at.
+Each fault is a patch against the RTL, a case file or a port trace, and
+the named run must fail and print the line of the check that the fault is
+aimed at. The faults cover the channel pause checks of release 1.2 and the
+port trace and held-output checks of release 2.1.
 """
 
 import argparse
@@ -171,12 +173,47 @@ FAULTS = {
         "run":   "+test=full",
         "says":  r"152 of 153 CONTROL records of the case file used",
     },
+    "trace_window_changed": {
+        "patch": "trace_window_changed.patch",
+        "run":   "+test=axi_regs",
+        "says":  r"port trace: outputs differ from the released RTL's in cycles 88 to 2135 \(window 0\)",
+    },
+    "trace_end_moved": {
+        "patch": "trace_end_moved.patch",
+        "run":   "+test=axi_regs",
+        "says":  r"port trace: run ended at cycle 3809, the released RTL's at 3810",
+    },
+    "chan_data_without_fill": {
+        "patch": "chan_data_without_fill.patch",
+        "run":   "+test=workload",
+        "says":  r"chan_data\[\d\] changed while chan_valid\[\d\] is low",
+    },
+    "cpl_data_loads_when_idle": {
+        "patch": "cpl_data_loads_when_idle.patch",
+        "run":   "+test=workload",
+        "says":  r"cpl_data changed while cpl_valid is low",
+    },
+    "rdata_loads_when_idle": {
+        "patch": "rdata_loads_when_idle.patch",
+        "run":   "+test=axi_regs",
+        "says":  r"s_axil_rdata changed while s_axil_rvalid is low",
+    },
+    "rresp_set_when_idle": {
+        "patch": "rresp_set_when_idle.patch",
+        "run":   "+test=axi_regs",
+        "says":  r"s_axil_rresp changed while s_axil_rvalid is low",
+    },
+    "bresp_set_when_idle": {
+        "patch": "bresp_set_when_idle.patch",
+        "run":   "+test=axi_regs",
+        "says":  r"s_axil_bresp changed while s_axil_bvalid is low",
+    },
 }
 
 
 # The copy holds what the simulator's make target reads, so that a fault may
 # also damage a case file or the bench.
-COPIED = ["rtl", "tb", "models", "tools", "tests/cases", "Makefile"]
+COPIED = ["rtl", "tb", "models", "tools", "tests/cases", "tests/traces", "Makefile"]
 
 
 def prepare(name, fault, build):

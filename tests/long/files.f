@@ -1,0 +1,1 @@
+tests/long/count_tb.sv
