@@ -273,8 +273,10 @@ module count_tb;
     if (errors == 0) begin
       $display("LONG PASS: %0d commands, %0d page operations, %0d cycles", commands, issued, cycle);
       $finish;
+    end else begin
+      $display("LONG FAIL: %0d errors", errors);
+      $fatal(1, "long counter run failed");
     end
-    $fatal(1, "LONG FAIL: %0d errors", errors);
   end
 
 endmodule
