@@ -5,17 +5,10 @@
 # ============================================================================
 """Port traces of the testbench, written from runs of the RTL.
 
-Every run that design.json lists is simulated with +trace_record. The
-testbench then prints the hash of each window of its port trace ('TRACE
-window N HASH'), the cycle after the first reset at which the trace starts
-and the cycle at which the run ends, and fails on purpose, so that a
-recording run is never taken for a checked one. This script keeps those
-lines, one file a run, named like the run's case file: tests/traces/NAME.txt
-with the records 'start CYCLE', 'end CYCLE' and 'window HASH'.
-
-The simulator's command comes from the Makefile (--sim), so that this
-script names no tool. With --check the traces are written to a temporary
-folder and compared with the committed ones.
+A run with +trace_record prints 'TRACE window N HASH' for each window,
+'TRACE start CYCLE' and 'TRACE end CYCLE', and then fails on purpose. Each
+run's trace file keeps those values as the records 'start', 'end' and
+'window', in order. --sim takes the simulator's command from the Makefile.
 """
 
 import argparse

@@ -2,21 +2,13 @@
 // count_tb.sv
 // Long run of the activity counters past bit 26
 // ============================================================================
-//
-// Commands of 65,536 pages each (one extent, the largest that a command
-// holds) run back to back until the page count passes 2^26, so that bit 26
-// of ISSUED and RETIRED is set once. The sequencers take every page
-// operation at once and return it with status zero the cycle after. At the
-// end ISSUED, RETIRED and COMPLETED are read on the register port and
-// compared with the counts seen at the ports (interface datasheet, section
-// 5: the counters count modulo 2^32 and are cleared only by a core reset).
-// +commands=N sets the number of commands (default 1,025, which ends with
-// ISSUED = 0x04010000); a short N checks the bench itself.
 
 `timescale 1ns/1ps
 
 module count_tb;
 
+  // 1,025 commands of 65,536 pages set bit 26 of ISSUED and RETIRED once
+  // (0x04010000). A short run (+commands=N) checks the bench itself.
   localparam int  PAGES       = 65536;
   localparam real PERIOD_NS   = 1.111;
   localparam logic [11:0] REG_ISSUED    = 12'h020;
@@ -182,6 +174,8 @@ module count_tb;
   // Sequence
   // ==========================================================================
 
+  // The counters count modulo 2^32 and are cleared only by a core reset
+  // (interface datasheet, section 5.2)
   initial begin
     logic [31:0] value;
     longint      limit;

@@ -3,21 +3,11 @@
 # catch.py
 # Runs the project's benches on a mutated netlist with one mutant switched on
 # ============================================================================
-"""Shows which runs of the bench catch a drawn mutant.
+"""Runs the bench on sign-off's mutated netlist of one draw.
 
-Sign-off's mutant check writes, for each draw, the mutated netlist of the
-RTL with every drawn mutant behind a select (mutants/mutated.v, with
-mutants/nets.v) and the list of mutants (mutants/mutants.csv). This script
-simulates the project's bench on that netlist, in the project's simulator,
-whose registers and memories start unknown, first with no mutant switched
-on, where every run must pass, then with each named mutant, where at least
-one run must fail. The runs of the main bench are those of design.json;
---bench long runs the long counter bench (tests/long) once.
-
-The simulator's command comes from the Makefile (--sim, without its file
-list of the RTL), so that this script names no tool. It exits non-zero when
-the unmutated netlist fails a run, when a named mutant is not caught, or
-when a run ends without a verdict.
+Every run must pass with no mutant switched on, and one run must fail with
+each named mutant. Registers and memories start unknown in the project's
+simulator, while sign-off's own mutant runs start them at all ones.
 """
 
 import argparse
