@@ -297,7 +297,12 @@ Paths               Check       Worst, corner    Margin at the chip
 ``scan_in[*]``      hold        +5.5 ps, TT      6 ps
 ==================  ==========  ===============  =================
 
-Release 2.0's views were within 5 ps on every path. On release 1.1's layout six setup
+The ``rtn_valid`` and ``rtn_data`` groups come from the model writer, which
+leaves out cell arcs that start at an output pin (a full adder's carry to
+its sum) where the block's own worst path runs through one. The
+``scan_in`` group comes from the longer port net of ``scan_in[1]`` in this
+layout (``runs/handoff_2_1.rst``, section 7). Release 2.0's views were
+within 5 ps on every path. On release 1.1's layout six setup
 paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps and the
 hold of ``s_axil_awaddr[0]`` 11.9 ps (run G-V3), because the layout
 tool's model writer takes an ideal ramp at the clock pin where the
@@ -478,7 +483,10 @@ RTL, pins, pin order, outline, supply straps and every target are release
 =============================  ==============================================
 Item                           Release 2.1 against release 2.0
 =============================  ==============================================
-Grades, function, ports        unchanged
+Grades, function, ports        unchanged; the interface datasheet now
+                               states, in section 2.1, that each data output
+                               and response keeps its value while its valid
+                               is low, as the RTL of release 2.0 already did
 Abstract (LEF)                 unchanged
 Timing models and SDC          rebuilt from the new layout, with SDC at TT
                                too; three path groups need more than 5 ps of

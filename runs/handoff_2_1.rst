@@ -231,5 +231,52 @@ which the integration notes ask of the chip as margin: 8 ps on
 ``rtn_valid`` setup, 7 ps on ``rtn_data`` setup and 6 ps on ``scan_in``
 hold. With them all twelve comparisons passed, and the clean-checkout
 sign-off H-S3 built the views again and compared them with the committed
-ones. The cause in the model writer was not looked for. The faults
+ones. Section 7 gives the cause, found later in run H-V10. The faults
 check of both grades passed in H-S3, the wrapper's planted fault included.
+
+7 Cause of the optimism
+=======================
+
+Run H-V10 looked for the cause on the views of run H-V9, with timing
+sessions outside the repository (static timing of the flat block, the
+wrapper's slews, and the model written again with one arc disabled). No
+view or setting changed.
+
+The ``rtn_valid`` and ``rtn_data`` groups come from the model writer. It
+does not time through a cell arc that starts at an output pin, such as
+the full adder's ``CON`` to ``SN`` arc (FAx1 and HAxp5), while the block's
+own timing does. For ``rtn_valid[3]`` setup fall the wrapper looks up the
+block's own slews (data 24.90 against 24.93 ps, clock 46.06 ps), so the
+slews are not the cause. In the flat block the worst endpoint behind the
+port is ``count_q[2]`` of return port 3, through ``CON`` to ``SN`` of a
+full adder, at 21.37 ps. With that arc disabled the worst is
+``count_q[3]`` at 15.72 ps, and the model's table holds that path's value.
+The 7.3 ps is thus 5.65 ps of the path that the model leaves out and the
+1.65 ps offset that every port shows. Written again with the arc
+disabled, the tables of ``rtn_valid[3]``, ``rtn_data[105]`` and
+``scan_in[1]`` came out unchanged.
+
+=======  =====================================  ====================  ==================
+Layout   Paths whose block path uses CON to SN  Their difference      Other paths
+=======  =====================================  ====================  ==================
+2.1      18                                     +1.2 to +7.3 ps       at most +3.1 ps
+2.0      12                                     at most +4.2 ps       within 5 ps
+=======  =====================================  ====================  ==================
+
+The spare islands and the new placement did not add the arc. They made
+the paths through it lead the paths that the model keeps by more.
+
+The ``scan_in[1]`` hold group (+5.4 ps) comes from the layout. Its port
+net grew from 8.8 to 16.8 fF, and the model's pin capacitance from 4.97
+to 12.95 fF. The model adds the wire delay to the first buffer (6.4 ps
+against 1.2 ps) after a driver that the larger pin load has already
+slowed. Whether the chip sees the same optimism was not settled.
+
+Two fixes were considered and neither was made in release 2.1. A pass
+after the model writer, like the existing derating pass, could raise each
+input's setup table by the difference between the block's timing and the
+model's; it would then be calibrated on the same figures that the
+wrapper compares, so the wrapper would no longer check it. Keeping the
+full adders out of synthesis needs a new layout, and so would a first
+buffer of ``scan_in[1]`` next to its pin. The chip keeps the
+margins of section 6 instead, and the integration notes give them.
