@@ -43,7 +43,16 @@ target are release 2.0's, and both grades sign off the new layout.
   mutant draw, of six further draws and of draws in the channel pause
   logic got tests or checked reasons, and every check that release 1.2
   added was seen failing on a planted fault
-  (``runs/mutant_survivors.rst``).
+  (``runs/mutant_survivors.rst``, section 8). The last ten survivors are
+  caught by new checks (section 9 of that record): every run compares its
+  port trace with the released RTL's, a window of 2,048 cycles at a time,
+  and checks that data outputs and responses hold while their valid is
+  low. A long counter bench sets bit 26 of ``ISSUED``, and the bench in the
+  project's simulator, which starts registers unknown, runs on sign-off's
+  mutated netlists.
+* Interface datasheet, section 2.1: each data output and response keeps
+  its value while its valid is low. The RTL did so before; the rule is
+  new in the datasheet and checked by the bench.
 * Hand-off views rebuilt from the new layout, with hand-off SDC at TT too.
   The wrapper read-back compares the SS, TT and FF models, the scan ports
   and shift mode, for each grade.
@@ -86,15 +95,20 @@ SLVT share                    8.4%          6.5%          8.4%          6.5%
 * The timing model is up to 7.3 ps optimistic on ``rtn_valid`` setup,
   6.3 ps on ``rtn_data`` setup and 5.5 ps on ``scan_in`` hold. The wrapper
   read-back allows 8, 7 and 6 ps there, and the chip must keep that margin
-  (integration notes, section 6).
+  (integration notes, section 6). The model writer leaves out cell arcs
+  that start at an output pin, which the worst ``rtn_`` paths use, and the
+  ``scan_in[1]`` port net grew in this layout (``runs/handoff_2_1.rst``,
+  section 7).
 * The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run H-N1),
   within the 3% limit but above the grid's 2.5% aim. The power and drop
   figures rest on the macros' typical-only views and are estimates.
-* Ten mutant survivors stay uncaught: seven change only an order or a
-  timing that the datasheet leaves free, one only ``chan_data`` while
-  ``chan_valid`` is low, one needs 2^26 page operations and one acts only
-  from a start state that the simulation never takes
-  (``runs/mutant_survivors.rst``, section 8).
+* The port trace catches seven mutant survivors by comparing with the
+  released RTL's own cycle behaviour, including orders that the datasheet
+  leaves free, so a change of the RTL that moves a defined output by a
+  cycle must write new traces. Two survivors are caught only outside
+  sign-off's runs: ``ISSUED`` bit 26 by the 11-minute long counter bench,
+  and an unloaded done flag of counter bank 1 by the bench from unknown
+  registers (``runs/mutant_survivors.rst``, section 9).
 * The metal-only ECO stage was tried on one change with two spare gates.
   It stops where the router would move a neighbour, and no trial used a
   spare flop or clock gate.

@@ -127,12 +127,19 @@ measures it. These limits stay open:
   10 ps margin, 1.5 ps less than release 2.0's.
 - The timing model is up to 7.3 ps optimistic on `rtn_valid` setup, 6.3 ps
   on `rtn_data` setup and 5.5 ps on `scan_in` hold, and the chip must keep
-  8, 7 and 6 ps of margin there (integration notes, section 6).
-- Ten mutant survivors of the answered draws stay uncaught: seven change
-  only an order or a timing that the datasheet leaves free, one only
-  `chan_data` while `chan_valid` is low, one needs 2^26 page operations and
-  one acts only from a start state that the simulation never takes
-  ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), section 8).
+  8, 7 and 6 ps of margin there (integration notes, section 6). The model
+  writer leaves out cell arcs that start at an output pin, which the
+  worst `rtn_` paths use, and the `scan_in[1]` port net grew in this
+  layout ([`runs/handoff_2_1.rst`](runs/handoff_2_1.rst), section 7).
+- Seven mutant survivors are caught by the port trace, which compares
+  every run with the released RTL's cycle behaviour, so a change of the
+  RTL that moves a defined output by a cycle must write new traces
+  (`make traces`). Two are caught only outside sign-off's runs: `ISSUED`
+  bit 26 by the long counter bench, and an unloaded done flag by the bench
+  from unknown registers in the simulator. Five reasons why a survivor
+  cannot show at a port rest on reading the netlist, not on a proof
+  ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), sections 8
+  and 9).
 - The metal-only ECO stage was tried on one change; it stops rather than
   reroutes a neighbour, and a spare clock gate or flop was not used in a
   trial ([`runs/spare_eco_trial.rst`](runs/spare_eco_trial.rst)).
@@ -205,13 +212,15 @@ cells and macros. `make stack` derives the M7 stack from it into `build/`.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks of function (lock, design, bench, coverage, mutants) under the
-1.0 GHz configuration, the case file check, the check that each grade's
-SDC matches its template, the four-state simulation, then synthesis and
+1.0 GHz configuration, the case file check, the check that the port
+traces match the RTL's runs, the check that each grade's SDC matches its
+template, the four-state simulation, then synthesis and
 the flow through placement at the 1.0 GHz constraints, the equivalence
 proof of the placed netlist against the RTL, the early sign-off of the
 placed layout under the 1.0 GHz configuration, the floorplan, scan and
 SLVT checks, and the scan shift and four-state simulations on the placed
-netlist. It ends with a pass and fail count.
+netlist. It ends with a pass and fail count. The long counter bench
+(`make bench-long`) is not in CI because it takes 11 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS at the
 1.0 GHz constraints, builds and checks the hand-off views of both grades,
@@ -250,7 +259,10 @@ be run one at a time:
 | `make ir-grid-trial` | a grid of `flow/pdn.tcl`, with settings, tried on the placed design |
 | `make views-update` | copies the views just built over the committed ones |
 | `make bench` | every testbench run in the simulator |
-| `make bench-faults` | the channel pause checks of the bench, each run on a planted fault |
+| `make traces`, `make traces-check` | the port traces of the testbench runs, written from the RTL, and the check that they are current |
+| `make bench-long` | the long counter bench, 67 million page operations (11 minutes) |
+| `make survivors MUTANTS_DIR=... MUTANTS=...` | the testbench on sign-off's mutated netlist of one draw, with each named mutant switched on |
+| `make bench-faults` | the checks of the bench added in releases 1.2 and 2.1, each run on a planted fault |
 | `make proofs` | equivalence proofs of mutant survivors, and the planted faults that each proof harness must show |
 | `make xprop`, `make scan-check`, `make scan-sim` | four-state and scan checks |
 | `make equiv`, `make equiv-placed` | equivalence proofs against the RTL |
@@ -261,7 +273,7 @@ be run one at a time:
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, file list `rtl/files.f` |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/`, `tests/` | testbench (its open-items list `tb/pending`), case files and their generator, four-state and scan benches, planted faults |
+| `tb/`, `tests/` | testbench (its open-items list `tb/pending`), case files, port traces and their generators, long counter, four-state and scan benches, planted faults |
 | `model/` | transaction-level reference model |
 | `constraints/` | mode templates and the grade table, and the generated SDC of each grade and mode |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, repair and view stages |
