@@ -10,6 +10,68 @@ Excerpts of the final sign-offs
 1 Release 2.1
 =============
 
+1.1 Run H-S4
+------------
+
+Run H-S4 repeated the clean-checkout sign-off at commit 437cc1a, whose
+testbench holds the port trace, the held-output checks and the long
+counter bench of the last ten mutant survivors. It cloned the repository
+into a new folder beside the locked limits, with an empty build folder
+and an empty home folder, and ran ``make signoff SIGNOFF_ARGS=--record``
+in 69 minutes. Between 5c4fec9 and 437cc1a the RTL, the constraints,
+the layout scripts and the sign-off configurations did not change; the
+bench, the tests, the Makefile's new bench targets, one CI step, the
+bench data list of ``design.json`` and the documents did. The final DEF is
+again byte for byte that of run H-L6. Both grades ended
+with ``SIGNOFF PASS``, 30 checks passed and 20 planted faults caught, the
+record rows came out equal to the committed ones, and the project's own
+checks passed. The lines below are those of the 1.0 GHz grade.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      17 of 17 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  grid         7 of 7 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  macros       15 of 15 items passed, 97 s
+    PASS  crossings    4 of 4 items passed, 104 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 134 s
+    PASS  rtl          6 of 6 items passed, 156 s
+    PASS  electrical   13 of 13 items passed, 182 s
+    PASS  parasitics   3 of 3 items passed, 184 s
+    PASS  corners      14 of 14 items passed, 185 s
+    PASS  slack        42 of 42 items passed, 185 s
+    PASS  lvs          7 of 7 items passed, 186 s
+    PASS  routing      6 of 6 items passed, 281 s
+    PASS  gatesim      24 of 24 items passed, 400 s
+    PASS  drc          3 of 3 items passed, 415 s
+    PASS  power        4 of 4 items passed, 438 s
+    PASS  mutants      2 of 2 items passed, 471 s
+    PASS  ir           2 of 2 items passed, 495 s
+    PASS  constrained  19 of 19 items passed, 792 s
+    PASS  exceptions   3 of 3 items passed, 792 s
+    PASS  clocks       16 of 16 items passed, 792 s
+    PASS  sdc          21 of 21 items passed, 793 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 496 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS winch_csa_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+
+The 900 MHz grade ended with ``SIGNOFF PASS winch_csa: 30 passed``. The
+bench check ran the twelve runs with the port trace on the RTL, and the
+gate runs on both netlists from three random starts and from all ones.
+
+1.2 Run H-S3
+------------
+
 Run H-S3 cloned the repository at commit 5c4fec9 into a new folder beside
 the locked limits, with an empty build folder and an empty home folder,
 and ran ``make signoff SIGNOFF_ARGS=--record``. It rebuilt the block to
