@@ -410,17 +410,20 @@ bench-long:
 
 # The bench on sign-off's mutated netlist of one draw (MUTANTS_DIR, the
 # mutants folder of a sign-off run), first with no mutant, then with each of
-# MUTANTS switched on; CATCH_BENCH=long runs the long counter bench instead
-MUTANTS_DIR ?=
-MUTANTS     ?=
-CATCH_BENCH ?= main
+# MUTANTS switched on; CATCH_BENCH=long runs the long counter bench instead.
+# A run that outlasts CATCH_TIMEOUT seconds counts as a hang; the long bench
+# on a mutated netlist takes over an hour in the simulator, so it gets three.
+MUTANTS_DIR   ?=
+MUTANTS       ?=
+CATCH_BENCH   ?= main
+CATCH_TIMEOUT ?= $(if $(filter long,$(CATCH_BENCH)),10800,300)
 survivors: RTL_LIST = @RTL_LIST@
 survivors: TB_LIST  = $(if $(filter long,$(CATCH_BENCH)),tests/long/files.f,tb/files.f)
 survivors: TB_TOP   = $(if $(filter long,$(CATCH_BENCH)),count_tb,winch_csa_tb)
 survivors:
 	test -n "$(MUTANTS_DIR)" -a -n "$(MUTANTS)"
 	$(PYTHON) tests/survivors/catch.py --sim '$(SIM)' --mutants $(MUTANTS_DIR) --mutant $(MUTANTS) \
-	  --bench $(CATCH_BENCH)
+	  --bench $(CATCH_BENCH) --timeout $(CATCH_TIMEOUT)
 
 # Channel pause checks of the bench, each seen failing on a planted fault
 bench-faults:
