@@ -70,7 +70,18 @@ and 20 planted faults caught, and the project's own checks passed (run
 H-S3, section 1 of ``runs/signoff_excerpt.rst``). Its final DEF is byte
 for byte that of run H-L6. The release runs with each configuration in
 that checkout passed with nothing open (runs H-R1 and H-R2,
-``runs/release.rst``). The tag ``v2.1`` marks 5c4fec9.
+``runs/release.rst``).
+
+The bench's answers to the last mutant survivors (the port trace, the
+held-output checks and the long counter bench) came after 5c4fec9 and
+change no RTL, constraint, layout script or sign-off configuration. With
+them in, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+437cc1a rebuilt the same layout byte for byte and passed both grades
+with record rows equal to the committed ones (run H-S4), and ``make
+signoff SIGNOFF_ARGS=--release`` on a clean checkout of 61bc2a8 did the
+same as release runs of both grades, each ``SIGNOFF PASS`` with 31
+checks and nothing open, the own checks passing (runs H-S5, H-R3 and
+H-R4). The tag ``v2.1`` marks 61bc2a8.
 
 ============================  ============  ============  ============  ============
 Figure                        2.0, 900 MHz  2.1, 900 MHz  2.0, 1.0 GHz  2.1, 1.0 GHz

@@ -10,6 +10,72 @@ Release runs
 1 Release 2.1
 =============
 
+1.1 Runs H-R3 and H-R4
+----------------------
+
+Run H-S5 cloned the repository at commit 61bc2a8 into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make signoff SIGNOFF_ARGS=--release`` (70 minutes). It rebuilt
+the block to GDS at the 1.0 GHz constraints, built and checked the
+hand-off views of both grades, and ran ``signoff run
+signoff/winch_csa.toml --release`` (run H-R4) and ``signoff run
+signoff/winch_csa_1ghz.toml --release`` (run H-R3), then the project's
+own checks, which passed. The final DEF is byte for byte that of runs H-L6,
+H-S3 and H-S4 (MD5 prefix 3c128f59bfdeb910). Commit 61bc2a8 holds the
+bench with the port trace, the held-output checks and the long counter
+bench; its RTL, constraints, layout scripts and sign-off configurations
+are those of 5c4fec9. Each run compared the lock and the record, its
+report marks it as a release run, and nothing was open. The lines below
+are the check lines and the verdict of the 1.0 GHz grade (H-R3).
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      17 of 17 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  grid         7 of 7 items passed, 35 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  bench        16 of 16 items passed, 83 s
+    PASS  macros       15 of 15 items passed, 87 s
+    PASS  crossings    4 of 4 items passed, 102 s
+    PASS  coverage     3 of 3 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 151 s
+    PASS  rtl          6 of 6 items passed, 185 s
+    PASS  electrical   13 of 13 items passed, 203 s
+    PASS  parasitics   3 of 3 items passed, 205 s
+    PASS  corners      14 of 14 items passed, 208 s
+    PASS  slack        42 of 42 items passed, 209 s
+    PASS  lvs          7 of 7 items passed, 230 s
+    PASS  routing      6 of 6 items passed, 344 s
+    PASS  gatesim      24 of 24 items passed, 461 s
+    PASS  drc          3 of 3 items passed, 472 s
+    PASS  power        4 of 4 items passed, 506 s
+    PASS  mutants      2 of 2 items passed, 527 s
+    PASS  ir           2 of 2 items passed, 578 s
+    PASS  exceptions   3 of 3 items passed, 928 s
+    PASS  constrained  19 of 19 items passed, 929 s
+    PASS  clocks       16 of 16 items passed, 929 s
+    PASS  sdc          21 of 21 items passed, 930 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 631 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+The 900 MHz grade (H-R4) ended with ``SIGNOFF PASS winch_csa: 31
+passed; not applicable: frozen, antenna, levels``, its record check
+passing 18 of 18 items. The figures of both reports equal those of run
+H-S4: setup slack at SS +88.46 ps at 1.0 GHz and +152.57 ps at 900 MHz,
+hold slack at FF +9.53 ps, power at SS 70.35 mW and 64.75 mW, static drop
+2.04% and 1.88% on VDD.
+
+1.2 Runs H-R1 and H-R2
+----------------------
+
 Runs H-R1 and H-R2 ran ``signoff run signoff/winch_csa_1ghz.toml
 --release`` and ``signoff run signoff/winch_csa.toml --release`` in the
 checkout of run H-S3 (commit 5c4fec9, beside the locked limits, empty

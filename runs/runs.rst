@@ -31,7 +31,7 @@ spare cells and decap (``spare_layout_2_1.rst``): L lays the block out, X
 runs release 2.0's flow at another thread count, V checks the hand-off
 views (``handoff_2_1.rst``), E tries the metal-only ECO
 (``spare_eco_trial.rst``), B answers the bench's mutant survivors
-(``mutant_survivors.rst``, section 8), W times the released layout again,
+(``mutant_survivors.rst``, sections 8 and 9), W times the released layout again,
 C is CI, S signs off, R is the release run, D samples the DRC and N
 estimates the drop by rail. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
@@ -255,6 +255,41 @@ H-N2    per-rail drop estimate                                                  
 H-C2    CI                                                                                   ``.ci/run`` at eea0ced: 12 steps pass in 6 min
 H-D1    DRC draws                                                         0                  default and 28 seeds: 231 of 240 windows, no
                                                                                              counted marker (``drc_coverage_2_1.rst``)
+H-B8    function checks                                                                      in a clean clone at 1714c22 with the port
+                                                                                             trace and held-output checks: lock,
+                                                                                             design, bench, coverage and mutants pass;
+                                                                                             draws of seeds 1 to 6, 8 and 10
+                                                                                             (``mutant_survivors.rst``, section 9)
+H-B9    survivor runs                                                                        the bench on the mutated netlists of H-B8:
+                                                                                             nine of the last ten survivors caught,
+                                                                                             each netlist passes with no mutant
+H-B10   long counter bench                                                                   1,025 commands of 65,536 pages: the RTL
+                                                                                             passes (ISSUED 0x04010000, 11 min); seed 2
+                                                                                             mutant 90 fails
+H-B11   bench faults                                                                         37 planted bench faults, each seen failing
+H-B12   gate simulation                                                                      sign-off gatesim on H-L6 with this bench:
+                                                                                             24 of 24
+H-V10   hand-off views                                                                       cause of the model's optimism: the model
+                                                                                             writer leaves out cell arcs from an output
+                                                                                             pin (``handoff_2_1.rst``, section 7); no
+                                                                                             view changed
+H-S4    clean checkout to GDS,    +88.5     0         +9.5                0       8,582 *    ``make signoff`` at 437cc1a beside the
+        views and sign-off                                                                   lock: SIGNOFF PASS at both grades, 30
+                                                                                             checks, 20 faults, record rows equal; DEF
+                                                                                             equal to H-L6
+H-S5    clean checkout to GDS,    +88.5     0         +9.5                0       8,582 *    ``make signoff SIGNOFF_ARGS=--release`` at
+        views, release runs                                                                  61bc2a8 beside the lock, 70 min: runs H-R3
+                                                                                             and H-R4, own checks pass; DEF equal to
+                                                                                             H-L6
+H-R3    release sign-off          +88.5     0         +9.5                0       8,582 *    ``--release`` of the 1.0 GHz grade in
+                                                                                             H-S5: SIGNOFF PASS, 31 checks, record
+                                                                                             compared
+H-R4    release sign-off          +152.6    0         +9.5                0       8,582 *    ``--release`` of the 900 MHz grade in
+                                                                                             H-S5: SIGNOFF PASS, 31 checks, record
+                                                                                             compared
+H-C3    CI                                                                                   ``.ci/run`` at 0545f21 in a fresh clone,
+                                                                                             environment cleared but the search path:
+                                                                                             13 steps pass in 7 min
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.1 against release 2.0

@@ -23,10 +23,11 @@ metal-only ECOs and decap in the free row area.
 
 The tables give each target of the specification against the measured
 result of release 2.1 at each grade. Both grades sign off the same layout,
-built from commit 5c4fec9 by `make signoff` on a clean checkout (run
-H-S3), which ran `signoff/winch_csa.toml` and `signoff/winch_csa_1ghz.toml`
-on it; `--release` passed with each (runs H-R1 and H-R2). Power and static
-drop figures are estimates.
+built from commit 61bc2a8 by `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout (run H-S5), which ran `signoff/winch_csa.toml` and
+`signoff/winch_csa_1ghz.toml` on it as release runs (runs H-R4 and H-R3).
+The layout is byte for byte the one that runs H-S3 and H-S4 built from
+earlier commits. Power and static drop figures are estimates.
 
 ### 1.0 GHz grade
 
@@ -84,23 +85,25 @@ runs, and why setup gained 23 ps on release 2.0, are in
 
 ## Status
 
-Release 2.1 is signed off at both grades. `make signoff` on a clean
-checkout of commit 5c4fec9 beside the locked limits, with an empty home
-folder, rebuilt the block to GDS at the 1.0 GHz constraints, built and
-checked the hand-off views of both grades and ran the sign-off of each in
-record mode, which wrote both configurations' rows of `runs/signoff.csv`
-(run H-S3, 86 minutes). Both ended with `SIGNOFF PASS` and 30 checks
-passed, with 20 planted faults caught, and the project's own checks
-passed on the layout. The release runs
-`signoff run signoff/winch_csa_1ghz.toml --release` and
-`signoff run signoff/winch_csa.toml --release` in the same checkout passed
-with nothing open and the record compared (runs H-R1 and H-R2). Excerpts
-are in [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst) and
+Release 2.1 is signed off at both grades. `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 61bc2a8 beside the
+locked limits, with an empty home folder, rebuilt the block to GDS at the
+1.0 GHz constraints, built and checked the hand-off views of both grades
+and ran the sign-off of each as a release run, which compared the lock
+and the record rows of `runs/signoff.csv` (run H-S5, 70 minutes). Both
+ended with `SIGNOFF PASS`, 31 checks passed, 20 planted faults caught and
+nothing open (runs H-R3 and H-R4), and the project's own checks passed on
+the layout. The same layout was built and signed off in record mode from
+commit 5c4fec9 (run H-S3, with release runs H-R1 and H-R2) and from
+commit 437cc1a, the first with the port trace and the long counter bench
+(run H-S4); the RTL, constraints, layout scripts and sign-off
+configurations have not changed since 5c4fec9. Excerpts are in
+[`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst) and
 [`runs/release.rst`](runs/release.rst). `.ci/run` on a fresh clone passed
-its 12 steps (runs H-C1 and H-C2). The testbench is no longer locked, and
-its open-items list `tb/pending` is empty. Tag `v2.1` marks commit
-5c4fec9; later commits change documents, records, the committed sign-off
-record rows and the test scripts of the survivor proofs and bench faults.
+its 13 steps (run H-C3). The testbench is no longer locked, and its
+open-items list `tb/pending` is empty. Tag `v2.1` marks commit 61bc2a8;
+later commits change only documents and records, and the time limit of
+the survivor runs.
 Release 2.0 (tag `v2.0`) was the signed-off release before it.
 
 The before and after figures of release 2.0 and 2.1 at both grades are in
@@ -163,6 +166,7 @@ sign-off's lock check has nothing to compare:
 | 1.1 | `v1.1` | e594b7f | `make signoff` | runs E-S2, E-R1 |
 | 1.2 | `v1.2` | 4438921 | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
 | 2.0 | `v2.0` | 57fa8f7 | `make signoff` | runs G-S5, G-R1, G-R2 |
+| 2.1 (current) | `v2.1` | 61bc2a8 | `make signoff` | runs H-S5, H-R3, H-R4 |
 
 For release 2.0, run G-T1 rebuilt only the synthesis of tags `v1.1` and
 `v1.2` (for 1.2 the patched copy) in folders without a locked copy beside
