@@ -396,6 +396,16 @@ def length():
         commands.append(make_command(rng, tag, [rng.randint(1, 3) for _ in range(24)], 0.02))
     case.commands(commands)
     case.counters()
+
+    # the long command again, followed by a free tag, which the walker must
+    # not start in the cycle in which it begins to drop extents
+    rng = random.Random(505)
+    long = make_command(rng, 0x30, [32768, 32766, 3, 1])
+    long.statuses = {40000: 0x22, 65535: 0x05, 65536: 0x77}
+    after = make_command(rng, 0x31, [10, 10, 10], status_rate=0.0)
+    case.begin_phase()
+    case.commands([long, after])
+    case.counters()
     return case
 
 
@@ -535,6 +545,47 @@ def one_bank():
     command.statuses = {offset: rng.randint(1, 0xFE) for offset in range(512, 1024)}
     case.commands([command])
     case.counters()
+
+    # one-page commands of counter banks 1 and 2 in a shuffled order, most
+    # on lookup lane 1, so that the lane holds entries of both banks at
+    # mixed ages and slot orders
+    rng = random.Random(202)
+    for _ in range(6):
+        case.begin_phase()
+        commands = []
+        for index in range(64):
+            for bank in (1, 2):
+                lane = 1 if rng.random() < 0.6 else rng.randrange(4)
+                start = (rng.getrandbits(38) << 2) | lane
+                commands.append(make_command(rng, 4 * index + bank, [1], starts=[start]))
+        rng.shuffle(commands)
+        case.commands(commands)
+        case.counters()
+
+    # four pages a command, one on each lookup lane, the last on lane 0
+    rng = random.Random(2121)
+    case.begin_phase()
+    commands = []
+    for index in range(64):
+        start = (rng.getrandbits(38) << 2) | 1
+        commands.append(make_command(rng, 4 * index, [4], starts=[start]))
+    case.commands(commands)
+    case.counters()
+
+    # every page on lookup lane 3 fails with status 0x02 and is its
+    # command's only failing page
+    rng = random.Random(2020)
+    for _ in range(2):
+        case.begin_phase()
+        commands = []
+        for index in range(64):
+            lane = index & 3
+            start = (rng.getrandbits(38) << 2) | lane
+            command = make_command(rng, 4 * index + 3, [1], starts=[start])
+            command.statuses = {0: 0x02} if lane == 3 else {}
+            commands.append(command)
+        case.commands(commands)
+        case.counters()
     return case
 
 
