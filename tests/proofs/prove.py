@@ -5,9 +5,10 @@
 # ============================================================================
 """Proves that a changed copy of one module gives the same outputs as the RTL.
 
-A proof that expects "equal" passes only when the property is proved for
-every cycle, or up to its depth where it gives one, and a planted fault
-("differ") only when a trace is found. A time-out or any other end fails.
+A proof that expects "equal" or "holds" passes only when the property is
+proved for every cycle, or up to its depth where it gives one, and a planted
+fault ("differ" or "fails") only when a trace is found. A time-out or any
+other end fails.
 """
 
 import argparse
@@ -47,6 +48,23 @@ SCOPES = {
     },
 }
 
+# Invariants of one module, proved with its macro replaced by the harness's
+# stand-in; a patch may add a lemma to the copy
+INVARIANT_SCOPES = {
+    "queue_apart": {
+        "harness": "queue_apart.sv",
+        "files":   ["rtl/channel_queues.sv"],
+        "mode":    ["mode prove", "depth 4"],
+        "engine":  "smtbmc yices",
+    },
+    "counter_forward": {
+        "harness": "counter_forward.sv",
+        "files":   ["rtl/counter_bank.sv"],
+        "mode":    ["mode prove"],
+        "engine":  "abc pdr",
+    },
+}
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------
@@ -71,6 +89,11 @@ PROOFS = {
     "csr_write_error_start": {
         "scope":  "csr",
         "patch":  "mutants/csr_write_error_start.patch",
+        "expect": "equal",
+    },
+    "csr_read_pending_during_ack": {
+        "scope":  "csr",
+        "patch":  "mutants/csr_read_pending_during_ack.patch",
         "expect": "equal",
     },
     "counter_index_every_cycle": {
@@ -104,7 +127,31 @@ PROOFS = {
         "open":   True,
     },
 
+    # invariants behind the write clock survivors of the queue and counter
+    # macros: no word is read at the edge that writes it, or the word read
+    # is not used
+    "queue_read_write_apart": {
+        "invariant": "queue_apart",
+        "patch":     "lemmas/queue_count_bounds.patch",
+        "expect":    "holds",
+    },
+    "counter_forward_after_collision": {
+        "invariant": "counter_forward",
+        "patch":     "lemmas/counter_forward_after_collision.patch",
+        "expect":    "holds",
+    },
+
     # planted faults that each harness must show
+    "fault_queue_read_when_empty": {
+        "invariant": "queue_apart",
+        "patch":     "faults/queue_read_when_empty.patch",
+        "expect":    "fails",
+    },
+    "fault_counter_forward_never_set": {
+        "invariant": "counter_forward",
+        "patch":     "faults/counter_forward_never_set.patch",
+        "expect":    "fails",
+    },
     "fault_csr_write_error_lost": {
         "scope":  "csr",
         "patch":  "faults/csr_write_error_lost.patch",
@@ -118,6 +165,11 @@ PROOFS = {
     "fault_csr_read_address_bit0_capture": {
         "scope":  "csr",
         "patch":  "faults/csr_read_address_bit0_capture.patch",
+        "expect": "differ",
+    },
+    "fault_csr_read_pending_held": {
+        "scope":  "csr",
+        "patch":  "faults/csr_read_pending_held.patch",
         "expect": "differ",
     },
     "fault_xbar_age_set_on_any_push": {
@@ -179,7 +231,46 @@ def sby_text(scope, work, expect, depth):
     return "\n".join(lines) + "\n"
 
 
+def prepare_invariant(name, proof, build):
+    scope = INVARIANT_SCOPES[proof["invariant"]]
+    work = os.path.join(build, name)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(os.path.join(work, "rtl"))
+    for file in scope["files"]:
+        shutil.copy(os.path.join(ROOT, file), os.path.join(work, "rtl"))
+    if proof.get("patch"):
+        result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", work,
+                                 "-i", os.path.join(HERE, proof["patch"])],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise RuntimeError(f"patch {proof['patch']} does not apply: {result.stdout}{result.stderr}")
+
+    files = [os.path.basename(file) for file in scope["files"]] + [scope["harness"]]
+    lines = ["[options]"] + scope["mode"] + [
+        f"timeout {TIMEOUT_S}",
+        "",
+        "[engines]",
+        scope["engine"],
+        "",
+        "[script]",
+        "read_slang -j 1 " + " ".join(files) + " --top " + os.path.splitext(scope["harness"])[0],
+        "prep -top " + os.path.splitext(scope["harness"])[0],
+        "setundef -undriven -anyseq",
+        "memory_map",
+        "setundef -zero -init",
+        "",
+        "[files]",
+    ]
+    lines += [os.path.join(work, "rtl", os.path.basename(file)) for file in scope["files"]]
+    lines.append(os.path.join(HERE, scope["harness"]))
+    with open(os.path.join(work, "proof.sby"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return work
+
+
 def prepare(name, proof, build):
+    if "invariant" in proof:
+        return prepare_invariant(name, proof, build)
     scope = SCOPES[proof["scope"]]
     work = os.path.join(build, name)
     shutil.rmtree(work, ignore_errors=True)
@@ -220,7 +311,7 @@ def run(name, proof, build):
     if match:
         status = match.group(1)
     traced = os.path.exists(os.path.join(work, "sby", "engine_0", "trace.vcd"))
-    if proof["expect"] == "equal":
+    if proof["expect"] in ("equal", "holds"):
         passed = status == "PASS"
         if proof.get("depth"):
             status += f" to depth {proof['depth']}"
@@ -242,7 +333,7 @@ def main():
 
     if args.list:
         for name, proof in PROOFS.items():
-            print(f"{name:40} {proof['scope']:8} {proof['expect']}")
+            print(f"{name:40} {proof.get('scope', proof.get('invariant')):16} {proof['expect']}")
         return 0
 
     # proofs marked open did not finish here and run only when named
