@@ -49,7 +49,9 @@ target are release 2.0's, and both grades sign off the new layout.
   and checks that data outputs and responses hold while their valid is
   low. A long counter bench sets bit 26 of ``ISSUED``, and the bench in the
   project's simulator, which starts registers unknown, runs on sign-off's
-  mutated netlists.
+  mutated netlists. Two further draws left seven survivors: the length
+  run gained a phase and the one-bank run nine, which catch four of them,
+  and proofs show that the other three change no output (section 10).
 * Interface datasheet, section 2.1: each data output and response keeps
   its value while its valid is low. The RTL did so before; the rule is
   new in the datasheet and checked by the bench.
@@ -81,7 +83,11 @@ with record rows equal to the committed ones (run H-S4), and ``make
 signoff SIGNOFF_ARGS=--release`` on a clean checkout of 61bc2a8 did the
 same as release runs of both grades, each ``SIGNOFF PASS`` with 31
 checks and nothing open, the own checks passing (runs H-S5, H-R3 and
-H-R4). The tag ``v2.1`` marks 61bc2a8.
+H-R4). The bench then gained the length and one-bank phases and the
+proofs that answer the survivors of two further draws, and ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of 8faf3f6 passed both
+grades again on the same layout, with the own checks (runs H-S6, H-R5 and
+H-R6). The tag ``v2.1`` marks 8faf3f6.
 
 ============================  ============  ============  ============  ============
 Figure                        2.0, 900 MHz  2.1, 900 MHz  2.0, 1.0 GHz  2.1, 1.0 GHz
@@ -119,7 +125,9 @@ SLVT share                    8.4%          6.5%          8.4%          6.5%
   cycle must write new traces. Two survivors are caught only outside
   sign-off's runs: ``ISSUED`` bit 26 by the 11-minute long counter bench,
   and an unloaded done flag of counter bank 1 by the bench from unknown
-  registers (``runs/mutant_survivors.rst``, section 9).
+  registers (``runs/mutant_survivors.rst``, section 9). The survivor of
+  the crossbar's age flags from a further draw is reached only three times
+  in the one-bank run (section 10).
 * The metal-only ECO stage was tried on one change with two spare gates.
   It stops where the router would move a neighbour, and no trial used a
   spare flop or clock gate.

@@ -10,7 +10,69 @@ Release runs
 1 Release 2.1
 =============
 
-1.1 Runs H-R3 and H-R4
+1.1 Runs H-R5 and H-R6
+----------------------
+
+Run H-S6 cloned the repository at commit 8faf3f6 into a new folder beside
+the locked limits, with an empty build folder and an empty home folder,
+and ran ``make signoff SIGNOFF_ARGS=--release`` (71 minutes). The
+commits since 61bc2a8 add the length and one-bank phases and the proofs
+of the survivor record's section 10, the survivor runs' time limit and
+records; the RTL, constraints, layout scripts and sign-off configurations
+are those of 5c4fec9. The bench and gate simulation checks ran the
+longer length and one-bank runs. The run rebuilt the block to GDS, built and checked the hand-off
+views of both grades, and ran ``signoff run signoff/winch_csa.toml
+--release`` (run H-R6) and ``signoff run signoff/winch_csa_1ghz.toml
+--release`` (run H-R5), then the project's own checks, which passed. The
+final DEF is byte for byte that of run H-L6 (MD5 prefix
+3c128f59bfdeb910). Each run compared the lock and the record, its report
+marks it as a release run, and nothing was open. The lines below are the
+check lines and the verdict of the 1.0 GHz grade (H-R5).
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      17 of 17 items passed, 4 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 47 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 62 s
+    PASS  bench        16 of 16 items passed, 95 s
+    PASS  macros       15 of 15 items passed, 104 s
+    PASS  crossings    4 of 4 items passed, 116 s
+    PASS  coverage     3 of 3 items passed, 138 s
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  parasitics   3 of 3 items passed, 203 s
+    PASS  electrical   13 of 13 items passed, 204 s
+    PASS  slack        42 of 42 items passed, 209 s
+    PASS  corners      14 of 14 items passed, 210 s
+    PASS  rtl          6 of 6 items passed, 222 s
+    PASS  lvs          7 of 7 items passed, 234 s
+    PASS  gatesim      24 of 24 items passed, 464 s
+    PASS  routing      6 of 6 items passed, 467 s
+    PASS  drc          3 of 3 items passed, 514 s
+    PASS  power        4 of 4 items passed, 541 s
+    PASS  mutants      2 of 2 items passed, 562 s
+    PASS  ir           2 of 2 items passed, 608 s
+    PASS  exceptions   3 of 3 items passed, 804 s
+    PASS  constrained  19 of 19 items passed, 804 s
+    PASS  clocks       16 of 16 items passed, 804 s
+    PASS  sdc          21 of 21 items passed, 806 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 633 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_1ghz: 31 passed; not applicable: frozen, antenna, levels
+
+The 900 MHz grade (H-R6) ended with ``SIGNOFF PASS winch_csa: 31
+passed; not applicable: frozen, antenna, levels``, its record check
+passing 18 of 18 items. The figures of both reports equal those of runs
+H-R3 and H-R4.
+
+1.2 Runs H-R3 and H-R4
 ----------------------
 
 Run H-S5 cloned the repository at commit 61bc2a8 into a new folder beside
@@ -73,7 +135,7 @@ H-S4: setup slack at SS +88.46 ps at 1.0 GHz and +152.57 ps at 900 MHz,
 hold slack at FF +9.53 ps, power at SS 70.35 mW and 64.75 mW, static drop
 2.04% and 1.88% on VDD.
 
-1.2 Runs H-R1 and H-R2
+1.3 Runs H-R1 and H-R2
 ----------------------
 
 Runs H-R1 and H-R2 ran ``signoff run signoff/winch_csa_1ghz.toml

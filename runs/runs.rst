@@ -31,7 +31,7 @@ spare cells and decap (``spare_layout_2_1.rst``): L lays the block out, X
 runs release 2.0's flow at another thread count, V checks the hand-off
 views (``handoff_2_1.rst``), E tries the metal-only ECO
 (``spare_eco_trial.rst``), B answers the bench's mutant survivors
-(``mutant_survivors.rst``, sections 8 and 9), W times the released layout again,
+(``mutant_survivors.rst``, sections 8 to 10), W times the released layout again,
 C is CI, S signs off, R is the release run, D samples the DRC and N
 estimates the drop by rail. Setup is at
 SS and hold at FF, with 5% OCV and the specification's uncertainty. Flow
@@ -290,6 +290,32 @@ H-R4    release sign-off          +152.6    0         +9.5                0     
 H-C3    CI                                                                                   ``.ci/run`` at 0545f21 in a fresh clone,
                                                                                              environment cleared but the search path:
                                                                                              13 steps pass in 7 min
+H-B13   survivor runs                                                                        seed 2 drawn again at 61bc2a8; the long
+                                                                                             counter bench on its mutated netlist
+                                                                                             passes with no mutant (78 min) and fails
+                                                                                             with mutant 90 (ISSUED 0x00010000, 65 min)
+H-B14   survivor analysis                                                                    draws of seeds 8 and 10 at 61bc2a8: seven
+                                                                                             survivors, none caught by the twelve runs;
+                                                                                             four can show at the ports, three proved
+                                                                                             unable to
+H-B15   function checks                                                                      new length and one-bank phases catch 8/2,
+                                                                                             8/21, 8/94 and 10/20; sign-off draws 8 and
+                                                                                             10 leave only the proved 102, 16 and 17;
+                                                                                             six new proofs pass
+H-C4    CI                                                                                   ``.ci/run`` at 8faf3f6 in a fresh clone,
+                                                                                             environment cleared but the search path:
+                                                                                             13 steps pass in 7 min
+H-S6    clean checkout to GDS,    +88.5     0         +9.5                0       8,582 *    ``make signoff SIGNOFF_ARGS=--release`` at
+        views, release runs                                                                  8faf3f6 beside the lock, with the new
+                                                                                             bench phases and proofs, 71 min: runs H-R5
+                                                                                             and H-R6, own checks pass; DEF equal to
+                                                                                             H-L6
+H-R5    release sign-off          +88.5     0         +9.5                0       8,582 *    ``--release`` of the 1.0 GHz grade in
+                                                                                             H-S6: SIGNOFF PASS, 31 checks, record
+                                                                                             compared
+H-R6    release sign-off          +152.6    0         +9.5                0       8,582 *    ``--release`` of the 900 MHz grade in
+                                                                                             H-S6: SIGNOFF PASS, 31 checks, record
+                                                                                             compared
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
 2 Release 2.1 against release 2.0

@@ -23,11 +23,11 @@ metal-only ECOs and decap in the free row area.
 
 The tables give each target of the specification against the measured
 result of release 2.1 at each grade. Both grades sign off the same layout,
-built from commit 61bc2a8 by `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout (run H-S5), which ran `signoff/winch_csa.toml` and
-`signoff/winch_csa_1ghz.toml` on it as release runs (runs H-R4 and H-R3).
-The layout is byte for byte the one that runs H-S3 and H-S4 built from
-earlier commits. Power and static drop figures are estimates.
+built from commit 8faf3f6 by `make signoff SIGNOFF_ARGS=--release` on a
+clean checkout (run H-S6), which ran `signoff/winch_csa.toml` and
+`signoff/winch_csa_1ghz.toml` on it as release runs (runs H-R6 and H-R5).
+The layout is byte for byte the one that runs H-S3, H-S4 and H-S5 built
+from earlier commits. Power and static drop figures are estimates.
 
 ### 1.0 GHz grade
 
@@ -86,24 +86,24 @@ runs, and why setup gained 23 ps on release 2.0, are in
 ## Status
 
 Release 2.1 is signed off at both grades. `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit 61bc2a8 beside the
+SIGNOFF_ARGS=--release` on a clean checkout of commit 8faf3f6 beside the
 locked limits, with an empty home folder, rebuilt the block to GDS at the
 1.0 GHz constraints, built and checked the hand-off views of both grades
 and ran the sign-off of each as a release run, which compared the lock
-and the record rows of `runs/signoff.csv` (run H-S5, 70 minutes). Both
+and the record rows of `runs/signoff.csv` (run H-S6, 71 minutes). Both
 ended with `SIGNOFF PASS`, 31 checks passed, 20 planted faults caught and
-nothing open (runs H-R3 and H-R4), and the project's own checks passed on
-the layout. The same layout was built and signed off in record mode from
-commit 5c4fec9 (run H-S3, with release runs H-R1 and H-R2) and from
-commit 437cc1a, the first with the port trace and the long counter bench
-(run H-S4); the RTL, constraints, layout scripts and sign-off
-configurations have not changed since 5c4fec9. Excerpts are in
+nothing open (runs H-R5 and H-R6), and the project's own checks passed on
+the layout. The same layout was built and signed off from commit 5c4fec9
+(run H-S3, release runs H-R1 and H-R2), from 437cc1a, the first with the
+port trace and the long counter bench (run H-S4, record mode), and from
+61bc2a8 (run H-S5, release runs H-R3 and H-R4); the RTL, constraints,
+layout scripts and sign-off configurations have not changed since
+5c4fec9. Excerpts are in
 [`runs/signoff_excerpt.rst`](runs/signoff_excerpt.rst) and
 [`runs/release.rst`](runs/release.rst). `.ci/run` on a fresh clone passed
-its 13 steps (run H-C3). The testbench is no longer locked, and its
-open-items list `tb/pending` is empty. Tag `v2.1` marks commit 61bc2a8;
-later commits change only documents and records, and the time limit of
-the survivor runs.
+its 13 steps (runs H-C3 and H-C4). The testbench is no longer locked, and
+its open-items list `tb/pending` is empty. Tag `v2.1` marks commit
+8faf3f6; later commits change only documents and records.
 Release 2.0 (tag `v2.0`) was the signed-off release before it.
 
 The before and after figures of release 2.0 and 2.1 at both grades are in
@@ -142,7 +142,10 @@ measures it. These limits stay open:
   from unknown registers in the simulator. Five reasons why a survivor
   cannot show at a port rest on reading the netlist, not on a proof
   ([`runs/mutant_survivors.rst`](runs/mutant_survivors.rst), sections 8
-  and 9).
+  and 9). Of seven survivors of two further draws, four are caught by
+  phases added to the length and one-bank runs and three are proved unable
+  to change an output (section 10); one of the four, an age flag of the
+  return crossbar, is reached only three times in its run.
 - The metal-only ECO stage was tried on one change; it stops rather than
   reroutes a neighbour, and a spare clock gate or flop was not used in a
   trial ([`runs/spare_eco_trial.rst`](runs/spare_eco_trial.rst)).
@@ -166,7 +169,7 @@ sign-off's lock check has nothing to compare:
 | 1.1 | `v1.1` | e594b7f | `make signoff` | runs E-S2, E-R1 |
 | 1.2 | `v1.2` | 4438921 | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
 | 2.0 | `v2.0` | 57fa8f7 | `make signoff` | runs G-S5, G-R1, G-R2 |
-| 2.1 (current) | `v2.1` | 61bc2a8 | `make signoff` | runs H-S5, H-R3, H-R4 |
+| 2.1 (current) | `v2.1` | 8faf3f6 | `make signoff` | runs H-S6, H-R5, H-R6 |
 
 For release 2.0, run G-T1 rebuilt only the synthesis of tags `v1.1` and
 `v1.2` (for 1.2 the patched copy) in folders without a locked copy beside
@@ -267,7 +270,7 @@ be run one at a time:
 | `make bench-long` | the long counter bench, 67 million page operations (11 minutes) |
 | `make survivors MUTANTS_DIR=... MUTANTS=...` | the testbench on sign-off's mutated netlist of one draw, with each named mutant switched on |
 | `make bench-faults` | the checks of the bench added in releases 1.2 and 2.1, each run on a planted fault |
-| `make proofs` | equivalence proofs of mutant survivors, and the planted faults that each proof harness must show |
+| `make proofs` | equivalence and invariant proofs that answer mutant survivors, and the planted faults that each proof harness must show |
 | `make xprop`, `make scan-check`, `make scan-sim` | four-state and scan checks |
 | `make equiv`, `make equiv-placed` | equivalence proofs against the RTL |
 
