@@ -340,7 +340,9 @@ Offset   Name             Access  Reset        Fields
 0x008    STATUS           RO      0x00000003   bit 0 SWEEP: counter clear after reset runs;
                                                bit 1 IDLE: no command held and no
                                                sub-operation busy
-0x00C    ERROR            RW1C    0x00000000   bit 0 SPURIOUS, bit 1 EXT_TAG, bit 2 LENGTH
+0x00C    ERROR            RW1C    0x00000000   bit 0 SPURIOUS, bit 1 EXT_TAG, bit 2 LENGTH,
+                                               bit 3 CPL_ERROR from release 2.2
+                                               (section 5.4)
 0x010    SPURIOUS_INFO    RO      0x00000000   first return dropped since ERROR.SPURIOUS
                                                was last clear: bits 9:0 subop_id,
                                                13:10 generation, 16:14 channel,
@@ -354,6 +356,15 @@ Offset   Name             Access  Reset        Fields
 ``ERROR.LENGTH`` is set when a command exceeds 65,536 pages. Clearing
 ``ERROR.SPURIOUS`` also clears ``SPURIOUS_INFO``, which then captures the
 next dropped return.
+
+A write to ``ERROR`` with ``s_axil_wstrb[0]`` high clears each bit whose
+``s_axil_wdata`` bit is 1. A bit written with 0, or with ``s_axil_wstrb[0]``
+low, keeps its value. The clear takes place at the core clock edge one
+cycle before the edge at which ``s_axil_bvalid`` rises for the write. A
+read of ``ERROR`` returns the register as it stands after the core clock
+edge three cycles before the edge at which ``s_axil_rvalid`` rises for the
+read. With ``s_axil_aclk`` rising at every second rising edge of ``clk``
+(section 2.2), this holds for every read and write that no reset meets.
 
 A write to ``CONTROL`` sets ``PAUSE`` from ``s_axil_wdata[0]`` when
 ``s_axil_wstrb[0]`` is high, and ``CHANNEL_PAUSE`` from
@@ -416,6 +427,54 @@ paused. An AXI reset alone leaves ``CHANNEL_PAUSE`` unchanged, and a paused
 channel stays paused through it. A write whose data the core had taken
 before an AXI reset has taken effect without a response, so its edge E is
 not seen at the port. A read of ``CONTROL`` shows whether it did.
+
+5.4 Completion error flag
+-------------------------
+
+``ERROR.CPL_ERROR`` is new in release 2.2. In release 2.1 and earlier, bit
+3 of ``ERROR`` is reserved and reads as zero. The flag tells software that
+at least one completion reported an error since the flag was last cleared,
+without reading every completion.
+
+The flag is set at the core clock edge at which a completion whose
+``code`` field (``cpl_data[15:8]``) is not zero is accepted on ``cpl_``,
+that is at which ``cpl_valid`` and ``cpl_ready`` are both high. A
+completion with ``code`` zero leaves it unchanged. It is cleared as every
+``ERROR`` bit is, by a write with ``s_axil_wdata[3]`` at 1 and
+``s_axil_wstrb[0]`` high. The table gives the outcome in each case that
+verification must check.
+
+=============================================  ===========================================
+Case                                           Outcome
+=============================================  ===========================================
+Completion with non-zero ``code`` accepted     Set after edge A. A read whose
+at edge A                                      ``s_axil_rvalid`` rises at edge A+3 or
+                                               later returns bit 3 as 1; one whose
+                                               ``s_axil_rvalid`` rises at A+2 or earlier
+                                               returns the value from before A.
+Completion with ``code`` zero accepted         No change.
+``cpl_valid`` high with ``cpl_ready`` low      No change, whatever the ``code``.
+Write of 1 to bit 3, ``s_axil_wstrb[0]``       Cleared at the core edge before the edge at
+high                                           which ``s_axil_bvalid`` rises.
+Write of 0 to bit 3, or with                   No change. The write clears the other bits
+``s_axil_wstrb[0]`` low                        as their data and strobe give.
+Set and clear at the same core edge            The bit stays set, as for every ``ERROR``
+                                               bit (section 4.3).
+Core reset                                     Cleared while the core is in reset, with the
+                                               other ``ERROR`` bits. A read that the AXI
+                                               readies accept after the reset returns 0
+                                               until a completion sets the flag again.
+AXI reset alone                                No change. A completion accepted while the
+                                               AXI side is in reset still sets the flag,
+                                               and the first read after the reset
+                                               returns it.
+=============================================  ===========================================
+
+No completion is accepted from the fourth core edge after ``rst_n`` is
+first seen low until the sweep has ended, because ``cpl_valid`` is low
+meanwhile (section 6.1). The flag does not change the completion, the
+counters or any other register, and the ports, latency and throughput are
+those of release 2.1.
 
 6 Resets
 ========
