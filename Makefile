@@ -528,11 +528,17 @@ ECO_METAL_GDS   = $(ECO_METAL_DIR)/$(TOP).gds
 
 .PHONY: eco-metal eco-metal-gds trial-source trial-synth trial-equiv trial-signoff
 
+# ECO_NEIGHBOURS lets up to that many routed plain signal nets move for the
+# change, each counted as rerouted. Clock, supply, dont_touch, scan enable
+# and reset nets never move.
+ECO_NEIGHBOURS ?= 0
+
 eco-metal:
 	test -f $(ECO_CHANGES)
 	mkdir -p $(ECO_METAL_DIR)
 	$(LAYOUT_ENV) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_METAL_FROM=$(ECO_METAL_FROM) ECO_CHANGES=$(ECO_CHANGES) \
-	  $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; test $${PIPESTATUS[0]} -eq 0
+	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 eco-metal-gds:
 	test -f $(ECO_METAL_DEF)

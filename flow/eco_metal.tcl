@@ -10,18 +10,30 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/checks.tcl
 source $flow_dir/fences.tcl
 
-set route_dir [setting ROUTE_DIR      $project_dir/build/route]
-set eco_dir   [setting ECO_METAL_DIR  $project_dir/build/eco_metal]
-set layout    [setting ECO_METAL_FROM $route_dir/${design}_routed.odb]
-set changes   [setting ECO_CHANGES    ""]
-set hooks     [setting FLOW_HOOKS     ""]
+set route_dir  [setting ROUTE_DIR      $project_dir/build/route]
+set eco_dir    [setting ECO_METAL_DIR  $project_dir/build/eco_metal]
+set layout     [setting ECO_METAL_FROM $route_dir/${design}_routed.odb]
+set changes    [setting ECO_CHANGES    ""]
+set neighbours [setting ECO_NEIGHBOURS 0]
+set hooks      [setting FLOW_HOOKS     ""]
 if {$changes eq "" || ![file exists $changes]} {
   error "eco: no change list, ECO_CHANGES is '$changes'"
 }
-if {$hooks ne ""} {
-  source $hooks
+if {![string is digit -strict $neighbours]} {
+  error "eco: ECO_NEIGHBOURS is '$neighbours', not a count of nets"
+}
+
+# FLOW_HOOKS may name several files separated by commas, so that a planted
+# fault can run beside the flow's own hooks. A later file's proc replaces an
+# earlier one of the same name.
+foreach hook [split $hooks ,] {
+  if {$hook ne ""} {
+    source $hook
+  }
 }
 file mkdir $eco_dir/reports
+file delete $eco_dir/reports/moved_wires.txt $eco_dir/reports/resolved.txt \
+  $eco_dir/reports/neighbours.txt $eco_dir/reports/nets.txt
 
 read_db $layout
 source $platform_dir/setRC.tcl
@@ -77,9 +89,11 @@ set start_places [cell_places]
 # Wires of unchanged nets
 # ------------------------------------------------------------------------------
 
-# The router may move a routed neighbour to make way. Each net's wire is
-# kept as its raw path data, so that any net outside the change list whose
-# wire differs from the start stops the run.
+# The router may move a routed neighbour to make way for a changed net. No
+# neighbour may move unless ECO_NEIGHBOURS allows it, and then at most that
+# many, each a plain signal net that keeps exactly its pins, and each counts
+# as a rerouted net. A net's wire is kept as its raw path data, so that any
+# net outside the change list whose wire differs at the end has moved.
 proc wire_paths {} {
   set paths [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -96,7 +110,15 @@ proc wire_paths {} {
   return $paths
 }
 
-proc check_other_wires {start changed} {
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc moved_neighbours {start changed allowed} {
   set now [wire_paths]
   set moved {}
   foreach name [lsort -unique [concat [dict keys $start] [dict keys $now]]] {
@@ -109,18 +131,27 @@ proc check_other_wires {start changed} {
       lappend moved $name
     }
   }
-  if {[llength $moved]} {
-    set handle [open $::eco_dir/reports/moved_wires.txt w]
-    foreach name $moved {
-      puts $handle "$name\n  start [dict get $start $name]\n  now   [dict get $now $name]"
-    }
-    close $handle
-    error "eco: [llength $moved] nets outside the change list have other wires, first: [lrange $moved 0 9]"
+  if {![llength $moved]} {
+    puts "eco: wires of every net outside the change list as at the start"
+    return {}
   }
-  puts "eco: wires of every net outside the change list as at the start"
+  set handle [open $::eco_dir/reports/moved_wires.txt w]
+  foreach name $moved {
+    puts $handle "$name\n  start [dict get $start $name]\n  now   [dict get $now $name]"
+  }
+  close $handle
+  if {[llength $moved] > $allowed} {
+    error "eco: [llength $moved] nets outside the change list have other wires,\
+      ECO_NEIGHBOURS allows $allowed, first: [lrange $moved 0 9]"
+  }
+  return $moved
 }
 
 set start_wires [wire_paths]
+set start_pins  [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -131,23 +162,121 @@ global_route -start_incremental
 #   net NAME               new net
 #   disconnect INST PIN    pin taken off its net
 #   connect INST PIN NET   open pin put on a net
-# Names are written as the database holds them, and # starts a comment.
-set block   [ord::get_db_block]
-set changed [dict create]
-set cut     [dict create]
-set touched [dict create]
-set held    {}
+# INST is the database's name, a register's RTL name without the synthesis
+# suffix from $ on (u_csr_axil.error[1]), where a bus name finds each of its
+# bits, or driver(NET) for the cell that drives NET. NET is the database's
+# name, INST/PIN for the net on that pin, or port:NAME for the net on that
+# port. Brackets may be escaped or not. A name is looked up when its line
+# is applied and must find exactly one object, and # starts a comment. A
+# release's list names nothing that the layout's repair made up (netNNNN,
+# rebufferNNNN, holdNNNN), so that it holds on a rebuilt layout.
+set block     [ord::get_db_block]
+set changed   [dict create]
+set cut       [dict create]
+set touched   [dict create]
+set held      {}
+set resolved  {}
+set registers {}
+
+proc plain_name {name} {
+  regsub -all {\\(.)} $name {\1}
+}
+
+# The database escapes the brackets of instance names, not those of nets
+proc spellings {name} {
+  set plain [plain_name $name]
+  return [lsort -unique [list $name $plain [string map {[ \\[ ] \\]} $plain]]]
+}
+
+proc find_insts {name where} {
+  set found {}
+  if {[regexp {^driver\((.+)\)$} $name -> net_name]} {
+    foreach iterm [[one_object net $net_name [find_nets $net_name $where] $where] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend found [$iterm getInst]
+      }
+    }
+    return $found
+  }
+  foreach spelling [spellings $name] {
+    set inst [$::block findInst $spelling]
+    if {$inst ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {![llength $::registers]} {
+    foreach inst [$::block getInsts] {
+      set plain [plain_name [$inst getName]]
+      set end [string first \$ $plain]
+      if {$end > 0} {
+        lappend ::registers [string range $plain 0 $end-1] $inst
+      }
+    }
+  }
+  set base [plain_name $name]
+  set length [string length $base]
+  foreach {register inst} $::registers {
+    if {[string equal -length $length $base $register]
+        && [regexp {^(\[[0-9]+\])*$} [string range $register $length end]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_nets {name where} {
+  set found {}
+  if {[string match port:* $name]} {
+    foreach spelling [spellings [string range $name 5 end]] {
+      set bterm [$::block findBTerm $spelling]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend found [$bterm getNet]
+      }
+    }
+    return $found
+  }
+  foreach spelling [spellings $name] {
+    set net [$::block findNet $spelling]
+    if {$net ne "NULL"} {
+      lappend found $net
+    }
+  }
+  if {![llength $found] && [regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    set iterm [[one_object instance $inst_name [find_insts $inst_name $where] $where] findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend found [$iterm getNet]
+    }
+  }
+  return $found
+}
+
+# Each name with what it found is printed and recorded once
+proc one_object {kind name objects where} {
+  set names {}
+  foreach object $objects {
+    dict set names [$object getName] $object
+  }
+  if {![dict size $names]} {
+    error "eco: $where: $name finds nothing"
+  }
+  if {[dict size $names] > 1} {
+    error "eco: $where: $name finds [dict size $names] objects: [join [lrange [lsort [dict keys $names]] 0 4] {, }]"
+  }
+  set found [lindex [dict keys $names] 0]
+  if {![dict exists $::resolved "$kind $name $found"]} {
+    dict set ::resolved "$kind $name $found" [list $where $kind $name $found]
+    puts "eco: $where: $name is $kind $found"
+  }
+  return [dict get $names $found]
+}
 
 proc signal_pin {inst_name pin_name where} {
-  set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: $where: no instance $inst_name"
-  }
+  set inst [one_object instance $inst_name [find_insts $inst_name $where] $where]
   set iterm [$inst findITerm $pin_name]
   if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-    error "eco: $where: $inst_name ([[$inst getMaster] getName]) has no signal pin $pin_name"
+    error "eco: $where: [$inst getName] ([[$inst getMaster] getName]) has no signal pin $pin_name"
   }
-  dict set ::touched $inst_name 1
+  dict set ::touched [$inst getName] 1
   free_dont_touch $inst
   return $iterm
 }
@@ -161,6 +290,7 @@ proc free_dont_touch {object} {
   }
 }
 
+puts "eco: change list $changes"
 set handle [open $changes]
 set number 0
 foreach line [split [read $handle] \n] {
@@ -169,7 +299,7 @@ foreach line [split [read $handle] \n] {
   if {![llength $words]} {
     continue
   }
-  set where "[file tail $changes]:$number"
+  set where "line $number"
   switch -- [lindex $words 0]:[llength $words] {
     net:2 {
       set name [lindex $words 1]
@@ -192,10 +322,7 @@ foreach line [split [read $handle] \n] {
     }
     connect:4 {
       set iterm [signal_pin {*}[lrange $words 1 2] $where]
-      set net [$block findNet [lindex $words 3]]
-      if {$net eq "NULL"} {
-        error "eco: $where: no net [lindex $words 3]"
-      }
+      set net [one_object net [lindex $words 3] [find_nets [lindex $words 3] $where] $where]
       if {[$iterm getNet] ne "NULL"} {
         error "eco: $where: [join [lrange $words 1 2] /] is on [[$iterm getNet] getName], disconnect it first"
       }
@@ -212,6 +339,15 @@ close $handle
 foreach object $held {
   $object setDoNotTouch 1
 }
+
+set handle [open $eco_dir/reports/resolved.txt w]
+puts $handle "# Generated by flow/eco_metal.tcl from $changes"
+puts $handle [format "%-6s %-9s %-40s %s" line kind name found]
+foreach entry [dict values $resolved] {
+  lassign $entry where kind name found
+  puts $handle [format "%-6s %-9s %-40s %s" [lindex $where 1] $kind $name $found]
+}
+close $handle
 
 # Each changed net that has a load has exactly one driver
 set drive_faults {}
@@ -286,8 +422,135 @@ foreach fence $fences {
   odb::dbObstruction_destroy $fence
 }
 
+# The router's report is that of its last iteration, before the repair hook,
+# so the written wires are checked again over the whole block.
+set check_report $eco_dir/reports/route_check.drc.rpt
+file delete $check_report
+drt::check_drc -output_file $check_report
+if {![file exists $check_report]} {
+  error "eco: the route check wrote no report $check_report"
+}
+set handle [open $check_report]
+set text   [read $handle]
+close $handle
+foreach line [split $text \n] {
+  if {$line ne "" && ![regexp {^(violation type:|\s+srcs:|\s+bbox = )} $line]} {
+    error "eco: route check report line not understood: $line"
+  }
+}
+set markers [regexp -all -line {^violation type} $text]
+if {$markers} {
+  set type   ?
+  set shapes ?
+  set layer  ?
+  regexp {violation type: *([^\n]*)\n\s*srcs: *([^\n]*)\n[^\n]* on Layer (\S+)} $text -> type shapes layer
+  error "eco: $markers route markers left after the route and its repair,\
+    first: $type on $layer ([string trim $shapes])"
+}
+puts "eco: route check finds no marker"
+
 check_cells_in_place $start_places "after routing"
-check_other_wires $start_wires $changed
+
+# ------------------------------------------------------------------------------
+# Moved neighbours
+# ------------------------------------------------------------------------------
+
+# The database types clock nets as CLOCK, but scan enable and reset nets as
+# plain signals. Those are taken as the nets of the test and reset ports and
+# of the reset staging's register outputs, with the trees of buffers and
+# inverters that they drive.
+proc is_repeater {master} {
+  set inputs  0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    switch -- [$mterm getSigType]:[$mterm getIoType] {
+      SIGNAL:INPUT  { incr inputs }
+      SIGNAL:OUTPUT { incr outputs }
+      POWER:INOUT - GROUND:INOUT {}
+      default { return 0 }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+# The reason why a moved neighbour may not move, or nothing
+proc neighbour_fault {name test_nets} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    return "is gone"
+  }
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    return "is a [string tolower [$net getSigType]] net"
+  }
+  if {[$net isDoNotTouch]} {
+    return "is dont_touch"
+  }
+  if {[dict exists $test_nets $name]} {
+    return "is a scan enable or reset net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return "is on clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[$net getWire] eq "NULL"} {
+    return "has lost its wire"
+  }
+  if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [net_pins $net]} {
+    return "has other pins than at the start"
+  }
+  return ""
+}
+
+set moved [moved_neighbours $start_wires $changed $neighbours]
+if {[llength $moved]} {
+  set sources {}
+  foreach port {scan_en scan_mode rst_n s_axil_aresetn} {
+    lappend sources [[$block findBTerm $port] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match {u_reset_stage.*$*} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend sources [$iterm getNet]
+        }
+      }
+    }
+  }
+  set test_nets [dict create]
+  while {[llength $sources]} {
+    set net     [lindex $sources end]
+    set sources [lrange $sources 0 end-1]
+    if {[dict exists $test_nets [$net getName]]} {
+      continue
+    }
+    dict set test_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_repeater [$inst getMaster]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sources [$output getNet]
+        }
+      }
+    }
+  }
+
+  set faults {}
+  foreach name $moved {
+    set fault [neighbour_fault $name $test_nets]
+    if {$fault ne ""} {
+      lappend faults "$name $fault"
+    }
+  }
+  if {[llength $faults]} {
+    error "eco: [llength $faults] moved neighbours may not move: [join [lrange $faults 0 4] {; }]"
+  }
+  puts "eco: [llength $moved] neighbours moved, ECO_NEIGHBOURS allows $neighbours: $moved"
+}
+
 if {[info procs hook_eco_routed] ne ""} {
   hook_eco_routed
 }
@@ -299,10 +562,27 @@ check_supplies
 # Reports
 # ------------------------------------------------------------------------------
 
-set handle [open $eco_dir/reports/nets.txt w]
-puts $handle [join [lsort [dict keys $changed]] \n]
+set handle [open $eco_dir/reports/neighbours.txt w]
+puts $handle "# Generated by flow/eco_metal.tcl from $changes, ECO_NEIGHBOURS $neighbours"
+puts $handle [format "%-32s %5s %9s" net pins wire_um]
+foreach name $moved {
+  set net [$block findNet $name]
+  puts $handle [format "%-32s %5d %9.3f" $name [llength [net_pins $net]] [expr {[[$net getWire] getLength] / 1000.0}]]
+}
 close $handle
-puts "eco: [dict size $changed] nets rerouted"
+
+# Sign-off's frozen check counts every net whose wire changed
+set handle [open $eco_dir/reports/nets.txt w]
+puts $handle "# Generated by flow/eco_metal.tcl from $changes"
+foreach name [lsort [dict keys $changed]] {
+  puts $handle [format "%-32s changed" $name]
+}
+foreach name [lsort $moved] {
+  puts $handle [format "%-32s neighbour" $name]
+}
+close $handle
+puts "eco: [expr {[dict size $changed] + [llength $moved]}] nets rerouted,\
+  [dict size $changed] changed and [llength $moved] neighbours"
 
 # Spare cells by state, for the next change list. A spare is free while
 # every input but its clock and scan pins hangs on a tie net.

@@ -1,0 +1,29 @@
+# ==============================================================================
+# spare_trial_query.changes
+# STATUS.IDLE held low during the sweep, names by query
+# ==============================================================================
+
+# The change of spare_trial.changes with no name that the layout's repair
+# made up. The idle register's QN is idle/QN, and the repair buffer's net
+# after the AND4 of the four banks, which carries !sweep_busy, is found on
+# pin A3 of the STATUS bit 0 term _082799_.
+
+# New nets
+net eco_sweep_busy
+net eco_status_idle_n
+
+# sweep_busy from island 00's inverter
+disconnect spare_i00_inv_0 A
+connect    spare_i00_inv_0 A _082799_/A3
+connect    spare_i00_inv_0 Y eco_sweep_busy
+
+# !idle | sweep_busy from its OR2
+disconnect spare_i00_or2_0 A
+disconnect spare_i00_or2_0 B
+connect    spare_i00_or2_0 A idle/QN
+connect    spare_i00_or2_0 B eco_sweep_busy
+connect    spare_i00_or2_0 Y eco_status_idle_n
+
+# Read multiplexer of STATUS bit 1
+disconnect _082802_ B3
+connect    _082802_ B3 eco_status_idle_n
