@@ -154,28 +154,33 @@ measures it. These limits stay open:
 
 ## Earlier releases
 
-Each earlier release is built from its tag. Their tests and limits are
-those of their time, not the current locked ones, so a build of a tag
-runs its sign-off in a checkout that has no locked copy beside it, where
-sign-off's lock check has nothing to compare:
+Each earlier release is built from its commit in the table below. The tag
+names (`v1.1` and so on) were given to those commits, but a clone may not
+carry tags, so the commit is checked out. Their tests and limits are those
+of their time, not the current locked ones, so a build of an earlier
+release runs its sign-off in a checkout that has no locked copy beside it,
+where sign-off's lock check has nothing to compare:
 
     git clone <this repository> /tmp/winch_csa_1_1
-    cd /tmp/winch_csa_1_1 && git checkout v1.1
+    cd /tmp/winch_csa_1_1 && git checkout e594b7f
     make signoff
 
-| Release | Tag | Commit | Build | Signed off by |
-|---|---|---|---|---|
-| 1.0 | `v1.0` | f957d09 | `make signoff` | runs D-S2, D-R2 |
-| 1.1 | `v1.1` | e594b7f | `make signoff` | runs E-S2, E-R1 |
-| 1.2 | `v1.2` | 4438921 | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
-| 2.0 | `v2.0` | 57fa8f7 | `make signoff` | runs G-S5, G-R1, G-R2 |
-| 2.1 (current) | `v2.1` | 8faf3f6 | `make signoff` | runs H-S6, H-R5, H-R6 |
+The table gives each release's commit, tag name, build target and sign-off
+runs.
 
-For release 2.0, run G-T1 rebuilt only the synthesis of tags `v1.1` and
-`v1.2` (for 1.2 the patched copy) in folders without a locked copy beside
-them, and each netlist equals the signed-off one byte for byte; whole
-rebuilds of the tags were not run. The tools are the versions that built
-them ([`tools/README.rst`](tools/README.rst)).
+| Release | Commit | Tag | Build | Signed off by |
+|---|---|---|---|---|
+| 1.0 | f957d09 | `v1.0` | `make signoff` | runs D-S2, D-R2 |
+| 1.1 | e594b7f | `v1.1` | `make signoff` | runs E-S2, E-R1 |
+| 1.2 | 4438921 | `v1.2` | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
+| 2.0 | 57fa8f7 | `v2.0` | `make signoff` | runs G-S5, G-R1, G-R2 |
+| 2.1 (current) | 8faf3f6 | `v2.1` | `make signoff` | runs H-S6, H-R5, H-R6 |
+
+For release 2.0, run G-T1 rebuilt only the synthesis of releases 1.1 and
+1.2 (commits e594b7f and 4438921, for 1.2 the patched copy) in folders
+without a locked copy beside them, and each netlist equals the signed-off
+one byte for byte. Whole rebuilds of those releases were not run. The
+tools are the versions that built them ([`tools/README.rst`](tools/README.rst)).
 [`doc/release_notes.rst`](doc/release_notes.rst) lists what changed in
 each release.
 
