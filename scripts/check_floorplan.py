@@ -173,17 +173,20 @@ class Report:
         print("%-5s %-34s %s" % ("pass" if passed else "FAIL", name, figure))
 
 
-def utilization(layout, lef):
-    width = layout.die[2] - layout.die[0]
-    height = layout.die[3] - layout.die[1]
-    area = 0.0
+def cell_areas(layout, lef):
+    areas = dict.fromkeys(("cells", "core") + PHYSICAL_CELLS, 0.0)
+    areas["core"] = (layout.die[2] - layout.die[0]) * (layout.die[3] - layout.die[1])
     for component in layout.components.values():
         cell = component["cell"]
-        if cell.startswith(TAP_CELLS):
-            continue
+        kind = next((prefix for prefix in PHYSICAL_CELLS if cell.startswith(prefix)), "cells")
         w, h = lef.sizes[cell]
-        area += w * h
-    return area / (width * height)
+        areas[kind] += w * h
+    return areas
+
+
+def utilization(layout, lef):
+    areas = cell_areas(layout, lef)
+    return areas["cells"] / areas["core"]
 
 
 def macro_boxes(layout, lef):
@@ -599,8 +602,13 @@ def main():
 
     start = Def(args.floorplan_def) if args.floorplan_def else layout
     ratio = utilization(start, lef)
+    areas = cell_areas(layout, lef)
     report.item("starting utilization", abs(ratio - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                "%.1f%% at the floorplan, %.1f%% now" % (100 * ratio, 100 * utilization(layout, lef)))
+                "%.1f%% at the floorplan, %.1f%% now in standard cells and macros; decap %.1f um2 (%.1f%%), "
+                "fill %.1f um2 (%.1f%%) of the %.0f um2 core" % (
+                    100 * ratio, 100 * areas["cells"] / areas["core"],
+                    areas["DECAP"], 100 * areas["DECAP"] / areas["core"],
+                    areas["FILLER"], 100 * areas["FILLER"] / areas["core"], areas["core"]))
     if args.stage == "placed":
         report.item("placement", layout.unplaced == 0, "%d unplaced components" % layout.unplaced)
 
