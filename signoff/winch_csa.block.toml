@@ -1,20 +1,22 @@
 # ==============================================================================
 # winch_csa.block.toml
-# Sign-off settings that both speed grades share
+# Sign-off settings shared by both grades and releases
 # ==============================================================================
 
-# One layout serves both grades, so files, stack, corners, macros, structure,
-# views and faults are the same for each. The grade's configuration adds its
-# locked limits and its modes.
-design  = "design.json"
+# Each release has one layout, signed off at both grades. A configuration
+# includes its grade's locked limits, the feed points, this file and its
+# release's file. The release's file sets the build paths below as
+# variables, and the configuration sets grade, the suffix of its constraint
+# files.
+design  = "$design_file"
 
 # The AXI4-Lite clock is the core clock divided by two outside the block
 related_clocks = [["core_clk", "axil_clk"]]
 
 [files]
-synth = "build/synth/winch_csa.v"
-def   = "build/final/winch_csa.def"
-gds   = "build/final/winch_csa.gds"
+synth = "$synth"
+def   = "$final/winch_csa.def"
+gds   = "$final/winch_csa.gds"
 
 # ------------------------------------------------------------------------------
 # Derived M7 stack
@@ -40,6 +42,18 @@ rcx  = "build/platform/asap7_m7/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx  = "build/platform/asap7_m7/rcx_patterns.rules"
+
+# ------------------------------------------------------------------------------
+# Modes and clocks
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/winch_csa${grade}_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/winch_csa${grade}_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -120,14 +134,14 @@ reason = "reserved return bits of each channel, ignored by the interface definit
 
 [[allow]]
 what   = "unread_input"
-names  = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
-          "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[16]",
-          "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
-          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]",
-          "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
-          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]",
-          "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
-          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+names  = ["s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]",
+          "s_axil_wdata[7]", "s_axil_wdata[16]", "s_axil_wdata[17]",
+          "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+          "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+          "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+          "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]",
+          "s_axil_wstrb[3]"]
 reason = "write data and strobes outside the writable fields, which lie in bytes 0 and 1"
 
 [[allow]]
@@ -152,68 +166,68 @@ max    = 72.9
 # ------------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/winch_csa.lef"
-built     = "build/views/winch_csa.lef"
+committed = "$committed_views/winch_csa.lef"
+built     = "$views/winch_csa.lef"
 
 [[rebuilt]]
-committed = "views/winch_csa_SS.lib"
-built     = "build/views/winch_csa_SS.lib"
+committed = "$committed_views/winch_csa_SS.lib"
+built     = "$views/winch_csa_SS.lib"
 
 [[rebuilt]]
-committed = "views/winch_csa_TT.lib"
-built     = "build/views/winch_csa_TT.lib"
+committed = "$committed_views/winch_csa_TT.lib"
+built     = "$views/winch_csa_TT.lib"
 
 [[rebuilt]]
-committed = "views/winch_csa_FF.lib"
-built     = "build/views/winch_csa_FF.lib"
+committed = "$committed_views/winch_csa_FF.lib"
+built     = "$views/winch_csa_FF.lib"
 
 [[rebuilt]]
-committed = "views/winch_csa_func_SS.sdc"
-built     = "build/views/winch_csa_func_SS.sdc"
+committed = "$committed_views/winch_csa_func_SS.sdc"
+built     = "$views/winch_csa_func_SS.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_func_TT.sdc"
-built     = "build/views/winch_csa_func_TT.sdc"
+committed = "$committed_views/winch_csa_func_TT.sdc"
+built     = "$views/winch_csa_func_TT.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_func_FF.sdc"
-built     = "build/views/winch_csa_func_FF.sdc"
+committed = "$committed_views/winch_csa_func_FF.sdc"
+built     = "$views/winch_csa_func_FF.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_shift_SS.sdc"
-built     = "build/views/winch_csa_shift_SS.sdc"
+committed = "$committed_views/winch_csa_shift_SS.sdc"
+built     = "$views/winch_csa_shift_SS.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_shift_TT.sdc"
-built     = "build/views/winch_csa_shift_TT.sdc"
+committed = "$committed_views/winch_csa_shift_TT.sdc"
+built     = "$views/winch_csa_shift_TT.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_shift_FF.sdc"
-built     = "build/views/winch_csa_shift_FF.sdc"
+committed = "$committed_views/winch_csa_shift_FF.sdc"
+built     = "$views/winch_csa_shift_FF.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_func_SS.sdc"
-built     = "build/views/winch_csa_1ghz_func_SS.sdc"
+committed = "$committed_views/winch_csa_1ghz_func_SS.sdc"
+built     = "$views/winch_csa_1ghz_func_SS.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_func_TT.sdc"
-built     = "build/views/winch_csa_1ghz_func_TT.sdc"
+committed = "$committed_views/winch_csa_1ghz_func_TT.sdc"
+built     = "$views/winch_csa_1ghz_func_TT.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_func_FF.sdc"
-built     = "build/views/winch_csa_1ghz_func_FF.sdc"
+committed = "$committed_views/winch_csa_1ghz_func_FF.sdc"
+built     = "$views/winch_csa_1ghz_func_FF.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_shift_SS.sdc"
-built     = "build/views/winch_csa_1ghz_shift_SS.sdc"
+committed = "$committed_views/winch_csa_1ghz_shift_SS.sdc"
+built     = "$views/winch_csa_1ghz_shift_SS.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_shift_TT.sdc"
-built     = "build/views/winch_csa_1ghz_shift_TT.sdc"
+committed = "$committed_views/winch_csa_1ghz_shift_TT.sdc"
+built     = "$views/winch_csa_1ghz_shift_TT.sdc"
 
 [[rebuilt]]
-committed = "views/winch_csa_1ghz_shift_FF.sdc"
-built     = "build/views/winch_csa_1ghz_shift_FF.sdc"
+committed = "$committed_views/winch_csa_1ghz_shift_FF.sdc"
+built     = "$views/winch_csa_1ghz_shift_FF.sdc"
 
 # ------------------------------------------------------------------------------
 # Faults of the hand-off view checks
@@ -221,97 +235,97 @@ built     = "build/views/winch_csa_1ghz_shift_FF.sdc"
 
 [[fault]]
 name    = "view_pin_on_wrong_edge"
-build   = "python3 tests/faults/view_lef_pin_edge.py"
-command = "make views-check-lef"
+build   = "python3 tests/faults/view_lef_pin_edge.py $views/winch_csa.lef"
+command = "make views-check-lef VIEWS_DIR=$views"
 says    = "cpl_valid on the north edge, pin order gives west"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v",
            "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_supply_shape_off_m7"
-build   = "python3 tests/faults/view_lef_supply_m6.py"
-command = "make views-check-lef"
+build   = "python3 tests/faults/view_lef_supply_m6.py $views/winch_csa.lef"
+command = "make views-check-lef VIEWS_DIR=$views"
 says    = "VDD has 1 shapes off M7, on M6 (1)"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v",
            "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_shape_outside_outline"
-build   = "python3 tests/faults/view_lef_outside.py"
-command = "make views-check-lef"
+build   = "python3 tests/faults/view_lef_outside.py $views/winch_csa.lef"
+command = "make views-check-lef VIEWS_DIR=$views"
 says    = "1 shapes outside the outline 0 0 291.6 72.9, first OBS M7"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v",
            "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_obstruction_over_supply"
-build   = "python3 tests/faults/view_lef_obs_supply.py"
-command = "make views-check-lef"
+build   = "python3 tests/faults/view_lef_obs_supply.py $views/winch_csa.lef"
+command = "make views-check-lef VIEWS_DIR=$views"
 says    = "supply pin shapes on the same layer, first OBS M7 0 0 291.6 72.9 over VDD M7"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v",
            "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef"]
 
 [[fault]]
 name    = "view_stamp_replaced"
-build   = "python3 tests/faults/view_stamp.py"
-command = "make views-check-lib"
+build   = "python3 tests/faults/view_stamp.py $views/winch_csa_TT.lib"
+command = "make views-check-lib VIEWS_DIR=$views"
 says    = "winch_csa_TT.lib: first line is not the project's stamp"
-needs   = ["build/views/winch_csa.v", "build/views/winch_csa_SS.lib", "build/views/winch_csa_TT.lib",
-           "build/views/winch_csa_FF.lib"]
+needs   = ["$views/winch_csa.v", "$views/winch_csa_SS.lib", "$views/winch_csa_TT.lib",
+           "$views/winch_csa_FF.lib"]
 
 [[fault]]
 name    = "view_arc_dropped"
-build   = "python3 tests/faults/view_liberty_arc.py"
-command = "make views-check-lib"
+build   = "python3 tests/faults/view_liberty_arc.py $views/winch_csa_SS.lib"
+command = "make views-check-lib VIEWS_DIR=$views"
 says    = "winch_csa_SS.lib: no arc cpl_ready from clk (setup_rising)"
-needs   = ["build/views/winch_csa.v", "build/views/winch_csa_SS.lib", "build/views/winch_csa_TT.lib",
-           "build/views/winch_csa_FF.lib"]
+needs   = ["$views/winch_csa.v", "$views/winch_csa_SS.lib", "$views/winch_csa_TT.lib",
+           "$views/winch_csa_FF.lib"]
 
 [[fault]]
 name    = "view_setup_arc_optimistic"
-build   = "python3 tests/faults/view_liberty_setup.py"
-command = "make views-wrapper"
+build   = "python3 tests/faults/view_liberty_setup.py $views/winch_csa_SS.lib"
+command = "make views-wrapper VIEWS_DIR=$views"
 says    = "FAIL  cmd_valid setup rise: wrapper slack"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
-           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
-           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v", "$views/winch_csa_*.lib",
+           "$views/winch_csa*_func_*.sdc", "$views/winch_csa*_shift_*.sdc",
+           "$views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
 name    = "view_output_arc_optimistic"
-build   = "python3 tests/faults/view_liberty_output.py"
-command = "make views-wrapper"
+build   = "python3 tests/faults/view_liberty_output.py $views/winch_csa_SS.lib"
+command = "make views-wrapper VIEWS_DIR=$views"
 says    = "FAIL  s_axil_rdata[30] setup rise: wrapper slack"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
-           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
-           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v", "$views/winch_csa_*.lib",
+           "$views/winch_csa*_func_*.sdc", "$views/winch_csa*_shift_*.sdc",
+           "$views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 # Caught only by the shift-mode comparison at TT, since functional mode
 # holds scan_out low in the block
 [[fault]]
 name    = "view_scan_output_arc_optimistic"
-build   = "python3 tests/faults/view_liberty_scan_output.py"
-command = "make views-wrapper"
+build   = "python3 tests/faults/view_liberty_scan_output.py $views/winch_csa_TT.lib"
+command = "make views-wrapper VIEWS_DIR=$views"
 says    = "FAIL  scan_out[5] setup rise: wrapper slack"
-needs   = ["build/views/winch_csa.lef", "build/views/winch_csa.v", "build/views/winch_csa_*.lib",
-           "build/views/winch_csa*_func_*.sdc", "build/views/winch_csa*_shift_*.sdc",
-           "build/views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
+needs   = ["$views/winch_csa.lef", "$views/winch_csa.v", "$views/winch_csa_*.lib",
+           "$views/winch_csa*_func_*.sdc", "$views/winch_csa*_shift_*.sdc",
+           "$views/readback*_ports.rpt", "build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
            "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
 
 [[fault]]
 name    = "view_shape_on_m8"
-build   = "python3 tests/faults/view_gds_m8.py"
-command = "make views-check-gds"
+build   = "python3 tests/faults/view_gds_m8.py $views/winch_csa.gds"
+command = "make views-check-gds VIEWS_DIR=$views"
 says    = "(M8): 1 shapes above M7"
-needs   = ["build/views/winch_csa.gds"]
+needs   = ["$views/winch_csa.gds"]
 
 [[fault]]
 name    = "view_sdc_unknown_port"
-build   = "python3 tests/faults/view_sdc_port.py"
-command = "make views-readback MODES=func SDC_CORNERS=SS"
+build   = "python3 tests/faults/view_sdc_port.py $views/winch_csa_func_SS.sdc"
+command = "make views-readback MODES=func SDC_CORNERS=SS VIEWS_DIR=$views"
 says    = "port 'cpl_ack' not found"
-needs   = ["build/views/winch_csa.v", "build/views/winch_csa_func_SS.sdc", "build/views/winch_csa_SS.spef"]
+needs   = ["$views/winch_csa.v", "$views/winch_csa_func_SS.sdc", "$views/winch_csa_SS.spef"]
 
 # ------------------------------------------------------------------------------
 # Power
@@ -320,9 +334,7 @@ needs   = ["build/views/winch_csa.v", "build/views/winch_csa_func_SS.sdc", "buil
 # The committed feed points must be those of the final layout
 [[rebuilt]]
 committed = "signoff/winch_csa.feeds.toml"
-built     = "build/ir/winch_csa.feeds.toml"
-
-# Each grade's configuration names the workload run at its own period.
+built     = "$ir/winch_csa.feeds.toml"
 
 # ------------------------------------------------------------------------------
 # Faults of the project's own checks
@@ -330,63 +342,64 @@ built     = "build/ir/winch_csa.feeds.toml"
 
 [[fault]]
 name    = "counter_bank_mirrored"
-build   = "python3 tests/faults/flip_macro.py"
-command = "make check-floorplan-final"
+build   = "python3 tests/faults/flip_macro.py $final/winch_csa.def"
+command = "make check-floorplan-final FINAL_DEF=$final/winch_csa.def"
 says    = "FAIL  counter banks face in pairs"
-needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+needs   = ["$final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
 name    = "spare_island_removed"
-build   = "python3 tests/faults/spare_island_removed.py"
-command = "make check-floorplan-final"
+build   = "python3 tests/faults/spare_island_removed.py $final/winch_csa.def"
+command = "make check-floorplan-final FINAL_DEF=$final/winch_csa.def"
 says    = "FAIL  spare reach"
-needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+needs   = ["$final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
 name    = "m7_strap_share_over"
-build   = "python3 tests/faults/strap_share.py"
-command = "make check-floorplan-final"
+build   = "python3 tests/faults/strap_share.py $final/winch_csa.def"
+command = "make check-floorplan-final FINAL_DEF=$final/winch_csa.def"
 says    = "FAIL  M7 strap track share"
-needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+needs   = ["$final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
 name    = "m5_strap_at_macro_pin_edge"
-build   = "python3 tests/faults/macro_strap_pin_edge.py"
-command = "make check-floorplan-final"
+build   = "python3 tests/faults/macro_strap_pin_edge.py $final/winch_csa.def"
+command = "make check-floorplan-final FINAL_DEF=$final/winch_csa.def"
 says    = "FAIL  M5 straps clear of macro pin edges"
-needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+needs   = ["$final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
 name    = "port_on_wrong_edge"
-build   = "python3 tests/faults/move_port.py"
-command = "make check-floorplan-final"
+build   = "python3 tests/faults/move_port.py $final/winch_csa.def"
+command = "make check-floorplan-final FINAL_DEF=$final/winch_csa.def"
 says    = "1 misplaced, 0 not in the order file: chan_valid[0]"
-needs   = ["build/final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
+needs   = ["$final/winch_csa.def", "build/floorplan/winch_csa_floorplan.def"]
 
 [[fault]]
 name    = "shape_on_m8"
-build   = "python3 tests/faults/m8_shape.py"
-command = "make check_stack"
+build   = "python3 tests/faults/m8_shape.py $final/winch_csa.gds"
+command = "make check_stack GDS=$final/winch_csa.gds"
 says    = "(M8): 1 shapes above M7"
-needs   = ["build/final/winch_csa.gds"]
+needs   = ["$final/winch_csa.gds"]
 
+# The chain list is placement's, which a metal-only ECO keeps
 [[fault]]
 name    = "scan_flop_skipped"
-build   = "python3 tests/faults/break_chain.py"
-command = "make scan-sim-routed"
+build   = "python3 tests/faults/break_chain.py $scan_def"
+command = "make scan-sim-routed SCAN_DIR=$scan ROUTED_SCAN='SCAN_DEF=$scan_def SCAN_NETLIST=$scan/winch_csa_routed.v'"
 says    = "FAIL chain 3: 740 flops listed"
-needs   = ["build/route/winch_csa_detail_route.def"]
+needs   = ["$scan_def"]
 
 [[fault]]
 name    = "scan_en_dropped_in_shift"
 build   = "python3 tests/faults/scan_en_drop.py"
-command = "make scan-sim-routed"
+command = "make scan-sim-routed SCAN_DIR=$scan ROUTED_SCAN='SCAN_DEF=$scan_def SCAN_NETLIST=$scan/winch_csa_routed.v'"
 says    = "FAIL scan_en low at 1 of"
-needs   = ["build/route/winch_csa_detail_route.def"]
+needs   = ["$scan_def"]
 
 [[fault]]
 name    = "control_output_unreset"
-build   = "python3 tests/faults/unreset_output.py"
-command = "make xprop-final"
+build   = "python3 tests/faults/unreset_output.py $final/winch_csa.v"
+command = "make xprop-final FINAL_NETLIST=$final/winch_csa.v"
 says    = "FAIL cmd_ready unknown after reset"
-needs   = ["build/final/winch_csa.v"]
+needs   = ["$final/winch_csa.v"]

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-# Release 1.1's routed DEF and chain list, or others named on the command line
+# Release 2.1's routed DEF and chain list, or others named on the command line
 LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/route/winch_csa_detail_route.def"
 CHAINS = sys.argv[2] if len(sys.argv) > 2 else "build/place/winch_csa_scan_chains.txt"
 CHAIN = 3

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LAYOUT = "build/final/winch_csa.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/final/winch_csa.def"
 MACRO = r"g_counter_bank\[1\].u_counter_bank.u_counter.u_macro"
 
 text = open(LAYOUT).read()

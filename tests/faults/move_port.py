@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LAYOUT = "build/final/winch_csa.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/final/winch_csa.def"
 PORT = "chan_valid[0]"
 
 text = open(LAYOUT).read()

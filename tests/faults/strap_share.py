@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LAYOUT = "build/final/winch_csa.def"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/final/winch_csa.def"
 
 text = open(LAYOUT).read()
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)

@@ -9,7 +9,7 @@ import sys
 
 import klayout.db as kdb
 
-LAYOUT = "build/views/winch_csa.gds"
+LAYOUT = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa.gds"
 M8 = (80, 0)
 
 layout = kdb.Layout()

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LEF = "build/views/winch_csa.lef"
+LEF = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa.lef"
 PIN = "cpl_valid"
 NORTH_X = 145.8
 

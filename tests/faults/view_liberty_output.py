@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LIBERTY = "build/views/winch_csa_SS.lib"
+LIBERTY = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa_SS.lib"
 PIN = "s_axil_rdata[30]"
 SHORTER = 10.0
 

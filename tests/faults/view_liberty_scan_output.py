@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LIBERTY = "build/views/winch_csa_TT.lib"
+LIBERTY = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa_TT.lib"
 PIN = "scan_out[5]"
 SHORTER = 15.0
 

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-LIBERTY = "build/views/winch_csa_SS.lib"
+LIBERTY = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa_SS.lib"
 PIN = "cmd_valid"
 SHORTER = 8.0
 

@@ -7,7 +7,7 @@
 import os
 import sys
 
-SDC = "build/views/winch_csa_func_SS.sdc"
+SDC = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa_func_SS.sdc"
 OLD = "[get_ports cpl_ready]"
 NEW = "[get_ports cpl_ack]"
 

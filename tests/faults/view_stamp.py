@@ -7,7 +7,7 @@
 import os
 import sys
 
-LIBERTY = "build/views/winch_csa_TT.lib"
+LIBERTY = sys.argv[1] if len(sys.argv) > 1 else "build/views/winch_csa_TT.lib"
 
 lines = open(LIBERTY).read().split("\n")
 if not lines or not lines[0].startswith("/*"):
