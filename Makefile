@@ -372,8 +372,10 @@ sim:
 	$(SIM) +test=$(TEST)
 
 # Every run of the bench that the sign-off design file lists
+BENCH_DESIGN ?= design.json
+
 bench:
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' | \
 	  { failed=""; \
 	    while read -r plusargs; do echo "== $$plusargs"; $(SIM) $$plusargs || failed="$$failed [$$plusargs]"; done; \
 	    test -z "$$failed" || { echo "bench runs failed:$$failed" >&2; exit 1; }; }
@@ -532,12 +534,13 @@ ECO_METAL_GDS   = $(ECO_METAL_DIR)/$(TOP).gds
 # change, each counted as rerouted. Clock, supply, dont_touch, scan enable
 # and reset nets never move.
 ECO_NEIGHBOURS ?= 0
+ECO_PLAN       ?= 0
 
 eco-metal:
 	test -f $(ECO_CHANGES)
 	mkdir -p $(ECO_METAL_DIR)
 	$(LAYOUT_ENV) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_METAL_FROM=$(ECO_METAL_FROM) ECO_CHANGES=$(ECO_CHANGES) \
-	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; \
+	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_PLAN=$(ECO_PLAN) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 eco-metal-gds:
@@ -577,6 +580,130 @@ trial-signoff:
 	signoff run $(TRIAL_CONFIG) --only frozen,slack,electrical --out $(TRIAL_OUT)
 
 # ------------------------------------------------------------------------------
+# Release 2.2: completion error flag as a metal-only ECO of release 2.1
+# ------------------------------------------------------------------------------
+
+# Release 2.1's sources, flow and scripts stay as they are, so its routed
+# database is rebuilt byte for byte and is the ECO's start. The RTL and bench
+# change is a patch applied to a copy of the sources, whose design file names
+# the copy. The change list rewires spare cells of the routed database, and
+# the ECO layout gets its own final files, views and feed points.
+METAL_ECO_DIR     = $(BUILD)/metal_eco
+METAL_ECO_PATCH   = eco/cpl_error.patch
+METAL_ECO_CHANGES = eco/cpl_error.changes
+METAL_ECO_SOURCE  = $(METAL_ECO_DIR)/source
+METAL_ECO_LIST    = $(METAL_ECO_SOURCE)/rtl/files.f
+METAL_ECO_SYNTH   = $(METAL_ECO_DIR)/synth
+METAL_ECO_LAYOUT  = $(METAL_ECO_DIR)/layout
+METAL_ECO_DB      = $(METAL_ECO_LAYOUT)/$(TOP).odb
+METAL_ECO_FINAL   = $(METAL_ECO_DIR)/final
+METAL_ECO_CONFIGS = $(TOP)_1ghz_metal_eco $(TOP)_metal_eco
+METAL_ECO_VARS    = FINAL_DIR=$(METAL_ECO_FINAL) FINAL_FROM=$(METAL_ECO_DB) VIEWS_DIR=$(METAL_ECO_DIR)/views \
+                    IR_DIR=$(METAL_ECO_DIR)/ir SCAN_DIR=$(METAL_ECO_DIR)/scan \
+                    ROUTED_SCAN='SCAN_DEF=$(METAL_ECO_FINAL)/$(TOP).def SCAN_NETLIST=$(METAL_ECO_DIR)/scan/$(TOP)_routed.v'
+METAL_ECO_SOURCES = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* tests/traces/*)
+
+.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-final metal-eco-views metal-eco-feeds \
+        metal-eco-own-checks metal-eco-bench metal-eco-function metal-eco-views-update signoff-base
+
+metal-eco-source: $(METAL_ECO_LIST)
+
+$(METAL_ECO_LIST): $(METAL_ECO_PATCH) scripts/eco_source.py $(METAL_ECO_SOURCES)
+	$(PYTHON) scripts/eco_source.py --patch $(METAL_ECO_PATCH) --out $(METAL_ECO_SOURCE)
+
+metal-eco-synth: $(METAL_ECO_LIST)
+	$(MAKE) synth SYNTH_DIR=$(METAL_ECO_SYNTH) RTL_LIST=$(METAL_ECO_LIST)
+
+metal-eco: $(METAL_ECO_DB)
+
+$(METAL_ECO_DB): $(ROUTED_DB) $(METAL_ECO_CHANGES) flow/eco_metal.tcl flow/setup.tcl flow/checks.tcl flow/fences.tcl
+	$(MAKE) eco-metal ECO_CHANGES=$(METAL_ECO_CHANGES) ECO_METAL_DIR=$(METAL_ECO_LAYOUT)
+
+metal-eco-final: $(METAL_ECO_DB)
+	$(MAKE) final $(METAL_ECO_VARS)
+
+metal-eco-views: metal-eco-final
+	$(MAKE) views $(METAL_ECO_VARS)
+
+metal-eco-feeds: metal-eco-final
+	$(MAKE) feeds $(METAL_ECO_VARS)
+
+metal-eco-own-checks: metal-eco-final
+	$(MAKE) own-checks $(METAL_ECO_VARS)
+
+# Setup and hold slack of the ECO's new paths, one session a corner and
+# grade: before the route on wires estimated from the placement of the plan
+# (the stage stops after the changes), and on the final ECO layout with the
+# parasitics of its sign-off runs
+METAL_ECO_PATHS = eco/cpl_error.paths
+METAL_ECO_PLAN  = $(METAL_ECO_DIR)/plan
+PATH_RUN        = PLATFORM_DIR=$(PLATFORM_DIR) PATH_LIST=$(METAL_ECO_PATHS) \
+                  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/eco_paths.tcl
+
+.PHONY: metal-eco-plan metal-eco-paths
+
+metal-eco-plan: $(ROUTED_DB)
+	$(MAKE) eco-metal ECO_CHANGES=$(METAL_ECO_CHANGES) ECO_METAL_DIR=$(METAL_ECO_PLAN) ECO_PLAN=1
+	for grade in $(GRADE_PREFIXES); do \
+	  for corner in SS FF; do \
+	    LAYOUT_DEF=$(METAL_ECO_PLAN)/$(TOP)_plan.def PATH_SPEF=placement CORNER=$$corner \
+	      FUNC_SDC=constraints/$${grade}_func.sdc PATH_OUT=$(METAL_ECO_PLAN)/paths_$${grade}_$$corner.tsv \
+	      $(PATH_RUN) > $(METAL_ECO_PLAN)/paths_$${grade}_$$corner.log 2>&1 || \
+	      { tail $(METAL_ECO_PLAN)/paths_$${grade}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(METAL_ECO_PLAN)/paths_*.tsv
+
+metal-eco-paths: metal-eco-final
+	mkdir -p $(METAL_ECO_DIR)/paths
+	for grade in $(GRADE_PREFIXES); do \
+	  for corner in SS FF; do \
+	    LAYOUT_DEF=$(METAL_ECO_FINAL)/$(TOP).def CORNER=$$corner \
+	      PATH_SPEF=$(BUILD)/signoff/$${grade}_metal_eco/parasitics/$$corner.spef \
+	      FUNC_SDC=constraints/$${grade}_func.sdc PATH_OUT=$(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.tsv \
+	      $(PATH_RUN) > $(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.log 2>&1 || \
+	      { tail $(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	cat $(METAL_ECO_DIR)/paths/paths_*.tsv
+
+# The ECO netlist proved equal to the patched RTL with the equivalence tool,
+# guided by the stages of the patched synthesis. The checker pairs registers
+# by name here, so the used spare flops take their RTL registers' names in a
+# copy of the netlist (eco/cpl_error.registers).
+METAL_ECO_REGISTERS = eco/cpl_error.registers
+
+.PHONY: metal-eco-equiv
+
+metal-eco-equiv: metal-eco-synth $(METAL_ECO_DB)
+	mkdir -p $(METAL_ECO_DIR)/equiv_input
+	$(PYTHON) scripts/rename_registers.py $(METAL_ECO_LAYOUT)/$(TOP).v --map $(METAL_ECO_REGISTERS) \
+	  --out $(METAL_ECO_DIR)/equiv_input/$(TOP).v
+	$(MAKE) equiv RTL_LIST=$(METAL_ECO_LIST) SYNTH_DIR=$(METAL_ECO_SYNTH) \
+	  EQUIV_NETLIST=$(METAL_ECO_DIR)/equiv_input/$(TOP).v EQUIV_REMOVE_PORTS=scan_out \
+	  EQUIV_DIR=$(BUILD_REAL)/metal_eco/equiv
+
+# The GDS layers whose shapes differ between release 2.1 and the ECO layout
+METAL_ECO_MASKS = runs/mask_list_2_2.rst
+
+.PHONY: metal-eco-masks
+
+metal-eco-masks: metal-eco-final $(FINAL_GDS) scripts/mask_list.py
+	$(LAYOUT_PYTHON) scripts/mask_list.py --before $(FINAL_GDS) --after $(METAL_ECO_FINAL)/$(TOP).gds \
+	  --top $(TOP) --threads $(TOOL_THREADS) --out $(METAL_ECO_MASKS)
+
+# Every run of the patched bench in the simulator
+metal-eco-bench: $(METAL_ECO_LIST)
+	$(MAKE) bench BENCH_DESIGN=$(METAL_ECO_SOURCE)/design.json RTL_LIST=$(METAL_ECO_LIST) \
+	  TB_LIST=$(METAL_ECO_SOURCE)/tb/files.f
+
+# The function checks of the ECO configuration, which need only the copy
+METAL_ECO_FUNCTION_OUT ?= $(BUILD)/signoff_metal_eco_function
+
+metal-eco-function: $(METAL_ECO_LIST)
+	signoff run signoff/$(TOP)_1ghz_metal_eco.toml --only design,bench,coverage,mutants --out $(METAL_ECO_FUNCTION_OUT)
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -598,7 +725,17 @@ SIGNOFF_STATUS  = $(BUILD)/signoff.status
 SIGNOFF_CONFIGS = $(GRADE_PREFIXES)
 SIGNOFF_ARGS   ?=
 
-signoff: $(FINAL_GDS) $(BUILT_FEEDS)
+signoff: metal-eco-synth metal-eco-feeds
+	$(MAKE) metal-eco-views
+	status=0; \
+	for config in $(METAL_ECO_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	echo $$status > $(SIGNOFF_STATUS)
+	$(MAKE) metal-eco-own-checks
+	test "$$(cat $(SIGNOFF_STATUS))" -eq 0
+
+signoff-base: $(FINAL_GDS) $(BUILT_FEEDS)
 	$(MAKE) views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -631,8 +768,14 @@ feeds-update: $(BUILT_FEEDS)
 COMMITTED_VIEWS = $(TOP).lef $(foreach c,SS TT FF,$(TOP)_$(c).lib) \
                   $(foreach g,$(GRADE_PREFIXES),$(foreach m,func shift,$(foreach c,SS TT FF,$(g)_$(m)_$(c).sdc)))
 
+COMMITTED_VIEWS_DIR ?= views
+
 views-update:
-	for file in $(COMMITTED_VIEWS); do cp $(BUILD)/views/$$file views/$$file; done
+	mkdir -p $(COMMITTED_VIEWS_DIR)
+	for file in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS_DIR)/$$file; done
+
+metal-eco-views-update:
+	$(MAKE) views-update VIEWS_DIR=$(METAL_ECO_DIR)/views COMMITTED_VIEWS_DIR=views/metal_eco
 
 # The drop split by layer, the drop with the pins fed over their whole
 # length or without some joints, and grid trials on the placed design. They take the instance

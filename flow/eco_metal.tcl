@@ -15,6 +15,7 @@ set eco_dir    [setting ECO_METAL_DIR  $project_dir/build/eco_metal]
 set layout     [setting ECO_METAL_FROM $route_dir/${design}_routed.odb]
 set changes    [setting ECO_CHANGES    ""]
 set neighbours [setting ECO_NEIGHBOURS 0]
+set plan       [setting ECO_PLAN       0]
 set hooks      [setting FLOW_HOOKS     ""]
 if {$changes eq "" || ![file exists $changes]} {
   error "eco: no change list, ECO_CHANGES is '$changes'"
@@ -375,6 +376,14 @@ if {[info procs hook_eco_changes] ne ""} {
   hook_eco_changes
 }
 check_cells_in_place $start_places "after the changes"
+
+# A plan run stops here and writes the changed, unrouted layout, whose new
+# paths are then timed on wires estimated from the placement
+if {$plan} {
+  write_def $eco_dir/${design}_plan.def
+  puts "eco: plan written, nothing routed"
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Route the changed nets

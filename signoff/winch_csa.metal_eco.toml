@@ -55,9 +55,9 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# Nets of the change list. The bounds are numbers, since variables expand
-# only in strings.
+# The change list creates 20 nets, extends 18 and cuts 15, and the ECO
+# stage lets no neighbour move, so exactly these 53 nets are rerouted
 [[goal]]
 figure = "nets_rerouted"
-min    = 40
-max    = 60
+min    = 53
+max    = 53
