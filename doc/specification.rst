@@ -141,6 +141,20 @@ hold that ended later would still block the head when that read lands.
 The queue pointers and ``chan_space`` are not changed by the pause, so the
 issue stage sees a paused queue fill and waits at it as at any full queue.
 
+3.2 Completion error flag
+-------------------------
+
+``ERROR.CPL_ERROR`` (release 2.2) is bit 3 of the ``ERROR`` register in
+``csr_axil``, set by a completion with a non-zero ``code`` at the core edge
+that accepts it and cleared as the other bits are. It is built from spare
+cells as a metal-only ECO of release 2.1's layout, so its logic follows
+the cells at hand rather than synthesis. The capture register of write data
+bit 3 (AXI clock) and the flag (core clock) are spare flops, and the flag's
+set term takes the completion accept after ``tag_free_valid``'s hold
+buffers and the code bits at the inputs of the ``cpl_data`` port buffers.
+The ECO plan, "Winch-CSA release 2.2 completion error ECO", gives the
+cells, nets and timing.
+
 4 Sub-operation identifiers
 ===========================
 
@@ -704,8 +718,22 @@ and keeps the pins, the outline and the power grid. It clears
 ``dont_touch`` on the spares and tie nets that it changes, and sets it
 again. It routes only the changed nets, so sign-off's count of rerouted
 nets must equal the changed nets. The ECO stage checks this on the routed
-database, and sign-off's frozen check holds a trial to its start with the
-base layers, pins and outline kept.
+database, and sign-off's frozen check holds the ECO layout to its start
+with the base layers, pins and outline kept.
+
+A neighbour net that the router would have to move stops the stage. Where
+a change cannot be routed otherwise, the stage may allow a stated number of
+neighbours (``ECO_NEIGHBOURS``), each a plain signal net that keeps exactly
+its pins, and each then counts as a rerouted net, so the goal on rerouted
+nets must include it. Clock, supply, dont_touch, scan enable and reset nets
+never move. The stage also stops when the router leaves a marker after its
+repair.
+
+A change list names cells and nets by the RTL's and the synthesis
+netlist's own names, or by a query on them (the net on a named cell's pin,
+the net on a port, or the cell that drives a net), never by a name that the
+layout's repair gave, so that the list holds on a rebuild of the same
+layout. Each name must find exactly one object, or the stage stops.
 
 12 Power grid
 =============
