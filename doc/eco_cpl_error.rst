@@ -3,9 +3,9 @@
 .. Completion error flag ECO of release 2.2
 .. ===========================================================================
 
-=========================================
+==========================================
 Winch-CSA release 2.2 completion error ECO
-=========================================
+==========================================
 
 1 Change
 ========

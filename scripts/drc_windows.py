@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--start", help="DEF before the ECO")
     parser.add_argument("--final", help="DEF after the ECO")
     parser.add_argument("--nets", help="list of the nets that the ECO routed again")
+    parser.add_argument("--metal-only", action="store_true", help="the ECO adds no cell")
     args = parser.parse_args()
 
     eco = [args.start, args.final, args.nets]
@@ -194,8 +195,10 @@ def main():
     final, units = components(args.final)
     added = {name: place for name, place in final.items()
              if name not in start and not place[0].startswith("FILLER")}
-    if not added:
+    if not added and not args.metal_only:
         sys.exit("drc_windows: no cell added between the two layouts")
+    if added and args.metal_only:
+        sys.exit(f"drc_windows: {len(added)} cells added in a metal-only ECO, first {min(added)}")
     cell_windows = {window_of(x, y) for _, x, y in added.values()}
     nets = set(open(args.nets).read().split())
     wire_windows = net_windows(args.final, nets, units)
