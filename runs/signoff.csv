@@ -31,6 +31,22 @@ winch_csa_1ghz,setup_slack_ns,0.08846
 winch_csa_1ghz,synth_cells,49314
 winch_csa_1ghz,timed_endpoints,47970
 winch_csa_1ghz,wire_length_um,370166
+winch_csa_1ghz_metal_eco,bench_issue_rate,1
+winch_csa_1ghz_metal_eco,bench_retire_rate,2.997
+winch_csa_1ghz_metal_eco,bench_return_latency_cycles,5
+winch_csa_1ghz_metal_eco,cell_area_um2,8582.47
+winch_csa_1ghz_metal_eco,core_area_um2,21257.6
+winch_csa_1ghz_metal_eco,die_area_um2,21257.6
+winch_csa_1ghz_metal_eco,excepted_endpoints,28
+winch_csa_1ghz_metal_eco,exceptions,12
+winch_csa_1ghz_metal_eco,hold_slack_ns,0.009534
+winch_csa_1ghz_metal_eco,max_delays_ns,1.5
+winch_csa_1ghz_metal_eco,period_ns,1
+winch_csa_1ghz_metal_eco,power_mw,70.3498
+winch_csa_1ghz_metal_eco,setup_slack_ns,0.08846
+winch_csa_1ghz_metal_eco,synth_cells,50461
+winch_csa_1ghz_metal_eco,timed_endpoints,47974
+winch_csa_1ghz_metal_eco,wire_length_um,370483
 winch_csa_eco,bench_issue_rate,1
 winch_csa_eco,bench_retire_rate,2.997
 winch_csa_eco,bench_return_latency_cycles,5
@@ -47,3 +63,19 @@ winch_csa_eco,setup_slack_ns,0.025243
 winch_csa_eco,synth_cells,48754
 winch_csa_eco,timed_endpoints,47878
 winch_csa_eco,wire_length_um,374533
+winch_csa_metal_eco,bench_issue_rate,1
+winch_csa_metal_eco,bench_retire_rate,2.997
+winch_csa_metal_eco,bench_return_latency_cycles,5
+winch_csa_metal_eco,cell_area_um2,8582.47
+winch_csa_metal_eco,core_area_um2,21257.6
+winch_csa_metal_eco,die_area_um2,21257.6
+winch_csa_metal_eco,excepted_endpoints,28
+winch_csa_metal_eco,exceptions,12
+winch_csa_metal_eco,hold_slack_ns,0.009534
+winch_csa_metal_eco,max_delays_ns,1.665
+winch_csa_metal_eco,period_ns,1.111
+winch_csa_metal_eco,power_mw,64.7509
+winch_csa_metal_eco,setup_slack_ns,0.152335
+winch_csa_metal_eco,synth_cells,50461
+winch_csa_metal_eco,timed_endpoints,47974
+winch_csa_metal_eco,wire_length_um,370483
