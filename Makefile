@@ -720,12 +720,13 @@ ci:
 # when sign-off fails. The scan checks read the routed layout before fill,
 # whose fill cells have no simulation model. Each grade's configuration
 # signs off the same layout, and SIGNOFF_ARGS passes --record or --release
-# to both.
+# to both. Release 2.1's final layout is built first, since the ECO's
+# frozen check compares the ECO layout with it.
 SIGNOFF_STATUS  = $(BUILD)/signoff.status
 SIGNOFF_CONFIGS = $(GRADE_PREFIXES)
 SIGNOFF_ARGS   ?=
 
-signoff: metal-eco-synth metal-eco-feeds
+signoff: $(FINAL_GDS) metal-eco-synth metal-eco-feeds
 	$(MAKE) metal-eco-views
 	status=0; \
 	for config in $(METAL_ECO_CONFIGS); do \
