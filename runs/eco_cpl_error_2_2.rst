@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. eco_cpl_error_2_2.rst
+.. Runs of the release 2.2 completion error ECO
+.. ===========================================================================
+
+============================================
+Runs of the release 2.2 completion error ECO
+============================================
+
+Release 2.2 adds ``ERROR.CPL_ERROR`` (bit 3 of 0x00C) to release 2.1's
+routed layout in metal and vias alone. The plan, its tapped signals and its
+timing before the run are in ``doc/eco_cpl_error.rst``. The change list
+``eco/cpl_error.changes`` rewires 22 spare cells on release 2.1's routed
+database (``make metal-eco``), and the RTL, model and bench change is
+``eco/cpl_error.patch``, applied to a copy by ``make metal-eco-source``.
+Release 2.1's database was rebuilt first, and its final DEF had MD5 prefix
+3c128f59bfdeb910, the same as run H-L6.
+
+1 Plan against result
+=====================
+
+The ECO stage (run I-L1, 13 s) resolved every name of the change list,
+rewired the 22 spare cells that the plan names and routed the changed nets
+again. Its log ends::
+
+    eco: after the changes: all 126506 cells in place
+    eco: detailed route leaves 0 markers
+    eco: route check finds no marker
+    eco: after routing: all 126506 cells in place
+    eco: 53 nets rerouted, 53 changed and 0 neighbours
+
+The table compares the plan with the layout of run I-L1.
+
+=============================  =================================  =================================
+Figure                         Plan                               Result (run I-L1)
+=============================  =================================  =================================
+spare cells used               22 (table of the plan, section     22, the same cells by class and
+                               2.2)                               island (``spares.txt`` of the
+                                                                  stage)
+islands used                   00, 01, 02, 07, 11                 00, 01, 02, 07, 11
+spare flops used               2 (error[3], write_data[3])        2
+cells added, removed, resized  0                                  0 (sign-off ``frozen``, run I-S1)
+or moved
+nets rerouted                  53 (20 new, 18 extended, 15 cut)   53, with no neighbour moved
+wire length                    no figure                          370,483 um against 370,166 um,
+                                                                  +317 um (sign-off, run I-S1)
+masks                          metal and via only                 M2 to M6 and V1 to V5 (section 3)
+=============================  =================================  =================================
+
+2 Slack of the new paths
+========================
+
+The paths of ``eco/cpl_error.paths`` were timed before the run on wires
+estimated from the placement (run I-P1) and after it on the final ECO
+layout with the parasitics that sign-off extracted in run I-S1 (``make
+metal-eco-paths``, run I-W1), at SS for setup and FF for hold. The table
+gives the 1.0 GHz grade, and the 900 MHz grade's setup slack is 111 ps
+higher on each path, since only the period differs. Hold is the same at
+both grades.
+
+=========================  ============  ============  ============  ============
+Path                       Setup before  Setup after   Hold before   Hold after
+=========================  ============  ============  ============  ============
+accept to error[3]         +228.4 ps     +252.3 ps     +49.1 ps      +43.4 ps
+code bits to error[3]      +384.5 ps     +457.2 ps     +93.1 ps      +82.3 ps
+write clear to error[3]    +291.8 ps     +340.8 ps     +38.3 ps      +41.6 ps
+error[3] loop              +770.2 ps     +769.0 ps     +49.2 ps      +49.7 ps
+wdata[3] to write_data[3]  +740.6 ps     +757.8 ps     +34.5 ps      +32.7 ps
+wfire to write_data[3]     +768.5 ps     +775.3 ps     +19.5 ps      +21.8 ps
+read to read_data[3]       +189.3 ps     +209.4 ps     +23.2 ps      +36.3 ps
+read_data[3] to rdata[3]   +595.4 ps     +617.7 ps     +51.0 ps      +39.3 ps
+rdata[3] to its port       +807.5 ps     +809.6 ps     +54.9 ps      +54.2 ps
+=========================  ============  ============  ============  ============
+
+At 900 MHz run I-W1 gives +313.3 ps for the accept path and +320.4 ps for
+the read path, the worst two. Every new path keeps more than the block's
+worst slack, and the worst new hold path (``wfire``, +21.8 ps) is above the
+flow's 10 ps repair margin. Sign-off's whole-block figures did not move:
+setup +88.5 ps at 1.0 GHz and +152.3 ps at 900 MHz, hold +9.5 ps at FF
+(run I-S1), against +88.5 ps, +152.6 ps and +9.5 ps of release 2.1.
+
+3 Mask list
+===========
+
+``make metal-eco-masks`` (run I-M1) compared release 2.1's GDS with the
+ECO's layer by layer (``runs/mask_list_2_2.rst``). Ten masks differ: M2,
+M3, M4, M5 and M6, and V1, V2, V3, V4 and V5. No base layer, M1, V0, V6 or
+M7 changed, and no pin or label layer. M1 holds 21 more shapes after the
+ECO, all inside existing M1 shapes, so its merged XOR is empty. The list
+is a record beside sign-off's frozen check, which holds the base layers,
+pins and outline.
+
+4 Runs
+======
+
+The table lists the runs of the release.
+
+======  ================================  =========================================================
+Run     Step                              Result
+======  ================================  =========================================================
+I-P1    plan timing                       ``make metal-eco-plan``: the stage in plan mode, paths on
+                                          the placement estimate (``doc/eco_cpl_error.rst``)
+I-E1    equivalence, first change list    the ECO netlist against the patched RTL could not close
+                                          ``read_data[3]``, whose port reset the list left out
+I-E2    equivalence, second list          ``make metal-eco-equiv``: equivalent, 16 s, with the two
+                                          spare flops named as their RTL registers
+I-L1    ECO stage                         53 nets, 0 markers, 0 neighbours, every cell in place
+I-S1    sign-off in the build folder,     both ECO configurations: 30 checks pass, ``rebuilt``
+        with ``--record``                 fails, since ``views/metal_eco`` was not yet committed;
+                                          own checks of the ECO layout pass (layers, floorplan,
+                                          scan check, shift simulation of 16 chains, four-state
+                                          simulation)
+I-S2    clean checkout, ``--release``     both ECO configurations: 29 pass, ``frozen`` and
+        at aa84616                        ``goals`` fail, because make had not built release
+                                          2.1's final layout that ``frozen`` starts from, and
+                                          ``lock`` was not applicable in a folder without the
+                                          lock; fixed in the Makefile at 52f04b6
+I-W1    new paths after the run           ``make metal-eco-paths`` on the parasitics of run I-S1
+I-M1    mask list                         ``make metal-eco-masks``: ten masks
+======  ================================  =========================================================
+
+5 Checks seen failing
+=====================
+
+Each stop of the ECO stage was seen on a planted fault: a name that the
+database lacks (``eco/fault_missing_name.changes``), a name that finds two
+objects (``eco/fault_ambiguous_name.changes``), a router marker left
+after the repair (``eco/fault_route_marker.tcl``), a moved neighbour
+(``eco/fault_moved_neighbour.tcl``) and held neighbours
+(``eco/fault_held_neighbours.tcl``). The mask list was seen failing on a
+poly shape, an unknown layer and a missing top cell. The equivalence check
+failed on the first change list (run I-E1), and sign-off failed in runs
+I-S1 and I-S2 for the reasons in section 4.
+
+6 Not run
+=========
+
+The equivalence check of the ECO netlist runs only with the two used spare
+flops renamed to their RTL registers (``eco/cpl_error.registers``),
+because the checker pairs registers by name and was undecided without it.
+The spare island table (``runs/spare_islands.rst``) was not generated
+again for the ECO layout, so it still lists the 22 used cells as free.
+The static drop per rail was not estimated again for the ECO layout, since
+the change adds no cell and sign-off's ``ir`` check ran in run I-S1.
