@@ -318,7 +318,38 @@ H-R6    release sign-off          +152.6    0         +9.5                0     
                                                                                              compared
 ======  ========================  ========  ========  ========  ========  ======  =========  ==========================================
 
-2 Release 2.1 against release 2.0
+2 Release 2.2 against release 2.1
+=================================
+
+The table gives the figures of release 2.1 (runs H-S3, H-N1 and H-N2) and
+of release 2.2, the metal-only ECO layout, from the working-tree sign-off
+run I-S1 at each grade (``eco_cpl_error_2_2.rst``). Timing is at SS for
+setup and shift, hold at FF and SS. The per-rail drop and the port
+register spread were not measured again on the ECO layout.
+
+=================================  ============  ============  ============  ============
+Figure                             2.1, 1.0 GHz  2.2, 1.0 GHz  2.1, 900 MHz  2.2, 900 MHz
+=================================  ============  ============  ============  ============
+setup slack at SS                  +88.5 ps      +88.5 ps      +152.6 ps     +152.3 ps
+hold slack at FF                   +9.5 ps       +9.5 ps       +9.5 ps       +9.5 ps
+hold slack at SS                   +25.1 ps      +24.8 ps      +25.1 ps      +24.8 ps
+shift setup slack at SS            +226.0 ps     +226.0 ps     +281.0 ps     +281.0 ps
+port registers from the mean       9.7 ps        not measured  9.7 ps        not measured
+static drop, sign-off, VDD         2.04%         2.04%         1.88%         1.88%
+static drop, per rail, worst       2.63%         not measured  2.42%         not measured
+power at SS (estimate)             70.35 mW      70.35 mW      64.75 mW      64.75 mW
+cells in the layout                57,605        57,605        57,605        57,605
+spare cells free                   1,232         1,210         1,232         1,210
+nets rerouted                      none          53            none          53
+standard-cell area (sign-off)      8,582.5 um2   8,582.5 um2   8,582.5 um2   8,582.5 um2
+wire length                        370,166 um    370,483 um    370,166 um    370,483 um
+=================================  ============  ============  ============  ============
+
+The ECO adds 317 um of wire and moves no whole-block figure by more than
+0.3 ps. Its new paths are timed one by one in ``eco_cpl_error_2_2.rst``.
+Runs I are those of release 2.2, listed in that record.
+
+3 Release 2.1 against release 2.0
 =================================
 
 The table gives the figures of release 2.0 (runs G-S3, G-S4, G-S5, G-N1
@@ -355,7 +386,7 @@ difference. Setup rose by 23 and 32 ps, because the global-route repair
 now aims at 70 ps. The spare cells add 127.7 um2 of the 137.4 um2 of
 extra standard-cell area. Decap takes 93.3% of the free row area.
 
-3 Release 2.0 against release 1.2
+4 Release 2.0 against release 1.2
 =================================
 
 The table gives the figures of release 1.2 at 900 MHz (its ECO layout,
@@ -392,7 +423,7 @@ ECO hardly moved. Release 2.0's cell counts, SLVT share and utilization
 are the floorplan check's and synthesis's. The two grades of release 2.0
 differ only in the period, the budgets and the workload's power.
 
-4 Records
+5 Records
 =========
 
 The records below give the cause and the fix of each run that changed the
@@ -423,4 +454,6 @@ Record                         Subject
 ``spare_eco_trial.rst``        the metal-only ECO stage tried on one logic change
 ``handoff_2_1.rst``            wrapper read-back of every mode and corner, with the scan ports
 ``drc_coverage_2_1.rst``       DRC of release 2.1 over the die
+``eco_cpl_error_2_2.rst``      release 2.2's completion error ECO: plan, result, paths, runs
+``mask_list_2_2.rst``          masks that differ between release 2.1 and 2.2 (generated)
 =============================  ==============================================================
