@@ -470,7 +470,7 @@ Scan                           chains of 736 or 737 core registers and 86 AXI
 Supply feed                    unchanged: a joint at every M7 strap end
 =============================  ==============================================
 
-Releases 1.0, 1.1 and 1.2 are built from their tags (README).
+Releases 1.0, 1.1 and 1.2 are built from their commits (README).
 
 12 Release 2.1
 ==============
@@ -501,3 +501,33 @@ Metal-only ECOs                possible with the spare islands of the
                                change in metal gives new views
 =============================  ==============================================
 
+
+13 Release 2.2
+==============
+
+Release 2.2 adds ``ERROR.CPL_ERROR`` to release 2.1's layout in metal and
+vias alone (interface datasheet, sections 5.2 and 5.4). Its views are in
+``views/metal_eco/``. The table lists what changes for integration.
+
+=============================  ==============================================
+Item                           Release 2.2 against release 2.1
+=============================  ==============================================
+Function                       ``ERROR`` bit 3 is ``CPL_ERROR``; software
+                               that wrote 1 to bit 3 of ``ERROR`` now clears
+                               it, and nothing else changes
+Ports, pins, outline           unchanged; ``views/metal_eco/winch_csa.lef``
+                               equals ``views/winch_csa.lef`` byte for byte
+Base layers                    unchanged; M2 to M6 and V1 to V5 change
+                               (``runs/mask_list_2_2.rst``)
+Timing models                  ``s_axil_wdata[3]`` gains setup and hold arcs
+                               to ``s_axil_aclk``, since release 2.1 left
+                               that input unread; the values of 542 to 685
+                               pins of the three corners change with the new
+                               extraction
+Hand-off SDC                   rewritten from the ECO layout; clock
+                               arrivals and the AXI port delays that
+                               follow them move by up to 0.1 ps
+Scan                           chains unchanged; the two used spare flops
+                               keep their places
+Supply feed                    unchanged: a joint at every M7 strap end
+=============================  ==============================================

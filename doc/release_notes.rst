@@ -7,10 +7,57 @@
 Winch-CSA release notes
 =======================
 
-1 Release 2.1
+1 Release 2.2
 =============
 
 1.1 Why
+-------
+
+The base layers of the controller are held at release 2.1, and firmware
+asks for one sticky flag that reports a completion error since it last
+looked. Release 2.2 adds it to release 2.1's layout in metal and vias
+alone.
+
+1.2 Changes from 2.1
+--------------------
+
+* ``ERROR`` bit 3, ``CPL_ERROR``: set at the core clock edge that accepts
+  a completion with a non-zero code, RW1C (interface datasheet, sections
+  5.2 and 5.4). The RTL, model and bench change is ``eco/cpl_error.patch``,
+  applied to a copy by ``make metal-eco-source``, so that ``rtl/`` stays
+  release 2.1's.
+* Layout: ``eco/cpl_error.changes`` rewires 22 spare cells of islands 00,
+  01, 02, 07 and 11, two spare flops among them, and routes 53 nets again.
+  No cell is added, removed, resized or moved. Ten masks change: M2 to M6
+  and V1 to V5 (``runs/mask_list_2_2.rst``).
+* Views: the LEF equals release 2.1's; the Liberty gains setup and hold
+  arcs on ``s_axil_wdata[3]``, which release 2.1 left unread, and its
+  other values follow the new extraction (integration notes, section 13).
+* Sign-off: release and ECO configurations share
+  ``signoff/winch_csa.block.toml``; the ECO configurations add a
+  ``[frozen]`` table from release 2.1's final layout and the ECO's goals.
+
+1.3 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+52f04b6 beside the locked limits rebuilt release 2.1's final DEF byte for
+byte, applied the ECO and signed it off. The 1.0 GHz ECO configuration
+passed with 32 checks (runs I-S3 and I-R1). The 900 MHz ECO configuration passed with 32 checks too (run I-R2),
+and the project's own checks passed on the ECO layout.
+
+1.4 Known limits
+----------------
+
+Release 2.1's limits hold. Ten DRC windows of the rerouted nets were not
+checked (``runs/drc_coverage_2_2.rst``), ten changed-line mutants are not
+yet answered, and release 2.1's sign-off after the configuration split
+was not run again.
+
+2 Release 2.1
+=============
+
+2.1 Why
 -------
 
 Once the controller's base layers are taped out, a logic fix in a block
@@ -19,7 +66,7 @@ Winch-CSA with spare cells laid out for metal-only ECOs and with decap in
 the free row area. Function, RTL, pins, pin order, outline and every
 target are release 2.0's, and both grades sign off the new layout.
 
-1.2 Changes from 2.0
+2.2 Changes from 2.0
 --------------------
 
 * Spare cells: 44 islands of 28 cells each (specification, sections 11.5
@@ -60,7 +107,7 @@ target are release 2.0's, and both grades sign off the new layout.
   and shift mode, for each grade.
 * Design review of the spare plan (design review, section 7, SP1 to SP11).
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of commit 5c4fec9 beside the locked
@@ -102,7 +149,7 @@ spare cells                   none          1,232         none          1,232
 SLVT share                    8.4%          6.5%          8.4%          6.5%
 ============================  ============  ============  ============  ============
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 * Hold at FF is +9.5 ps, on a scan link of the channel queues, where the
@@ -139,10 +186,10 @@ SLVT share                    8.4%          6.5%          8.4%          6.5%
   differed only in the thread count, so the release rests on the
   global-route repair aim rather than on one placement.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
-2.1 Why
+3.1 Why
 -------
 
 The controller's next product needs a faster grade of the block: the core
@@ -152,7 +199,7 @@ the M7 stack and every other target stay those of release 1.1. One layout
 serves both grades. The next tape-out also carries the channel pause,
 which moves from the ECO patch of release 1.2 into the RTL.
 
-2.2 Changes from 1.2
+3.2 Changes from 1.2
 --------------------
 
 * RTL, model and testbench: the channel pause is part of the sources
@@ -182,7 +229,7 @@ which moves from the ECO patch of release 1.2 into the RTL.
   netlist, since a force on the enable pins also held a scan link that
   the placement repair had put on the same net (design review, L8).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of commit 57fa8f7 beside the locked
@@ -206,7 +253,7 @@ standard-cell area            8,362.3 um2   8,445.1 um2   8,445.1 um2
 SLVT share                    1.4%          8.4%          8.4%
 ============================  ============  ============  ============
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run G-N1),
@@ -233,10 +280,10 @@ SLVT share                    1.4%          8.4%          8.4%
 * The generation register of run G-P2 was not adopted, so the issue write
   into QM0 rests on the placement repair's sizing.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Why
+4.1 Why
 -------
 
 The controller's firmware must quiesce one flash channel while the other
@@ -246,7 +293,7 @@ and the block's abstract are frozen around release 1.1, so release 1.2
 adds the per-channel pause as an ECO on the routed release 1.1 database,
 with its own sign-off. It is the release's one functional change.
 
-3.2 Changes from 1.1
+4.2 Changes from 1.1
 --------------------
 
 * Function (interface datasheet, section 5.3): ``CONTROL`` bits 15:8 are
@@ -273,7 +320,7 @@ with its own sign-off. It is the release's one functional change.
 * Hand-off views of release 1.2 in ``views/release_1_2``. The LEF equals
   release 1.1's. The scan chains hold up to 737 flops.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
@@ -301,7 +348,7 @@ cells added by the ECO                     235
 nets rerouted by the ECO                   419
 ============================  ===========  ===========
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 * Hold at FF fell to +6.6 ps, on an AXI write data port into its existing
@@ -324,10 +371,10 @@ nets rerouted by the ECO                   419
   again.
 * The other limits of release 1.1 below stand unchanged.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Why
+5.1 Why
 -------
 
 Release 1.0 met the 3% static drop limit only with its M7 supply pins held
@@ -338,7 +385,7 @@ the supply grid so that the block meets 3% fed at the strap ends, and
 sign-off now judges the drop with that feed. The RTL, the netlist, the
 floorplan and the macro placement are those of release 1.0.
 
-4.2 Changes from 1.0
+5.2 Changes from 1.0
 --------------------
 
 * Grid (specification, section 12): M7 strap pairs 2.752 um apart over
@@ -364,7 +411,7 @@ floorplan and the macro placement are those of release 1.0.
   on (``runs/handoff_1_1.rst``).
 * Design review of the grid (design review, section 4, G1 to G5).
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
@@ -391,7 +438,7 @@ M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
 standard-cell area            8,350.2 um2  8,334.2 um2
 ============================  ===========  ===========
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 * The drop figures rest on the macros' typical-only views and the assumed
@@ -420,7 +467,7 @@ standard-cell area            8,350.2 um2  8,334.2 um2
   again. The worst-path record (``runs/worst_paths.rst``) analyses release
   1.0's layout.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
@@ -431,7 +478,7 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The table lists what the release contains.
@@ -453,7 +500,7 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-5.2 Tools
+6.2 Tools
 ---------
 
 ``tools/README.rst`` gives the names and versions of the synthesis,
@@ -461,7 +508,7 @@ layout, simulation and equivalence tools that built the release; release
 1.1 was built with the same versions. The sign-off command was
 ``signoff`` 1.6d for both releases.
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro

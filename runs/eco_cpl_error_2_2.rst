@@ -115,6 +115,14 @@ I-S2    clean checkout, ``--release``     both ECO configurations: 29 pass, ``fr
                                           2.1's final layout that ``frozen`` starts from, and
                                           ``lock`` was not applicable in a folder without the
                                           lock; fixed in the Makefile at 52f04b6
+I-S3    clean checkout to GDS,            ``make signoff SIGNOFF_ARGS=--release`` at 52f04b6 beside
+        views, release runs               the lock, empty home folder: release 2.1's final DEF
+                                          rebuilt byte for byte (MD5 prefix 3c128f59bfdeb910),
+                                          ECO applied, own checks pass
+I-R1    release sign-off, 1.0 GHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
+I-R2    release sign-off, 900 MHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
+I-D1    DRC of the rerouted nets          default draw and four seeds, no counted marker
+                                          (``drc_coverage_2_2.rst``)
 I-W1    new paths after the run           ``make metal-eco-paths`` on the parasitics of run I-S1
 I-M1    mask list                         ``make metal-eco-masks``: ten masks
 ======  ================================  =========================================================
@@ -142,3 +150,20 @@ The spare island table (``runs/spare_islands.rst``) was not generated
 again for the ECO layout, so it still lists the 22 used cells as free.
 The static drop per rail was not estimated again for the ECO layout, since
 the change adds no cell and sign-off's ``ir`` check ran in run I-S1.
+
+7 Release run
+=============
+
+Run I-S3 printed these lines for the 1.0 GHz configuration (run I-R1),
+and the 900 MHz configuration ended the same way (run I-R2)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      17 of 17 items passed, 4 s
+    PASS  equiv        6 of 6 items passed, 214 s
+    PASS  frozen       3 of 3 items passed, 231 s
+    PASS  drc          3 of 3 items passed, 614 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       20 of 20 items passed, 572 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS winch_csa_1ghz_metal_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS winch_csa_metal_eco: 32 passed; not applicable: antenna, levels

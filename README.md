@@ -85,6 +85,45 @@ runs, and why setup gained 23 ps on release 2.0, are in
 
 ## Status
 
+Release 2.2 adds `ERROR.CPL_ERROR` (bit 3 of 0x00C) to release 2.1's
+layout in metal and vias alone, by rewiring 22 spare cells
+([`doc/eco_cpl_error.rst`](doc/eco_cpl_error.rst),
+[`runs/eco_cpl_error_2_2.rst`](runs/eco_cpl_error_2_2.rst)). `make signoff`
+rebuilds release 2.1's database, applies the ECO, builds its GDS and views
+and signs it off with `signoff/winch_csa_1ghz_metal_eco.toml` and
+`signoff/winch_csa_metal_eco.toml`; `make signoff-base` signs off release
+2.1. On a clean checkout of commit 52f04b6 beside the locked limits, with
+an empty home folder, `make signoff SIGNOFF_ARGS=--release` rebuilt
+release 2.1's final DEF byte for byte (MD5 prefix 3c128f59bfdeb910) and
+the 1.0 GHz ECO configuration ended `SIGNOFF PASS` with 32 checks passed,
+`frozen` keeping base layers, pins and outline, and the goals met: no
+cell added, removed, resized or moved, 53 nets rerouted (run I-S3,
+release run I-R1). The 900 MHz ECO configuration passed too, with 32 checks (release run I-R2), and the project's own checks passed on the ECO layout. Release 2.2
+is signed off at both grades; release 2.1 stays buildable with `make
+signoff-base`. Open for release 2.2:
+
+- Release 2.1's sign-off after the split of the sign-off configurations
+  was not run again (`make signoff-base`), and CI with the patched copy's
+  function checks was not run in a fresh clone.
+- Ten of the 33 DRC windows that hold the rerouted nets were not checked
+  by the five draws run (run I-D1,
+  [`runs/drc_coverage_2_2.rst`](runs/drc_coverage_2_2.rst)); four of them
+  were drawn by none of 33 screened seeds.
+- Ten of 26 mutants of the patch's changed lines survive the patched bench
+  and are not yet answered
+  ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst));
+  one, a clear of `ERROR` by a write to another register, is a gap in the
+  bench.
+- The ECO plan had no independent review before the run; no release 2.2
+  section is in the design review.
+- The equivalence check of the ECO netlist needs the two used spare flops
+  renamed to their RTL registers (`make metal-eco-equiv`).
+- Release 2.1's open items below hold for 2.2: hold at FF is +9.5 ps
+  (run I-R1), the nine DRC windows of release 2.1 stay unchecked, the
+  timing model's optimism on `rtn_` and `scan_in` was not measured again
+  on release 2.2's views, and the two survivors caught only outside
+  sign-off's runs are unchanged.
+
 Release 2.1 is signed off at both grades. `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of commit 8faf3f6 beside the
 locked limits, with an empty home folder, rebuilt the block to GDS at the
@@ -174,7 +213,8 @@ runs.
 | 1.1 | e594b7f | `v1.1` | `make signoff` | runs E-S2, E-R1 |
 | 1.2 | 4438921 | `v1.2` | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
 | 2.0 | 57fa8f7 | `v2.0` | `make signoff` | runs G-S5, G-R1, G-R2 |
-| 2.1 (current) | 8faf3f6 | `v2.1` | `make signoff` | runs H-S6, H-R5, H-R6 |
+| 2.1 | 8faf3f6 | `v2.1` | `make signoff` at 8faf3f6, `make signoff-base` later | runs H-S6, H-R5, H-R6 |
+| 2.2 (current) | 52f04b6 | `v2.2` | `make signoff` (release 2.1, then the metal-only ECO) | runs I-S3, I-R1, I-R2 |
 
 For release 2.0, run G-T1 rebuilt only the synthesis of releases 1.1 and
 1.2 (commits e594b7f and 4438921, for 1.2 the patched copy) in folders
