@@ -437,7 +437,86 @@ end, the four-state and equivalence behaviour of a flop with a tied input,
 the drop with decap (which has no current in the static solve), or the
 chain inversion after a flop is added.
 
-8 Checked and found sound
+8 Review of the release 2.2 completion error ECO
+================================================
+
+Release 2.2 adds ``ERROR.CPL_ERROR`` to release 2.1's routed layout by
+rewiring 22 spare cells. The review read the statement of work, the
+specification (sections 3.2, 7 and 11.5 to 11.9), the interface datasheet
+(sections 5.2, 5.4 and 6), the ECO plan, its change list, patch, path
+and register lists, the metal-only ECO stage and the ECO's sign-off
+configuration. Cases were worked cycle by cycle through the ECO netlist
+of run I-L1: set and clear at one edge, each reset alone with the flag
+set, the first access after each reset, the clock of each spare flop and
+the crossings of the clear and read paths, the scan chain of each spare
+flop in shift and at hold, the four-state start of the two flops,
+equivalence with ``scan_en`` at 0, the change list on a rebuilt layout,
+the DRC windows of the rerouted nets and the layers, cells and pins that
+the change must keep. The netlist and the DEF files of release 2.1 and of
+the ECO were read with Python, the DRC window script was run on the ECO
+layout with the draws of run I-S1, and the reports of runs I-S1 and I-W1
+and the records of runs I-D1 and I-M1 were read. No simulation and no
+sign-off check was run for the review. CE1 to CE5 are the faults found.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+CE1   Sign-off's DRC draws the same 48 of     medium    Run I-D1 added seeds 9, 10, 32 and 4,   DRC draws over the ECO layout
+      the 240 windows at both grades, and               which check 23 of the 33. Open:         until all 33 windows pass
+      they hold 3 of the 33 windows that the            windows 0,0 0,1 3,3 4,1 4,2 4,4 5,1     (record of run I-D1)
+      53 rerouted nets cross. The plan names            5,3 5,4 and 6,1 are still to be drawn
+      no DRC of the new wire beyond the                 (3,3 holds 11 rerouted nets), and the
+      router's own check.                               plan should state the coverage.
+CE2   The DRC window script takes only the    low       Proposed, open: walk each segment,      the script on the ECO layout
+      points written out in each DEF path.              resolve ``*`` from the point before,    lists 33 windows and 53 nets
+      It misses ends written with ``*`` and             and skip comment lines.
+      the windows that a segment crosses
+      between points, so it lists 29 windows
+      of the 33, without 0,2 5,1 7,2 and
+      7,3. It also reads the words of the
+      comment line of the net list as nets
+      (60, not 53).
+CE3   The four-state simulation sees only     medium    Proposed, open: the ECO's four-state    four-state simulation of the
+      the handshake outputs, responses and              bench reads ``ERROR`` after reset and   ECO's final netlist (own checks
+      ``scan_out``, and never writes or                 expects a known 0 on                    of the ECO)
+      reads ``ERROR``. The two spare flops,             ``s_axil_rdata[3:0]``, posts a
+      whose QN was 1 in release 2.1, now                completion with a non-zero code, reads
+      start unknown, and no run shows that              8, clears with 8 and reads 0. The own
+      the flag reads as a known 0 after                 checks take the bench from the
+      reset. By the netlist it does (AO32               checkout, not from the patched copy,
+      inputs A1 and B1 are both low in core             so the ECO needs its own bench file or
+      reset), and write_data[3] stays                   a switch.
+      unknown until the first write, as in
+      the RTL.
+CE4   Six taps are synthesis numbers          low       Proposed, open: the stage checks each   planted fault with a shifted
+      (``_021895_``, ``_023142_``,                      numbered tap against a recorded         number (``_021896_`` for
+      ``_045166_``, ``_045181_``,                       fingerprint (driver cell and the        ``_021895_``), which the stage
+      ``_077829_``, ``_082809_``). After a              registers and ports of its cone) and    must stop on
+      synthesis that numbers nets otherwise,            stops on a mismatch, or the plan
+      each still finds exactly one object               states that the taps hold only for a
+      (``_021894_``, ``_021896_``,                      byte-identical synthesis.
+      ``_045165_`` and ``_045167_`` are each
+      one net today), so the stage wires the
+      wrong signal and does not stop. Only
+      the equivalence check finds it, after
+      the route.
+CE5   The plan says that a net that only      low       Proposed, open: the stage lists each    ECO stage report of extended
+      gains pins keeps its wire. The stage              extended net whose start wire is not    nets; sign-off clock-gating and
+      does not check this, since its                    kept, or the plan drops the claim.      shift hold
+      moved-wire check skips every changed
+      net. In the ECO DEF, ``_021895_``
+      (``wfire``, also the enable of two
+      write data clock gates) keeps 1 of its
+      29 wire segments, and the scan net of
+      spare_i00_sdff_0 keeps 2 of 6. Timing
+      of both passed in run I-S1.
+====  ======================================  ========  ======================================  ===============================
+
+The review found no fault in the logic of the change, its clocks, its
+resets, its scan chains or its metal-only rules. These cases are listed
+for release 2.2 in section 9.
+
+9 Checked and found sound
 =========================
 
 The review also worked through the following and found them sound: the
@@ -448,3 +527,26 @@ the macro sizes with their 10% derate, the port budgets with edge
 registers, the pin counts of each edge, the completion path across the
 strip, the counter update loop, the five-cycle return latency, the table
 and counter entry widths, and the static drop under the macros.
+
+For release 2.2 the review worked through the following and found them
+sound. The AO32 of island 00 gives the RTL's next state of ``error[3]``,
+and a completion with a non-zero code at the edge of a clear leaves the
+flag set. A core reset clears the flag at its first edge, because the AO32
+input A1 and the accept input B1 both carry ``!core_rst``, and ``read_data[3]``
+keeps its port reset. An AXI reset alone reaches neither the flag nor
+``write_data[3]``, which has no reset, as in the RTL. A read or write in
+the first cycle after either reset uses the same taps as bits 0 to 2, so
+the clear falls one core edge before ``s_axil_bvalid`` rises and a read
+returns the flag as it stood three edges before ``s_axil_rvalid``. The
+flag's flop is on ``clk`` and the write data flop on ``s_axil_aclk``, as
+in the RTL, and the clear and read paths cross the two clocks at the
+registers that bits 0 to 2 use. Both spare flops keep their clock, SI and
+SE, so chain order and inversion are unchanged (``write_data[3]`` before
+``write_data[0]`` in the AXI chain, ``error[3]`` between
+``count_retired[26]`` and ``count_completed[17]``), and in shift the reset
+term in the D logic has no effect. Sign-off's equivalence with
+``scan_en`` at 0 proved every register and output equal to the patched RTL
+(run I-S1), and the patched bench passed on the ECO netlist. The frozen
+check found no cell, fill, decap, tie cell, pin or base layer changed,
+and the mask list gives M2 to M6 and V1 to V5 only (run I-M1). Every new
+path keeps positive slack after the route (run I-W1).
