@@ -114,8 +114,9 @@ signoff-base`. Open for release 2.2:
   ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst));
   one, a clear of `ERROR` by a write to another register, is a gap in the
   bench.
-- The ECO plan had no independent review before the run; no release 2.2
-  section is in the design review.
+- The ECO plan was reviewed after the run, not before it (design review,
+  section 8). Its five findings on checking, CE1 to CE5, are open and have
+  no test or run yet.
 - The equivalence check of the ECO netlist needs the two used spare flops
   renamed to their RTL registers (`make metal-eco-equiv`).
 - Release 2.1's open items below hold for 2.2: hold at FF is +9.5 ps
