@@ -697,6 +697,38 @@ metal-eco-bench: $(METAL_ECO_LIST)
 	$(MAKE) bench BENCH_DESIGN=$(METAL_ECO_SOURCE)/design.json RTL_LIST=$(METAL_ECO_LIST) \
 	  TB_LIST=$(METAL_ECO_SOURCE)/tb/files.f
 
+# Seeded mutants of the RTL lines that the patch changes, each run through
+# every run of the patched bench, and their table in tests/eco
+METAL_ECO_MUTANTS       = tests/eco/cpl_error_mutants.rst
+METAL_ECO_MUTANTS_DIR   = $(METAL_ECO_DIR)/mutants
+METAL_ECO_MUTANT_SEED  ?= 1
+METAL_ECO_MUTANT_COUNT ?= 26
+METAL_ECO_MUTANT_JOBS  ?= 4
+
+.PHONY: metal-eco-mutants
+
+metal-eco-mutants: RTL_LIST = @RTL_LIST@
+metal-eco-mutants: TB_LIST  = @TB_LIST@
+metal-eco-mutants: $(METAL_ECO_LIST)
+	$(PYTHON) tests/eco/mutate_changes.py --patch $(METAL_ECO_PATCH) --source $(METAL_ECO_SOURCE) \
+	  --scratch $(METAL_ECO_MUTANTS_DIR) --sim '$(SIM)' --seed $(METAL_ECO_MUTANT_SEED) \
+	  --count $(METAL_ECO_MUTANT_COUNT) --jobs $(METAL_ECO_MUTANT_JOBS) --out $(METAL_ECO_MUTANTS) \
+	  --answers tests/eco/cpl_error_answers.toml
+
+# Equivalence proofs of the draw's surviving mutants, after metal-eco-mutants,
+# and mutant 21, whose difference the bench shows, as the planted fault.
+# Mutants 11 and 19 widen a register, whose extra bit the proof cannot
+# match, so they are left out.
+METAL_ECO_EQUAL  ?= 03 09 14 16 18 22 25
+METAL_ECO_DIFFER ?= 21
+
+.PHONY: metal-eco-mutant-proofs
+
+metal-eco-mutant-proofs:
+	$(PYTHON) tests/eco/prove_survivors.py --scratch $(METAL_ECO_MUTANTS_DIR) --work $(METAL_ECO_DIR)/mutant_proofs \
+	  $(addprefix --model ,$(wildcard models/*.v)) --equal $(METAL_ECO_EQUAL) --differ $(METAL_ECO_DIFFER) \
+	  --jobs $(METAL_ECO_MUTANT_JOBS)
+
 # The function checks of the ECO configuration, which need only the copy
 METAL_ECO_FUNCTION_OUT ?= $(BUILD)/signoff_metal_eco_function
 

@@ -9,8 +9,8 @@ run of the patched bench on each.
 Each mutant changes one operator, constant, width, index, term, condition or
 register update on one changed line of the patched copy. --sim takes the
 simulator's command from the Makefile with @RTL_LIST@ and @TB_LIST@ in place
-of the file lists, and --compile-only the options that make it compile
-without a run.
+of the file lists. A draw whose copy does not start the bench's first run
+is taken as not compiling and is drawn again.
 """
 
 import argparse
@@ -25,6 +25,7 @@ import subprocess
 import sys
 import textwrap
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -396,8 +397,11 @@ def command(template, rtl_list, tb_list, extra):
 
 def execute(arguments, timeout):
     """Output and exit code of one command, or None for the code at a time-out."""
-    process = subprocess.Popen(arguments, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               text=True, start_new_session=True)
+    try:
+        process = subprocess.Popen(arguments, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True, start_new_session=True)
+    except OSError as error:
+        raise SystemExit(f"mutate_changes: cannot start {arguments[0]}: {error.strerror}")
     try:
         output, _ = process.communicate(timeout=timeout)
         return output, process.returncode
@@ -408,8 +412,8 @@ def execute(arguments, timeout):
 
 
 def compiles(args, rtl_list, tb_list):
-    output, code = execute(command(args.sim, rtl_list, tb_list, shlex.split(args.compile_only)), args.timeout)
-    return code == 0, output
+    output, _ = execute(command(args.sim, rtl_list, tb_list, shlex.split(args.first_run)), args.timeout)
+    return any(row.startswith("test ") for row in output.splitlines()), output
 
 
 def first_failure(rows, code, rtl_folder, usual):
@@ -533,8 +537,50 @@ def write_report(path, args, lines, results, redrawn, runs):
           f"{result['failures']} of {len(runs)}",
           f"{result['first_run']}: {result['message']}" if result["first_run"] else "none"]
          for result in results], 70))
+
+    answers = {(answer["line"], answer["change"]): answer for answer in args.answers}
+    rows = []
+    for result in results:
+        answer = answers.get((f"{result['file']}:{result['number']}", f"{result['old']} to {result['new']}"))
+        if result["verdict"] == "survived" or answer:
+            rows.append([f"{result['index']:02d}", result["verdict"],
+                         answer["reason"] if answer else "No answer yet.",
+                         answer["check"] if answer else "none"])
+    unanswered = sum(1 for row in rows if row[1] == "survived" and row[3] == "none")
+    out += [
+        "",
+        "3 Survivors",
+        "===========",
+        "",
+        textwrap.fill(f"The table gives the answer to each survivor of this draw and to each mutant that "
+                      f"an answer in {Path(args.answers_file).name if args.answers_file else 'no file'} "
+                      f"names, and how the answer was checked. {unanswered} survivors have no answer.", 78),
+        "",
+    ]
+    out.append(survivor_table(rows) if rows else "No mutant survived.\n")
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(out))
+
+
+def survivor_table(rows):
+    """A grid table, since both text columns wrap."""
+    widths = [6, 8, 56, 30]
+    header = ["Mutant", "Verdict", "Answer", "Checked by"]
+
+    def rule(character):
+        return "+" + "+".join(character * (width + 2) for width in widths) + "+"
+
+    def lines(row):
+        cells = [textwrap.wrap(cell, width, break_long_words=False, break_on_hyphens=False) or [""]
+                 for cell, width in zip(row, widths)]
+        height = max(len(cell) for cell in cells)
+        return ["| " + " | ".join((cell[line] if line < len(cell) else "").ljust(width)
+                                  for cell, width in zip(cells, widths)) + " |" for line in range(height)]
+
+    text = [rule("-")] + lines(header) + [rule("=")]
+    for row in rows:
+        text += lines(row) + [rule("-")]
+    return "\n".join(text) + "\n"
 
 
 # ------------------------------------------------------------------------------
@@ -587,14 +633,17 @@ def main():
     parser.add_argument("--source", required=True, help="the patched copy, relative to the project's root")
     parser.add_argument("--scratch", required=True, help="folder of the mutated copies")
     parser.add_argument("--sim", required=True, help="simulator command with @RTL_LIST@ and @TB_LIST@")
-    parser.add_argument("--compile-only", required=True, help="simulator options to compile with no run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=26)
     parser.add_argument("--per-line", type=int, default=2, help="least number of mutants of each changed line")
     parser.add_argument("--jobs", type=int, default=4, help="runs side by side")
     parser.add_argument("--timeout", type=int, help="seconds a run may take (the design file's by default)")
     parser.add_argument("--out", help="reStructuredText table")
+    parser.add_argument("--answers", dest="answers_file", help="answers to survivors (TOML)")
     args = parser.parse_args()
+    args.answers = []
+    if args.answers_file:
+        args.answers = tomllib.loads(Path(args.answers_file).read_text()).get("answer", [])
 
     if "@RTL_LIST@" not in args.sim or "@TB_LIST@" not in args.sim:
         raise SystemExit("mutate_changes: --sim must hold @RTL_LIST@ and @TB_LIST@")
@@ -605,6 +654,7 @@ def main():
     os.chdir(ROOT)
     design = json.loads((source / "design.json").read_text())
     runs = design["bench"]["plusargs"]
+    args.first_run = runs[0]
     args.timeout = args.timeout or int(design["bench"]["seconds"])
     tb_list = source / "tb" / "files.f"
 
