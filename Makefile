@@ -683,6 +683,21 @@ metal-eco-equiv: metal-eco-synth $(METAL_ECO_DB)
 	  EQUIV_NETLIST=$(METAL_ECO_DIR)/equiv_input/$(TOP).v EQUIV_REMOVE_PORTS=scan_out \
 	  EQUIV_DIR=$(BUILD_REAL)/metal_eco/equiv
 
+# The windows of sign-off's DRC draws that the ECO's rerouted nets cross,
+# and the window script's own test on a small made-up layout
+METAL_ECO_WINDOWS_OUT ?= $(METAL_ECO_DIR)/drc_windows.txt
+METAL_ECO_DRAWS       ?=
+
+.PHONY: metal-eco-windows drc-windows-test
+
+metal-eco-windows: metal-eco-final
+	$(LAYOUT_PYTHON) scripts/drc_windows.py --start $(FINAL_DEF) --final $(METAL_ECO_FINAL)/$(TOP).def \
+	  --nets $(METAL_ECO_LAYOUT)/reports/nets.txt --metal-only $(addprefix --draw ,$(METAL_ECO_DRAWS)) \
+	  | tee $(METAL_ECO_WINDOWS_OUT)
+
+drc-windows-test:
+	$(LAYOUT_PYTHON) tests/scripts/drc_windows_test.py
+
 # The GDS layers whose shapes differ between release 2.1 and the ECO layout
 METAL_ECO_MASKS = runs/mask_list_2_2.rst
 

@@ -44,8 +44,59 @@ def components(def_file):
     return cells, units
 
 
+def segment_windows(x0, y0, x1, y1):
+    """Every window that the box from (x0, y0) to (x1, y1) touches."""
+    c0, r0 = window_of(min(x0, x1), min(y0, y1))
+    c1, r1 = window_of(max(x0, x1), max(y0, y1))
+    return {(c, r) for c in range(c0, c1 + 1) for r in range(r0, r1 + 1)}
+
+
+# A wire statement of a DEF net: ROUTED or NEW, a layer, then points
+# ( x y [extension] ), where * repeats the point before's coordinate,
+# vias, and RECT ( dx0 dy0 dx1 dy1 ) about the point before. VIRTUAL
+# ( x y ) starts a new point with no wire up to it. Each segment counts
+# in every window that it crosses, not only at its ends.
+TOKEN = re.compile(r"\(|\)|[^\s()]+")
+
+
+def statement_windows(tokens, units):
+    windows = set()
+    point = None
+    index = 0
+    virtual = False
+    rect = False
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            end = tokens.index(")", index)
+            values = tokens[index + 1:end]
+            index = end + 1
+            if rect:
+                dx0, dy0, dx1, dy1 = (int(value) for value in values)
+                windows |= segment_windows((point[0] + dx0) / units, (point[1] + dy0) / units,
+                                           (point[0] + dx1) / units, (point[1] + dy1) / units)
+                rect = False
+                continue
+            if len(values) < 2:
+                sys.exit(f"drc_windows: cannot read the point ( {' '.join(values)} )")
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            if point is None or virtual:
+                windows |= segment_windows(x / units, y / units, x / units, y / units)
+            else:
+                windows |= segment_windows(point[0] / units, point[1] / units, x / units, y / units)
+            point = (x, y)
+            virtual = False
+            continue
+        rect = token == "RECT"
+        virtual = virtual or token == "VIRTUAL"
+        index += 1
+    return windows
+
+
 def net_windows(def_file, nets, units):
     windows = set()
+    found = set()
     current = None
     inside = False
     with open(def_file) as handle:
@@ -60,10 +111,15 @@ def net_windows(def_file, nets, units):
             match = re.match(r"^\s+- (\S+)", line)
             if match:
                 current = match.group(1).replace("\\", "")
-            if current in nets:
-                for x, y in re.findall(r"\( (-?\d+) (-?\d+)", line):
-                    windows.add(window_of(int(x) / units, int(y) / units))
-    return windows
+                continue
+            if current not in nets:
+                continue
+            words = line.split()
+            if words[:2] == ["+", "ROUTED"] or words[:1] == ["NEW"]:
+                found.add(current)
+                start = 2 if words[0] == "+" else 1
+                windows |= statement_windows(TOKEN.findall(" ".join(words[start + 1:])), units)
+    return windows, found
 
 
 def macro_sizes(lef_files):
@@ -174,7 +230,7 @@ def coverage(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--draw", action="append", default=[], required=True,
+    parser.add_argument("--draw", action="append", default=[],
                         help="sign-off drc folder of one draw")
     parser.add_argument("--layout", help="DEF of the map, whose macros it marks")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
@@ -186,6 +242,8 @@ def main():
 
     eco = [args.start, args.final, args.nets]
     if not any(eco):
+        if not args.draw:
+            sys.exit("drc_windows: a map of the draws needs --draw")
         coverage(args)
         return
     if not all(eco):
@@ -200,13 +258,22 @@ def main():
     if added and args.metal_only:
         sys.exit(f"drc_windows: {len(added)} cells added in a metal-only ECO, first {min(added)}")
     cell_windows = {window_of(x, y) for _, x, y in added.values()}
-    nets = set(open(args.nets).read().split())
-    wire_windows = net_windows(args.final, nets, units)
+    # One net a line, its name first; # starts a comment
+    nets = {line.split()[0] for line in open(args.nets)
+            if line.split() and not line.lstrip().startswith("#")}
+    wire_windows, routed = net_windows(args.final, nets, units)
+    start_windows, _ = net_windows(args.start, nets, units)
+    unrouted = sorted(nets - routed)
+    if unrouted:
+        print(f"drc_windows: {len(unrouted)} of the nets have no wire in {args.final}: {' '.join(unrouted)}")
     touched = cell_windows | wire_windows
     drawn = draws(args.draw)
 
     print(f"drc_windows: {len(added)} added cells in {len(cell_windows)} windows, "
           f"{len(nets)} routed nets in {len(wire_windows)} windows, {len(touched)} windows touched")
+    if start_windows - wire_windows:
+        print("drc_windows: windows of these nets' wires before the ECO only: "
+              + " ".join(f"{c},{r}" for c, r in sorted(start_windows - wire_windows)))
     print(f"drc_windows: {len(args.draw)} draws checked {len(drawn)} of {COLUMNS * ROWS} windows, "
           f"{len(touched & drawn)} of the {len(touched)} touched, "
           f"{len(cell_windows & drawn)} of the {len(cell_windows)} with added cells")
