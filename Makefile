@@ -456,7 +456,11 @@ SCAN_CHAINS   ?= $(BUILD)/place/$(TOP)_scan_chains.txt
 $(VT_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --out $@
 
-xprop: TB_LIST = tests/xprop/files.f
+# The four-state bench's file list; the ECO's own checks take the patched
+# copy's
+XPROP_TB_LIST ?= tests/xprop/files.f
+
+xprop: TB_LIST = $(XPROP_TB_LIST)
 xprop: TB_TOP  = xprop_tb
 xprop:
 	$(SIM)
@@ -464,7 +468,7 @@ xprop:
 xprop-netlist: RTL_LIST    = $(BUILD)/sim/xprop_netlist.f
 xprop-netlist: SIM_MODELS  = $(NETLIST_MODELS)
 xprop-netlist: SIM_OPTIONS = $(SIM_NETLIST_OPTIONS)
-xprop-netlist: TB_LIST     = tests/xprop/files.f
+xprop-netlist: TB_LIST     = $(XPROP_TB_LIST)
 xprop-netlist: TB_TOP      = xprop_tb
 xprop-netlist: $(VT_MODELS)
 	test -f $(XPROP_NETLIST)
@@ -600,8 +604,9 @@ METAL_ECO_FINAL   = $(METAL_ECO_DIR)/final
 METAL_ECO_CONFIGS = $(TOP)_1ghz_metal_eco $(TOP)_metal_eco
 METAL_ECO_VARS    = FINAL_DIR=$(METAL_ECO_FINAL) FINAL_FROM=$(METAL_ECO_DB) VIEWS_DIR=$(METAL_ECO_DIR)/views \
                     IR_DIR=$(METAL_ECO_DIR)/ir SCAN_DIR=$(METAL_ECO_DIR)/scan \
+                    XPROP_TB_LIST=$(METAL_ECO_SOURCE)/tests/xprop/files.f \
                     ROUTED_SCAN='SCAN_DEF=$(METAL_ECO_FINAL)/$(TOP).def SCAN_NETLIST=$(METAL_ECO_DIR)/scan/$(TOP)_routed.v'
-METAL_ECO_SOURCES = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* tests/traces/*)
+METAL_ECO_SOURCES = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* tests/traces/* tests/xprop/*)
 
 .PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-final metal-eco-views metal-eco-feeds \
         metal-eco-own-checks metal-eco-bench metal-eco-function metal-eco-views-update signoff-base
@@ -628,7 +633,7 @@ metal-eco-views: metal-eco-final
 metal-eco-feeds: metal-eco-final
 	$(MAKE) feeds $(METAL_ECO_VARS)
 
-metal-eco-own-checks: metal-eco-final
+metal-eco-own-checks: metal-eco-final $(METAL_ECO_LIST)
 	$(MAKE) own-checks $(METAL_ECO_VARS)
 
 # Setup and hold slack of the ECO's new paths, one session a corner and

@@ -58,7 +58,7 @@ def main():
     bench["plusargs"] = [f"{plusargs} +data_dir={prefix}tests" for plusargs in bench["plusargs"]]
     design_path.write_text(json.dumps(design, indent=2) + "\n")
 
-    for files in (out / "rtl" / "files.f", out / "tb" / "files.f"):
+    for files in (out / "rtl" / "files.f", out / "tb" / "files.f", out / "tests" / "xprop" / "files.f"):
         lines = [line.strip() for line in files.read_text().splitlines() if line.strip()]
         files.write_text("".join(prefix + line + "\n" for line in lines))
     print(f"eco_source.py: {args.patch} applied to a copy in {out}")
