@@ -546,6 +546,8 @@ eco-metal:
 	$(LAYOUT_ENV) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_METAL_FROM=$(ECO_METAL_FROM) ECO_CHANGES=$(ECO_CHANGES) \
 	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_PLAN=$(ECO_PLAN) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+	test "$(ECO_PLAN)" = 1 || $(PYTHON) scripts/eco_wires.py --start $(ECO_METAL_FROM:.odb=.def) \
+	  --final $(ECO_METAL_DIR)/$(TOP).def --nets $(ECO_METAL_DIR)/reports/nets.txt --out $(ECO_METAL_DIR)/reports/wires.txt
 
 eco-metal-gds:
 	test -f $(ECO_METAL_DEF)
@@ -702,6 +704,28 @@ metal-eco-windows: metal-eco-final
 
 drc-windows-test:
 	$(LAYOUT_PYTHON) tests/scripts/drc_windows_test.py
+
+# The stage stops on a numbered tap whose driver or cone differs from its
+# tap line, and on a numbered name with no tap line: here the write
+# handshake's number is shifted by one, and its tap line left out
+TAP_FAULTS = $(METAL_ECO_DIR)/tap_faults
+
+.PHONY: metal-eco-tap-faults
+
+metal-eco-tap-faults: $(ROUTED_DB)
+	mkdir -p $(TAP_FAULTS)
+	sed 's/_021895_/_021896_/g' $(METAL_ECO_CHANGES) > $(TAP_FAULTS)/shifted.changes
+	grep -v '^tap _021895_' $(METAL_ECO_CHANGES) > $(TAP_FAULTS)/untapped.changes
+	for fault in shifted untapped; do \
+	  if $(MAKE) eco-metal ECO_CHANGES=$(TAP_FAULTS)/$$fault.changes ECO_METAL_DIR=$(TAP_FAULTS)/$$fault \
+	       > $(TAP_FAULTS)/$$fault.log 2>&1; then \
+	    echo "tap fault $$fault: the stage did not stop"; exit 1; \
+	  fi; \
+	  grep -m1 -e 'not the recorded tap' -e 'no tap line ahead' $(TAP_FAULTS)/$$fault.log; \
+	done
+	grep -q 'is not the recorded tap' $(TAP_FAULTS)/shifted.log
+	grep -q 'which no tap line ahead of it checks' $(TAP_FAULTS)/untapped.log
+	@echo "tap faults: both stopped the stage"
 
 # The GDS layers whose shapes differ between release 2.1 and the ECO layout
 METAL_ECO_MASKS = runs/mask_list_2_2.rst

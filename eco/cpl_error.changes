@@ -10,6 +10,21 @@
 # tag_free_valid, whose delay the new register needs too.
 
 # ------------------------------------------------------------------------------
+# Taps named by synthesis numbers
+# ------------------------------------------------------------------------------
+
+# Driver and fan-in cone of each, as in release 2.1's routed database: the
+# write handshake (_021895_), the ERROR write decode (_023142_), the staged
+# core reset (_077829_/A), the ERROR read decode (_045166_), the port reset
+# (_082809_/A1) and the complement of read_value[3] (_045181_)
+tap _021895_     AND2x2_ASAP7_75t_R port:s_axil_wvalid u_csr_axil.s_axil_wready
+tap _023142_     OR4x1_ASAP7_75t_SL u_csr_axil.write_ack u_csr_axil.write_address[0] u_csr_axil.write_address[10] u_csr_axil.write_address[11] u_csr_axil.write_address[1] u_csr_axil.write_address[2] u_csr_axil.write_address[3] u_csr_axil.write_address[4] u_csr_axil.write_address[5] u_csr_axil.write_address[6] u_csr_axil.write_address[7] u_csr_axil.write_address[8] u_csr_axil.write_address[9] u_csr_axil.write_request u_csr_axil.write_strobe
+tap _077829_/A   BUFx2_ASAP7_75t_R u_reset_stage.core_stage[3]
+tap _045166_     OR4x1_ASAP7_75t_R u_csr_axil.read_address[0] u_csr_axil.read_address[10] u_csr_axil.read_address[11] u_csr_axil.read_address[1] u_csr_axil.read_address[2] u_csr_axil.read_address[3] u_csr_axil.read_address[4] u_csr_axil.read_address[5] u_csr_axil.read_address[6] u_csr_axil.read_address[7] u_csr_axil.read_address[8] u_csr_axil.read_address[9]
+tap _082809_/A1  INVx2_ASAP7_75t_R u_reset_stage.port_rst
+tap _045181_     OA332x1_ASAP7_75t_R u_csr_axil.count_completed[3] u_csr_axil.count_issued[3] u_csr_axil.count_retired[3] u_csr_axil.count_spurious[3] u_csr_axil.read_address[0] u_csr_axil.read_address[10] u_csr_axil.read_address[11] u_csr_axil.read_address[1] u_csr_axil.read_address[2] u_csr_axil.read_address[3] u_csr_axil.read_address[4] u_csr_axil.read_address[5] u_csr_axil.read_address[6] u_csr_axil.read_address[7] u_csr_axil.read_address[8] u_csr_axil.read_address[9] u_csr_axil.spurious_info[3] u_reset_stage.port_rst
+
+# ------------------------------------------------------------------------------
 # Write data bit 3, island 01 (AXI clock)
 # ------------------------------------------------------------------------------
 

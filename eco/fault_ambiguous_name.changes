@@ -7,6 +7,10 @@
 # input of the next flop, count_completed[0], written without its bit. The
 # bus name finds all 32 bits of the counter.
 
+# Taps named by synthesis numbers
+tap _082799_/A3  BUFx3_ASAP7_75t_R g_counter_bank[0].u_counter_bank.sweep_q g_counter_bank[1].u_counter_bank.sweep_q g_counter_bank[2].u_counter_bank.sweep_q g_counter_bank[3].u_counter_bank.sweep_q
+tap _082802_/Y   OA332x1_ASAP7_75t_R idle u_csr_axil.error[1] u_csr_axil.read_address[0] u_csr_axil.read_address[10] u_csr_axil.read_address[11] u_csr_axil.read_address[1] u_csr_axil.read_address[2] u_csr_axil.read_address[3] u_csr_axil.read_address[4] u_csr_axil.read_address[5] u_csr_axil.read_address[6] u_csr_axil.read_address[7] u_csr_axil.read_address[8] u_csr_axil.read_address[9] u_csr_axil.spurious_info[1]
+
 # New nets
 net eco_sweep_busy
 net eco_status_idle_n

@@ -9,6 +9,10 @@
 # net3897, the repair buffer after the AND4 of the four banks, carries
 # !sweep_busy to the STATUS bit 0 term and passes island 00 on its way.
 
+# Taps named by synthesis numbers
+tap _006365_     SDFHx1_ASAP7_75t_R idle
+tap _082802_/Y   OA332x1_ASAP7_75t_R idle u_csr_axil.error[1] u_csr_axil.read_address[0] u_csr_axil.read_address[10] u_csr_axil.read_address[11] u_csr_axil.read_address[1] u_csr_axil.read_address[2] u_csr_axil.read_address[3] u_csr_axil.read_address[4] u_csr_axil.read_address[5] u_csr_axil.read_address[6] u_csr_axil.read_address[7] u_csr_axil.read_address[8] u_csr_axil.read_address[9] u_csr_axil.spurious_info[1]
+
 # New nets
 net eco_sweep_busy
 net eco_status_idle_n

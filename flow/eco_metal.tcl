@@ -160,6 +160,7 @@ global_route -start_incremental
 # ------------------------------------------------------------------------------
 
 # A change list holds one change a line, applied in order:
+#   tap NET MASTER END...  fingerprint of a numbered net, ahead of any change
 #   net NAME               new net
 #   disconnect INST PIN    pin taken off its net
 #   connect INST PIN NET   open pin put on a net
@@ -171,12 +172,21 @@ global_route -start_incremental
 # is applied and must find exactly one object, and # starts a comment. A
 # release's list names nothing that the layout's repair made up (netNNNN,
 # rebufferNNNN, holdNNNN), so that it holds on a rebuilt layout.
+#
+# Synthesis numbers its own nets and cells (_021895_), and another synthesis
+# may give the same number to another signal, which would still be found
+# once. So each numbered name that a change uses needs a tap line first: the
+# master of the net's driver (port for an input port) and the registers,
+# macros and input ports of its fan-in cone, which the stage compares with
+# the start database before it changes anything.
 set block     [ord::get_db_block]
 set changed   [dict create]
 set cut       [dict create]
 set touched   [dict create]
 set held      {}
 set resolved  {}
+set created   [dict create]
+set tapped    [dict create]
 set registers {}
 
 proc plain_name {name} {
@@ -291,6 +301,108 @@ proc free_dont_touch {object} {
   }
 }
 
+# Registers, latches, clock gates and macros end a fan-in cone
+proc is_state {master} {
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]]}
+}
+
+proc cone_ends {net} {
+  set seen [dict create]
+  set ends [dict create]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict set ends port:[$bterm getName] 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_state [$inst getMaster]]} {
+        set name [plain_name [$inst getName]]
+        set end  [string first \$ $name]
+        dict set ends [expr {$end > 0 ? [string range $name 0 $end-1] : $name}] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+          lappend todo [$input getNet]
+        }
+      }
+    }
+  }
+  lsort [dict keys $ends]
+}
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return port
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return none
+}
+
+proc check_tap {name master ends where} {
+  set net   [one_object net $name [find_nets $name $where] $where]
+  set found [cone_ends $net]
+  set ends  [lsort [lmap end $ends {plain_name $end}]]
+  set faults {}
+  if {[net_driver $net] ne $master} {
+    lappend faults "driver [net_driver $net], $master recorded"
+  }
+  set missing {}
+  foreach end $ends {
+    if {$end ni $found} {
+      lappend missing $end
+    }
+  }
+  set extra {}
+  foreach end $found {
+    if {$end ni $ends} {
+      lappend extra $end
+    }
+  }
+  if {[llength $missing]} {
+    lappend faults "cone lacks [join [lrange $missing 0 4] { }]"
+  }
+  if {[llength $extra]} {
+    lappend faults "cone also reaches [join [lrange $extra 0 4] { }]"
+  }
+  if {[llength $faults]} {
+    error "eco: $where: $name is not the recorded tap: [join $faults {; }]"
+  }
+  foreach number [regexp -all -inline {_[0-9]+_} $name] {
+    dict set ::tapped $number 1
+  }
+  puts "eco: $where: tap $name matches, driver $master, [llength $found] cone ends"
+}
+
+# A synthesis number that no tap line has checked stops the stage. A tap on
+# a cell's output pin covers the cell's other pins too.
+proc check_tapped {names where} {
+  foreach name $names {
+    foreach number [regexp -all -inline {_[0-9]+_} $name] {
+      if {![dict exists $::tapped $number]} {
+        error "eco: $where: $name holds the synthesis number $number, which no tap line ahead of it checks"
+      }
+    }
+  }
+}
+
 puts "eco: change list $changes"
 set handle [open $changes]
 set number 0
@@ -301,6 +413,17 @@ foreach line [split [read $handle] \n] {
     continue
   }
   set where "line $number"
+  if {[lindex $words 0] eq "tap"} {
+    if {[llength $words] < 4} {
+      error "eco: $where: cannot read '[string trim $line]'"
+    }
+    if {[dict size $changed]} {
+      error "eco: $where: tap lines must come ahead of every change"
+    }
+    check_tap [lindex $words 1] [lindex $words 2] [lrange $words 3 end] $where
+    continue
+  }
+  check_tapped [lrange $words 1 end] $where
   switch -- [lindex $words 0]:[llength $words] {
     net:2 {
       set name [lindex $words 1]
@@ -309,6 +432,7 @@ foreach line [split [read $handle] \n] {
       }
       odb::dbNet_create $block $name
       dict set changed $name 1
+      dict set created $name 1
     }
     disconnect:3 {
       set iterm [signal_pin {*}[lrange $words 1 2] $where]
@@ -399,8 +523,10 @@ proc destroy_wires {names} {
 }
 
 # A net that lost a pin loses its wire, which still reaches that pin. A net
-# that only gained pins keeps its wire and is extended to them, because a
-# long net routed anew pushes its neighbours aside.
+# that only gained pins keeps its wire as the route starts, because a long
+# net routed anew pushes its neighbours aside. The router can still rip it
+# up, so reports/nets.txt marks these nets extended, and the wire report
+# after the stage tells how much of each start wire was kept.
 destroy_wires [dict keys $cut]
 global_route -end_incremental
 
@@ -584,7 +710,8 @@ close $handle
 set handle [open $eco_dir/reports/nets.txt w]
 puts $handle "# Generated by flow/eco_metal.tcl from $changes"
 foreach name [lsort [dict keys $changed]] {
-  puts $handle [format "%-32s changed" $name]
+  set kind [expr {[dict exists $created $name] ? "new" : [dict exists $cut $name] ? "cut" : "extended"}]
+  puts $handle [format "%-32s %s" $name $kind]
 }
 foreach name [lsort $moved] {
   puts $handle [format "%-32s neighbour" $name]
