@@ -183,6 +183,15 @@ spare-table: $(FINAL_DEF) scripts/spare_islands.py
 	$(PYTHON) scripts/spare_islands.py table --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --out $(SPARE_TABLE)
 
+# The island table of the ECO layout, with the spare cells that the change
+# list used
+METAL_ECO_SPARE_TABLE = runs/spare_islands_2_2.rst
+
+metal-eco-spare-table: metal-eco-final scripts/spare_islands.py
+	$(PYTHON) scripts/spare_islands.py table --def $(METAL_ECO_FINAL)/$(TOP).def $(addprefix --lef ,$(STREAM_LEFS)) \
+	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --state $(METAL_ECO_LAYOUT)/reports/spares.txt \
+	  --target metal-eco-spare-table --out $(METAL_ECO_SPARE_TABLE)
+
 doc-routed-picture: $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 \
 	  LAYOUT_PNG=$(DOC_ROUTED_PNG) openroad -no_init -no_splash -exit scripts/routed_picture.tcl
