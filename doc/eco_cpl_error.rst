@@ -95,6 +95,18 @@ is the complement of ``write_request & !write_ack & (write_address ==
 ERROR) & write_strobe``, and ``net2602`` is the complement of
 ``core_stage[3]``, which is ``core_rst``.
 
+Six of the names are synthesis numbers, which another synthesis may give
+to other signals while each still finds exactly one object. The change
+list therefore opens with a ``tap`` line for each: the master of the
+net's driver and the registers, macros and input ports of its fan-in
+cone on release 2.1's routed database. The ECO stage computes both
+before it changes anything, and stops when they differ or when a change
+names a synthesis number that no tap line checks. Both stops were seen
+on planted lists (``make metal-eco-tap-faults``): with ``_021896_`` in
+place of ``_021895_`` the cone reaches ``s_axil_arvalid`` and
+``s_axil_arready`` instead of ``s_axil_wvalid`` and ``s_axil_wready``,
+and with the tap line left out the stage stops at the first use.
+
 2.2 Spare cells
 ---------------
 
@@ -177,8 +189,14 @@ The change list creates 20 nets, adds pins to 18 existing nets, and takes
 pins off 15 nets: 14 tie nets of the used spare inputs and ``_045182_``,
 the old D net of ``read_data[3]``, which keeps only its driver. The ECO
 stage routes exactly these 53 nets, and sign-off's frozen check must count
-53 rerouted nets. A net that only gains pins keeps its wire and is
-extended, so the router does not push its neighbours aside. No other net
+53 rerouted nets. A net that only gains pins keeps its wire as the route
+starts, so the router need not push its neighbours aside. The router may
+still rip such a net up, so the stage marks these 18 nets ``extended`` in
+its net list and reports how much of each start wire was kept
+(``reports/wires.txt``). In the ECO layout 16 of them keep every start
+segment but the one that the new branch splits, while ``_021895_`` keeps 1
+of its 30 start shapes and the scan net of ``spare_i00_sdff_0`` keeps 2 of
+7. Both were timed with the rest by sign-off. No other net
 may move: the stage stops if another net's wire differs from the start
 (section 5), so the count stays at 53 unless a later run states a
 neighbour that the route had to move.
