@@ -193,10 +193,10 @@ stage routes exactly these 53 nets, and sign-off's frozen check must count
 starts, so the router need not push its neighbours aside. The router may
 still rip such a net up, so the stage marks these 18 nets ``extended`` in
 its net list and reports how much of each start wire was kept
-(``reports/wires.txt``). In the ECO layout 16 of them keep every start
-segment but the one that the new branch splits, while ``_021895_`` keeps 1
-of its 30 start shapes and the scan net of ``spare_i00_sdff_0`` keeps 2 of
-7. Both were timed with the rest by sign-off. No other net
+(``reports/wires.txt``). In the ECO layout one keeps its whole start
+wire and 15 keep all of its start shapes but one, while ``_021895_`` keeps
+1 of its 30 start shapes and the scan net of ``spare_i00_sdff_0`` keeps 2
+of 7. Both were timed with the rest by sign-off. No other net
 may move: the stage stops if another net's wire differs from the start
 (section 5), so the count stays at 53 unless a later run states a
 neighbour that the route had to move.
