@@ -17,7 +17,11 @@ for the default draw and four seeds, each with its own output folder::
 
     signoff run signoff/winch_csa_1ghz_metal_eco.toml --only drc [--seed N] -j 1 --out DIR
 
-Run I-D2 screened seeds 1 to 33 to choose those four. The window of
+Run I-D2 screened seeds 1 to 33 to choose those four. Run I-D3 screened
+seeds 34 to 90 and run I-D4 drew six more seeds (36, 72, 35, 41, 50 and
+18) on the same ECO layout, rebuilt byte for byte by the next session
+(DEF MD5 prefix e67dba93f1c7202a), with the corrected window script
+(section 4). The window of
 column c and row r spans x from 9.72 c um and y from 9.12 r um.
 
 1 Windows of the ECO
@@ -54,46 +58,59 @@ Without ``--metal-only`` it stops on the ECO itself (exit 1)::
 
     drc_windows: no cell added between the two layouts
 
+The script was then corrected to walk every segment of each wire
+(``make metal-eco-windows``). It now lists the same 33 windows and 53
+nets as the trace, and names ``_045182_`` as a net with no wire::
+
+    drc_windows: 1 of the nets have no wire in build/metal_eco/final/winch_csa.def: _045182_
+    drc_windows: 0 added cells in 0 windows, 53 routed nets in 33 windows, 33 windows touched
+
+Its own test (``make drc-windows-test``, run in CI) gives it a small
+made-up layout with a ``*`` end, a segment across three windows, a RECT
+patch, a net with no wire and a comment line. The corrected script lists
+the 7 windows and 3 nets worked out by hand. The script of run I-D1
+listed 4 windows and 15 nets there, and the test failed on it.
+
 The table lists the 33 windows, the number of rerouted nets that cross
-each, whether the script found it, and the draws of run I-D1 that checked
-it.
+each, whether the script of run I-D1 found it, and the draws of runs I-D1
+and I-D4 that checked it.
 
 ======  ===  ====  =======  ================
 Column  Row  Nets  Script   Checked by
 ======  ===  ====  =======  ================
-0       0    2     yes      none
-0       1    1     yes      none
+0       0    2     yes      41
+0       1    1     yes      36
 0       2    1     no       9, 32, 4
-0       3    1     yes      9
+0       3    1     yes      9, 72
 1       0    13    yes      32
 1       1    16    yes      4
 1       2    5     yes      9
-1       3    7     yes      default, 32, 4
-1       4    1     yes      default, 32
-2       0    3     yes      9
-2       1    7     yes      9
+1       3    7     yes      default, 32, 4, 41, 18
+1       4    1     yes      default, 32, 36
+2       0    3     yes      9, 72
+2       1    7     yes      9, 36
 2       2    4     yes      9, 32, 4
-2       3    5     yes      default, 4
-2       4    2     yes      10, 32
+2       3    5     yes      default, 4, 36, 41
+2       4    2     yes      10, 32, 41, 50
 3       0    9     yes      32, 4
-3       1    25    yes      32
-3       2    8     yes      10
-3       3    11    yes      none
+3       1    25    yes      32, 36
+3       2    8     yes      10, 50
+3       3    11    yes      36
 3       4    3     yes      10
 4       1    3     yes      none
-4       2    1     yes      none
+4       2    1     yes      35
 4       3    3     yes      4
-4       4    4     yes      none
+4       4    4     yes      50
 5       1    2     no       none
 5       2    1     yes      10
-5       3    1     yes      none
-5       4    1     yes      none
-6       1    2     yes      none
+5       3    1     yes      18
+5       4    1     yes      72
+6       1    2     yes      72
 6       3    1     yes      32
-7       1    2     yes      9, 10
-7       2    1     no       9, 10
+7       1    2     yes      9, 10, 41
+7       2    1     no       9, 10, 36, 35, 41
 7       3    1     no       10, 4
-7       4    1     yes      9, 10, 32
+7       4    1     yes      9, 10, 32, 72
 ======  ===  ====  =======  ================
 
 2 Choice of seeds
@@ -148,31 +165,44 @@ The default draw printed::
 The five draws checked 128 of the 240 windows and 23 of the 33 ECO
 windows.
 
-4 Windows not checked
+4 Further draws
+===============
+
+Run I-D3 screened seeds 34 to 90 as in section 2, four at a time on the
+ECO layout. They drew seven of the ten windows that run I-D1 left open,
+all but 4,1, 5,1 and 5,3, which seed 18 of run I-D2 draws. A greedy
+choice gave seeds 36, 72, 35, 41 and 50, and seed 18 was added for
+window 5,3. The six full draws of run I-D4 ran side by side, each with
+``-j 1`` and its own output folder, and each cut exactly the windows of
+its screen. The table gives them in the order chosen, with the windows
+new among the six draws, the ECO windows that each added to the 23 of run
+I-D1, and the check's own time.
+
+=======  ======  =======  ============  ===  =======  ===========  =======
+Seed     Result  Counted  Stock class   New  New ECO  ECO checked  Minutes
+=======  ======  =======  ============  ===  =======  ===========  =======
+36       PASS    0        30,131        48   2        25           26.1
+72       PASS    0        29,471        38   2        27           27.2
+35       PASS    0        30,494        28   1        28           26.1
+41       PASS    0        29,276        16   1        29           29.0
+50       PASS    0        30,563        15   1        30           27.0
+18       PASS    0        31,069        9    1        31           25.4
+=======  ======  =======  ============  ===  =======  ===========  =======
+
+Every draw found the GDS equal to the database and no counted marker.
+The stock-class markers were not examined. Runs I-D1 and I-D4 together
+checked 31 of the 33 ECO windows, and the six draws of run I-D4 alone
+checked 154 of the die's 240 windows.
+
+5 Windows not checked
 =====================
 
-Ten ECO windows were checked by no draw of run I-D1. The table lists the
-nets that cross them and the screened seeds that draw them.
-
-======  ===  ====================================================  ===============
-Column  Row  Nets                                                  Screened seeds
-======  ===  ====================================================  ===============
-0       0    ``_021895_``, ``s_axil_wdata[3]``                     5, 19
-0       1    ``net4798``                                           none
-3       3    11 nets, among them ``eco_code_zero_0`` and           3, 5, 6, 14, 16,
-             ``eco_cpl_error_keep_1``                              17, 20, 27, 31
-4       1    ``net1096``, ``net5857``, ``net5884``                 none
-4       2    ``net1096``                                           none
-4       4    ``net4798``, ``net5855``, ``net5856``, ``net5883``    15, 28
-5       1    ``net5857``, ``net5884``                              none
-5       3    ``net1096``                                           18
-5       4    ``net5855``                                           11, 12, 16, 24
-6       1    ``net5857``, ``net5884``                              13, 14, 33
-======  ===  ====================================================  ===============
-
-Five further draws would check the six windows that screened seeds
-draw, for example seeds 5, 14, 15, 16 and 18. Windows 0,1, 4,1, 4,2 and
-5,1 were drawn by none of the 33 screened seeds. Window 4,1, which no
-draw of release 2.1 checked either, and window 5,1 lie more than half
-under a macro in release 2.1's map. The markers in the rules that stock
-blocks also break were not examined.
+Windows 4,1 and 5,1 were drawn by none of the 90 screened seeds. Both lie
+more than half under a macro in release 2.1's map, and no draw of release
+2.1 checked window 4,1 either. A draw takes 48 of the 240 windows, so 90
+draws that all miss one window would happen by chance with a probability
+of about 2 x 10^-9. The draw does not reach these two windows. They hold
+parts of ``net1096``, ``net5857`` and ``net5884``, which run past the
+macro to the port buffers, and they stay unchecked by the deck. The ECO
+stage's route check over the whole block and sign-off's comparison of the
+GDS with the database passed over them.
