@@ -516,6 +516,39 @@ The review found no fault in the logic of the change, its clocks, its
 resets, its scan chains or its metal-only rules. These cases are listed
 for release 2.2 in section 9.
 
+The five findings were then taken up on release 2.2's layout, which the
+next session rebuilt byte for byte. The table gives what landed for each
+and the run that shows it. Runs I are listed in the ECO record.
+
+====  ==============================================  ==============================================
+Case  Change                                          Cover and result
+====  ==============================================  ==============================================
+CE1   Six more draws chosen from 57 further           Run I-D4: every draw passes with no counted
+      screened seeds (36, 72, 35, 41, 50 and 18)      marker, and 31 of the 33 windows are checked.
+                                                      Windows 4,1 and 5,1, more than half under a
+                                                      macro, are drawn by none of 90 seeds and stay
+                                                      open.
+CE2   The window script walks every segment,          The script lists 33 windows and 53 nets on the
+      resolves ``*`` ends and RECT patches, and       ECO layout. Its test on a made-up layout runs
+      skips comment lines                             in CI and failed on the old script.
+CE3   The patch extends the four-state bench, and     33 checks pass on the ECO's final netlist
+      the ECO's own checks take it from the           and on the patched RTL: ``ERROR`` reads a
+      patched copy: one return carries a non-zero     known 0, then 8, then 0. On release 2.1's
+      status, and ``ERROR`` is read after reset,      netlist the read after the completion fails.
+      after the completion and after a write of 8
+CE4   A ``tap`` line records the driver's master      ``make metal-eco-tap-faults``: the stage
+      and the cone's registers, macros and ports      stops on ``_021896_`` (its cone reaches
+      of each numbered tap, and the stage stops on    ``s_axil_arvalid``) and on the list without
+      a mismatch or on a number with no tap line      the tap line. All six taps match on the
+                                                      rebuilt layout.
+CE5   The stage marks each changed net new, cut or    On the ECO layout one of the 18 extended nets
+      extended, and ``scripts/eco_wires.py``          keeps its whole start wire and 15 keep all
+      reports how much of each start wire was kept.   shapes but one. ``_021895_`` keeps 1 of 30 and
+      The plan now says the router may rip such a     the scan net of ``spare_i00_sdff_0`` 2 of 7,
+      net up.                                         as the review found. Timing passed in the
+                                                      release runs.
+====  ==============================================  ==============================================
+
 9 Checked and found sound
 =========================
 
