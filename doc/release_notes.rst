@@ -41,18 +41,28 @@ alone.
 ------------
 
 ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
-52f04b6 beside the locked limits rebuilt release 2.1's final DEF byte for
-byte, applied the ECO and signed it off. The 1.0 GHz ECO configuration
-passed with 32 checks (runs I-S3 and I-R1). The 900 MHz ECO configuration passed with 32 checks too (run I-R2),
-and the project's own checks passed on the ECO layout.
+9008d8c beside the locked limits rebuilt release 2.1's final DEF byte for
+byte, applied the ECO and signed it off. Both ECO configurations passed
+with 32 checks (runs I-S4, I-R3 and I-R4), and the project's own checks
+passed on the ECO layout. The four-state bench of the ECO reads ``ERROR``
+as a known 0 after reset, 8 after a failing completion and 0 after the
+clear. Release 2.1's own sign-off, run again after the configurations
+were split, passed at both grades with its earlier figures (run I-B1).
+
+The ECO stage checks each tap named by a synthesis number against its
+recorded driver and fan-in cone, and reports how much of each extended
+net's start wire the route kept. The first release run of 2.2 (runs I-S3,
+I-R1 and I-R2 at commit 52f04b6) came before these checks and the
+extended benches.
 
 1.4 Known limits
 ----------------
 
-Release 2.1's limits hold. Ten DRC windows of the rerouted nets were not
-checked (``runs/drc_coverage_2_2.rst``), ten changed-line mutants are not
-yet answered, and release 2.1's sign-off after the configuration split
-was not run again.
+Release 2.1's limits hold with the same figures. DRC windows 4,1 and
+5,1, which hold rerouted wire under the edge of a macro, are drawn by no
+screened seed (``runs/drc_coverage_2_2.rst``). Two changed-line mutant
+survivors rest on an argument, not a proof
+(``tests/eco/cpl_error_mutants.rst``).
 
 2 Release 2.1
 =============

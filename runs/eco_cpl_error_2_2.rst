@@ -125,6 +125,37 @@ I-D1    DRC of the rerouted nets          default draw and four seeds, no counte
                                           (``drc_coverage_2_2.rst``)
 I-W1    new paths after the run           ``make metal-eco-paths`` on the parasitics of run I-S1
 I-M1    mask list                         ``make metal-eco-masks``: ten masks
+I-B1    release 2.1 after the split       ``make signoff-base SIGNOFF_ARGS=--release`` on a clean
+                                          checkout of 2e910bb beside the lock, empty home folder,
+                                          70 min: both grades ``SIGNOFF PASS``, 31 checks, with
+                                          the figures of runs H-R5 and H-R6
+I-U1    changed-line mutants              ``make metal-eco-mutants``, seed 1: 17 of 26 caught;
+                                          the new length phase catches mutant 21
+I-U2    survivor proofs                   ``make metal-eco-mutant-proofs``: seven survivors
+                                          proved equal, mutant 21 left unproven as it must be;
+                                          a per-bit proof of mutants 11 and 19 had not ended
+                                          after 20 min and was stopped
+I-L2    ECO stage with tap lines          all six taps match, 53 nets, DEF equal to run I-L1's
+                                          (MD5 prefix e67dba93f1c7202a); wire report of the 18
+                                          extended nets (``reports/wires.txt``)
+I-T1    tap faults                        ``make metal-eco-tap-faults``: the stage stops on both
+I-X1    four-state bench with ``ERROR``   33 checks pass on the ECO's final netlist and on the
+                                          patched RTL; 1 of 33 fails on release 2.1's netlist
+I-D3    DRC seed screen                   seeds 34 to 90 (``drc_coverage_2_2.rst``)
+I-D4    DRC of the open windows           seeds 36, 72, 35, 41, 50 and 18: no counted marker,
+                                          31 of 33 windows checked with run I-D1
+I-C1    CI                                ``.ci/run`` at 6daeb3b in a fresh clone, environment
+                                          cleared but the search path: 16 steps pass in 9 min
+I-S4    clean checkout to GDS,            ``make signoff SIGNOFF_ARGS=--release`` at 9008d8c beside
+        views, release runs               the lock, empty home folder, 80 min: both DEFs equal
+                                          to runs I-S3 and I-L2, own checks pass, the four-state
+                                          bench with its three ``ERROR`` reads among them
+I-R3    release sign-off, 1.0 GHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
+I-R4    release sign-off, 900 MHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
+I-W2    port register spread              ``make worst-paths`` on the ECO layout and the
+                                          parasitics of run I-R3
+I-N1    drop per rail                     ``make ir-rail-estimate`` on the ECO layout with the
+                                          powers of runs I-R3 and I-R4
 ======  ================================  =========================================================
 
 5 Checks seen failing
@@ -135,7 +166,13 @@ database lacks (``eco/fault_missing_name.changes``), a name that finds two
 objects (``eco/fault_ambiguous_name.changes``), a router marker left
 after the repair (``eco/fault_route_marker.tcl``), a moved neighbour
 (``eco/fault_moved_neighbour.tcl``) and held neighbours
-(``eco/fault_held_neighbours.tcl``). The mask list was seen failing on a
+(``eco/fault_held_neighbours.tcl``). The tap check stopped the stage on a
+shifted synthesis number and on a number with no tap line (run I-T1),
+the wire report on a net that the DEF lacks and on an unknown kind, and
+the corrected DRC window script's test on the script of run I-D1. The
+four-state bench's read after the failing completion failed on release
+2.1's netlist (run I-X1), and the survivor proof left mutant 21 unproven.
+The mask list was seen failing on a
 poly shape, an unknown layer and a missing top cell. The equivalence check
 failed on the first change list (run I-E1), and sign-off failed in runs
 I-S1 and I-S2 for the reasons in section 4.
@@ -146,24 +183,35 @@ I-S1 and I-S2 for the reasons in section 4.
 The equivalence check of the ECO netlist runs only with the two used spare
 flops renamed to their RTL registers (``eco/cpl_error.registers``),
 because the checker pairs registers by name and was undecided without it.
-The spare island table (``runs/spare_islands.rst``) was not generated
-again for the ECO layout, so it still lists the 22 used cells as free.
-The static drop per rail was not estimated again for the ECO layout, since
-the change adds no cell and sign-off's ``ir`` check ran in run I-S1.
+Mutants 11 and 19 widen a register whose extra bit the proof cannot pair,
+so they rest on the argument in ``tests/eco/cpl_error_mutants.rst``. DRC
+windows 4,1 and 5,1 are drawn by no screened seed and stay unchecked. The
+stock-class DRC markers were not examined.
 
 7 Release run
 =============
 
-Run I-S3 printed these lines for the 1.0 GHz configuration (run I-R1),
-and the 900 MHz configuration ended the same way (run I-R2)::
+Run I-S4 printed these lines for the 1.0 GHz configuration (run I-R3),
+and the 900 MHz configuration ended the same way (run I-R4)::
 
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  rebuilt      17 of 17 items passed, 4 s
-    PASS  equiv        6 of 6 items passed, 214 s
-    PASS  frozen       3 of 3 items passed, 231 s
-    PASS  drc          3 of 3 items passed, 614 s
+    PASS  rebuilt      17 of 17 items passed, 2 s
+    PASS  frozen       3 of 3 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 244 s
+    PASS  drc          3 of 3 items passed, 559 s
     PASS  goals        13 of 13 items passed, 0 s
-    PASS  faults       20 of 20 items passed, 572 s
+    PASS  faults       20 of 20 items passed, 588 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS winch_csa_1ghz_metal_eco: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS winch_csa_metal_eco: 32 passed; not applicable: antenna, levels
+
+The own checks on the ECO layout ended with the four-state bench's new
+reads::
+
+    PASS ERROR after reset: read 0x00000000, expected 0x00000000 under mask 0x0000000f
+    PASS ERROR after a completion with a non-zero code: read 0x00000008, expected 0x00000008 under mask 0x0000000f
+    PASS ERROR after the clear: read 0x00000000, expected 0x00000000 under mask 0x0000000f
+    33 passed, 0 failed
+
+Runs I-R1 and I-R2 of commit 52f04b6 ended the same way, before the
+fixes of the review's findings.

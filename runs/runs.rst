@@ -322,10 +322,14 @@ H-R6    release sign-off          +152.6    0         +9.5                0     
 =================================
 
 The table gives the figures of release 2.1 (runs H-S3, H-N1 and H-N2) and
-of release 2.2, the metal-only ECO layout, from the working-tree sign-off
-run I-S1 at each grade (``eco_cpl_error_2_2.rst``). Timing is at SS for
-setup and shift, hold at FF and SS. The per-rail drop and the port
-register spread were not measured again on the ECO layout.
+of release 2.2, the metal-only ECO layout, from the release runs I-R3 and
+I-R4 of run I-S4 and the rail estimate I-N1 (``eco_cpl_error_2_2.rst``).
+Timing is at SS for setup and shift, hold at FF and SS. The spread of the
+port registers about the mean clock arrival was not measured again: the
+ECO reroutes no clock net, and the register and macro clock arrivals that
+run I-W2 reads from run I-R3's parasitics equal release 2.1's (``clk``
+registers 259.4 ps on average, 252.7 to 272.9 ps, ``s_axil_aclk``
+registers 185.5 ps, 183.1 to 187.2 ps).
 
 =================================  ============  ============  ============  ============
 Figure                             2.1, 1.0 GHz  2.2, 1.0 GHz  2.1, 900 MHz  2.2, 900 MHz
@@ -336,7 +340,7 @@ hold slack at SS                   +25.1 ps      +24.8 ps      +25.1 ps      +24
 shift setup slack at SS            +226.0 ps     +226.0 ps     +281.0 ps     +281.0 ps
 port registers from the mean       9.7 ps        not measured  9.7 ps        not measured
 static drop, sign-off, VDD         2.04%         2.04%         1.88%         1.88%
-static drop, per rail, worst       2.63%         not measured  2.42%         not measured
+static drop, per rail, worst       2.63%         2.63%         2.42%         2.42%
 power at SS (estimate)             70.35 mW      70.35 mW      64.75 mW      64.75 mW
 cells in the layout                57,605        57,605        57,605        57,605
 spare cells free                   1,232         1,210         1,232         1,210
@@ -345,8 +349,9 @@ standard-cell area (sign-off)      8,582.5 um2   8,582.5 um2   8,582.5 um2   8,5
 wire length                        370,166 um    370,483 um    370,166 um    370,483 um
 =================================  ============  ============  ============  ============
 
-The ECO adds 317 um of wire and moves no whole-block figure by more than
-0.3 ps. Its new paths are timed one by one in ``eco_cpl_error_2_2.rst``.
+Run I-B1, release 2.1's own sign-off after the configurations were
+split, gave its sign-off figures of the table again. The ECO adds 317 um
+of wire and moves no whole-block figure by more than 0.3 ps. Its new paths are timed one by one in ``eco_cpl_error_2_2.rst``.
 Runs I are those of release 2.2, listed in that record.
 
 3 Release 2.1 against release 2.0

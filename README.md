@@ -88,41 +88,43 @@ runs, and why setup gained 23 ps on release 2.0, are in
 Release 2.2 adds `ERROR.CPL_ERROR` (bit 3 of 0x00C) to release 2.1's
 layout in metal and vias alone, by rewiring 22 spare cells
 ([`doc/eco_cpl_error.rst`](doc/eco_cpl_error.rst),
-[`runs/eco_cpl_error_2_2.rst`](runs/eco_cpl_error_2_2.rst)). `make signoff`
+[`runs/eco_cpl_error_2_2.rst`](runs/eco_cpl_error_2_2.rst)); the spare
+cells left free are in [`runs/spare_islands_2_2.rst`](runs/spare_islands_2_2.rst). `make signoff`
 rebuilds release 2.1's database, applies the ECO, builds its GDS and views
 and signs it off with `signoff/winch_csa_1ghz_metal_eco.toml` and
 `signoff/winch_csa_metal_eco.toml`; `make signoff-base` signs off release
-2.1. On a clean checkout of commit 52f04b6 beside the locked limits, with
-an empty home folder, `make signoff SIGNOFF_ARGS=--release` rebuilt
-release 2.1's final DEF byte for byte (MD5 prefix 3c128f59bfdeb910) and
-the 1.0 GHz ECO configuration ended `SIGNOFF PASS` with 32 checks passed,
-`frozen` keeping base layers, pins and outline, and the goals met: no
-cell added, removed, resized or moved, 53 nets rerouted (run I-S3,
-release run I-R1). The 900 MHz ECO configuration passed too, with 32 checks (release run I-R2), and the project's own checks passed on the ECO layout. Release 2.2
-is signed off at both grades; release 2.1 stays buildable with `make
-signoff-base`. Open for release 2.2:
+2.1. On a clean checkout of commit 9008d8c beside the locked limits,
+with an empty home folder, `make signoff SIGNOFF_ARGS=--release` rebuilt
+release 2.1's final DEF byte for byte (MD5 prefix 3c128f59bfdeb910),
+applied the ECO and ended `SIGNOFF PASS` with 32 checks passed in both
+ECO configurations, `frozen` keeping base layers, pins and outline, and
+the goals met: no cell added, removed, resized or moved, 53 nets
+rerouted (run I-S4, release runs I-R3 and I-R4, 80 minutes). The
+project's own checks passed on the ECO layout, the four-state bench
+among them with its reads of `ERROR` after reset, after a failing
+completion and after the clear. Release 2.2 is signed off at both
+grades. Release 2.1 was signed off again after the split of the sign-off
+configurations, as a release run of `make signoff-base` on a clean
+checkout, with unchanged figures (run I-B1), and CI passed in a fresh
+clone (run I-C1). The review's five findings on checking (design review,
+section 8) each have their test or run. Open for release 2.2:
 
-- Release 2.1's sign-off after the split of the sign-off configurations
-  was not run again (`make signoff-base`), and CI with the patched copy's
-  function checks was not run in a fresh clone.
-- Ten of the 33 DRC windows that hold the rerouted nets were not checked
-  by the five draws run (run I-D1,
-  [`runs/drc_coverage_2_2.rst`](runs/drc_coverage_2_2.rst)); four of them
-  were drawn by none of 33 screened seeds.
-- Ten of 26 mutants of the patch's changed lines survive the patched bench
-  and are not yet answered
-  ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst));
-  one, a clear of `ERROR` by a write to another register, is a gap in the
-  bench.
-- The ECO plan was reviewed after the run, not before it (design review,
-  section 8). Its five findings on checking, CE1 to CE5, are open and have
-  no test or run yet.
+- DRC windows 4,1 and 5,1, which hold rerouted wire and lie more than
+  half under a macro, were drawn by none of 90 screened seeds. The other
+  31 of the 33 windows passed in eleven draws (runs I-D1 and I-D4,
+  [`runs/drc_coverage_2_2.rst`](runs/drc_coverage_2_2.rst)).
+- Of the 26 mutants of the patch's changed lines, 17 are caught, seven
+  survivors are proved equal to the patched RTL, and two (11 and 19,
+  which widen a register) rest on an argument alone
+  ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst)).
+- The ECO plan was reviewed after the run, not before it.
 - The equivalence check of the ECO netlist needs the two used spare flops
   renamed to their RTL registers (`make metal-eco-equiv`).
-- Release 2.1's open items below hold for 2.2: hold at FF is +9.5 ps
-  (run I-R1), the nine DRC windows of release 2.1 stay unchecked, the
-  timing model's optimism on `rtn_` and `scan_in` was not measured again
-  on release 2.2's views, and the two survivors caught only outside
+- Release 2.1's open items below hold for 2.2 with the same figures: hold
+  at FF is +9.5 ps (run I-R3), the nine DRC windows of release 2.1 stay
+  unchecked, the timing model is 7.3 ps optimistic on `rtn_valid` setup,
+  6.3 ps on `rtn_data` setup and 5.5 ps on `scan_in` hold on release
+  2.2's views (run I-S4), and the two survivors caught only outside
   sign-off's runs are unchanged.
 
 Release 2.1 is signed off at both grades. `make signoff
@@ -215,7 +217,7 @@ runs.
 | 1.2 | 4438921 | `v1.2` | `make eco-signoff` (release 1.1, then the ECO) | runs F-S3, F-R2 |
 | 2.0 | 57fa8f7 | `v2.0` | `make signoff` | runs G-S5, G-R1, G-R2 |
 | 2.1 | 8faf3f6 | `v2.1` | `make signoff` at 8faf3f6, `make signoff-base` later | runs H-S6, H-R5, H-R6 |
-| 2.2 (current) | 52f04b6 | `v2.2` | `make signoff` (release 2.1, then the metal-only ECO) | runs I-S3, I-R1, I-R2 |
+| 2.2 (current) | 9008d8c | `v2.2` | `make signoff` (release 2.1, then the metal-only ECO) | runs I-S4, I-R3, I-R4 |
 
 For release 2.0, run G-T1 rebuilt only the synthesis of releases 1.1 and
 1.2 (commits e594b7f and 4438921, for 1.2 the patched copy) in folders
