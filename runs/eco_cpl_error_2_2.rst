@@ -152,8 +152,12 @@ I-S4    clean checkout to GDS,            ``make signoff SIGNOFF_ARGS=--release`
                                           bench with its three ``ERROR`` reads among them
 I-R3    release sign-off, 1.0 GHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
 I-R4    release sign-off, 900 MHz         ``SIGNOFF PASS``, 32 checks, lock and record compared
-I-W2    port register spread              ``make worst-paths`` on the ECO layout and the
+I-W2    clock arrivals                    ``make worst-paths`` on the ECO layout and the
                                           parasitics of run I-R3
+I-W3    port register spread              ``make worst-paths`` with the port registers' spread,
+                                          on release 2.1 (parasitics of run I-B1) and on the
+                                          ECO layout (run I-R3): 9.7 ps on ``clk`` in both,
+                                          2.3 ps on ``s_axil_aclk``
 I-N1    drop per rail                     ``make ir-rail-estimate`` on the ECO layout with the
                                           powers of runs I-R3 and I-R4
 ======  ================================  =========================================================

@@ -325,11 +325,13 @@ The table gives the figures of release 2.1 (runs H-S3, H-N1 and H-N2) and
 of release 2.2, the metal-only ECO layout, from the release runs I-R3 and
 I-R4 of run I-S4 and the rail estimate I-N1 (``eco_cpl_error_2_2.rst``).
 Timing is at SS for setup and shift, hold at FF and SS. The spread of the
-port registers about the mean clock arrival was not measured again: the
-ECO reroutes no clock net, and the register and macro clock arrivals that
-run I-W2 reads from run I-R3's parasitics equal release 2.1's (``clk``
-registers 259.4 ps on average, 252.7 to 272.9 ps, ``s_axil_aclk``
-registers 185.5 ps, 183.1 to 187.2 ps).
+port registers about the mean clock arrival comes from run I-W3, which
+timed release 2.1's layout on the parasitics of run I-B1 and the ECO
+layout on those of run I-R3 with the same script. The ECO reroutes no
+clock net, and the register and macro clock arrivals are those of
+release 2.1 (``clk`` registers 259.4 ps on average, 252.7 to 272.9 ps).
+The two used spare flops count as port registers in 2.2, one more on
+each clock.
 
 =================================  ============  ============  ============  ============
 Figure                             2.1, 1.0 GHz  2.2, 1.0 GHz  2.1, 900 MHz  2.2, 900 MHz
@@ -338,7 +340,7 @@ setup slack at SS                  +88.5 ps      +88.5 ps      +152.6 ps     +15
 hold slack at FF                   +9.5 ps       +9.5 ps       +9.5 ps       +9.5 ps
 hold slack at SS                   +25.1 ps      +24.8 ps      +25.1 ps      +24.8 ps
 shift setup slack at SS            +226.0 ps     +226.0 ps     +281.0 ps     +281.0 ps
-port registers from the mean       9.7 ps        not measured  9.7 ps        not measured
+port registers from the mean       9.7 ps        9.7 ps        9.7 ps        9.7 ps
 static drop, sign-off, VDD         2.04%         2.04%         1.88%         1.88%
 static drop, per rail, worst       2.63%         2.63%         2.42%         2.42%
 power at SS (estimate)             70.35 mW      70.35 mW      64.75 mW      64.75 mW

@@ -339,6 +339,23 @@ close $summary
 # Arrivals are taken midway between early and late, as the port budgets take
 # them, with the SDC's helper. Macros are no registers of its mean, so each
 # macro clock pin is given against the mean of its clock.
+# Port registers: the first register of each input port and the last of
+# each output port, whose spread about the mean the port budgets allow for
+set port_registers [dict create]
+if {!$placed} {
+  set inputs [get_ports -filter "direction == input" {cmd_* ext_* cpl_* chan_* rtn_* s_axil_*}]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_ports s_axil_aclk]]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_ports s_axil_aresetn]]
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [[$path_end pin] instance]] 1
+  }
+  foreach path_end [find_timing_paths -to [get_ports -filter "direction == output" *] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set port_registers [get_full_name [[lindex [[$path_end path] pins] 0] instance]] 1
+  }
+}
+
 set clock_file [open $out_dir/clocks.txt w]
 puts $clock_file "Clock arrival at $corner on [file tail $spef] (ps)"
 foreach clock [expr {$placed ? {} : [all_clocks]}] {
@@ -352,6 +369,15 @@ foreach clock [expr {$placed ? {} : [all_clocks]}] {
   set latest [tcl::mathfunc::max {*}$times]
   puts $clock_file [format "%-9s registers %6d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f" \
     $name [dict size $pins] $mean $earliest $latest [expr {$latest - $earliest}]]
+  set port_gap 0.0
+  set port_count 0
+  dict for {pin corners} $pins {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      set port_gap [expr {max($port_gap, abs([lindex $corners 1] * 1e12 - $mean))}]
+      incr port_count
+    }
+  }
+  puts $clock_file [format "%-9s port registers %6d  within %5.1f ps of the mean" $name $port_count $port_gap]
 
   foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
                  [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "is_clock == 1"]] {
