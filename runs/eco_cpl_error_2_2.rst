@@ -146,6 +146,8 @@ I-D4    DRC of the open windows           seeds 36, 72, 35, 41, 50 and 18: no co
                                           31 of 33 windows checked with run I-D1
 I-C1    CI                                ``.ci/run`` at 6daeb3b in a fresh clone, environment
                                           cleared but the search path: 16 steps pass in 9 min
+I-C2    CI                                ``.ci/run`` at bc7a5f0 in a fresh clone, environment
+                                          cleared but the search path: 16 steps pass in 10 min
 I-S4    clean checkout to GDS,            ``make signoff SIGNOFF_ARGS=--release`` at 9008d8c beside
         views, release runs               the lock, empty home folder, 80 min: both DEFs equal
                                           to runs I-S3 and I-L2, own checks pass, the four-state
