@@ -65,6 +65,10 @@ EQUIV_JOB = sed -e 's|@TOP@|$(TOP)|g' \
                 tools/equiv.yaml.in
 EQUIV = cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
+# The checker's verdict lines, which a caller may read from the log
+EQUIV_EQUAL_LINE  = Verdict: EQUIVALENT
+EQUIV_DIFFER_LINE = Verdict: NOT-EQUIVALENT
+
 # ------------------------------------------------------------------------------
 # Layout (laypnr)
 # ------------------------------------------------------------------------------
