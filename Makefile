@@ -782,6 +782,37 @@ metal-eco-mutant-proofs:
 	  $(addprefix --model ,$(wildcard models/*.v)) --equal $(METAL_ECO_EQUAL) --differ $(METAL_ECO_DIFFER) \
 	  --jobs $(METAL_ECO_MUTANT_JOBS)
 
+# Mutants that widen a register leave a bit that the proof above cannot
+# pair. Each is synthesized instead, which proves its netlist equal to the
+# mutated RTL, and the netlist is checked against the unmutated copy with
+# registers free, so an extra register bit that never reaches an output
+# passes. Mutant 21, whose difference the bench shows, must fail. Mutant
+# 19's extra bit is read and may power up at 1, so it is left out.
+METAL_ECO_NETLIST_EQUAL  ?= 11
+METAL_ECO_NETLIST_DIFFER ?= 21
+MUTANT_EQUIV_DIR          = $(METAL_ECO_DIR)/mutant_equiv
+
+.PHONY: metal-eco-mutant-netlists
+
+metal-eco-mutant-netlists: $(METAL_ECO_LIST)
+	mkdir -p $(MUTANT_EQUIV_DIR)
+	status=0; \
+	for mutant in $(METAL_ECO_NETLIST_EQUAL) $(METAL_ECO_NETLIST_DIFFER); do \
+	  test -f $(METAL_ECO_MUTANTS_DIR)/$$mutant/rtl/files.f || { echo "mutant $$mutant: no copy, run make metal-eco-mutants"; exit 1; }; \
+	  $(MAKE) synth SYNTH_DIR=$(MUTANT_EQUIV_DIR)/synth_$$mutant RTL_LIST=$(METAL_ECO_MUTANTS_DIR)/$$mutant/rtl/files.f \
+	    > $(MUTANT_EQUIV_DIR)/synth_$$mutant.log 2>&1 || { echo "mutant $$mutant: synthesis failed"; exit 1; }; \
+	  $(MAKE) equiv RTL_LIST=$(METAL_ECO_LIST) SYNTH_DIR=$(MUTANT_EQUIV_DIR)/synth_$$mutant \
+	    EQUIV_NETLIST=$(MUTANT_EQUIV_DIR)/synth_$$mutant/$(TOP).v EQUIV_DIR=$(BUILD_REAL)/metal_eco/mutant_equiv/equiv_$$mutant \
+	    > $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log 2>&1; \
+	  verdict=undecided; \
+	  grep -q '$(EQUIV_EQUAL_LINE)' $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log && verdict=equal; \
+	  grep -q '$(EQUIV_DIFFER_LINE)' $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log && verdict=differ; \
+	  expected=$$(case " $(METAL_ECO_NETLIST_EQUAL) " in *" $$mutant "*) echo equal;; *) echo differ;; esac); \
+	  if [ $$verdict = $$expected ]; then echo "ok    mutant $$mutant: $$verdict"; \
+	  else echo "FAIL  mutant $$mutant: $$verdict, $$expected expected"; status=1; fi; \
+	done; \
+	test $$status -eq 0
+
 # The function checks of the ECO configuration, which need only the copy
 METAL_ECO_FUNCTION_OUT ?= $(BUILD)/signoff_metal_eco_function
 

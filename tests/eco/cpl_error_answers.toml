@@ -40,7 +40,7 @@ check  = "Equivalence proof (make metal-eco-mutant-proofs)."
 line   = "rtl/csr_axil.sv:83"
 change = "[3:0] to [4:0]"
 reason = "write_data[4] is loaded from the zero extension of s_axil_wdata[3:0], and neither pause nor error_clear reads it, because error_clear keeps the low four bits."
-check  = "Not checked. The equivalence proof leaves the unmatched write_data[4] free and ends with signals unproven, so only the argument stands."
+check  = "Synthesis proves its netlist equal to the mutated RTL, and the equivalence checker proves that netlist equal to the patched RTL with registers free (make metal-eco-mutant-netlists). The Yosys proof cannot pair write_data[4]."
 
 [[answer]]
 line   = "rtl/csr_axil.sv:283"
@@ -58,7 +58,7 @@ check  = "Equivalence proof (make metal-eco-mutant-proofs)."
 line   = "rtl/csr_axil.sv:221"
 change = "[3:0] to [4:0]"
 reason = "error[4] is cleared by the core reset and then keeps its value, because error_set[4] is 0 and ~error_clear is taken at five bits, where its bit 4 is 1. ERROR bit 4 reads error[4], since the 33-bit concatenation loses a bit of its zero field, so it reads 0 after the first core reset."
-check  = "Not checked. The equivalence proof leaves the unmatched error[4] free and ends with signals unproven, so only the argument stands."
+check  = "Not checked. The Yosys proof cannot pair error[4]. The equivalence checker on its synthesized netlist was inconclusive with registers free, since error[4] may power up at 1, and a run with both resets held for 16 ticks had not decided after 30 minutes. Only the argument stands."
 
 [[answer]]
 line   = "rtl/csr_axil.sv:320"
