@@ -60,8 +60,8 @@ extended benches.
 
 Release 2.1's limits hold with the same figures. DRC windows 4,1 and
 5,1, which hold rerouted wire under the edge of a macro, are drawn by no
-screened seed (``runs/drc_coverage_2_2.rst``). Two changed-line mutant
-survivors rest on an argument, not a proof
+screened seed (``runs/drc_coverage_2_2.rst``). One changed-line mutant
+survivor rests on an argument, not a proof
 (``tests/eco/cpl_error_mutants.rst``).
 
 2 Release 2.1

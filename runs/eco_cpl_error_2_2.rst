@@ -135,6 +135,9 @@ I-U2    survivor proofs                   ``make metal-eco-mutant-proofs``: seve
                                           proved equal, mutant 21 left unproven as it must be;
                                           a per-bit proof of mutants 11 and 19 had not ended
                                           after 20 min and was stopped
+I-U3    survivor netlists                 ``make metal-eco-mutant-netlists``: mutant 11's netlist
+                                          equal to the patched RTL, mutant 21's different;
+                                          mutant 19 inconclusive and left out
 I-L2    ECO stage with tap lines          all six taps match, 53 nets, DEF equal to run I-L1's
                                           (MD5 prefix e67dba93f1c7202a); wire report of the 18
                                           extended nets (``reports/wires.txt``)
@@ -189,8 +192,9 @@ I-S1 and I-S2 for the reasons in section 4.
 The equivalence check of the ECO netlist runs only with the two used spare
 flops renamed to their RTL registers (``eco/cpl_error.registers``),
 because the checker pairs registers by name and was undecided without it.
-Mutants 11 and 19 widen a register whose extra bit the proof cannot pair,
-so they rest on the argument in ``tests/eco/cpl_error_mutants.rst``. DRC
+Mutant 19 widens ``error`` by a bit that reads back in ``ERROR`` and
+may power up at 1, so neither proof decides it, and it rests on the
+argument in ``tests/eco/cpl_error_mutants.rst``. DRC
 windows 4,1 and 5,1 are drawn by no screened seed and stay unchecked. The
 stock-class DRC markers were not examined.
 

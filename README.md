@@ -113,10 +113,10 @@ section 8) each have their test or run. Open for release 2.2:
   half under a macro, were drawn by none of 90 screened seeds. The other
   31 of the 33 windows passed in eleven draws (runs I-D1 and I-D4,
   [`runs/drc_coverage_2_2.rst`](runs/drc_coverage_2_2.rst)).
-- Of the 26 mutants of the patch's changed lines, 17 are caught, seven
-  survivors are proved equal to the patched RTL, and two (11 and 19,
-  which widen a register) rest on an argument alone
-  ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst)).
+- Of the 26 mutants of the patch's changed lines, 17 are caught and
+  eight survivors are proved equal to the patched RTL. Mutant 19, which
+  widens `error` by a bit that may power up at 1, rests on an argument
+  alone ([`tests/eco/cpl_error_mutants.rst`](tests/eco/cpl_error_mutants.rst)).
 - The ECO plan was reviewed after the run, not before it.
 - The equivalence check of the ECO netlist needs the two used spare flops
   renamed to their RTL registers (`make metal-eco-equiv`).
