@@ -145,15 +145,10 @@ issue stage sees a paused queue fill and waits at it as at any full queue.
 -------------------------
 
 ``ERROR.CPL_ERROR`` (release 2.2) is bit 3 of the ``ERROR`` register in
-``csr_axil``, set by a completion with a non-zero ``code`` at the core edge
-that accepts it and cleared as the other bits are. It is built from spare
-cells as a metal-only ECO of release 2.1's layout, so its logic follows
-the cells at hand rather than synthesis. The capture register of write data
-bit 3 (AXI clock) and the flag (core clock) are spare flops, and the flag's
-set term takes the completion accept after ``tag_free_valid``'s hold
-buffers and the code bits at the inputs of the ``cpl_data`` port buffers.
-The ECO plan, "Winch-CSA release 2.2 completion error ECO", gives the
-cells, nets and timing.
+``csr_axil``. It is set at the core edge that accepts a completion with a
+non-zero ``code`` (``cpl_valid`` and ``cpl_ready`` high, ``cpl_data`` bits
+15:8 not zero) and cleared as the other bits are. Write data bit 3 is
+captured with bits 2:0 at the AXI edge that takes the write data.
 
 4 Sub-operation identifiers
 ===========================

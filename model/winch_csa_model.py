@@ -19,6 +19,8 @@ LENGTH_CODE      = 0xFF
 ERROR_SPURIOUS   = 0x1
 ERROR_EXT_TAG    = 0x2
 ERROR_LENGTH     = 0x4
+ERROR_CPL_ERROR  = 0x8
+ERROR_BITS       = 0xF
 
 CONTROL_PAUSE    = 0x1
 CHANNEL_PAUSE    = 0xFF00
@@ -144,7 +146,7 @@ class WinchCsaModel:
         self.issue_order = []
 
     def axi_reset(self):
-        # CONTROL and the counters sit in the core domain
+        # CONTROL, ERROR and the counters sit in the core domain
         pass
 
     def write_control(self, data, strobe):
@@ -219,6 +221,8 @@ class WinchCsaModel:
             self.error |= ERROR_LENGTH
             code = LENGTH_CODE
             fail_offset = min(fail_offset, PAGE_LIMIT - 1)
+        if code != 0:
+            self.error |= ERROR_CPL_ERROR
         self.completed += 1
         return completion_word(command.tag, code, fail_offset)
 
@@ -229,6 +233,16 @@ class WinchCsaModel:
 
     def clear_error(self, mask):
         self.error &= ~mask
+
+    def write_error(self, data, strobe):
+        # A completion accepted at the edge of the clear sets its bit again,
+        # so a caller applies such a clear before the command.
+        if strobe & 0x1:
+            self.error &= ~(data & ERROR_BITS)
+        return self.error
+
+    def read_error(self):
+        return self.error
 
     def counters(self):
         return {

@@ -41,6 +41,7 @@ module csr_axil (
   input  logic [3:0]  spurious_generation,
   input  logic [2:0]  spurious_channel,
   input  logic        completed,
+  input  logic        completion_error,
   input  logic        ext_tag_error,
   input  logic        length_error,
   input  logic        sweep_busy,
@@ -79,7 +80,7 @@ module csr_axil (
   logic        w_held;
   logic        ar_held;
   logic [11:0] write_address;
-  logic [2:0]  write_data;
+  logic [3:0]  write_data;
   logic        write_strobe;
   logic [7:0]  write_data_high;
   logic        write_strobe_high;
@@ -126,7 +127,7 @@ module csr_axil (
     if (aw_fire)
       write_address <= s_axil_awaddr;
     if (w_fire) begin
-      write_data        <= s_axil_wdata[2:0];
+      write_data        <= s_axil_wdata[3:0];
       write_strobe      <= s_axil_wstrb[0];
       write_data_high   <= s_axil_wdata[15:8];
       write_strobe_high <= s_axil_wstrb[1];
@@ -217,9 +218,9 @@ module csr_axil (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  logic [2:0]  error;
-  logic [2:0]  error_clear;
-  logic [2:0]  error_set;
+  logic [3:0]  error;
+  logic [3:0]  error_clear;
+  logic [3:0]  error_set;
   logic [16:0] spurious_info;
   logic        spurious_any;
 
@@ -274,12 +275,12 @@ module csr_axil (
   // A hardware set wins over a clear in the same cycle, and SPURIOUS_INFO then keeps the
   // return that set the bit again.
   assign spurious_any = spurious_count != 4'd0;
-  assign error_set    = {length_error, ext_tag_error, spurious_any};
-  assign error_clear  = (write_start && write_address == ADDR_ERROR && write_strobe) ? write_data : 3'b000;
+  assign error_set    = {completion_error, length_error, ext_tag_error, spurious_any};
+  assign error_clear  = (write_start && write_address == ADDR_ERROR && write_strobe) ? write_data : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (core_rst)
-      error <= 3'b000;
+      error <= 4'b0000;
     else
       error <= (error & ~error_clear) | error_set;
   end
@@ -316,7 +317,7 @@ module csr_axil (
       ADDR_ID:             read_value = ID_VALUE;
       ADDR_CONTROL:        read_value = {16'd0, channel_pause, 7'd0, pause};
       ADDR_STATUS:         read_value = {30'd0, idle, sweep_busy};
-      ADDR_ERROR:          read_value = {29'd0, error};
+      ADDR_ERROR:          read_value = {28'd0, error};
       ADDR_SPURIOUS_INFO:  read_value = {error[0], 14'd0, spurious_info};
       ADDR_ISSUED:         read_value = count_issued;
       ADDR_RETIRED:        read_value = count_retired;

@@ -479,6 +479,10 @@ module winch_csa #(
   // ==========================================================================
   // Registers
   // ==========================================================================
+  logic completion_error;
+
+  assign completion_error = cpl_valid && cpl_ready && (cpl_data[15:8] != 8'd0);
+
   csr_axil u_csr_axil (
     .clk                 (clk),
     .core_rst            (core_rst),
@@ -510,6 +514,7 @@ module winch_csa #(
     .spurious_generation (spurious_gen),
     .spurious_channel    (spurious_channel),
     .completed           (tag_free_valid),
+    .completion_error    (completion_error),
     .ext_tag_error       (ext_tag_error),
     .length_error        (length_error),
     .sweep_busy          (sweep_busy),

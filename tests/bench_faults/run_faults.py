@@ -181,7 +181,7 @@ FAULTS = {
     "trace_end_moved": {
         "patch": "trace_end_moved.patch",
         "run":   "+test=axi_regs",
-        "says":  r"port trace: run ended at cycle 3809, the released RTL's at 3810",
+        "says":  r"port trace: run ended at cycle 4987, the released RTL's at 4988",
     },
     "chan_data_without_fill": {
         "patch": "chan_data_without_fill.patch",

@@ -13,12 +13,16 @@ module xprop_tb;
   localparam int  COMMANDS        = 4;
   localparam int  PAGES           = 3;
   localparam int  RETURN_DELAY    = 5;
+  localparam int  STEPS           = 9;
   localparam int  SIGNALS         = 13;
   localparam real PERIOD_NS       = 1.111;
 
   localparam logic [11:0] REG_ID      = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_STATUS  = 12'h008;
+  localparam logic [11:0] REG_ERROR   = 12'h00C;
+
+  localparam logic [7:0]  ERROR_STATUS = 8'h03;
 
   // ==========================================================================
   // Design
@@ -216,9 +220,12 @@ module xprop_tb;
   // ==========================================================================
 
   // Each channel returns its page operations in order, RETURN_DELAY cycles
-  // after it took them, with status zero.
+  // after it took them. The first operation issued, page 0 of tag 1, returns
+  // ERROR_STATUS so that its command completes with that code; every other
+  // returns status zero.
   logic [13:0]  operation [8][$];
   longint       taken_at  [8][$];
+  logic [7:0]   status    [8][$];
   logic [7:0]   rtn_valid_seen;
   logic [7:0]   rtn_ready_seen;
   int           issued;
@@ -230,16 +237,18 @@ module xprop_tb;
         if (rtn_valid_seen[channel] && rtn_ready_seen[channel]) begin
           void'(operation[channel].pop_front());
           void'(taken_at[channel].pop_front());
+          void'(status[channel].pop_front());
           returned++;
         end
         if (chan_valid[channel] === 1'b1 && chan_ready[channel]) begin
           operation[channel].push_back(chan_data[64 * channel +: 14]);
           taken_at[channel].push_back(cycle);
+          status[channel].push_back(issued == 0 ? ERROR_STATUS : 8'd0);
           issued++;
         end
         if (operation[channel].size() > 0 && cycle - taken_at[channel][0] >= RETURN_DELAY) begin
           rtn_valid[channel]              = 1'b1;
-          rtn_data[32 * channel +: 32]    = {7'd0, 3'(channel), 8'd0, operation[channel][0]};
+          rtn_data[32 * channel +: 32]    = {7'd0, 3'(channel), status[channel][0], operation[channel][0]};
         end else begin
           rtn_valid[channel]              = 1'b0;
           rtn_data[32 * channel +: 32]    = '0;
@@ -254,14 +263,18 @@ module xprop_tb;
   // Commands and completions
   // ==========================================================================
 
-  logic cmd_ready_seen;
-  logic ext_ready_seen;
-  logic cmd_valid_seen;
-  logic ext_valid_seen;
-  logic cpl_valid_seen;
-  int   commands_sent;
-  int   extents_sent;
-  int   completions;
+  logic        cmd_ready_seen;
+  logic        ext_ready_seen;
+  logic        cmd_valid_seen;
+  logic        ext_valid_seen;
+  logic        cpl_valid_seen;
+  logic [31:0] cpl_data_seen;
+  logic        commands_open;
+  int          commands_sent;
+  int          extents_sent;
+  int          completions;
+  int          cpl_errors;
+  logic [31:0] cpl_error_word;
 
   always @(negedge clk) begin
     if (phase == TRAFFIC) begin
@@ -269,13 +282,18 @@ module xprop_tb;
         commands_sent++;
       if (ext_valid_seen && ext_ready_seen)
         extents_sent++;
-      if (cpl_valid_seen && cpl_ready)
+      if (cpl_valid_seen && cpl_ready) begin
         completions++;
+        if (cpl_data_seen[15:8] != 8'd0) begin
+          cpl_errors++;
+          cpl_error_word = cpl_data_seen;
+        end
+      end
 
       // One extent of PAGES pages a command, on tags 1, 2, 3 and so on
-      cmd_valid = commands_sent < COMMANDS;
+      cmd_valid = commands_open && commands_sent < COMMANDS;
       cmd_data  = {35'd0, 11'h015, 2'd1, 8'd0, 8'(commands_sent + 1)};
-      ext_valid = extents_sent < COMMANDS;
+      ext_valid = commands_open && extents_sent < COMMANDS;
       ext_data  = {8'(extents_sent + 1), 16'(PAGES - 1), 40'(64 * extents_sent)};
     end
     cmd_valid_seen = cmd_valid;
@@ -283,58 +301,109 @@ module xprop_tb;
     cmd_ready_seen = cmd_ready;
     ext_ready_seen = ext_ready;
     cpl_valid_seen = cpl_valid;
+    cpl_data_seen  = cpl_data;
   end
 
   // ==========================================================================
   // Register accesses
   // ==========================================================================
 
+  // One access at a time, in the order of the table. A read with a non-zero
+  // mask expects its data under the mask and the whole word known. The first
+  // ERROR read comes before any command is sent, so that it sees the flag as
+  // the reset left it.
+  typedef enum int {READ, WRITE, START, WAIT} access_t;
+
+  typedef struct {
+    access_t     kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    string       name;
+  } step_t;
+
+  step_t steps [STEPS] = '{
+    '{READ,  REG_ERROR,   32'h0000_0000, 32'h0000_000F, "ERROR after reset"},
+    '{START, 12'h000,     32'h0000_0000, 32'h0000_0000, "commands start"},
+    '{WRITE, REG_CONTROL, 32'h0000_0000, 32'h0000_0000, "CONTROL with PAUSE clear"},
+    '{READ,  REG_ID,      32'h0000_0000, 32'h0000_0000, "ID"},
+    '{READ,  REG_STATUS,  32'h0000_0000, 32'h0000_0000, "STATUS"},
+    '{WAIT,  12'h000,     32'h0000_0000, 32'h0000_0000, "all completions accepted"},
+    '{READ,  REG_ERROR,   32'h0000_0008, 32'h0000_000F, "ERROR after a completion with a non-zero code"},
+    '{WRITE, REG_ERROR,   32'h0000_0008, 32'h0000_0000, "ERROR clear of CPL_ERROR"},
+    '{READ,  REG_ERROR,   32'h0000_0000, 32'h0000_000F, "ERROR after the clear"}
+  };
+
   // A clk edge was also an s_axil_aclk edge when the AXI clock is high at the
   // falling edge that follows it.
-  logic       axi_edge;
-  logic       arvalid_seen;
-  logic       arready_seen;
-  logic       awvalid_seen;
-  logic       awready_seen;
-  logic       wvalid_seen;
-  logic       wready_seen;
-  logic       rvalid_seen;
-  logic       bvalid_seen;
-  int         reads_sent;
-  int         reads_done;
-  int         writes_done;
-  logic       write_started;
+  logic        axi_edge;
+  logic        arvalid_seen;
+  logic        arready_seen;
+  logic        awvalid_seen;
+  logic        awready_seen;
+  logic        wvalid_seen;
+  logic        wready_seen;
+  logic        rvalid_seen;
+  logic        bvalid_seen;
+  logic [31:0] rdata_seen;
+  int          step;
+  logic        step_started;
+  logic [31:0] step_data [STEPS];
+  int          reads_done;
+  int          writes_done;
   logic [31:0] id_read;
 
   always @(negedge clk) begin
     axi_edge = s_axil_aclk;
     if (phase == TRAFFIC && axi_edge) begin
       if (arvalid_seen && arready_seen)
-        reads_sent++;
-      if (rvalid_seen && s_axil_rready) begin
-        if (reads_done == 0)
-          id_read = s_axil_rdata;
-        reads_done++;
-      end
+        s_axil_arvalid = 1'b0;
       if (awvalid_seen && awready_seen)
         s_axil_awvalid = 1'b0;
       if (wvalid_seen && wready_seen)
         s_axil_wvalid = 1'b0;
-      if (bvalid_seen && s_axil_bready)
-        writes_done++;
 
-      // One write of CONTROL with PAUSE clear
-      if (!write_started) begin
-        s_axil_awvalid = 1'b1;
-        s_axil_awaddr  = REG_CONTROL;
-        s_axil_wvalid  = 1'b1;
-        s_axil_wdata   = 32'd0;
-        s_axil_wstrb   = 4'hF;
-        write_started  = 1'b1;
+      // Responses end the step
+      if (rvalid_seen && s_axil_rready) begin
+        step_data[step] = rdata_seen;
+        if (steps[step].address == REG_ID)
+          id_read = rdata_seen;
+        reads_done++;
+        step++;
+        step_started = 1'b0;
+      end
+      if (bvalid_seen && s_axil_bready) begin
+        writes_done++;
+        step++;
+        step_started = 1'b0;
       end
 
-      s_axil_arvalid = reads_sent < 2 && reads_done == reads_sent;
-      s_axil_araddr  = reads_sent == 0 ? REG_ID : REG_STATUS;
+      // Next step
+      if (step < STEPS && !step_started) begin
+        case (steps[step].kind)
+          READ: begin
+            s_axil_arvalid = 1'b1;
+            s_axil_araddr  = steps[step].address;
+            step_started   = 1'b1;
+          end
+          WRITE: begin
+            s_axil_awvalid = 1'b1;
+            s_axil_awaddr  = steps[step].address;
+            s_axil_wvalid  = 1'b1;
+            s_axil_wdata   = steps[step].data;
+            s_axil_wstrb   = 4'hF;
+            step_started   = 1'b1;
+          end
+          START: begin
+            commands_open = 1'b1;
+            step++;
+          end
+          WAIT: begin
+            if (completions == COMMANDS)
+              step++;
+          end
+        endcase
+      end
     end
     if (axi_edge) begin
       arvalid_seen = s_axil_arvalid;
@@ -345,6 +414,7 @@ module xprop_tb;
       wready_seen  = s_axil_wready;
       rvalid_seen  = s_axil_rvalid;
       bvalid_seen  = s_axil_bvalid;
+      rdata_seen   = s_axil_rdata;
     end
   end
 
@@ -360,10 +430,13 @@ module xprop_tb;
     commands_sent  = 0;
     extents_sent   = 0;
     completions    = 0;
-    reads_sent     = 0;
+    cpl_errors     = 0;
+    cpl_error_word = 'x;
+    commands_open  = 1'b0;
     reads_done     = 0;
     writes_done    = 0;
-    write_started  = 1'b0;
+    step           = 0;
+    step_started   = 1'b0;
     passed         = 0;
     failed         = 0;
 
@@ -425,9 +498,20 @@ module xprop_tb;
     result(completions == COMMANDS && returned == COMMANDS * PAGES && issued == COMMANDS * PAGES,
            $sformatf("traffic: %0d of %0d commands completed, %0d pages issued, %0d returned",
                      completions, COMMANDS, issued, returned));
-    result(reads_done == 2 && writes_done == 1 && id_read == 32'h5743_5341,
+    result(reads_done == 5 && writes_done == 2 && id_read == 32'h5743_5341,
            $sformatf("traffic: %0d reads and %0d writes answered, ID read 0x%08h",
                      reads_done, writes_done, id_read));
+
+    // Completion error flag
+    result(cpl_errors == 1 && cpl_error_word == {16'h0000, ERROR_STATUS, 8'h01},
+           $sformatf("traffic: %0d completions with a non-zero code, last 0x%08h, expected 1 of 0x%08h",
+                     cpl_errors, cpl_error_word, {16'h0000, ERROR_STATUS, 8'h01}));
+    for (int index = 0; index < STEPS; index++) begin
+      if (steps[index].mask != 32'd0)
+        result(!$isunknown(step_data[index]) && (step_data[index] & steps[index].mask) == steps[index].data,
+               $sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h",
+                         steps[index].name, step_data[index], steps[index].data, steps[index].mask));
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0)
