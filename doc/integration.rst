@@ -116,12 +116,18 @@ asserted alone, at any time. While the logic behind a port is in reset,
 the port shows no ``ready``. Section 6 of the interface datasheet gives
 the edges at which each port stops and resumes.
 
+``rst_n`` must stay low for at least three ``clk`` cycles, and
+``s_axil_aresetn`` for at least four ``s_axil_aclk`` cycles. A port can
+still transfer at the first three core edges or the first four AXI edges
+of a reset, so the sequencers, the FTL lookup block and the AXI master
+must still be in reset at those edges.
+
 A core reset alone empties every queue, frees every sub-operation and tag,
 drops every command in progress, and clears the control register and the
 counters. No core port accepts a transfer until the 64-cycle sweep of the
 counter banks after the release has ended. The AXI readies are low while
-the core is in reset, and an AXI access accepted before the core reset and
-not yet answered gets SLVERR.
+the core is in reset, and an AXI access that the core reset catches gets
+SLVERR (interface datasheet, section 6.2).
 
 An AXI reset alone resets only the AXI4-Lite handshake and response
 registers. An access in progress is abandoned and gets no response. The
@@ -140,8 +146,16 @@ get no completion.
 
 Budgets count from the mean clock arrival at the block's registers. Every
 core port is registered at its edge, and every ``ready`` output comes
-straight from a register. The table gives the input and output delay that
-the chip may use on each interface.
+straight from a register.
+
+``cpl_ready`` must not wait on ``cmd_ready`` or ``ext_ready``. A
+descriptor whose tag is busy waits for the completion of that tag
+(interface datasheet, section 4.1), so an FTL lookup block that takes
+completions only after its descriptor has been taken would deadlock the
+block.
+
+The table gives the input and output delay that the chip may use on each
+interface.
 
 ==================================  ===============  =========  ==========  ==========
 Ports                               Clock            Mode       1.0 GHz     900 MHz

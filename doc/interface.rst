@@ -129,7 +129,8 @@ Bits     Field         Meaning
 =======  ============  =====================================================
 
 An extent whose ``tag_echo`` differs from the tag of its command is used
-as if it matched, and sets ``ERROR.EXT_TAG``.
+as if it matched and sets ``ERROR.EXT_TAG``, also when it is dropped past
+the page limit (section 3.3).
 
 3.3 Page address walk
 ---------------------
@@ -272,14 +273,19 @@ The table gives the outcome wherever two requests can meet.
 ==========================================  ===============================================
 Case                                        Outcome
 ==========================================  ===============================================
-Two returns for one identifier, granted     The first retires and frees the identifier.
-in consecutive cycles (a duplicate)         The second is dropped as spurious.
+Two returns for one identifier              The one granted first retires and frees the
+                                            identifier. The other is dropped as
+                                            spurious. Which of the two ports of a bank
+                                            is granted first is not specified.
 Return after the identifier was freed and   For any of the 15 uses before the current
 reused                                      one, the generation differs, so the return
                                             is dropped as spurious.
-Issue write and lookup on one bank          The issue write takes the table port. A lookup
-                                            that has waited four cycles takes it instead,
-                                            and the issue waits one cycle.
+Issue write and lookup on one bank          The issue write takes the table port and the
+                                            lookup waits. After four such cycles since
+                                            the bank's last grant, a lookup takes the
+                                            table port in the next cycle, and the issue
+                                            waits one cycle. A lookup still waiting then
+                                            needs four more.
 Returns for one tag in one cycle, on        They merge in any order with the same result
 several channels                            (sum of counts, maximum code, minimum failing
                                             offset).
@@ -338,15 +344,16 @@ Offset   Name             Access  Reset        Fields
                                                bits 15:8 CHANNEL_PAUSE: bit 8+n pauses
                                                channel n (section 5.3)
 0x008    STATUS           RO      0x00000003   bit 0 SWEEP: counter clear after reset runs;
-                                               bit 1 IDLE: no command held and no
+                                               bit 1 IDLE: no descriptor or extent held,
+                                               no tag busy (section 4.1) and no
                                                sub-operation busy
 0x00C    ERROR            RW1C    0x00000000   bit 0 SPURIOUS, bit 1 EXT_TAG, bit 2 LENGTH,
                                                bit 3 CPL_ERROR from release 2.2
                                                (section 5.4)
 0x010    SPURIOUS_INFO    RO      0x00000000   first return dropped since ERROR.SPURIOUS
                                                was last clear: bits 9:0 subop_id,
-                                               13:10 generation, 16:14 channel,
-                                               bit 31 valid
+                                               13:10 generation, 16:14 port on which
+                                               the return came, bit 31 valid
 0x020    ISSUED           RO      0x00000000   page operations issued
 0x024    RETIRED          RO      0x00000000   returns retired
 0x028    SPURIOUS_COUNT   RO      0x00000000   returns dropped
@@ -355,16 +362,19 @@ Offset   Name             Access  Reset        Fields
 
 ``ERROR.LENGTH`` is set when a command exceeds 65,536 pages. Clearing
 ``ERROR.SPURIOUS`` also clears ``SPURIOUS_INFO``, which then captures the
-next dropped return.
+next dropped return. A completion that waits at ``cpl_`` keeps its tag
+busy, so ``STATUS.IDLE`` reads 0 until the completion is accepted.
 
 A write to ``ERROR`` with ``s_axil_wstrb[0]`` high clears each bit whose
 ``s_axil_wdata`` bit is 1. A bit written with 0, or with ``s_axil_wstrb[0]``
 low, keeps its value. The clear takes place at the core clock edge one
-cycle before the edge at which ``s_axil_bvalid`` rises for the write. A
-read of ``ERROR`` returns the register as it stands after the core clock
-edge three cycles before the edge at which ``s_axil_rvalid`` rises for the
-read. With ``s_axil_aclk`` rising at every second rising edge of ``clk``
-(section 2.2), this holds for every read and write that no reset meets.
+cycle before the edge at which ``s_axil_bvalid`` rises for the write.
+
+A read returns the register as it stands after the core clock edge three
+cycles before the edge at which ``s_axil_rvalid`` rises for the read. With
+``s_axil_aclk`` rising at every second rising edge of ``clk`` (section
+2.2), this and the timing of the clear hold for every read and write that
+no reset meets.
 
 A write to ``CONTROL`` sets ``PAUSE`` from ``s_axil_wdata[0]`` when
 ``s_axil_wstrb[0]`` is high, and ``CHANNEL_PAUSE`` from
@@ -470,14 +480,19 @@ AXI reset alone                                No change. A completion accepted 
                                                returns it.
 =============================================  ===========================================
 
-No completion is accepted from the fourth core edge after ``rst_n`` is
-first seen low until the sweep has ended, because ``cpl_valid`` is low
-meanwhile (section 6.1). The flag does not change the completion, the
-counters or any other register, and the ports, latency and throughput are
-those of release 2.1.
+No completion is accepted from the fourth edge of a core reset until the
+sweep has ended, because ``cpl_valid`` is low meanwhile (section 6.1). The
+flag does not change the completion, the counters or any other register,
+and the ports, latency and throughput are those of release 2.1.
 
 6 Resets
 ========
+
+``rst_n`` must stay low for at least three ``clk`` cycles, and
+``s_axil_aresetn`` for at least four ``s_axil_aclk`` cycles. The port
+registers can still transfer at the first edges of a reset (sections 6.1
+and 6.2), so the sequencers, the FTL lookup block and the AXI master,
+which share these resets, must still be in reset at those edges.
 
 6.1 Core reset
 --------------
@@ -489,19 +504,22 @@ registers (every ``ready`` and ``valid`` output, the AXI readies too)
 enter reset first and leave it last. The rest of the core enters reset two
 cycles after them and leaves it two cycles before them.
 
-Counting core edges after the edge at which ``rst_n`` is first seen low,
+Counting the first core edge that sees ``rst_n`` low as one,
 ``cmd_ready``, ``ext_ready`` and ``rtn_ready`` may still be high at the
-first three edges. A transfer taken at one of those edges is discarded by
-the reset. From the fourth edge no core port shows ``ready`` or ``valid``.
+first three edges, and so may ``chan_valid`` and ``cpl_valid``. A transfer
+into the block at one of those edges is discarded by the reset, and a page
+operation or completion taken from the block there is one from before the
+reset. From the fourth edge no core port shows ``ready`` or ``valid``.
 
 A core reset empties every queue, frees every sub-operation and tag,
 drops every command in progress, restarts allocation at identifier 0 with
 generation 0, and clears the control register and the counters. After its
 release the block clears the counter banks in a 64-cycle sweep. No core
 port accepts a transfer until the sweep ends, and ``STATUS.SWEEP`` is set
-meanwhile. ``cmd_ready``, ``ext_ready`` and ``rtn_ready`` are high after
-the 72nd core edge after ``rst_n`` rises, or the 73rd where the rise falls
-in the synchroniser's sampling window.
+meanwhile. Counting the first core edge that sees ``rst_n`` high as one,
+``cmd_ready``, ``ext_ready`` and ``rtn_ready`` are high after the 72nd
+edge, or after the 73rd where the rise falls in the synchroniser's
+sampling window.
 
 The sequencers and the FTL lookup block share the core reset. They must
 drop every page operation, return and extent from before the reset. A
@@ -513,19 +531,25 @@ with the same identifier and generation.
 
 ``s_axil_aresetn`` enters through its own synchroniser and two flops in
 the ``s_axil_aclk`` domain. It resets only the AXI4-Lite handshake and
-response registers. An access in progress is abandoned and gets no
-response. A write whose data the core had taken before the reset has
-taken effect. The command path keeps running, and the registers keep
+response registers. Counting the first ``s_axil_aclk`` edge that sees
+``s_axil_aresetn`` low as one, the AXI readies may still be high at the
+first three edges, and an access taken there is abandoned.
+``s_axil_bvalid`` and ``s_axil_rvalid`` may still be high at the first
+four. An access in progress is abandoned as well, and no response is given
+after the fourth edge. A write whose data the core had taken has taken
+effect, and the core can still take the data of a write taken at the
+first two edges. The command path keeps running, and the registers keep
 their values.
 
-While the core is in reset, the AXI readies are low. They fall at the
-first ``s_axil_aclk`` edge after the core port registers enter reset (core
-edge 3 or 4 after ``rst_n`` falls), still before the rest of the core
-enters reset. They rise again at the first ``s_axil_aclk`` edge after the
-core port registers leave reset (core edge 9 or 10 after ``rst_n``
-rises), so the register file can be read during the sweep. An access that
-was accepted before a core reset and not yet answered is answered with
-SLVERR, and a read then returns zero.
+While the core is in reset, the AXI readies are low. Counting core edges
+as in section 6.1, they fall at edge 3 or 4, whichever is an
+``s_axil_aclk`` edge, still before the rest of the core enters reset.
+They rise again at edge 9 or 10 after the release, whichever is an
+``s_axil_aclk`` edge, so the register file can be read during the sweep.
+A response that has not risen by the second edge of the reset is SLVERR,
+and a read then returns zero. A write whose address or data alone was
+taken before the AXI readies fall is answered SLVERR, with no effect, once
+its other half is taken.
 
 6.3 First access after a reset
 ------------------------------
