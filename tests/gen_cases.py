@@ -292,6 +292,12 @@ def workload():
         pages += size
     case.commands(commands)
     case.counters()
+
+    # retire rate, one-extent commands on the tags of counter bank 2, a page
+    # in four failing
+    case.begin_phase()
+    case.commands(long_commands(rng, 1800, TagPicker(rng, 16, range(2, 256, 4)), 1, 301, 501, 0.25))
+    case.counters()
     return case
 
 
