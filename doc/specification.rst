@@ -76,7 +76,7 @@ Unit                  Function                                             Memor
                       arbiter, lookup, generation per identifier and
                       its check, free
 ``return_xbar``       four lookup lanes of six entries, out-of-order                     7,000
-                      selection, merge per tag
+                      selection, merge per tag, wide merge
 ``counter_bank`` x4   read-modify-write with one-cycle forward, zero       CB0 to CB3    7,000
                       test, reset sweep
 ``completion_queue``  four bank queues, round-robin to ``cpl_``                          1,500
@@ -212,8 +212,8 @@ Cycle  Stage
 0      return written into its port skid
 1      table slot granted, table address taken by the sub-operation bank
 2      parent tag, page offset and status registered in the lookup lane
-3      entries of one tag merged at the counter bank, merged request and
-       bank read address registered
+3      entries of one tag taken and merged at the counter bank, merged
+       request and bank read address registered
 4      count, error code and offset updated and written back, forward
        register loaded, completion queued
 5      completion registered at the ``cpl_`` port, ``cpl_valid`` high
@@ -261,23 +261,55 @@ minimum merge.
 Each counter bank updates one tag per cycle. In-order lanes would block
 behind a head whose bank is busy, and one-page commands on random tags
 would then retire only about 2.4 returns per cycle. Each lane therefore
-holds six entries and may send any entry whose counter bank takes it. Each
-counter bank chooses one tag among the entries offered in all four lanes
-and merges all offered entries of that tag.
+holds six entries and may send any entry whose counter bank takes it. A
+lane is two halves of three entries, and a new entry goes to the half with
+more free entries (the lower half on a tie).
+
+Each counter bank chooses the tag of the oldest entry of one lane, taking
+the lanes in round-robin order, and takes the oldest entry of that tag from
+each half of every lane, up to eight entries. When every command in flight
+belongs to one counter bank, that bank must merge about three returns in
+each update, and one entry per lane was not enough (2.46 to 2.72 returns
+per cycle with a page in four failing).
+
+The merge of the code and the failing offset depends on the bank's role.
+
+- One counter bank at a time is the wide bank. It takes entries of any
+  status. Its take is registered, and the maximum code and the minimum
+  failing offset of its up to eight entries are formed in cycle 4 by a tree
+  of comparisons, while the counter macro is read. A taken entry's place is
+  written again at the earliest at the end of cycle 4, so the lane still
+  holds the entry's fields then.
+- Every other bank takes a failing entry (non-zero status or length error)
+  only where it is the oldest entry of the chosen lane, and holds back the
+  failing entries of the other halves and lanes. Its merge then holds at
+  most one failing entry. Every other entry carries code 0 or 0xFF and
+  offset 0xFFFF, so the maximum code is an OR and the minimum offset an
+  AND, formed in cycle 3.
+
+A bank that holds back a failing entry wants the wide role. The role stays
+with its bank while that bank holds back entries or while no bank does,
+and otherwise passes to the next bank in round-robin order that does. With
+one counter bank in use it stays there, and with several the banks that
+hold back entries take it in turn. A command has one last page and the
+table check drops a repeated one, so at most one taken entry is last and
+its offset passes through an OR in either role.
 
 Six entries also cover the credit loop of grant, table read, lane register
-and registered release. An unblocked lane takes one lookup a cycle. A
-counter bank takes an update only while its completion queue has a free
-place, counting the updates in flight.
+and registered release. The release counts the entries that each counter
+bank took from the lane, up to two. An unblocked lane takes one lookup a
+cycle. A counter bank takes an update only while its completion queue has
+a free place, counting the updates in flight.
 
 6.3 Update loop
 ---------------
 
 Each counter bank is a 1R1W 64 x 64 macro. The bank reads the entry in
 cycle 3, adds the merged request in cycle 4, tests for zero and writes the
-result back. An update for the same tag in the next cycle takes its old
-value from the forward register, because its read was taken at the edge
-that wrote the entry. The loop from the forward register through the adder
+result back. The wide bank's code and offset join the request in cycle 4
+(section 6.2), ahead of the comparison with the entry read. An update for
+the same tag in the next cycle takes its old value from the forward
+register, because its read was taken at the edge that wrote the entry. The loop from the forward register through the adder
 and the zero test back to the forward register must close in one cycle.
 It cannot be pipelined, because the next update of the same tag depends
 on it.

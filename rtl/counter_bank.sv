@@ -13,11 +13,14 @@ module counter_bank #(
   output logic        bank_take,
   input  logic        upd_valid,
   input  logic [5:0]  upd_index,
-  input  logic [2:0]  upd_decrement,
+  input  logic [3:0]  upd_decrement,
   input  logic [15:0] upd_last_offset,
   input  logic        upd_done,
   input  logic [7:0]  upd_code,
   input  logic [15:0] upd_fail_offset,
+  input  logic        upd_wide,
+  input  logic [7:0]  wide_code,
+  input  logic [15:0] wide_fail_offset,
 
   output logic        cpl_push,
   output logic [5:0]  cpl_index,
@@ -64,11 +67,12 @@ module counter_bank #(
   // ---------------------------------------------------------------------------
   logic        request_q;
   logic [5:0]  index_q;
-  logic [2:0]  decrement_q;
+  logic [3:0]  decrement_q;
   logic [15:0] last_offset_q;
   logic        done_q;
   logic [7:0]  code_q;
   logic [15:0] fail_q;
+  logic        wide_q;
   logic        forward_q;
   logic [EntryBits-1:0] forward_entry_q;
 
@@ -90,6 +94,7 @@ module counter_bank #(
       done_q        <= upd_done;
       code_q        <= upd_code;
       fail_q        <= upd_fail_offset;
+      wide_q        <= upd_wide;
     end
   end
 
@@ -128,6 +133,8 @@ module counter_bank #(
   logic [16:0]          new_count;
   logic                 count_zero;
   logic                 new_done;
+  logic [7:0]           merged_code;
+  logic [15:0]          merged_fail;
   logic [7:0]           new_code;
   logic [15:0]          new_fail;
   logic                 complete;
@@ -142,7 +149,7 @@ module counter_bank #(
   // count + last_offset - decrement in carry-save form, with the +1 of the
   // negation in the free low bit of the carry word
   assign addend        = {1'b0, last_offset_q};
-  assign subtrahend    = ~{14'd0, decrement_q};
+  assign subtrahend    = ~{13'd0, decrement_q};
   assign partial_sum   = base_count ^ addend ^ subtrahend;
   assign partial_carry = {(base_count[15:0] & addend[15:0])
                         | (base_count[15:0] & subtrahend[15:0])
@@ -155,8 +162,12 @@ module counter_bank #(
                         ^ {partial_sum[15:0] | partial_carry[15:0], 1'b0}));
 
   assign new_done = base_done | done_q;
-  assign new_code = (code_q > base_code) ? code_q : base_code;
-  assign new_fail = (fail_q < base_fail) ? fail_q : base_fail;
+  // the wide bank's merge arrives in this cycle
+  assign merged_code = wide_q ? wide_code : code_q;
+  assign merged_fail = wide_q ? wide_fail_offset : fail_q;
+
+  assign new_code = (merged_code > base_code) ? merged_code : base_code;
+  assign new_fail = (merged_fail < base_fail) ? merged_fail : base_fail;
   assign complete = count_zero & new_done;
 
   // a completing update leaves the entry clear for the next use of the tag

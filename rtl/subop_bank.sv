@@ -32,7 +32,7 @@ module subop_bank #(
   output logic [7:0]      lane_status,
   output logic            lane_last,
   output logic            lane_lenerr,
-  input  logic [3:0]      lane_release,
+  input  logic [3:0][1:0] lane_release,
 
   output logic            retired,
   output logic            spurious,

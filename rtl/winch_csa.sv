@@ -278,7 +278,7 @@ module winch_csa #(
   logic [3:0][7:0]  lane_status;
   logic [3:0]       lane_last;
   logic [3:0]       lane_lenerr;
-  logic [3:0][3:0]  lane_release;
+  logic [3:0][3:0][1:0] lane_release;
   logic [3:0]       bank_retired;
   logic [3:0]       bank_spurious;
   logic [3:0][9:0]  bank_spurious_id;
@@ -329,11 +329,14 @@ module winch_csa #(
   logic [3:0]       bank_take;
   logic [3:0]       upd_valid;
   logic [3:0][5:0]  upd_index;
-  logic [3:0][2:0]  upd_decrement;
+  logic [3:0][3:0]  upd_decrement;
   logic [3:0][15:0] upd_last_offset;
   logic [3:0]       upd_done;
   logic [3:0][7:0]  upd_code;
   logic [3:0][15:0] upd_fail_offset;
+  logic [3:0]       upd_wide;
+  logic [7:0]       wide_code;
+  logic [15:0]      wide_fail_offset;
 
   return_xbar #(
     .LANE_DEPTH (LaneDepth)
@@ -354,7 +357,10 @@ module winch_csa #(
     .upd_last_offset    (upd_last_offset),
     .upd_done           (upd_done),
     .upd_code           (upd_code),
-    .upd_fail_offset    (upd_fail_offset)
+    .upd_fail_offset    (upd_fail_offset),
+    .upd_wide           (upd_wide),
+    .wide_code          (wide_code),
+    .wide_fail_offset   (wide_fail_offset)
   );
 
   logic [3:0]       bank_sweep;
@@ -368,22 +374,25 @@ module winch_csa #(
     counter_bank #(
       .CPL_DEPTH (CplDepth)
     ) u_counter_bank (
-      .clk             (clk),
-      .core_rst        (core_rst),
-      .sweep_busy      (bank_sweep[b]),
-      .bank_take       (bank_take[b]),
-      .upd_valid       (upd_valid[b]),
-      .upd_index       (upd_index[b]),
-      .upd_decrement   (upd_decrement[b]),
-      .upd_last_offset (upd_last_offset[b]),
-      .upd_done        (upd_done[b]),
-      .upd_code        (upd_code[b]),
-      .upd_fail_offset (upd_fail_offset[b]),
-      .cpl_push        (cpl_push[b]),
-      .cpl_index       (cpl_index[b]),
-      .cpl_code        (cpl_code[b]),
-      .cpl_fail_offset (cpl_fail_offset[b]),
-      .cpl_pop         (cpl_pop[b])
+      .clk              (clk),
+      .core_rst         (core_rst),
+      .sweep_busy       (bank_sweep[b]),
+      .bank_take        (bank_take[b]),
+      .upd_valid        (upd_valid[b]),
+      .upd_index        (upd_index[b]),
+      .upd_decrement    (upd_decrement[b]),
+      .upd_last_offset  (upd_last_offset[b]),
+      .upd_done         (upd_done[b]),
+      .upd_code         (upd_code[b]),
+      .upd_fail_offset  (upd_fail_offset[b]),
+      .upd_wide         (upd_wide[b]),
+      .wide_code        (wide_code),
+      .wide_fail_offset (wide_fail_offset),
+      .cpl_push         (cpl_push[b]),
+      .cpl_index        (cpl_index[b]),
+      .cpl_code         (cpl_code[b]),
+      .cpl_fail_offset  (cpl_fail_offset[b]),
+      .cpl_pop          (cpl_pop[b])
     );
   end
 
