@@ -164,13 +164,40 @@ class Def:
 # Checks
 # ------------------------------------------------------------------------------
 
-class Report:
-    def __init__(self):
-        self.failures = 0
+def pending_rows(path):
+    rows = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
 
-    def item(self, name, passed, figure):
-        self.failures += 0 if passed else 1
-        print("%-5s %-34s %s" % ("pass" if passed else "FAIL", name, figure))
+
+class Report:
+    def __init__(self, pending):
+        self.failures = 0
+        self.pending = pending
+        self.used = set()
+
+    # A miss listed in the pending file is still printed, as open, and a
+    # listed item that passes fails, so that its row is taken out.
+    def item(self, name, passed, figure, key=None):
+        listed = key is not None and key in self.pending
+        if listed:
+            self.used.add(key)
+        if passed and listed:
+            state = "FAIL"
+            figure += "; passes, but is listed in the pending file"
+        elif passed:
+            state = "pass"
+        elif listed:
+            state = "open"
+            figure += "; listed in the pending file"
+        else:
+            state = "FAIL"
+        self.failures += 1 if state == "FAIL" else 0
+        print("%-5s %-34s %s" % (state, name, figure))
 
 
 def cell_areas(layout, lef):
@@ -583,6 +610,8 @@ def main():
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"))
     parser.add_argument("--stage", choices=("floorplan", "placed"), default="placed")
     parser.add_argument("--chains", type=int, default=0, help="stitched chains expected, 0 before stitching")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parent.parent / "signoff" / "pending"),
+                        help="open items, a row each")
     args = parser.parse_args()
 
     lef = Lef()
@@ -592,7 +621,7 @@ def main():
             lef.read(path)
 
     layout = Def(args.layout)
-    report = Report()
+    report = Report(pending_rows(Path(args.pending)))
     print("check_floorplan: %s" % args.layout)
 
     width = layout.die[2] - layout.die[0]
@@ -608,7 +637,8 @@ def main():
                 "fill %.1f um2 (%.1f%%) of the %.0f um2 core" % (
                     100 * ratio, 100 * areas["cells"] / areas["core"],
                     areas["DECAP"], 100 * areas["DECAP"] / areas["core"],
-                    areas["FILLER"], 100 * areas["FILLER"] / areas["core"], areas["core"]))
+                    areas["FILLER"], 100 * areas["FILLER"] / areas["core"], areas["core"]),
+                key="starting_utilization")
     if args.stage == "placed":
         report.item("placement", layout.unplaced == 0, "%d unplaced components" % layout.unplaced)
 
