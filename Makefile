@@ -183,15 +183,6 @@ spare-table: $(FINAL_DEF) scripts/spare_islands.py
 	$(PYTHON) scripts/spare_islands.py table --def $(FINAL_DEF) $(addprefix --lef ,$(STREAM_LEFS)) \
 	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --out $(SPARE_TABLE)
 
-# The island table of the ECO layout, with the spare cells that the change
-# list used
-METAL_ECO_SPARE_TABLE = runs/spare_islands_2_2.rst
-
-metal-eco-spare-table: metal-eco-final scripts/spare_islands.py
-	$(PYTHON) scripts/spare_islands.py table --def $(METAL_ECO_FINAL)/$(TOP).def $(addprefix --lef ,$(STREAM_LEFS)) \
-	  --plan $(PLACE_DIR)/$(TOP)_spare_islands.txt --state $(METAL_ECO_LAYOUT)/reports/spares.txt \
-	  --target metal-eco-spare-table --out $(METAL_ECO_SPARE_TABLE)
-
 doc-routed-picture: $(FINAL_DEF) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FINAL_DEF) LAYOUT_WIDTH=900 \
 	  LAYOUT_PNG=$(DOC_ROUTED_PNG) openroad -no_init -no_splash -exit scripts/routed_picture.tcl
@@ -465,8 +456,6 @@ SCAN_CHAINS   ?= $(BUILD)/place/$(TOP)_scan_chains.txt
 $(VT_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --out $@
 
-# The four-state bench's file list; the ECO's own checks take the patched
-# copy's
 XPROP_TB_LIST ?= tests/xprop/files.f
 
 xprop: TB_LIST = $(XPROP_TB_LIST)
@@ -537,11 +526,11 @@ equiv-placed:
 # another start database.
 ECO_METAL_DIR   = $(BUILD)/eco_metal
 ECO_METAL_FROM ?= $(ROUTED_DB)
-ECO_CHANGES    ?= eco/spare_trial.changes
+ECO_CHANGES    ?=
 ECO_METAL_DEF   = $(ECO_METAL_DIR)/$(TOP).def
 ECO_METAL_GDS   = $(ECO_METAL_DIR)/$(TOP).gds
 
-.PHONY: eco-metal eco-metal-gds trial-source trial-synth trial-equiv trial-signoff
+.PHONY: eco-metal eco-metal-gds
 
 # ECO_NEIGHBOURS lets up to that many routed plain signal nets move for the
 # change, each counted as rerouted. Clock, supply, dont_touch, scan enable
@@ -550,7 +539,7 @@ ECO_NEIGHBOURS ?= 0
 ECO_PLAN       ?= 0
 
 eco-metal:
-	test -f $(ECO_CHANGES)
+	test -n "$(ECO_CHANGES)" -a -f "$(ECO_CHANGES)"
 	mkdir -p $(ECO_METAL_DIR)
 	$(LAYOUT_ENV) ECO_METAL_DIR=$(ECO_METAL_DIR) ECO_METAL_FROM=$(ECO_METAL_FROM) ECO_CHANGES=$(ECO_CHANGES) \
 	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_PLAN=$(ECO_PLAN) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_METAL_DIR)/eco_metal.log; \
@@ -563,261 +552,6 @@ eco-metal-gds:
 	$(LAYOUT_PYTHON) scripts/stream_gds.py --def $(ECO_METAL_DEF) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --cells ,$(STREAM_GDS)) --allow-empty '^fake' --out $(ECO_METAL_GDS)
 	$(LAYOUT_PYTHON) scripts/check_stack.py --gds $(ECO_METAL_GDS) || { rm -f $(ECO_METAL_GDS); exit 1; }
-
-# The trial's RTL change is a patch applied to a copy of rtl/, and the ECO
-# netlist is proved equal to that copy. The check is guided by the stages of
-# a synthesis of the copy, since those of the release RTL lead it astray.
-# The sign-off configuration judges the ECO layout against the routed start.
-TRIAL_PATCH  = eco/spare_trial.patch
-TRIAL_SOURCE = $(ECO_METAL_DIR)/source
-TRIAL_LIST   = $(TRIAL_SOURCE)/rtl/files.f
-TRIAL_SYNTH  = $(ECO_METAL_DIR)/synth
-TRIAL_CONFIG = signoff/$(TOP)_spare_trial.toml
-TRIAL_OUT    = $(BUILD)/signoff_trial
-
-trial-source: $(TRIAL_LIST)
-
-$(TRIAL_LIST): $(TRIAL_PATCH) $(RTL_LIST) $(RTL_FILES)
-	rm -rf $(TRIAL_SOURCE)
-	mkdir -p $(TRIAL_SOURCE)
-	cp -r rtl $(TRIAL_SOURCE)/
-	patch -d $(TRIAL_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(TRIAL_PATCH)
-	sed 's|^rtl/|$(TRIAL_SOURCE)/rtl/|' $(RTL_LIST) > $@
-
-trial-synth: $(TRIAL_LIST)
-	$(MAKE) synth SYNTH_DIR=$(TRIAL_SYNTH) RTL_LIST=$(TRIAL_LIST)
-
-trial-equiv: trial-synth
-	$(MAKE) equiv RTL_LIST=$(TRIAL_LIST) SYNTH_DIR=$(TRIAL_SYNTH) EQUIV_NETLIST=$(ECO_METAL_DIR)/$(TOP).v \
-	  EQUIV_REMOVE_PORTS=scan_out EQUIV_DIR=$(BUILD_REAL)/eco_metal/equiv
-
-trial-signoff:
-	signoff run $(TRIAL_CONFIG) --only frozen,slack,electrical --out $(TRIAL_OUT)
-
-# ------------------------------------------------------------------------------
-# Release 2.2: completion error flag as a metal-only ECO of release 2.1
-# ------------------------------------------------------------------------------
-
-# Release 2.1's sources, flow and scripts stay as they are, so its routed
-# database is rebuilt byte for byte and is the ECO's start. The RTL and bench
-# change is a patch applied to a copy of the sources, whose design file names
-# the copy. The change list rewires spare cells of the routed database, and
-# the ECO layout gets its own final files, views and feed points.
-METAL_ECO_DIR     = $(BUILD)/metal_eco
-METAL_ECO_PATCH   = eco/cpl_error.patch
-METAL_ECO_CHANGES = eco/cpl_error.changes
-METAL_ECO_SOURCE  = $(METAL_ECO_DIR)/source
-METAL_ECO_LIST    = $(METAL_ECO_SOURCE)/rtl/files.f
-METAL_ECO_SYNTH   = $(METAL_ECO_DIR)/synth
-METAL_ECO_LAYOUT  = $(METAL_ECO_DIR)/layout
-METAL_ECO_DB      = $(METAL_ECO_LAYOUT)/$(TOP).odb
-METAL_ECO_FINAL   = $(METAL_ECO_DIR)/final
-METAL_ECO_CONFIGS = $(TOP)_1ghz_metal_eco $(TOP)_metal_eco
-METAL_ECO_VARS    = FINAL_DIR=$(METAL_ECO_FINAL) FINAL_FROM=$(METAL_ECO_DB) VIEWS_DIR=$(METAL_ECO_DIR)/views \
-                    IR_DIR=$(METAL_ECO_DIR)/ir SCAN_DIR=$(METAL_ECO_DIR)/scan \
-                    XPROP_TB_LIST=$(METAL_ECO_SOURCE)/tests/xprop/files.f \
-                    ROUTED_SCAN='SCAN_DEF=$(METAL_ECO_FINAL)/$(TOP).def SCAN_NETLIST=$(METAL_ECO_DIR)/scan/$(TOP)_routed.v'
-METAL_ECO_SOURCES = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/* model/*.py tests/cases/* tests/traces/* tests/xprop/*)
-
-.PHONY: metal-eco-source metal-eco-synth metal-eco metal-eco-final metal-eco-views metal-eco-feeds \
-        metal-eco-own-checks metal-eco-bench metal-eco-function metal-eco-views-update signoff-base
-
-metal-eco-source: $(METAL_ECO_LIST)
-
-$(METAL_ECO_LIST): $(METAL_ECO_PATCH) scripts/eco_source.py $(METAL_ECO_SOURCES)
-	$(PYTHON) scripts/eco_source.py --patch $(METAL_ECO_PATCH) --out $(METAL_ECO_SOURCE)
-
-metal-eco-synth: $(METAL_ECO_LIST)
-	$(MAKE) synth SYNTH_DIR=$(METAL_ECO_SYNTH) RTL_LIST=$(METAL_ECO_LIST)
-
-metal-eco: $(METAL_ECO_DB)
-
-$(METAL_ECO_DB): $(ROUTED_DB) $(METAL_ECO_CHANGES) flow/eco_metal.tcl flow/setup.tcl flow/checks.tcl flow/fences.tcl
-	$(MAKE) eco-metal ECO_CHANGES=$(METAL_ECO_CHANGES) ECO_METAL_DIR=$(METAL_ECO_LAYOUT)
-
-metal-eco-final: $(METAL_ECO_DB)
-	$(MAKE) final $(METAL_ECO_VARS)
-
-metal-eco-views: metal-eco-final
-	$(MAKE) views $(METAL_ECO_VARS)
-
-metal-eco-feeds: metal-eco-final
-	$(MAKE) feeds $(METAL_ECO_VARS)
-
-metal-eco-own-checks: metal-eco-final $(METAL_ECO_LIST)
-	$(MAKE) own-checks $(METAL_ECO_VARS)
-
-# Setup and hold slack of the ECO's new paths, one session a corner and
-# grade: before the route on wires estimated from the placement of the plan
-# (the stage stops after the changes), and on the final ECO layout with the
-# parasitics of its sign-off runs
-METAL_ECO_PATHS = eco/cpl_error.paths
-METAL_ECO_PLAN  = $(METAL_ECO_DIR)/plan
-PATH_RUN        = PLATFORM_DIR=$(PLATFORM_DIR) PATH_LIST=$(METAL_ECO_PATHS) \
-                  openroad -no_init -no_splash -threads $(TOOL_THREADS) -exit scripts/eco_paths.tcl
-
-.PHONY: metal-eco-plan metal-eco-paths
-
-metal-eco-plan: $(ROUTED_DB)
-	$(MAKE) eco-metal ECO_CHANGES=$(METAL_ECO_CHANGES) ECO_METAL_DIR=$(METAL_ECO_PLAN) ECO_PLAN=1
-	for grade in $(GRADE_PREFIXES); do \
-	  for corner in SS FF; do \
-	    LAYOUT_DEF=$(METAL_ECO_PLAN)/$(TOP)_plan.def PATH_SPEF=placement CORNER=$$corner \
-	      FUNC_SDC=constraints/$${grade}_func.sdc PATH_OUT=$(METAL_ECO_PLAN)/paths_$${grade}_$$corner.tsv \
-	      $(PATH_RUN) > $(METAL_ECO_PLAN)/paths_$${grade}_$$corner.log 2>&1 || \
-	      { tail $(METAL_ECO_PLAN)/paths_$${grade}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	cat $(METAL_ECO_PLAN)/paths_*.tsv
-
-metal-eco-paths: metal-eco-final
-	mkdir -p $(METAL_ECO_DIR)/paths
-	for grade in $(GRADE_PREFIXES); do \
-	  for corner in SS FF; do \
-	    LAYOUT_DEF=$(METAL_ECO_FINAL)/$(TOP).def CORNER=$$corner \
-	      PATH_SPEF=$(BUILD)/signoff/$${grade}_metal_eco/parasitics/$$corner.spef \
-	      FUNC_SDC=constraints/$${grade}_func.sdc PATH_OUT=$(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.tsv \
-	      $(PATH_RUN) > $(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.log 2>&1 || \
-	      { tail $(METAL_ECO_DIR)/paths/paths_$${grade}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	cat $(METAL_ECO_DIR)/paths/paths_*.tsv
-
-# The ECO netlist proved equal to the patched RTL with the equivalence tool,
-# guided by the stages of the patched synthesis. The checker pairs registers
-# by name here, so the used spare flops take their RTL registers' names in a
-# copy of the netlist (eco/cpl_error.registers).
-METAL_ECO_REGISTERS = eco/cpl_error.registers
-
-.PHONY: metal-eco-equiv
-
-metal-eco-equiv: metal-eco-synth $(METAL_ECO_DB)
-	mkdir -p $(METAL_ECO_DIR)/equiv_input
-	$(PYTHON) scripts/rename_registers.py $(METAL_ECO_LAYOUT)/$(TOP).v --map $(METAL_ECO_REGISTERS) \
-	  --out $(METAL_ECO_DIR)/equiv_input/$(TOP).v
-	$(MAKE) equiv RTL_LIST=$(METAL_ECO_LIST) SYNTH_DIR=$(METAL_ECO_SYNTH) \
-	  EQUIV_NETLIST=$(METAL_ECO_DIR)/equiv_input/$(TOP).v EQUIV_REMOVE_PORTS=scan_out \
-	  EQUIV_DIR=$(BUILD_REAL)/metal_eco/equiv
-
-# The windows of sign-off's DRC draws that the ECO's rerouted nets cross,
-# and the window script's own test on a small made-up layout
-METAL_ECO_WINDOWS_OUT ?= $(METAL_ECO_DIR)/drc_windows.txt
-METAL_ECO_DRAWS       ?=
-
-.PHONY: metal-eco-windows drc-windows-test
-
-metal-eco-windows: metal-eco-final
-	$(LAYOUT_PYTHON) scripts/drc_windows.py --start $(FINAL_DEF) --final $(METAL_ECO_FINAL)/$(TOP).def \
-	  --nets $(METAL_ECO_LAYOUT)/reports/nets.txt --metal-only $(addprefix --draw ,$(METAL_ECO_DRAWS)) \
-	  | tee $(METAL_ECO_WINDOWS_OUT)
-
-drc-windows-test:
-	$(LAYOUT_PYTHON) tests/scripts/drc_windows_test.py
-
-# The stage stops on a numbered tap whose driver or cone differs from its
-# tap line, and on a numbered name with no tap line: here the write
-# handshake's number is shifted by one, and its tap line left out
-TAP_FAULTS = $(METAL_ECO_DIR)/tap_faults
-
-.PHONY: metal-eco-tap-faults
-
-metal-eco-tap-faults: $(ROUTED_DB)
-	mkdir -p $(TAP_FAULTS)
-	sed 's/_021895_/_021896_/g' $(METAL_ECO_CHANGES) > $(TAP_FAULTS)/shifted.changes
-	grep -v '^tap _021895_' $(METAL_ECO_CHANGES) > $(TAP_FAULTS)/untapped.changes
-	for fault in shifted untapped; do \
-	  if $(MAKE) eco-metal ECO_CHANGES=$(TAP_FAULTS)/$$fault.changes ECO_METAL_DIR=$(TAP_FAULTS)/$$fault \
-	       > $(TAP_FAULTS)/$$fault.log 2>&1; then \
-	    echo "tap fault $$fault: the stage did not stop"; exit 1; \
-	  fi; \
-	  grep -m1 -e 'not the recorded tap' -e 'no tap line ahead' $(TAP_FAULTS)/$$fault.log; \
-	done
-	grep -q 'is not the recorded tap' $(TAP_FAULTS)/shifted.log
-	grep -q 'which no tap line ahead of it checks' $(TAP_FAULTS)/untapped.log
-	@echo "tap faults: both stopped the stage"
-
-# The GDS layers whose shapes differ between release 2.1 and the ECO layout
-METAL_ECO_MASKS = runs/mask_list_2_2.rst
-
-.PHONY: metal-eco-masks
-
-metal-eco-masks: metal-eco-final $(FINAL_GDS) scripts/mask_list.py
-	$(LAYOUT_PYTHON) scripts/mask_list.py --before $(FINAL_GDS) --after $(METAL_ECO_FINAL)/$(TOP).gds \
-	  --top $(TOP) --threads $(TOOL_THREADS) --out $(METAL_ECO_MASKS)
-
-# Every run of the patched bench in the simulator
-metal-eco-bench: $(METAL_ECO_LIST)
-	$(MAKE) bench BENCH_DESIGN=$(METAL_ECO_SOURCE)/design.json RTL_LIST=$(METAL_ECO_LIST) \
-	  TB_LIST=$(METAL_ECO_SOURCE)/tb/files.f
-
-# Seeded mutants of the RTL lines that the patch changes, each run through
-# every run of the patched bench, and their table in tests/eco
-METAL_ECO_MUTANTS       = tests/eco/cpl_error_mutants.rst
-METAL_ECO_MUTANTS_DIR   = $(METAL_ECO_DIR)/mutants
-METAL_ECO_MUTANT_SEED  ?= 1
-METAL_ECO_MUTANT_COUNT ?= 26
-METAL_ECO_MUTANT_JOBS  ?= 4
-
-.PHONY: metal-eco-mutants
-
-metal-eco-mutants: RTL_LIST = @RTL_LIST@
-metal-eco-mutants: TB_LIST  = @TB_LIST@
-metal-eco-mutants: $(METAL_ECO_LIST)
-	$(PYTHON) tests/eco/mutate_changes.py --patch $(METAL_ECO_PATCH) --source $(METAL_ECO_SOURCE) \
-	  --scratch $(METAL_ECO_MUTANTS_DIR) --sim '$(SIM)' --seed $(METAL_ECO_MUTANT_SEED) \
-	  --count $(METAL_ECO_MUTANT_COUNT) --jobs $(METAL_ECO_MUTANT_JOBS) --out $(METAL_ECO_MUTANTS) \
-	  --answers tests/eco/cpl_error_answers.toml
-
-# Equivalence proofs of the draw's surviving mutants, after metal-eco-mutants,
-# and mutant 21, whose difference the bench shows, as the planted fault.
-# Mutants 11 and 19 widen a register, whose extra bit the proof cannot
-# match, so they are left out.
-METAL_ECO_EQUAL  ?= 03 09 14 16 18 22 25
-METAL_ECO_DIFFER ?= 21
-
-.PHONY: metal-eco-mutant-proofs
-
-metal-eco-mutant-proofs:
-	$(PYTHON) tests/eco/prove_survivors.py --scratch $(METAL_ECO_MUTANTS_DIR) --work $(METAL_ECO_DIR)/mutant_proofs \
-	  $(addprefix --model ,$(wildcard models/*.v)) --equal $(METAL_ECO_EQUAL) --differ $(METAL_ECO_DIFFER) \
-	  --jobs $(METAL_ECO_MUTANT_JOBS)
-
-# Mutants that widen a register leave a bit that the proof above cannot
-# pair. Each is synthesized instead, which proves its netlist equal to the
-# mutated RTL, and the netlist is checked against the unmutated copy with
-# registers free, so an extra register bit that never reaches an output
-# passes. Mutant 21, whose difference the bench shows, must fail. Mutant
-# 19's extra bit is read and may power up at 1, so it is left out.
-METAL_ECO_NETLIST_EQUAL  ?= 11
-METAL_ECO_NETLIST_DIFFER ?= 21
-MUTANT_EQUIV_DIR          = $(METAL_ECO_DIR)/mutant_equiv
-
-.PHONY: metal-eco-mutant-netlists
-
-metal-eco-mutant-netlists: $(METAL_ECO_LIST)
-	mkdir -p $(MUTANT_EQUIV_DIR)
-	status=0; \
-	for mutant in $(METAL_ECO_NETLIST_EQUAL) $(METAL_ECO_NETLIST_DIFFER); do \
-	  test -f $(METAL_ECO_MUTANTS_DIR)/$$mutant/rtl/files.f || { echo "mutant $$mutant: no copy, run make metal-eco-mutants"; exit 1; }; \
-	  $(MAKE) synth SYNTH_DIR=$(MUTANT_EQUIV_DIR)/synth_$$mutant RTL_LIST=$(METAL_ECO_MUTANTS_DIR)/$$mutant/rtl/files.f \
-	    > $(MUTANT_EQUIV_DIR)/synth_$$mutant.log 2>&1 || { echo "mutant $$mutant: synthesis failed"; exit 1; }; \
-	  $(MAKE) equiv RTL_LIST=$(METAL_ECO_LIST) SYNTH_DIR=$(MUTANT_EQUIV_DIR)/synth_$$mutant \
-	    EQUIV_NETLIST=$(MUTANT_EQUIV_DIR)/synth_$$mutant/$(TOP).v EQUIV_DIR=$(BUILD_REAL)/metal_eco/mutant_equiv/equiv_$$mutant \
-	    > $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log 2>&1; \
-	  verdict=undecided; \
-	  grep -q '$(EQUIV_EQUAL_LINE)' $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log && verdict=equal; \
-	  grep -q '$(EQUIV_DIFFER_LINE)' $(MUTANT_EQUIV_DIR)/equiv_$$mutant.log && verdict=differ; \
-	  expected=$$(case " $(METAL_ECO_NETLIST_EQUAL) " in *" $$mutant "*) echo equal;; *) echo differ;; esac); \
-	  if [ $$verdict = $$expected ]; then echo "ok    mutant $$mutant: $$verdict"; \
-	  else echo "FAIL  mutant $$mutant: $$verdict, $$expected expected"; status=1; fi; \
-	done; \
-	test $$status -eq 0
-
-# The function checks of the ECO configuration, which need only the copy
-METAL_ECO_FUNCTION_OUT ?= $(BUILD)/signoff_metal_eco_function
-
-metal-eco-function: $(METAL_ECO_LIST)
-	signoff run signoff/$(TOP)_1ghz_metal_eco.toml --only design,bench,coverage,mutants --out $(METAL_ECO_FUNCTION_OUT)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -836,23 +570,12 @@ ci:
 # when sign-off fails. The scan checks read the routed layout before fill,
 # whose fill cells have no simulation model. Each grade's configuration
 # signs off the same layout, and SIGNOFF_ARGS passes --record or --release
-# to both. Release 2.1's final layout is built first, since the ECO's
-# frozen check compares the ECO layout with it.
+# to both.
 SIGNOFF_STATUS  = $(BUILD)/signoff.status
 SIGNOFF_CONFIGS = $(GRADE_PREFIXES)
 SIGNOFF_ARGS   ?=
 
-signoff: $(FINAL_GDS) metal-eco-synth metal-eco-feeds
-	$(MAKE) metal-eco-views
-	status=0; \
-	for config in $(METAL_ECO_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	echo $$status > $(SIGNOFF_STATUS)
-	$(MAKE) metal-eco-own-checks
-	test "$$(cat $(SIGNOFF_STATUS))" -eq 0
-
-signoff-base: $(FINAL_GDS) $(BUILT_FEEDS)
+signoff: $(FINAL_GDS) $(BUILT_FEEDS)
 	$(MAKE) views
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -890,9 +613,6 @@ COMMITTED_VIEWS_DIR ?= views
 views-update:
 	mkdir -p $(COMMITTED_VIEWS_DIR)
 	for file in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$file $(COMMITTED_VIEWS_DIR)/$$file; done
-
-metal-eco-views-update:
-	$(MAKE) views-update VIEWS_DIR=$(METAL_ECO_DIR)/views COMMITTED_VIEWS_DIR=views/metal_eco
 
 # The drop split by layer, the drop with the pins fed over their whole
 # length or without some joints, and grid trials on the placed design. They take the instance

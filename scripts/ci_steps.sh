@@ -54,12 +54,6 @@ step traces       make traces-check
 step sdc          make sdc-check
 step xprop_rtl    make xprop
 
-# Function of release 2.2, on the patched copy of the sources
-step eco_source   make metal-eco-source
-step drc_windows  make drc-windows-test
-step eco_function signoff_config_step signoff/winch_csa_1ghz_metal_eco.toml build/ci/eco_function.log \
-                    --only lock,design,bench,coverage,mutants --out build/ci/eco_function
-
 # Flow through placement at the 1.0 GHz constraints
 step synth        make synth
 step place        make place

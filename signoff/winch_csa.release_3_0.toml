@@ -1,6 +1,6 @@
 # ==============================================================================
-# winch_csa.release_2_1.toml
-# Build paths and allowances of release 2.1
+# winch_csa.release_3_0.toml
+# Build paths of release 3.0
 # ==============================================================================
 
 [vars]
@@ -23,12 +23,3 @@ scan_def        = "build/route/winch_csa_detail_route.def"
 # The grade's configuration names the bench run
 [power]
 workload = "$workload"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["s_axil_wdata[3]"]
-reason = "bit 3 of ERROR is reserved in release 2.1, so its write data bit is not read"
