@@ -1152,9 +1152,10 @@ Figure                     Goal     Definition
                                     random one-page commands
 ``retire_rate``            >= 2.9   returns retired per cycle over a window in which more
                                     than three returns per cycle are offered on each
-                                    channel pair while issue goes on, the lower of two
-                                    windows: long commands, and interleaved commands of at
-                                    least four pages on random tags
+                                    channel pair while issue goes on, the lowest of three
+                                    windows: long commands, interleaved commands of at
+                                    least four pages on random tags, and long commands on
+                                    any tags, with any page statuses
 ``return_latency_cycles``  <= 9     longest latency of a single return on an idle block,
                                     from the edge that accepts it to the edge at which
                                     ``cpl_valid`` rises
@@ -1167,9 +1168,18 @@ per cycle, and the 256 tags cap the backlog that could build up behind the
 completion port. This is why the second retire window uses commands of at
 least four pages.
 
-The workload run of the signed-off RTL measures an issue rate of 1.000, a
-retire rate of 2.997 and a return latency of 5 cycles (sign-off run C-S3).
-A single channel drains at most two page operations in three cycles,
+The third window is the hardest case of the long-command window. Its
+one-extent commands of 301 to 501 pages all have tags with equal bits 1:0,
+so every command in flight belongs to one counter bank, and one page in
+four fails with a random non-zero status. The sequencers hold every
+operation until a sub-operation bank has 240 outstanding, and then each
+return port offers one held operation a cycle, chosen at random, for 400
+cycles while issue goes on at one page a cycle.
+
+The workload run of the release 3.0 RTL measures an issue rate of 1.000,
+retire rates of 3.000, 2.997 and 3.000 in the three windows, so a retire
+rate of 2.997, and a return latency of 5 cycles. A single channel drains
+at most two page operations in three cycles,
 because a queue read starts only when both prefetch registers of the
 channel are free, counting the read in flight. Traffic striped over the
 channels is not limited by this.
