@@ -309,10 +309,10 @@ WRAPPER_FIRST     = $(firstword $(MODES))_$(firstword $(SDC_CORNERS))
 
 # Paths allowed beyond WRAPPER_TOLERANCE, as PORT:CHECK:PS, each with the
 # margin that the integration notes must then ask of the chip. Release 1.1's
-# layout needed three and release 2.0's none. On the release 2.1 layout the
-# model is up to 7.3 ps optimistic on return port setup at SS and 5.5 ps on
+# layout needed three and release 2.0's none. On the release 3.0 layout the
+# model is up to 7.1 ps optimistic on return data setup at SS and 8.3 ps on
 # scan_in hold.
-WRAPPER_ALLOW = rtn_valid:setup:8 rtn_data:setup:7 scan_in:hold:6
+WRAPPER_ALLOW = rtn_valid:setup:8 rtn_data:setup:8 scan_in:hold:9
 
 # Ports that a mode holds constant in the block while the model keeps their
 # arcs, as MODE:PORT. In functional mode scan_en at 0 holds scan_out low

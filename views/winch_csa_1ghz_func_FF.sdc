@@ -70,53 +70,53 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Means at FF on the final layout, before derating:
 #
 #   clock           FF mean
-#   axil_clk      102.30 ps
-#   core_clk      145.13 ps
+#   axil_clk      117.42 ps
+#   core_clk      140.63 ps
 
 # ------------------------------------------------------------------------------
 # Lookup ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 552.4  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_input_delay  -clock core_clk -min 137.9  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_output_delay -clock core_clk -max 262.1  [get_ports {cmd_ready ext_ready}]
-set_output_delay -clock core_clk -min -152.4 [get_ports {cmd_ready ext_ready}]
+set_input_delay  -clock core_clk -max 547.7  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_input_delay  -clock core_clk -min 133.6  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_output_delay -clock core_clk -max 266.4  [get_ports {cmd_ready ext_ready}]
+set_output_delay -clock core_clk -min -147.7 [get_ports {cmd_ready ext_ready}]
 
 # ------------------------------------------------------------------------------
 # Completion port (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 602.4  [get_ports cpl_ready]
-set_input_delay  -clock core_clk -min 137.9  [get_ports cpl_ready]
-set_output_delay -clock core_clk -max 312.1  [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay -clock core_clk -min -152.4 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay  -clock core_clk -max 597.7  [get_ports cpl_ready]
+set_input_delay  -clock core_clk -min 133.6  [get_ports cpl_ready]
+set_output_delay -clock core_clk -max 316.4  [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay -clock core_clk -min -147.7 [get_ports {cpl_valid cpl_data[*]}]
 
 # ------------------------------------------------------------------------------
 # Channel and return ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 652.4  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_input_delay  -clock core_clk -min 137.9  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_output_delay -clock core_clk -max 362.1  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
-set_output_delay -clock core_clk -min -152.4 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_input_delay  -clock core_clk -max 647.7  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_input_delay  -clock core_clk -min 133.6  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_output_delay -clock core_clk -max 366.4  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_output_delay -clock core_clk -min -147.7 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 1107.4 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 97.2   [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 902.8  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -107.4 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 1123.3 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 111.5  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 888.5  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -123.3 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Scan ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 652.4  [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 137.9  [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 362.1  [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -152.4 [get_ports {scan_out[*]}]
+set_input_delay  -clock core_clk -max 647.7  [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 133.6  [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 366.4  [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -147.7 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -70,53 +70,53 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Means at SS on the final layout, before derating:
 #
 #   clock           SS mean
-#   axil_clk      184.93 ps
-#   core_clk      257.56 ps
+#   axil_clk      211.53 ps
+#   core_clk      246.84 ps
 
 # ------------------------------------------------------------------------------
 # Lookup ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 670.4  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_input_delay  -clock core_clk -min 244.7  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
-set_output_delay -clock core_clk -max 155.3  [get_ports {cmd_ready ext_ready}]
-set_output_delay -clock core_clk -min -270.4 [get_ports {cmd_ready ext_ready}]
+set_input_delay  -clock core_clk -max 659.2  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_input_delay  -clock core_clk -min 234.5  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*]}]
+set_output_delay -clock core_clk -max 165.5  [get_ports {cmd_ready ext_ready}]
+set_output_delay -clock core_clk -min -259.2 [get_ports {cmd_ready ext_ready}]
 
 # ------------------------------------------------------------------------------
 # Completion port (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 720.4  [get_ports cpl_ready]
-set_input_delay  -clock core_clk -min 244.7  [get_ports cpl_ready]
-set_output_delay -clock core_clk -max 205.3  [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay -clock core_clk -min -270.4 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay  -clock core_clk -max 709.2  [get_ports cpl_ready]
+set_input_delay  -clock core_clk -min 234.5  [get_ports cpl_ready]
+set_output_delay -clock core_clk -max 215.5  [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay -clock core_clk -min -259.2 [get_ports {cpl_valid cpl_data[*]}]
 
 # ------------------------------------------------------------------------------
 # Channel and return ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 770.4  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_input_delay  -clock core_clk -min 244.7  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
-set_output_delay -clock core_clk -max 255.3  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
-set_output_delay -clock core_clk -min -270.4 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_input_delay  -clock core_clk -max 759.2  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_input_delay  -clock core_clk -min 234.5  [get_ports {chan_ready[*] rtn_valid[*] rtn_data[*]}]
+set_output_delay -clock core_clk -max 265.5  [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
+set_output_delay -clock core_clk -min -259.2 [get_ports {chan_valid[*] chan_data[*] rtn_ready[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 1194.2 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 175.7  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 824.3  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -194.2 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 1222.1 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 201.0  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 799.0  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -222.1 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Scan ports (core_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock core_clk -max 770.4  [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 244.7  [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 255.3  [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -270.4 [get_ports {scan_out[*]}]
+set_input_delay  -clock core_clk -max 759.2  [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 234.5  [get_ports {scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 265.5  [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -259.2 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -83,27 +83,27 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Means at SS on the final layout, before derating:
 #
 #   clock           SS mean
-#   axil_clk      184.93 ps
-#   core_clk      257.56 ps
+#   axil_clk      211.53 ps
+#   core_clk      246.84 ps
 
 # ------------------------------------------------------------------------------
 # Core ports (core_clk)
 # ------------------------------------------------------------------------------
 
 # The tester drives and samples every port at half the shift period.
-set_input_delay  -clock core_clk -max 5270.4 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 244.7  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 4755.3 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
-set_output_delay -clock core_clk -min -270.4 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_input_delay  -clock core_clk -max 5259.2 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 234.5  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 4765.5 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_output_delay -clock core_clk -min -259.2 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 5194.2 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 175.7  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 4824.3 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -194.2 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 5222.1 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 201.0  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 4799.0 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -222.1 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets

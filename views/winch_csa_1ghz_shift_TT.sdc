@@ -83,27 +83,27 @@ set_timing_derate -cell_check -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 # Means at TT on the final layout, before derating:
 #
 #   clock           TT mean
-#   axil_clk      132.11 ps
-#   core_clk      185.51 ps
+#   axil_clk      151.25 ps
+#   core_clk      178.67 ps
 
 # ------------------------------------------------------------------------------
 # Core ports (core_clk)
 # ------------------------------------------------------------------------------
 
 # The tester drives and samples every port at half the shift period.
-set_input_delay  -clock core_clk -max 5194.8 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_input_delay  -clock core_clk -min 176.2  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
-set_output_delay -clock core_clk -max 4823.8 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
-set_output_delay -clock core_clk -min -194.8 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_input_delay  -clock core_clk -max 5187.6 [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_input_delay  -clock core_clk -min 169.7  [get_ports {cmd_valid cmd_data[*] ext_valid ext_data[*] cpl_ready chan_ready[*] rtn_valid[*] rtn_data[*] scan_en scan_mode scan_in[*]}]
+set_output_delay -clock core_clk -max 4830.3 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
+set_output_delay -clock core_clk -min -187.6 [get_ports {cmd_ready ext_ready cpl_valid cpl_data[*] chan_valid[*] chan_data[*] rtn_ready[*] scan_out[*]}]
 
 # ------------------------------------------------------------------------------
 # AXI4-Lite port (axil_clk)
 # ------------------------------------------------------------------------------
 
-set_input_delay  -clock axil_clk -max 5138.7 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_input_delay  -clock axil_clk -min 125.5  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
-set_output_delay -clock axil_clk -max 4874.5 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
-set_output_delay -clock axil_clk -min -138.7 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay  -clock axil_clk -max 5158.8 [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_input_delay  -clock axil_clk -min 143.7  [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set_output_delay -clock axil_clk -max 4856.3 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_output_delay -clock axil_clk -min -158.8 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
 # ------------------------------------------------------------------------------
 # Resets
