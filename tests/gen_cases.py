@@ -189,6 +189,33 @@ def random_statuses(rng, pages, rate):
     return statuses
 
 
+def spread_status(rng):
+    """A status with one bit of eight clear.
+
+    Two different ones OR to 0xFF, above the largest of them, so a failing
+    entry merged by OR with another changes the command's code.
+    """
+    return 0xFF ^ (1 << rng.randrange(8))
+
+
+def fail_from(rng, command, first):
+    command.statuses = {offset: spread_status(rng) for offset in range(first, command.page_count())}
+    return command
+
+
+class BankTurns:
+    """Tags that take the given counter banks in turn."""
+
+    def __init__(self, rng, spacing, banks):
+        self.pickers = [TagPicker(rng, spacing, range(bank, 256, 4)) for bank in banks]
+        self.turn = 0
+
+    def pick(self):
+        tag = self.pickers[self.turn % len(self.pickers)].pick()
+        self.turn += 1
+        return tag
+
+
 def make_command(rng, tag, extent_pages, status_rate=0.0, starts=None, echo=None):
     extents = []
     for index, pages in enumerate(extent_pages):
@@ -297,6 +324,13 @@ def workload():
     # in four failing
     case.begin_phase()
     case.commands(long_commands(rng, 1800, TagPicker(rng, 16, range(2, 256, 4)), 1, 301, 501, 0.25))
+    case.counters()
+
+    # retire rate, one-extent commands whose tags take counter banks 2 and 3
+    # in turn, every page failing, so that the wide role moves between them
+    case.begin_phase()
+    commands = long_commands(rng, 1800, BankTurns(rng, 8, (2, 3)), 1, 128, 256, 0.0)
+    case.commands([fail_from(rng, command, 0) for command in commands])
     case.counters()
     return case
 
@@ -664,6 +698,40 @@ def one_bank():
             command = make_command(rng, 4 * index + 3, [1], starts=[start])
             command.statuses = {0: 0x02} if lane == 3 else {}
             commands.append(command)
+        case.commands(commands)
+        case.counters()
+
+    # every page failing from offset 0 or from a random offset, on the tags of
+    # two neighbouring counter banks. A bank that is not wide merges one
+    # failing entry an update, so its entries fill the lanes while the wide
+    # role moves between the two banks.
+    rng = random.Random(2323)
+    for banks in ((0, 1), (1, 2), (2, 3), (3, 0)):
+        case.begin_phase()
+        tags = BankTurns(rng, 24, banks)
+        commands = []
+        pages = 0
+        while pages < 2000:
+            command = make_command(rng, tags.pick(), [rng.randint(16, 64)])
+            first = 0 if rng.random() < 0.5 else rng.randrange(command.page_count())
+            commands.append(fail_from(rng, command, first))
+            pages += command.page_count()
+        case.commands(commands)
+        case.counters()
+
+    # one-page commands of counter banks 3 and 0 in a shuffled order, most on
+    # one lookup lane, three phases for each lane, so that the lane fills
+    # with entries of both banks at mixed ages and slot orders
+    rng = random.Random(2424)
+    for lane in (0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3):
+        case.begin_phase()
+        commands = []
+        for index in range(64):
+            for bank in (3, 0):
+                where = lane if rng.random() < 0.6 else rng.randrange(4)
+                start = (rng.getrandbits(38) << 2) | where
+                commands.append(make_command(rng, 4 * index + bank, [1], starts=[start]))
+        rng.shuffle(commands)
         case.commands(commands)
         case.counters()
     return case
