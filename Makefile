@@ -427,6 +427,15 @@ survivors:
 	$(PYTHON) tests/survivors/catch.py --sim '$(SIM)' --mutants $(MUTANTS_DIR) --mutant $(MUTANTS) \
 	  --bench $(CATCH_BENCH) --timeout $(CATCH_TIMEOUT)
 
+# The workload's third retire window with other commands, outside the
+# bench; PROBE_RTL_LIST may name another RTL
+PROBE_RTL_LIST ?= $(RTL_LIST)
+
+.PHONY: retire-probes
+
+retire-probes:
+	$(PYTHON) tests/probes/retire_probe.py --scratch $(BUILD)/probes --rtl-list $(PROBE_RTL_LIST)
+
 # Channel pause checks of the bench, each seen failing on a planted fault
 bench-faults:
 	$(PYTHON) tests/bench_faults/run_faults.py

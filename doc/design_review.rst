@@ -583,3 +583,70 @@ term in the D logic has no effect. Sign-off's equivalence with
 check found no cell, fill, decap, tie cell, pin or base layer changed,
 and the mask list gives M2 to M6 and V1 to V5 only (run I-M1). Every new
 path keeps positive slack after the route (run I-W1).
+
+9 Review of the release 3.0 return crossbar merge
+=================================================
+
+Release 3.0 changes how a counter bank takes and merges the entries of the
+lookup lanes (specification, section 6.2), so that one counter bank can
+retire about three returns a cycle with any page statuses. The review read
+the statement of work and the specification with the changed sections 2,
+5, 6.2 and 6.3, and worked cases cycle by cycle through them. A cycle model
+of section 6.2 (four lanes of two halves, the credits, the registered
+release and the wide role) was written for the review and run on one-bank
+and two-bank cases. No RTL, simulation or layout was read for the review,
+which ran beside the RTL change rather than before it. RX1 to RX6 are the
+faults found.
+
+====  ======================================  ========  ======================================  ===============================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ===============================
+RX1   With 64- or 128-page commands on one    high      The long-command window is now          the workload's third and
+      counter bank and returns in random                bounded at 256 pages or more            fourth retire windows; the
+      order, the lanes hold entries of many             (section 16). Lanes of twelve entries   one-bank probes of run J-P1
+      commands, and the model gave 2.09 to              would cure the short commands, at       (64 pages 2.045, 128 pages
+      2.85 returns a cycle. A lane fed by               about a thousand more flops in an       2.695, 256 pages 2.980); the
+      two tags in turn sorts them into its              outline that the merge already fills    limit is listed in the README
+      halves, so it gives one entry of each             past its starting utilization, and
+      tag per update.                                   were not taken.
+RX2   The cycle 4 path of the wide bank has   high      None to the structure. On the layout    sign-off slack at both grades
+      a select and three levels of 16-bit               the path from the registered take to    (run J-S1, J-S2); worst-path
+      comparisons before the comparison with            the counter macro's write data keeps    record of run J-W1
+      the entry read. At the plan's figures             +103.5 ps at 1.0 GHz, beside +103.4 ps
+      for the update loop that was estimated            of the update loop itself.
+      to miss by up to 500 ps.
+RX3   The plan did not say whether each       medium    One tree serves whichever bank is       floorplan check, starting
+      bank has a tree. Four trees would add             wide (section 6.2). Synthesis gives     utilization listed open in
+      about 3,200 cells to a netlist that               53,416 cells and 52.3% starting         signoff/pending
+      starts at 50.3% in the frozen outline.            utilization, against 50.6% for release
+                                                        2.2's RTL.
+RX4   If the choice between the narrow and    low       The wide bit is registered with the     the fourth retire window and
+      the wide merge followed the live role,            take in the request register and        the two-bank phases of the
+      a role that moves at the edge of a                selects the merge in cycle 4            one-bank run, whose completions
+      wide update would merge its two                   (section 6.2).                          the model checks
+      failing entries by OR and AND.
+RX5   "Taking the lanes in round-robin        low       The lanes are taken from the one after  workload run, return latency
+      order" could be read as a strict                  the last chosen, and a lane without an  of 5 cycles
+      rotation, under which a single return             entry of the bank is skipped (section
+      waits up to three cycles and the                  6.2).
+      latency becomes 8.
+RX6   The wide bank takes every status, so    low       A bank wants the role when its take,    the fourth retire window (two
+      "while that bank holds back entries"              judged as a narrow bank's, holds back   banks, every page failing,
+      can never hold for it, or must mean               a failing entry, in a cycle in which    2.998 returns a cycle)
+      entries that a narrow bank would hold             it takes an update (section 6.2).
+      back.
+====  ======================================  ========  ======================================  ===============================
+
+The review worked through the following and found them sound. One return
+on an idle block is taken in cycle 3 in either role and posts at cycle 5.
+Two banks that hold back entries take the role in turn, and each still
+takes its head. Four banks with failing entries rotate the role. The narrow
+merge holds at most one failing entry, so its OR and AND equal the maximum
+and minimum. A held-back last page keeps ``done`` clear. A length error
+gives code 0xFF and offset 0xFFFF, the identities of OR and AND. A place
+taken by the wide bank is refilled at the end of cycle 4 at the earliest,
+after the tree has read it. A completion from a wide update posts at cycle
+5. The credit loop with two releases a lane never overflows a lane, and
+the half with more free entries always has a place. The next update of the
+same tag takes the tree's result from the forward register, and the core
+reset clears the lanes, takes, role and pointers.

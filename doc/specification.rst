@@ -265,9 +265,12 @@ holds six entries and may send any entry whose counter bank takes it. A
 lane is two halves of three entries, and a new entry goes to the half with
 more free entries (the lower half on a tie).
 
-Each counter bank chooses the tag of the oldest entry of one lane, taking
-the lanes in round-robin order, and takes the oldest entry of that tag from
-each half of every lane, up to eight entries. When every command in flight
+Each counter bank chooses the tag of the oldest of its entries in one
+lane. The lanes are taken in round-robin order from the one after the lane
+last chosen, and a lane that holds no entry of the bank is skipped, so a
+single entry is taken in the cycle after it is written. The bank then takes
+the oldest entry of that tag from each half of every lane, up to eight
+entries. When every command in flight
 belongs to one counter bank, that bank must merge about three returns in
 each update, and one entry per lane was not enough (2.46 to 2.72 returns
 per cycle with a page in four failing).
@@ -287,11 +290,17 @@ The merge of the code and the failing offset depends on the bank's role.
   offset 0xFFFF, so the maximum code is an OR and the minimum offset an
   AND, formed in cycle 3.
 
-A bank that holds back a failing entry wants the wide role. The role stays
-with its bank while that bank holds back entries or while no bank does,
-and otherwise passes to the next bank in round-robin order that does. With
-one counter bank in use it stays there, and with several the banks that
-hold back entries take it in turn. A command has one last page and the
+A bank wants the wide role in a cycle in which it takes an update and its
+take, as a narrow bank, holds back a failing entry. This is judged the same
+way whether or not the bank is wide. The role stays with its bank while
+that bank wants it or while no bank does, and otherwise passes at the end
+of the cycle to the next bank in round-robin order that wants it. With one
+counter bank in use it stays there, and with several the banks that hold
+back entries take it in turn. The wide bit is registered with the take in
+the counter bank's request register and selects the merge in cycle 4, so
+a move of the role at that edge does not change the update in flight. One
+tree serves whichever bank is wide, so the block has one tree and not
+four. A command has one last page and the
 table check drops a repeated one, so at most one taken entry is last and
 its offset passes through an OR in either role.
 
@@ -1152,10 +1161,13 @@ Figure                     Goal     Definition
                                     random one-page commands
 ``retire_rate``            >= 2.9   returns retired per cycle over a window in which more
                                     than three returns per cycle are offered on each
-                                    channel pair while issue goes on, the lowest of three
-                                    windows: long commands, interleaved commands of at
-                                    least four pages on random tags, and long commands on
-                                    any tags, with any page statuses
+                                    channel pair while issue goes on, the lowest of four
+                                    windows: long commands (256 pages or more) on random
+                                    tags, interleaved commands of at least four pages on
+                                    random tags, long commands on the tags of one counter
+                                    bank with a page in four failing, and commands of 128
+                                    to 256 pages on the tags of two counter banks with
+                                    every page failing
 ``return_latency_cycles``  <= 9     longest latency of a single return on an idle block,
                                     from the edge that accepts it to the edge at which
                                     ``cpl_valid`` rises
@@ -1174,14 +1186,29 @@ so every command in flight belongs to one counter bank, and one page in
 four fails with a random non-zero status. The sequencers hold every
 operation until a sub-operation bank has 240 outstanding, and then each
 return port offers one held operation a cycle, chosen at random, for 400
-cycles while issue goes on at one page a cycle.
+cycles while issue goes on at one page a cycle. The fourth window is
+measured in the same way on one-extent commands of 128 to 256 pages whose
+tags take counter banks 2 and 3 in turn. Every page fails with a status
+that has one of its eight bits clear, so the wide role moves between the
+two banks, and a merge of two failing entries by OR would change the
+completion.
+
+The rate of one counter bank falls with the command length, because the
+960 operations held then belong to more commands, and the six entries of
+a lane then rarely hold two of one tag in a half. Long commands, of 256
+pages or more, keep the rate on any tags and with any page statuses, and
+shorter commands on one counter bank are outside the long-command window.
+With a page in four failing and returns chosen at random, commands of 200
+to 300 pages gave 2.993 and four extents of 64 pages 2.980, with every
+page failing 2.987, while 128 pages gave 2.695 and 64 pages 2.045 (run
+J-P1, ``make retire-probes``).
 
 The workload run of the release 3.0 RTL measures an issue rate of 1.000,
-retire rates of 3.000, 2.997 and 3.000 in the three windows, so a retire
-rate of 2.997, and a return latency of 5 cycles. A single channel drains
-at most two page operations in three cycles,
-because a queue read starts only when both prefetch registers of the
-channel are free, counting the read in flight. Traffic striped over the
+retire rates of 3.000, 2.997, 3.000 and 2.998 in the four windows, so a
+retire rate of 2.997, and a return latency of 5 cycles (run J-B1). A
+single channel drains at most two page operations in three cycles, because
+a queue read starts only when both prefetch registers of the channel are
+free, counting the read in flight. Traffic striped over the
 channels is not limited by this.
 
 17 RTL freeze

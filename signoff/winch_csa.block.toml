@@ -387,7 +387,7 @@ needs   = ["$final/winch_csa.gds"]
 name    = "scan_flop_skipped"
 build   = "python3 tests/faults/break_chain.py $scan_def"
 command = "make scan-sim-routed SCAN_DIR=$scan ROUTED_SCAN='SCAN_DEF=$scan_def SCAN_NETLIST=$scan/winch_csa_routed.v'"
-says    = "FAIL chain 3: 740 flops listed"
+says    = "FAIL chain 3: 744 flops listed"
 needs   = ["$scan_def"]
 
 [[fault]]
