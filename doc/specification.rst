@@ -1219,7 +1219,10 @@ starting utilization and the 4:1 ratio give for the frozen netlist is
 291.60 x 72.90 um, 21,258 um2 (section 11.1). The sign-off limits hold
 its area, and the sign-off configuration its width and height. Release
 2.0's RTL is that of release 1.2 with the channel pause in it, and the
-chip floorplan keeps the outline, so the floorplan script holds it fixed;
-the 1.0 GHz netlist fills it to 50.3% at the start. A later change
-of the RTL needs a reason from a report, a review or a failing test, and
-goes through the same review as the plan.
+chip floorplan keeps the outline, so the floorplan script holds it fixed.
+Release 2.0's 1.0 GHz netlist filled it to 50.3% at the start. Release
+3.0's RTL adds the completion error flag and the wide merge of section
+6.2, and its netlist fills the outline to 52.3%, beyond the floorplan
+check's 50% within 1%. That miss is listed open in ``signoff/pending``. A
+later change of the RTL needs a reason from a report, a review or a
+failing test, and goes through the same review as the plan.
