@@ -16,10 +16,11 @@ with no shape above M7. It is long and narrow, 291.60 x 72.90 um (4:1,
 north and the DRAM buffer manager on the south. The outline is fixed at
 RTL freeze. One layout serves two speed grades, with the core clock at
 1.0 GHz and at 900 MHz. Ports, fields, registers and reset behaviour are
-given in the Winch-CSA interface datasheet, and the figures quoted here
-come from the layout of release 2.0 (run G-P3 of the run table) and its
-hand-off views (run G-V5, and runs H-V2 to H-V4 for the TT constraints
-and the wrapper read-back).
+given in the Winch-CSA interface datasheet. The figures quoted here come
+from the release 3.0 layout and its hand-off views (run J-V1, built from
+the sources of commit f2d953c). The power and static drop figures of
+section 8 are still those of the release 2.1 layout, and other figures
+of earlier layouts name their release.
 
 2 Hand-off views
 ================
@@ -92,19 +93,20 @@ its side of that port against the same clock.
 
 The table gives the mean insertion delay from each clock pin to the
 registers that it clocks, on the parasitics of the hand-off views of the
-release 2.1 layout (run H-V9). The delays are the same in both grades. The chip's clock tree must balance the block's registers
-against its own with these delays.
+release 3.0 layout (run J-V1). The delays are the same in both grades.
+The chip's clock tree must balance the block's registers against its own
+with these delays.
 
 =================  ==========  ==========  ==========
 Pin                SS          TT          FF
 =================  ==========  ==========  ==========
-``clk``            257.6 ps    185.5 ps    145.1 ps
-``s_axil_aclk``    184.9 ps    132.1 ps    102.3 ps
+``clk``            246.8 ps    178.7 ps    140.6 ps
+``s_axil_aclk``    211.5 ps    151.3 ps    117.4 ps
 =================  ==========  ==========  ==========
 
-The ``s_axil_aclk`` delays are 10.8 ps (SS) and 6.8 ps (FF) shorter than
-release 2.0's (run G-V5), and those of ``clk`` within 1.4 ps, because the
-trees were built again with the spare flops among their sinks.
+The ``s_axil_aclk`` delays are 26.6 ps (SS) and 15.1 ps (FF) longer than
+release 2.1's (run H-V9), and those of ``clk`` 10.7 ps (SS) and 4.5 ps
+(FF) shorter, so the chip's tree must be balanced again.
 
 4 Resets
 ========
@@ -209,8 +211,8 @@ whatever the transition of the clock. The table gives them.
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 Pin                SS min      SS max      TT min      TT max      FF min      FF max
 =================  ==========  ==========  ==========  ==========  ==========  ==========
-``clk``            212.4 ps    242.7 ps    154.9 ps    178.1 ps    121.8 ps    141.8 ps
-``s_axil_aclk``    143.2 ps    156.2 ps    105.6 ps    115.1 ps    84.2 ps     92.0 ps
+``clk``            207.7 ps    238.6 ps    151.8 ps    176.9 ps    119.6 ps    142.2 ps
+``s_axil_aclk``    164.3 ps    181.5 ps    120.7 ps    133.5 ps    95.8 ps     106.6 ps
 =================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The models carry the block's own derates. The layout tool writes the
@@ -245,7 +247,8 @@ of that corner, and the clocks, uncertainties and global derates of the
 hand-off SDC of that mode and corner, with the block's cell exempt from
 the derates. The SDC's case analysis and false paths are set on the
 block's pins, as the chip would set them. The clock pins take the
-transition that the SDC's driver gives them, 53.0 ps on ``clk`` at SS.
+transition that the SDC's driver gives them, 36.6 ps early and 37.7 ps
+late on ``clk`` at SS.
 The session fails if a pin of the LEF and of the Liberty differ in name
 or direction.
 
@@ -255,7 +258,7 @@ differ only in where the outside end of the path lies. Call that point
 the outside time: the arrival at an input pin, or the required time at an
 output pin, measured from the clock edge at the block's clock pin. In the
 block's read-back the edge reaches the clock pin through the SDC's
-driver, 24 to 27 ps after the clock edge on ``clk`` at SS, and the port
+driver, 14.6 to 16.8 ps after the clock edge on ``clk`` at SS, and the port
 delay of the budget lies inside the arrival or required time. In the
 wrapper the clock pin is ahead of the ideal edge by the clock tree delay.
 The expected wrapper slack is the block's slack plus the outside time in
@@ -271,9 +274,9 @@ register's delay to the pin plus the clock tree delay. The wrapper's
 setup slack thus exceeds the block's by the part of the budget that the
 outside register leaves unused, plus the distance between the two
 references, the SDC's derated mean arrival and the Liberty's clock tree
-delay. For ``cmd_valid`` at SS in the 900 MHz grade the wrapper
-reads an outside time of 703.6 ps in the SDC and 342.8 ps in the wrapper,
-with a clock tree delay of 209.3 ps.
+delay. For a rising ``cmd_valid`` at SS in the 900 MHz grade the wrapper
+reads an outside time of 700.2 ps in the SDC and 336.9 ps in the wrapper,
+with a clock tree delay of 207.7 ps.
 
 The check fails on a wrapper slack more than 5 ps above the expected one
 or more than 25 ps below it, on a path that only one of the two sessions
@@ -283,44 +286,52 @@ requires that the block has no path and only reports the wrapper's slack
 (``WRAPPER_ONLY`` in the Makefile). It runs for each grade, with that
 grade's hand-off SDC and limits. The table gives the wrapper slack less
 the expected one, in ps, by kind of path over the 1,106 ports of the
-release 2.1 views (run H-V9) in shift mode. Both grades give the same
+release 3.0 views (run J-V1) in shift mode. Both grades give the same
 figures. Functional mode gives the same or narrower ranges, since it does
 not time ``scan_en`` and ``scan_out``.
 
 =============  ===============  ===============  ===============
 Paths          SS               TT               FF
 =============  ===============  ===============  ===============
-input setup    -6.8 to +7.3     -6.9 to +4.0     -6.4 to +3.0
-input hold     -17.1 to +5.4    -12.4 to +5.5    -9.8 to +5.1
-output setup   -4.4 to -2.6     -3.9 to -2.5     -3.8 to -2.7
-output hold    +1.4 to +3.0     +1.6 to +2.9     +1.8 to +2.9
+input setup    -10.3 to +7.1    -10.3 to +3.4    -9.7 to +3.4
+input hold     -11.0 to +8.8    -7.7 to +8.8     -5.8 to +8.3
+output setup   -4.7 to -1.1     -4.3 to -1.2     -4.3 to -1.2
+output hold    +0.4 to +3.2     +0.6 to +3.1     +0.7 to +3.1
 =============  ===============  ===============  ===============
 
 A positive figure means that the wrapper, and so the chip, sees more
-slack than the block's own timing. On the release 2.1 layout three groups
+slack than the block's own timing. On the release 3.0 layout three groups
 of paths are optimistic by more than 5 ps, and the check allows them the
 bounds of the table (``WRAPPER_ALLOW`` in the Makefile). The chip must
 keep that margin on those paths and 5 ps on every other path to and from
 the block's ports.
 
-==================  ==========  ===============  =================
-Paths               Check       Worst, corner    Margin at the chip
-==================  ==========  ===============  =================
-``rtn_valid[*]``    setup       +7.3 ps, SS      8 ps
-``rtn_data[*]``     setup       +6.3 ps, SS      7 ps
-``scan_in[*]``      hold        +5.5 ps, TT      6 ps
-==================  ==========  ===============  =================
+==================  ==========  ====================  =================
+Paths               Check       Worst, corner         Margin at the chip
+==================  ==========  ====================  =================
+``rtn_valid[*]``    setup       +6.9 ps, SS           8 ps
+``rtn_data[*]``     setup       +7.1 ps, SS           8 ps
+``scan_in[*]``      hold        +8.8 ps, SS and TT    9 ps
+==================  ==========  ====================  =================
 
-The ``rtn_valid`` and ``rtn_data`` groups come from the model writer, which
-leaves out cell arcs that start at an output pin (a full adder's carry to
-its sum) where the block's own worst path runs through one. The
-``scan_in`` group comes from the longer port net of ``scan_in[1]`` in this
-layout (``runs/handoff_2_1.rst``, section 7). Release 2.0's views were
-within 5 ps on every path. On release 1.1's layout six setup
-paths of ``rtn_data`` and ``rtn_valid[1]`` read 5.1 and 5.2 ps and the
-hold of ``s_axil_awaddr[0]`` 11.9 ps (run G-V3), because the layout
-tool's model writer takes an ideal ramp at the clock pin where the
-block's timing has the SDC's driver, and that pin net held 15.5 fF.
+The paths beyond 5 ps are the setup of ``rtn_data[40]``,
+``rtn_data[41]``, ``rtn_data[54]`` to ``rtn_data[56]`` and ``rtn_valid[1]``
+at SS, and the hold of ``scan_in[2]``, ``scan_in[6]`` and ``scan_in[7]`` at
+every corner. The model writer leaves out cell arcs that start at an
+output pin (a full adder's carry to its sum), and the block's own worst
+path of each of the six setup paths runs through such an arc. The three
+``scan_in`` ports have the long port nets of this layout, 90 to 104 um
+from the pin to the first buffer and 11.1 to 16.0 fF at SS, where every
+other scan input has at most 18 um and 2.1 fF. The same two causes were
+traced on release 2.1's layout, whose views needed 8 ps on ``rtn_valid``
+setup, 7 ps on ``rtn_data`` setup and 6 ps on ``scan_in[1]`` hold (run
+H-V9, and section 7 of the run record "Wrapper read-back of every mode
+and corner"). Release 2.0's views were within 5 ps on every path. On
+release 1.1's layout six setup paths of ``rtn_data`` and
+``rtn_valid[1]`` read 5.1 and 5.2 ps and the hold of
+``s_axil_awaddr[0]`` 11.9 ps (run G-V3), because the layout tool's model
+writer takes an ideal ramp at the clock pin where the block's timing has
+the SDC's driver, and that pin net held 15.5 fF.
 
 7 Pins
 ======
@@ -388,8 +399,8 @@ chip must budget its own drop to the strap ends from the rest. The macros
 are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
 single-port macro, 13.0 mW in all, on top of their Liberty's internal
 power. With the activity of the testbench's
-workload run the block draws 70.3 mW at SS at 1.0 GHz, 57.5 mW of it in
-the macros, and 64.8 mW at 900 MHz.
+workload run the release 2.1 layout draws 70.3 mW at SS at 1.0 GHz,
+57.5 mW of it in the macros, and 64.8 mW at 900 MHz.
 
 The table gives the static drop that sign-off measured fed at the strap
 ends, and the worst rail of an estimate in which each macro rail draws its
@@ -434,9 +445,9 @@ to unload. Only shift is a timed mode of the block, so capture cycles must
 be applied at a speed that the chip's own test timing covers.
 ``scan_out`` is gated by ``scan_en``, so it is low during capture.
 
-Chains 0 to 14 hold 738 to 741 core registers each, and chain 15 holds
-the 86 AXI registers and two spare flops, so no chain mixes clocks and the
-tester shifts 741 cycles. The scan flops have only an inverted output, so each chain
+Chains 0 to 14 hold 741 to 745 core registers each, and chain 15 holds
+the 87 AXI registers and two spare flops, so no chain mixes clocks and the
+tester shifts 745 cycles. The scan flops have only an inverted output, so each chain
 inverts or not by the parity of its length. The layout flow writes the
 chain list with every flop in order (``build/place/winch_csa_scan_chains.txt``).
 ``scan_out`` is low whenever ``scan_en`` is low.
