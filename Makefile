@@ -310,7 +310,7 @@ WRAPPER_FIRST     = $(firstword $(MODES))_$(firstword $(SDC_CORNERS))
 # Paths allowed beyond WRAPPER_TOLERANCE, as PORT:CHECK:PS, each with the
 # margin that the integration notes must then ask of the chip. Release 1.1's
 # layout needed three and release 2.0's none. On the release 3.0 layout the
-# model is up to 7.1 ps optimistic on return data setup at SS and 8.3 ps on
+# model is up to 7.1 ps optimistic on return data setup at SS and 8.8 ps on
 # scan_in hold.
 WRAPPER_ALLOW = rtn_valid:setup:8 rtn_data:setup:8 scan_in:hold:9
 

@@ -2,35 +2,35 @@ name,figure,value
 winch_csa,bench_issue_rate,1
 winch_csa,bench_retire_rate,2.997
 winch_csa,bench_return_latency_cycles,5
-winch_csa,cell_area_um2,8582.47
+winch_csa,cell_area_um2,9057.48
 winch_csa,core_area_um2,21257.6
 winch_csa,die_area_um2,21257.6
 winch_csa,excepted_endpoints,28
 winch_csa,exceptions,12
-winch_csa,hold_slack_ns,0.009534
+winch_csa,hold_slack_ns,0.010038
 winch_csa,max_delays_ns,1.665
 winch_csa,period_ns,1.111
-winch_csa,power_mw,64.7506
-winch_csa,setup_slack_ns,0.152572
-winch_csa,synth_cells,49314
-winch_csa,timed_endpoints,47970
-winch_csa,wire_length_um,370166
+winch_csa,power_mw,65.1495
+winch_csa,setup_slack_ns,0.161232
+winch_csa,synth_cells,53406
+winch_csa,timed_endpoints,48192
+winch_csa,wire_length_um,395492
 winch_csa_1ghz,bench_issue_rate,1
 winch_csa_1ghz,bench_retire_rate,2.997
 winch_csa_1ghz,bench_return_latency_cycles,5
-winch_csa_1ghz,cell_area_um2,8582.47
+winch_csa_1ghz,cell_area_um2,9057.48
 winch_csa_1ghz,core_area_um2,21257.6
 winch_csa_1ghz,die_area_um2,21257.6
 winch_csa_1ghz,excepted_endpoints,28
 winch_csa_1ghz,exceptions,12
-winch_csa_1ghz,hold_slack_ns,0.009534
+winch_csa_1ghz,hold_slack_ns,0.010038
 winch_csa_1ghz,max_delays_ns,1.5
 winch_csa_1ghz,period_ns,1
-winch_csa_1ghz,power_mw,70.3495
-winch_csa_1ghz,setup_slack_ns,0.08846
-winch_csa_1ghz,synth_cells,49314
-winch_csa_1ghz,timed_endpoints,47970
-winch_csa_1ghz,wire_length_um,370166
+winch_csa_1ghz,power_mw,70.762
+winch_csa_1ghz,setup_slack_ns,0.103447
+winch_csa_1ghz,synth_cells,53406
+winch_csa_1ghz,timed_endpoints,48192
+winch_csa_1ghz,wire_length_um,395492
 winch_csa_1ghz_metal_eco,bench_issue_rate,1
 winch_csa_1ghz_metal_eco,bench_retire_rate,2.997
 winch_csa_1ghz_metal_eco,bench_return_latency_cycles,5
