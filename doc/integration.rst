@@ -18,9 +18,8 @@ RTL freeze. One layout serves two speed grades, with the core clock at
 1.0 GHz and at 900 MHz. Ports, fields, registers and reset behaviour are
 given in the Winch-CSA interface datasheet. The figures quoted here come
 from the release 3.0 layout and its hand-off views (run J-V1, built from
-the sources of commit f2d953c). The power and static drop figures of
-section 8 are still those of the release 2.1 layout, and other figures
-of earlier layouts name their release.
+the sources of commit f2d953c), and its sign-off runs. Figures of earlier
+layouts name their release.
 
 2 Hand-off views
 ================
@@ -379,7 +378,7 @@ from the final layout, and in the LEF's ``VDD`` and ``VSS`` pins.
 
 **Feed.** The chip must join every M7 strap end, on the north and on the
 south edge, with metal as wide as the strap. The macros on the south edge
-draw 57.5 mW of the block's 70.3 mW at 1.0 GHz, and most of their current
+draw 57.5 mW of the block's 70.7 mW at 1.0 GHz, and most of their current
 comes in at the south ends of the straps over the macro columns, so those
 joints matter most. The block's drop is signed off with the block fed at exactly these
 points: one square of the strap's width at each strap end, 28 nm inside
@@ -399,8 +398,8 @@ chip must budget its own drop to the strap ends from the rest. The macros
 are assumed to draw 1.5 mW for each 1R1W macro and 1.0 mW for each
 single-port macro, 13.0 mW in all, on top of their Liberty's internal
 power. With the activity of the testbench's
-workload run the release 2.1 layout draws 70.3 mW at SS at 1.0 GHz,
-57.5 mW of it in the macros, and 64.8 mW at 900 MHz.
+workload run the release 3.0 layout draws 70.7 mW at SS at 1.0 GHz,
+57.5 mW of it in the macros, and 65.1 mW at 900 MHz.
 
 The table gives the static drop that sign-off measured fed at the strap
 ends, and the worst rail of an estimate in which each macro rail draws its
@@ -409,11 +408,11 @@ own share (the solver ties each macro's supply rails into one node).
 =================  ===============  ===============  ====================
 Grade              VDD (sign-off)   VSS (sign-off)   Worst rail
 =================  ===============  ===============  ====================
-1.0 GHz            2.04%, 12.9 mV   1.90%, 12.0 mV   2.63%, CB2 VDD
-900 MHz            1.88%, 11.9 mV   1.75%, 11.0 mV   2.42%, CB2 VDD
+1.0 GHz            2.05%, 12.9 mV   1.93%, 12.2 mV   2.64%, CB2 VDD
+900 MHz            1.89%, 11.9 mV   1.77%, 11.2 mV   2.44%, CB2 VDD
 =================  ===============  ===============  ====================
 
-The figures are those of runs H-S3, H-N1 and H-N2 on the release 2.1
+The figures are those of runs J-S2, J-N1 and J-N2 on the release 3.0
 layout. Decap has no current in the static solve, and the spares add only
 their leakage. With the pins held over their whole length the drop of release
 1.1's layout was 0.34%, and without the south joints over the macro
@@ -531,8 +530,9 @@ Metal-only ECOs                possible with the spare islands of the
 ==============
 
 Release 2.2 adds ``ERROR.CPL_ERROR`` to release 2.1's layout in metal and
-vias alone (interface datasheet, sections 5.2 and 5.4). Its views are in
-``views/metal_eco/``. The table lists what changes for integration.
+vias alone (interface datasheet, sections 5.2 and 5.4). Its views are
+those of its commit (README). The table lists what changes for
+integration.
 
 =============================  ==============================================
 Item                           Release 2.2 against release 2.1
@@ -540,8 +540,8 @@ Item                           Release 2.2 against release 2.1
 Function                       ``ERROR`` bit 3 is ``CPL_ERROR``; software
                                that wrote 1 to bit 3 of ``ERROR`` now clears
                                it, and nothing else changes
-Ports, pins, outline           unchanged; ``views/metal_eco/winch_csa.lef``
-                               equals ``views/winch_csa.lef`` byte for byte
+Ports, pins, outline           unchanged; its LEF equals release 2.1's byte
+                               for byte
 Base layers                    unchanged; M2 to M6 and V1 to V5 change
                                (``runs/mask_list_2_2.rst``)
 Timing models                  ``s_axil_wdata[3]`` gains setup and hold arcs
@@ -554,5 +554,34 @@ Hand-off SDC                   rewritten from the ECO layout; clock
                                follow them move by up to 0.1 ps
 Scan                           chains unchanged; the two used spare flops
                                keep their places
+Supply feed                    unchanged: a joint at every M7 strap end
+=============================  ==============================================
+
+14 Release 3.0
+==============
+
+Release 3.0 lays out a new netlist in release 2.1's floorplan. Its return
+crossbar merges more returns a counter bank update (specification, section
+6.2), and it carries release 2.2's ``ERROR.CPL_ERROR`` in its RTL. The
+table lists what changes for integration.
+
+=============================  ==============================================
+Item                           Release 3.0 against release 2.2
+=============================  ==============================================
+Function                       unchanged at the ports and registers; one
+                               counter bank now retires about three returns
+                               a cycle with failing pages, so completions
+                               may leave in other cycles than before
+Ports, pins, outline           unchanged; the LEF equals release 2.1's byte
+                               for byte
+Base layers                    all new: placement, clock trees and routing
+                               are a new run
+Timing models and SDC          rebuilt from the new layout; three path groups
+                               need up to 8, 8 and 9 ps of margin (section 6)
+Clock insertion                ``clk`` 10.7 ps earlier and ``s_axil_aclk``
+                               26.6 ps later at SS than release 2.1's; the
+                               chip's tree must be balanced again (section 3)
+Scan                           up to 745 flops a chain, spare flops included
+                               (section 9)
 Supply feed                    unchanged: a joint at every M7 strap end
 =============================  ==============================================

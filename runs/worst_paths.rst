@@ -7,7 +7,74 @@
 Worst paths
 ===========
 
-1 Release 2.1 at 1.0 GHz
+1 Release 3.0 at 1.0 GHz
+========================
+
+Release 3.0's layout (run J-L1) was timed in run J-W1 by ``make
+worst-paths`` on the parasitics that sign-off extracted from it in run
+J-Q1, with the 1.0 GHz functional SDC. The worst slacks equal those of the
+record run J-S2: +103.4 ps setup and +32.0 ps hold at SS, +268.6 ps setup
+and +10.0 ps hold at FF.
+
+1.1 Setup at SS
+---------------
+
+Five endpoints lie within 2 ps of the worst, 31 within 10 ps and 157
+within 20 ps. The table gives the worst path of each of the first eight
+families, in ps, with the x of both ends in um.
+
+======  ======================================  ==========================================  =====  ====  =====  ===========
+Slack   From                                    To                                          Data   Wire  Skew   x
+======  ======================================  ==========================================  =====  ====  =====  ===========
++103.4  CB3 ``rdata_out[0]``                    CB3 ``wdata_in[15]``                          800     3   -8.4  172 to 172
++103.5  ``return_xbar`` ``wide_take_q[16]``     CB1 ``wdata_in[35]``                          777    18  -31.2  195 to 138
++105.2  ``rtn_data[232]``                       ``return_port[7]`` ``count_q[3]``             303    17  -38.2  283 to 258
++106.0  ``subop_bank[1]`` ``alloc_id[7]``       ``subop_bank[1]`` ``alloc_id[2]``             833     8  -11.4  51 to 49
++112.8  ``return_xbar`` ``failing_q[9]``        ``completion_queue`` ``entry_q[79]``          794    12  -32.7  174 to 129
++115.1  ``cpl_ready``                           ``csr_axil`` ``error[3]``                     344    18  -40.0  0 to 22
++116.1  ``channel_queues`` ``read_channel[1]``  ``channel_queues`` ``chan_space[2]``           797     8  -22.9  59 to 64
++119.8  ``cpl_ready``                           ``completion_queue`` ``count_q[2]``           327    30  -38.7  0 to 116
+======  ======================================  ==========================================  =====  ====  =====  ===========
+
+The counter update loop still leads, and the wide merge of the return
+crossbar follows it by 0.1 ps: its path runs from the registered take
+through a half's select, three levels of comparisons and the comparison
+with the entry read into the macro's write data, across 57 um. The
+narrow merge of a counter bank reaches the completion queue at +112.8 ps.
+The completion error flag, now in the RTL, takes ``cpl_ready`` at
++115.1 ps. Timing through a macro rests on its typical-only view and is
+an estimate.
+
+1.2 Hold at FF
+--------------
+
+Four endpoints lie within 2 ps of the worst and 34 within 10 ps. The table
+gives the worst path of each of the first six families.
+
+======  ============================================  ============================================  =====  =====
+Slack   From                                          To                                            Data   Skew
+======  ============================================  ============================================  =====  =====
++10.0   ``range_walker`` ``kind[1]``                  ``subop_bank[1]`` ``generation_q[942]`` SI      35     9.4
++13.7   ``s_axil_araddr[3]``                          ``csr_axil`` ``read_address[3]``                38    15.4
++16.0   ``issue_stage`` ``out_data[54]``              SB1 ``wd_in[22]``                               95    16.4
++17.7   ``chan_ready[6]``                             ``channel_queues`` ``spare_valid[6]``           53    20.3
++17.9   ``rtn_data[174]``                             ``return_port[5]`` ``entry_q[12]``              41    17.1
++18.7   ``subop_bank[1]`` ``pending_id_q[2]``         ``subop_bank[1]`` ``spurious_id[2]``            38    11.0
+======  ============================================  ============================================  =====  =====
+
+The worst hold path is again a scan link at the flow's 10 ps repair
+margin.
+
+1.3 Clock arrivals
+------------------
+
+At SS the 11,146 ``clk`` registers are clocked 241.3 to 258.0 ps after the
+edge (mean 247.1 ps, spread 16.7 ps), with the port registers within
+10.9 ps of the mean, and the 91 ``s_axil_aclk`` registers 205.4 to
+214.0 ps (mean 212.1 ps). The macro clock pins arrive 2.1 ps before to
+8.5 ps after the mean.
+
+2 Release 2.1 at 1.0 GHz
 ========================
 
 Release 2.1's layout (run H-L6) was timed again in run H-W1 by ``make
@@ -16,7 +83,7 @@ H-S2, with the 1.0 GHz functional SDC. The worst slacks equal those of
 H-S2's slack check: +88.5 ps setup and +25.1 ps hold at SS, +256.8 ps
 setup and +9.5 ps hold at FF.
 
-1.1 Setup at SS
+2.1 Setup at SS
 ---------------
 
 One endpoint lies within 2 ps of the worst, eight within 10 ps and 28
@@ -42,7 +109,7 @@ gained 20 to 30 ps on release 2.0, because the global-route repair now
 aims at 70 ps (``runs/spare_layout_2_1.rst``, section 2). No path of the
 table runs through a spare cell.
 
-1.2 Hold at FF
+2.2 Hold at FF
 --------------
 
 Fifteen endpoints lie within 2 ps of the worst and 309 within 5 ps, most
@@ -65,7 +132,7 @@ queues' spare register (an RTL register, not a spare cell), at the flow's
 10 ps hold margin less the extraction difference. Release 2.0's worst was
 +11.0 ps on a scan link inside a return port.
 
-1.3 Clock arrivals
+2.3 Clock arrivals
 ------------------
 
 At SS the 11,090 ``clk`` registers, the 44 spare flops among them, are
@@ -73,7 +140,7 @@ clocked 252.7 to 272.9 ps after the edge (mean 259.4 ps, spread 20.1 ps),
 and the 90 ``s_axil_aclk`` registers 183.0 to 187.1 ps (mean 185.4 ps).
 The macro clock pins arrive 1.4 ps before to 11.7 ps after the mean.
 
-2 Release 2.0 at 1.0 GHz
+3 Release 2.0 at 1.0 GHz
 ========================
 
 Release 2.0's layout (run G-P3, which run G-S5 rebuilt byte for byte and
@@ -84,7 +151,7 @@ for release 1.1 (section 3). The worst slacks equal those of the reports
 of runs G-S1 and G-S5: +65.1 ps setup and +34.6 ps hold at SS, +251.5 ps
 setup and +11.0 ps hold at FF.
 
-2.1 Setup at SS
+3.1 Setup at SS
 ---------------
 
 One endpoint lies within 10 ps of the worst and two within 20 ps. The
@@ -120,7 +187,7 @@ the pause bits inside ``csr_axil`` at the west end, is at +93.7 ps. The
 issue write into QM0, the failing family of the 1.0 GHz study, is not
 among the first eight after the placement repair (``timing_study_1ghz.rst``).
 
-2.2 Hold at FF
+3.2 Hold at FF
 --------------
 
 86 endpoints lie within 2 ps of the worst, 669 within 5 ps and 2,712
@@ -154,7 +221,7 @@ write data from the issue stage's skid crosses 65 um with 36 ps of wire
 (+11.4 ps). The AXI write data port that set release 1.2's worst hold
 (+6.6 ps at FF) is at +15.3 ps on the new clock tree.
 
-2.3 Against release 1.1
+3.3 Against release 1.1
 -----------------------
 
 The table compares the families with release 1.1's analysis (section 3,
@@ -179,7 +246,7 @@ synthesis at 1.0 GHz, the setup repair at placement and the SLVT cells of
 the repair (8.4% of the cells against 1.4%). Hold is as before, at the
 flow's margin.
 
-2.4 Not looked at
+3.4 Not looked at
 -----------------
 
 Only the ``func`` mode of the 1.0 GHz grade at SS and FF was reported
@@ -188,7 +255,7 @@ by sign-off (runs G-S3 and G-S5) and not traced. Paths beyond the first
 eight families were not traced. Timing through a macro rests on its
 typical-only view and is an estimate.
 
-3 Release 1.1 at 900 MHz
+4 Release 1.1 at 900 MHz
 ========================
 
 Release 1.1's layout (run E-L3, rebuilt and signed off by run E-S2) was
@@ -219,7 +286,7 @@ Units are shortened to the module and index (``return_port[5]`` for
 ``g_return_port[5].u_return_port``), and x is the position along the
 291.6 um strip, from the west edge.
 
-3.1 Setup at SS
+4.1 Setup at SS
 ---------------
 
 One endpoint lies within 5 ps of the worst and three within 20 ps, against
@@ -269,7 +336,7 @@ queue's count register at x 129 um, and 32 ps of wire is 7% of the path.
 The crossbar path into the counter banks (+59.9 ps) and the free
 identifier search (+62.2 ps) gained 16 and 20 ps against release 1.0.
 
-3.2 Hold at FF
+4.2 Hold at FF
 --------------
 
 59 endpoints lie within 2 ps of the worst, 2,302 within 10 ps and 10,525
@@ -308,7 +375,7 @@ Macro inputs. The worst hold path into each of the ten macros at FF meets
 by 19.4 ps (SB1, from the issue stage across 64 um) to 32.2 ps (SB3), so
 the macro pins do not set the worst hold.
 
-3.3 Against release 1.0
+4.3 Against release 1.0
 -----------------------
 
 The table compares each family with release 1.0's analysis (run C-W1 on
@@ -336,7 +403,7 @@ other families moved by up to 43 ps with the placement. The denser M7
 straps over the macro columns lengthened none of these paths by wire:
 none of the eight worst setup paths has more than 7% of wire.
 
-3.4 Not looked at
+4.4 Not looked at
 -----------------
 
 Only the ``func`` mode at SS and FF was reported; the ``shift`` mode and
