@@ -964,34 +964,33 @@ at the macro inputs.
 Port registers on the north and west edges sit within 30 ps of the mean
 clock arrival. The AXI tree is small and rooted at ``s_axil_aclk``. The
 spare flops and spare clock gates are sinks of the tree of their island's
-clock (section 11.7). The table gives the trees of release 2.1's layout at
-SS, the clock slew at TT, against release 2.0's. The trees and their
+clock (section 11.7). The table gives the trees of release 3.0's layout at
+SS, the clock slew at TT, against release 2.1's. The trees and their
 figures serve both grades. The flow's figures come from the clock-tree
-stage report of the release layout (run H-L6, rebuilt by run H-S3), the
-sign-off figures from run H-S2's report, and the macro clock pins and the
-register counts and spreads from run H-W1. Release 2.0's come from runs
-G-P3, G-S3 and G-W1.
+stage report of the layout run J-L1, the sign-off figures from the record
+run J-S2, and the macro clock pins and the register counts and spreads
+from run J-W1. Release 2.1's come from runs H-L6, H-S2 and H-W1.
 
 =========================================  ==================  ==================  ==================
-Figure                                     ``clk``, 2.1        ``clk``, 2.0        ``s_axil_aclk``, 2.1
+Figure                                     ``clk``, 3.0        ``clk``, 2.1        ``s_axil_aclk``, 3.0
 =========================================  ==================  ==================  ==================
-Registers                                  11,090              11,048              90
-Mean insertion delay (flow)                272.7 ps            276.3 ps            197.8 ps
-Mean insertion delay (sign-off)            259.4 ps            263.3 ps            185.4 ps
-Macro clock pins from the mean (flow)      -2.1 to +7.8 ps     -3.4 to +7.2 ps     none
-Macro clock pins from the mean (sign-off)  -1.4 to +11.7 ps    -0.1 to +8.4 ps     none
-Port registers from the mean (flow)        within 7.5 ps       within 6.1 ps       within 2.7 ps
-Port registers from the mean (sign-off)    within 9.7 ps       within 8.9 ps       within 2.4 ps
-Skew at the registers (sign-off)           20.1 ps             16.6 ps             4.2 ps
-Clock slew at the registers (TT)           28.4 ps             26.5 ps             included
+Registers                                  11,146              11,090              91
+Mean insertion delay (flow)                258.9 ps            272.7 ps            227.1 ps
+Mean insertion delay (sign-off)            247.1 ps            259.4 ps            212.1 ps
+Macro clock pins from the mean (flow)      -2.2 to +7.7 ps     -2.1 to +7.8 ps     none
+Macro clock pins from the mean (sign-off)  -2.1 to +8.5 ps     -1.4 to +11.7 ps    none
+Port registers from the mean (flow)        within 6.1 ps       within 7.5 ps       within 1.2 ps
+Port registers from the mean (sign-off)    within 10.9 ps      within 9.7 ps       within 6.6 ps
+Skew at the registers (sign-off)           16.7 ps             20.1 ps             8.5 ps
+Clock slew at the registers (TT)           27.3 ps             28.4 ps             included
 =========================================  ==================  ==================  ==================
 
-The ``clk`` registers include 42 spare flops and those of
-``s_axil_aclk`` two. The flow's report counts 11,148 sinks on ``clk``:
-the registers, the ten macros' 16 clock pins and 42 spare clock gates. It
-built 1,153 clock buffers (1,199 in release 2.0). The skew is the latest register arrival less the earliest.
-It grew by 3.5 ps and the port registers' spread by 0.8 ps with the new
-placement, within the run noise of the layout flow.
+The ``clk`` registers include 45 spare flops and those of
+``s_axil_aclk`` two. The tree builder counts 11,207 sinks on ``clk``
+and built 1,115 clock buffers (1,153 in release 2.1). The skew is the
+latest register arrival less the earliest. The ``s_axil_aclk`` tree is
+15 ps later than release 2.1's on average, and the chip's tree is balanced
+against it with the figures of the integration notes, section 3.
 
 14 Metal stack
 ==============
