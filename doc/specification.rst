@@ -1161,12 +1161,13 @@ Figure                     Goal     Definition
 ``retire_rate``            >= 2.9   returns retired per cycle over a window in which more
                                     than three returns per cycle are offered on each
                                     channel pair while issue goes on, the lowest of four
-                                    windows: long commands (256 pages or more) on random
-                                    tags, interleaved commands of at least four pages on
-                                    random tags, long commands on the tags of one counter
-                                    bank with a page in four failing, and commands of 128
-                                    to 256 pages on the tags of two counter banks with
-                                    every page failing
+                                    windows: long commands on random tags, interleaved
+                                    commands of at least four pages on random tags, long
+                                    commands on the tags of one counter bank with a page
+                                    in four failing, and commands on the tags of two
+                                    counter banks with every page failing; the
+                                    long-command window holds on any tags, with any page
+                                    statuses
 ``return_latency_cycles``  <= 9     longest latency of a single return on an idle block,
                                     from the edge that accepts it to the edge at which
                                     ``cpl_valid`` rises
@@ -1179,15 +1180,18 @@ per cycle, and the 256 tags cap the backlog that could build up behind the
 completion port. This is why the second retire window uses commands of at
 least four pages.
 
-The third window is the hardest case of the long-command window. Its
+Long commands have 256 pages or more. The first window uses multi-extent
+commands of 256 pages on random tags. The third window is the hardest case
+of the long-command window. Its
 one-extent commands of 301 to 501 pages all have tags with equal bits 1:0,
 so every command in flight belongs to one counter bank, and one page in
 four fails with a random non-zero status. The sequencers hold every
 operation until a sub-operation bank has 240 outstanding, and then each
 return port offers one held operation a cycle, chosen at random, for 400
 cycles while issue goes on at one page a cycle. The fourth window is
-measured in the same way on one-extent commands of 128 to 256 pages whose
-tags take counter banks 2 and 3 in turn. Every page fails with a status
+measured in the same way on one-extent commands of 128 to 256 pages, which
+two counter banks carry at the rate, whose tags take counter banks 2 and 3
+in turn. Every page fails with a status
 that has one of its eight bits clear, so the wide role moves between the
 two banks, and a merge of two failing entries by OR would change the
 completion.
