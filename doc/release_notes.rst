@@ -7,10 +7,73 @@
 Winch-CSA release notes
 =======================
 
-1 Release 2.2
+1 Release 3.0
 =============
 
 1.1 Why
+-------
+
+With every command in flight on one counter bank and some pages failing,
+release 2.2 retired 2.688 returns a cycle against the specification's 2.9
+(the bench's third retire window). The mend changes the return crossbar's
+RTL, so release 3.0 is a new layout, which also carries release 2.2's
+completion error flag in its RTL.
+
+1.2 Changes from 2.2
+--------------------
+
+* Return crossbar: each lookup lane is two halves of three entries, a
+  counter bank takes the oldest entry of the chosen tag from each half (up
+  to eight an update), and one wide bank at a time merges entries of any
+  status by a comparison tree in the update cycle. The other banks merge
+  by OR and AND, holding back failing entries but the chosen lane's oldest
+  (specification, section 6.2). The lane release counts two entries a bank
+  and the decrement is four bits.
+* ``ERROR.CPL_ERROR`` is in the RTL, reference model and bench, which were
+  release 2.2's patch. The register map and its behaviour are release
+  2.2's.
+* Bench: a third retire window (one counter bank, long one-extent
+  commands, a page in four failing) and a fourth (two counter banks, every
+  page failing), and one-bank phases that fill the lookup lanes. The retire
+  figure is the lowest of four windows. ``make retire-probes`` runs the
+  third window with other commands.
+* Layout: a new run of the release 2.1 flow on the new netlist, with the
+  same outline, pins, grid and macro places. 47 spare islands with 1,316
+  cells. The starting utilization is 52.3% and listed open.
+* Views: new Liberty and SDC files; the LEF is release 2.1's. The model
+  allowances grow to 8 ps on ``rtn_data`` setup and 9 ps on ``scan_in``
+  hold (integration notes, section 6).
+* Build: ``make signoff`` signs off the new layout at both grades. Release
+  2.2's ECO targets and CI steps are gone from the build, and its scripts
+  and configurations run at commit b4f0647. ``tb/pending`` is gone, and
+  ``signoff/pending`` lists the project's open items.
+* Documents: reset pulse widths, reset edge counts and the completion
+  handshake rule in the interface datasheet and integration notes.
+
+1.3 Sign-off
+------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+9e4b6fb beside the locked limits rebuilt the layout byte for byte and
+signed it off. Both grades passed with 31 checks (runs J-S3, J-R1 and
+J-R2), and the project's own checks passed, with the starting utilization
+open. CI passed in a fresh clone (run J-C1).
+
+1.4 Known limits
+----------------
+
+* Starting utilization 52.3% against 50% within 1%, listed open.
+* Commands of 128 pages or fewer on one counter bank retire below 2.9 a
+  cycle (2.695 and 2.045 at 128 and 64 pages).
+* The design review of the merge ran beside the RTL change.
+* Timing model optimism up to 7.1 ps (``rtn_data`` setup) and 8.8 ps
+  (``scan_in`` hold), with margins of 8, 8 and 9 ps at the chip.
+* Seven DRC draws checked 161 of the 240 windows (run J-D1).
+
+2 Release 2.2
+=============
+
+2.1 Why
 -------
 
 The base layers of the controller are held at release 2.1, and firmware
@@ -18,7 +81,7 @@ asks for one sticky flag that reports a completion error since it last
 looked. Release 2.2 adds it to release 2.1's layout in metal and vias
 alone.
 
-1.2 Changes from 2.1
+2.2 Changes from 2.1
 --------------------
 
 * ``ERROR`` bit 3, ``CPL_ERROR``: set at the core clock edge that accepts
@@ -37,7 +100,7 @@ alone.
   ``signoff/winch_csa.block.toml``; the ECO configurations add a
   ``[frozen]`` table from release 2.1's final layout and the ECO's goals.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
@@ -55,7 +118,7 @@ net's start wire the route kept. The first release run of 2.2 (runs I-S3,
 I-R1 and I-R2 at commit 52f04b6) came before these checks and the
 extended benches.
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 Release 2.1's limits hold with the same figures. DRC windows 4,1 and
@@ -64,10 +127,10 @@ screened seed (``runs/drc_coverage_2_2.rst``). One changed-line mutant
 survivor rests on an argument, not a proof
 (``tests/eco/cpl_error_mutants.rst``).
 
-2 Release 2.1
+3 Release 2.1
 =============
 
-2.1 Why
+3.1 Why
 -------
 
 Once the controller's base layers are taped out, a logic fix in a block
@@ -76,7 +139,7 @@ Winch-CSA with spare cells laid out for metal-only ECOs and with decap in
 the free row area. Function, RTL, pins, pin order, outline and every
 target are release 2.0's, and both grades sign off the new layout.
 
-2.2 Changes from 2.0
+3.2 Changes from 2.0
 --------------------
 
 * Spare cells: 44 islands of 28 cells each (specification, sections 11.5
@@ -117,7 +180,7 @@ target are release 2.0's, and both grades sign off the new layout.
   and shift mode, for each grade.
 * Design review of the spare plan (design review, section 7, SP1 to SP11).
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of commit 5c4fec9 beside the locked
@@ -159,7 +222,7 @@ spare cells                   none          1,232         none          1,232
 SLVT share                    8.4%          6.5%          8.4%          6.5%
 ============================  ============  ============  ============  ============
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 * Hold at FF is +9.5 ps, on a scan link of the channel queues, where the
@@ -196,10 +259,10 @@ SLVT share                    8.4%          6.5%          8.4%          6.5%
   differed only in the thread count, so the release rests on the
   global-route repair aim rather than on one placement.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
-3.1 Why
+4.1 Why
 -------
 
 The controller's next product needs a faster grade of the block: the core
@@ -209,7 +272,7 @@ the M7 stack and every other target stay those of release 1.1. One layout
 serves both grades. The next tape-out also carries the channel pause,
 which moves from the ECO patch of release 1.2 into the RTL.
 
-3.2 Changes from 1.2
+4.2 Changes from 1.2
 --------------------
 
 * RTL, model and testbench: the channel pause is part of the sources
@@ -239,7 +302,7 @@ which moves from the ECO patch of release 1.2 into the RTL.
   netlist, since a force on the enable pins also held a scan link that
   the placement repair had put on the same net (design review, L8).
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 ``make signoff`` on a clean checkout of commit 57fa8f7 beside the locked
@@ -263,7 +326,7 @@ standard-cell area            8,362.3 um2   8,445.1 um2   8,445.1 um2
 SLVT share                    1.4%          8.4%          8.4%
 ============================  ============  ============  ============
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 * The per-rail drop estimate at 1.0 GHz is 2.63% (CB2 VDD, run G-N1),
@@ -290,10 +353,10 @@ SLVT share                    1.4%          8.4%          8.4%
 * The generation register of run G-P2 was not adopted, so the issue write
   into QM0 rests on the placement repair's sizing.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Why
+5.1 Why
 -------
 
 The controller's firmware must quiesce one flash channel while the other
@@ -303,7 +366,7 @@ and the block's abstract are frozen around release 1.1, so release 1.2
 adds the per-channel pause as an ECO on the routed release 1.1 database,
 with its own sign-off. It is the release's one functional change.
 
-4.2 Changes from 1.1
+5.2 Changes from 1.1
 --------------------
 
 * Function (interface datasheet, section 5.3): ``CONTROL`` bits 15:8 are
@@ -330,7 +393,7 @@ with its own sign-off. It is the release's one functional change.
 * Hand-off views of release 1.2 in ``views/release_1_2``. The LEF equals
   release 1.1's. The scan chains hold up to 737 flops.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 Run F-S1 signed off the ECO configuration ``signoff/winch_csa_eco.toml``,
@@ -358,7 +421,7 @@ cells added by the ECO                     235
 nets rerouted by the ECO                   419
 ============================  ===========  ===========
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 * Hold at FF fell to +6.6 ps, on an AXI write data port into its existing
@@ -381,10 +444,10 @@ nets rerouted by the ECO                   419
   again.
 * The other limits of release 1.1 below stand unchanged.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Why
+6.1 Why
 -------
 
 Release 1.0 met the 3% static drop limit only with its M7 supply pins held
@@ -395,7 +458,7 @@ the supply grid so that the block meets 3% fed at the strap ends, and
 sign-off now judges the drop with that feed. The RTL, the netlist, the
 floorplan and the macro placement are those of release 1.0.
 
-5.2 Changes from 1.0
+6.2 Changes from 1.0
 --------------------
 
 * Grid (specification, section 12): M7 strap pairs 2.752 um apart over
@@ -421,7 +484,7 @@ floorplan and the macro placement are those of release 1.0.
   on (``runs/handoff_1_1.rst``).
 * Design review of the grid (design review, section 4, G1 to G5).
 
-5.3 Sign-off
+6.3 Sign-off
 ------------
 
 Release 1.1 was built from commit e594b7f by ``make signoff`` on a clean
@@ -448,7 +511,7 @@ M6 and M7 strap shares        14.8, 20.3%  14.8, 22.6%
 standard-cell area            8,350.2 um2  8,334.2 um2
 ============================  ===========  ===========
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
 * The drop figures rest on the macros' typical-only views and the assumed
@@ -477,7 +540,7 @@ standard-cell area            8,350.2 um2  8,334.2 um2
   again. The worst-path record (``runs/worst_paths.rst``) analyses release
   1.0's layout.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is the first hand-off of the Winch-CSA block to chip
@@ -488,7 +551,7 @@ checkout of the same commit, beside the locked limits, with nothing open
 (run D-R2). The check lines of the two runs are in
 ``runs/signoff_excerpt.rst`` and ``runs/release.rst``.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The table lists what the release contains.
@@ -510,7 +573,7 @@ records               run table, run records, recorded sign-off figures         
 sign-off              configuration, limits and open items                             ``signoff/``
 ====================  ===============================================================  ==================
 
-6.2 Tools
+7.2 Tools
 ---------
 
 ``tools/README.rst`` gives the names and versions of the synthesis,
@@ -518,7 +581,7 @@ layout, simulation and equivalence tools that built the release; release
 1.1 was built with the same versions. The sign-off command was
 ``signoff`` 1.6d for both releases.
 
-6.3 Known limits
+7.3 Known limits
 ----------------
 
 The SRAM macros have typical-only Liberty views. Timing through a macro

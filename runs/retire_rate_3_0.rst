@@ -165,6 +165,9 @@ corner before the model allowances were raised (run J-V1): the model was
 2.1. The expected text of the scan fault was updated, the allowances set
 to 8 and 9 ps, and the views committed. The record run J-S2 then passed
 both grades with 30 checks and wrote the rows of ``runs/signoff.csv``.
+The release run J-S3 on a clean checkout of 9e4b6fb rebuilt the same DEF
+and passed both grades with 31 checks, the record compared (runs J-R1 and
+J-R2).
 
 The table compares release 2.2 (runs I-R3 and I-R4) with release 3.0
 (run J-S2).
@@ -190,7 +193,8 @@ powers of run J-S2).
 7 Not checked
 =============
 
-Sign-off's DRC ran the kit's deck on its 48 windows of this layout only.
+Seven DRC draws (sign-off's and seeds 1 to 6, run J-D1) checked 161 of the
+240 windows with no counted marker, and 79 windows were not checked.
 The design review of the merge ran beside the RTL change, after the trial
 syntheses and before the layout. The probes of run J-P1 are single runs of
 one seed each.
